@@ -1,0 +1,294 @@
+Barnstaple-RTX interface
+========================
+
+Every input and output of ``barnstaple_rtx`` is registered at the boundary, in the domain of the clock given below. The behaviour behind these ports is given in the Barnstaple-RTX specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 80 MHz core clock, set by the DAC sample rate
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asynchronous assertion
+   * - ``axis_clk``
+     - in
+     - 50 MHz fabric clock of the AXI4-Stream
+   * - ``axis_rst_n``
+     - in
+     - stream reset, active low
+   * - ``ring_clk``
+     - in
+     - 20 MHz register ring clock
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low
+
+AXI4-Stream slave (``axis_clk``)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axis_tdata[31:0]``
+     - in
+     - packet word
+   * - ``s_axis_tkeep[3:0]``
+     - in
+     - valid bytes, read on the last word only
+   * - ``s_axis_tlast``
+     - in
+     - last word of a packet
+   * - ``s_axis_tdest[1:0]``
+     - in
+     - QoS class, constant within a packet
+   * - ``s_axis_tvalid``
+     - in
+     - word valid
+   * - ``s_axis_tready``
+     - out
+     - word accepted when high with ``s_axis_tvalid``
+
+``s_axis_tready`` is low while either the axis or the core domain is in reset and for the synchronizer delay after both are out of reset. It may be high in the first cycle after that, and a word offered then is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
+
+DAC interface (``core_clk``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``dac_i[11:0]``
+     - out
+     - in-phase sample, two's complement, -2,047 to +2,047
+   * - ``dac_q[11:0]``
+     - out
+     - quadrature sample, likewise
+   * - ``dac_valid``
+     - out
+     - high while the carrier is on, ramps included
+
+One sample is driven on every core clock cycle.
+
+Hub interface (``core_clk``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hub_sof``
+     - in
+     - superframe start, high for one cycle at superframe symbol 0
+   * - ``hub_cmd_valid``
+     - in
+     - mode command, one cycle
+   * - ``hub_cmd_mode[1:0]``
+     - in
+     - 1 continuous, 2 burst. Other values are refused
+   * - ``hub_cmd_time[19:0]``
+     - in
+     - superframe symbol of the change, taken at its next occurrence
+   * - ``hub_cmd_modcod[4:0]``
+     - in
+     - modcod of the first burst (burst commands only)
+   * - ``hub_plan_valid``
+     - in
+     - burst time plan write, one cycle
+   * - ``hub_plan_slot[2:0]``
+     - in
+     - plan entry written
+   * - ``hub_plan_start[19:0]``
+     - in
+     - slot start, a superframe symbol
+   * - ``hub_plan_modcod[4:0]``
+     - in
+     - slot modcod
+   * - ``hub_plan_enable``
+     - in
+     - slot in use
+   * - ``hub_cmd_ack``
+     - out
+     - command accepted, one cycle, four cycles after ``hub_cmd_valid``
+   * - ``hub_cmd_reject``
+     - out
+     - command refused, one cycle, four cycles after ``hub_cmd_valid``
+   * - ``hub_mode[1:0]``
+     - out
+     - current mode: 0 off, 1 continuous, 2 burst. It changes when the new mode's first ramp symbol is launched
+   * - ``hub_carrier_on``
+     - out
+     - equal to ``dac_valid``
+   * - ``hub_frame_start``
+     - out
+     - one cycle, with the port sample of a frame's first header symbol
+   * - ``hub_frame_modcod[4:0]``
+     - out
+     - modcod of that frame, held until the next frame
+
+The burst time plan has eight entries. An entry written while a frame built for it waits keeps that frame's descriptor unchanged. ``hub_sof``, commands and plan writes are ignored while the core is in reset.
+
+Register ring (``ring_clk``)
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_in_data[7:0]``
+     - in
+     - ring byte from the previous node
+   * - ``ring_in_frame``
+     - in
+     - high on byte 0 of a packet
+   * - ``ring_out_data[7:0]``
+     - out
+     - ring byte to the next node, six cycles after it arrived
+   * - ``ring_out_frame``
+     - out
+     - ``ring_in_frame`` delayed alike
+
+Test (shift mode only)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - scan shift enable, also opens every clock gate
+   * - ``test_mode``
+     - in
+     - bypasses the reset synchronizers
+   * - ``scan_in[7:0]``
+     - in
+     - chain inputs: 0 to 5 on ``core_clk``, 6 on ``axis_clk``, 7 on ``ring_clk``
+   * - ``scan_out[7:0]``
+     - out
+     - chain outputs, likewise
+
+Both control inputs must be 0 in functional operation. The chains are stitched by the flow, and in the RTL ``scan_out`` is 0.
+
+Registers
+---------
+
+Registers are 16 bits wide and are reached over the ring. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - read
+     - 0xB7A1
+     - block identifier
+   * - 0x01
+     - ``CONFIG``
+     - read
+     - ``T``
+     - bits 3 to 0 taps per branch
+   * - 0x02
+     - ``CONT_MODCOD``
+     - read, write
+     - 0
+     - bits 4 to 0 modcod of frames built in continuous mode
+   * - 0x03
+     - ``SF_LENGTH_LOW``
+     - read, write
+     - 0
+     - bits 15 to 0 of the superframe length in symbols
+   * - 0x04
+     - ``SF_LENGTH_HIGH``
+     - read, write
+     - 8
+     - bits 3 to 0 are bits 19 to 16 of the superframe length
+   * - 0x05
+     - ``STATUS``
+     - read
+     - 0
+     - bits 1 to 0 mode, bit 2 carrier on, bit 3 change pending, bit 4 commit pending, bits 6 to 5 frames ready
+   * - 0x06
+     - ``COEF_COMMIT``
+     - read, write
+     - 0
+     - write 1 requests a commit, write 2 cancels it, read bit 0 commit pending
+   * - 0x07
+     - ``FRAME_COUNT``
+     - read
+     - 0
+     - frames sent, modulo 65,536
+   * - 0x08
+     - ``PACKET_COUNT``
+     - read
+     - 0
+     - packet ends written into frames, aborted ones included, modulo 65,536
+   * - 0x40 + n
+     - ``COEF(n)``
+     - read, write
+     - 0
+     - bits 11 to 0 staging coefficient ``h(n)``, n = 0 to 4T - 1, read back sign-extended
+
+The reset superframe length is 0x80000 symbols. A write of ``SF_LENGTH_LOW`` or ``SF_LENGTH_HIGH`` takes effect at the next superframe start. An access to an address that is not listed, a write to a read-only register, and a write to ``COEF(n)`` while a commit is pending are refused.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - port-0 write and port-1 read of one bank word in one cycle
+     - never issued. Queue reads are only of written words, and a frame buffer is either written or read, never both
+   * - ring write of ``CONT_MODCOD`` during a frame build or the change flush
+     - frames already started keep their descriptor, frames started after the write use the new value
+   * - ring write of ``COEF(n)`` while a commit is pending
+     - refused, the staging set is unchanged
+   * - commit request while the carrier is off and the delay line is clear
+     - the copy is made at the next symbol time
+   * - commit cancel after the copy was made
+     - no effect, the pending bit is already 0
+   * - plan write of a slot that has a frame assigned
+     - the frame keeps its descriptor. The new entry applies to later builds
+   * - command while another change is pending
+     - refused
+   * - command with less than the minimum notice
+     - refused
+   * - ``hub_sof`` while the carrier is on
+     - counter set at the next grid point, grid phase unchanged
+   * - two slots whose bursts overlap
+     - the later one is skipped
+   * - word for a full queue, or a packet end with eight end records held
+     - the word waits at the FIFO head and ``s_axis_tready`` falls once the FIFO is full
+   * - core reset during a packet
+     - the rest of the packet is discarded up to its ``s_axis_tlast``
+   * - axis reset during a packet
+     - the packet is closed in its queue with an abort
+   * - core reset during a ring access
+     - the access is refused
+   * - ring reset during a ring access
+     - the access is lost and no register changes

@@ -1,0 +1,499 @@
+Barnstaple-RTX specification
+============================
+
+Barnstaple-RTX is the return-link transmitter of the VSAT terminal chip. Packets from the terminal's DMA arrive on a 32-bit AXI4-Stream, wait in one staging queue for each of four QoS classes, and are packed into 16,384-bit baseband frames with a header and a CRC-32. Each frame is scrambled as it is written into one of two ping-pong frame buffers, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with a physical-layer header, pilots and a preamble, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every 80 MHz core clock, which gives 20 Msymbol/s at four samples per symbol and up to 80 Mbit/s coded. The carrier is continuous or a sequence of slot bursts, and the mode sequencer moves between the two at a symbol time commanded by the hub.
+
+The block is one flat level, ``barnstaple_rtx``, on sky130hd with eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros. The 512x32 macro of the earlier plan is withdrawn and never appears in a netlist or DEF. Ports and registers are given in the Barnstaple-RTX interface document, and the banks in the Barnstaple-RTX bank map.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``rtx_axis_ingress``
+     - AXI4-Stream slave, asynchronous FIFO to the core clock, discard after a reset
+   * - ``rtx_queue``
+     - four class queues in four banks, packet end records, queue levels
+   * - ``rtx_frame_builder``
+     - frame header, fragments, CRC-32, scrambler, frame-buffer writes
+   * - ``rtx_frame_buffer``
+     - bank map, port use by phase, address and chip-select registers, couple and bank select
+   * - ``rtx_turbo_encoder``
+     - interleaver addresses, circulation pre-pass, constituent encoders, puncturing, bit gather
+   * - ``rtx_mapper``
+     - constellation points, header, pilot, preamble and dummy symbols
+   * - ``rtx_interpolator``
+     - symbol delay line, products and adder trees for I and Q
+   * - ``rtx_output``
+     - carrier ramp, rounding, saturation, sample register
+   * - ``rtx_sequencer``
+     - symbol grid, superframe counter, burst time plan, mode state machine, frame schedule
+   * - ``rtx_ring_node``
+     - register ring node on ``ring_clk`` and its side of the handshake
+   * - ``rtx_registers``
+     - core-clock register file, coefficient staging and working sets
+   * - ``rtx_sram_256x32``, ``rtx_clock_gate``, ``rtx_synchronizer``, ``rtx_reset_sync``
+     - wrappers for the macro, the clock gate cell and the synchronizers
+
+``TAPS_PER_BRANCH`` (``T`` below) sets the number of taps in each of the four polyphase branches. Its range is 6 to 12. The value in the RTL is the one whose synthesized cell count lies nearest 36,000, as recorded in the run records. The value can be read back in the ``CONFIG`` register.
+
+Ingress and queues
+------------------
+
+Each AXI4-Stream transfer carries one 32-bit word. ``s_axis_tdest`` gives the QoS class (0 to 3) of the word, and every word of one packet must carry the same class. Packets of different classes can interleave word by word. ``s_axis_tkeep`` is read only on the word with ``s_axis_tlast``, where the number of valid bytes is the position of its highest set bit plus one (the valid bytes are the low bytes of the word). Null bytes inside a packet are carried as data.
+
+Words cross from ``axis_clk`` to ``core_clk`` through an asynchronous FIFO of eight entries in flip-flops, with Gray-coded pointers and two-stage synchronizers. On the core side the word at the head of the FIFO is written into the queue of its class. A queue is one 256-word bank used as a circular buffer. Each queue also keeps up to eight packet end records in flip-flops, each with the queue address of a packet's last word, its valid byte count and an abort flag. A word waits at the head of the FIFO while its queue is full, or while it ends a packet and its queue already holds eight end records. ``s_axis_tready`` falls when the FIFO is full, so a full queue stalls the whole stream, every class included. This head-of-line blocking is intended, because no word is ever dropped while the block is out of reset.
+
+A queue never has to hold a whole packet. The frame builder draws a packet's words as they arrive, so a 1,500-byte packet (375 words) or a packet of any length passes through a 256-word queue.
+
+Port 0 of a queue bank is written by the ingress and port 1 is read by the frame builder. The builder reads only words whose write has completed in an earlier cycle, and the ingress never writes a word that is still unread, so a port-1 read never addresses the word that port 0 writes in the same cycle.
+
+Frame format
+------------
+
+A frame holds 512 words (16,384 bits, 8,192 couples). Before scrambling it contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - frame header: bits 31 to 24 are ``0xB8``, bits 23 to 16 the frame sequence number (modulo 256, counted from 0 after a core reset), bits 15 to 0 zero
+   * - 1 to 510
+     - fragments, then zero words as padding
+   * - 511
+     - CRC-32 of words 0 to 510
+
+A fragment is a fragment header word followed by its payload words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Fragment header field
+   * - 31
+     - start, set when the fragment carries the first word of its packet
+   * - 30
+     - end, set when the fragment carries the last word of its packet or closes an aborted packet
+   * - 29
+     - abort, set with end when the packet was cut short by a reset
+   * - 28 to 27
+     - class
+   * - 26 to 25
+     - valid bytes in the last word minus one, meaningful when end is set and abort is clear
+   * - 24 to 10
+     - zero
+   * - 9 to 0
+     - payload length in words, 0 to 509
+
+The CRC-32 uses the generator 0x04C11DB7 with the register preset to 0xFFFFFFFF. Each word is taken from bit 31 down to bit 0, the result is not reflected and is inverted before it is stored.
+
+The whole frame, header and CRC included, is then scrambled. The scrambler is the sequence of the polynomial 1 + x^14 + x^15, loaded with ``100101010000000`` (stage 1 to stage 15) at the first word of every frame. Each sequence bit is the exclusive OR of stages 14 and 15, which then enters stage 1 as the register shifts. Bit 31 of a word takes the first sequence bit and bit 0 the 32nd. Scrambled word ``n`` is stored at frame word address ``n``.
+
+Frame building
+--------------
+
+The builder fills a frame whenever the sequencer grants it a free buffer (see the mode sequencer below) and at least one class has a word queued or an abort to report. The frame is written in address order at one word per cycle with a running CRC, so each fragment header must be written with its final length and flags before its payload. The builder follows these rules:
+
+1. A fragment is opened for the highest-priority class (class 0 highest) that has a queued word or a pending abort.
+2. Its length is the smaller of the words of the current packet of that class already in the queue, counted up to the packet's end record if one exists, and the space left in the frame less one word for the fragment header.
+3. Start is set if no earlier fragment of the packet was written, and end if the fragment reaches the packet's end record. A pending abort whose words have all been sent is closed by a fragment of length 0 with end and abort set.
+4. The builder writes the fragment header and then its payload. Words that arrive during the fragment stay for the next fragment.
+5. The frame is closed when fewer than two words of fragment space remain, or when no class has a queued word or pending abort at the point where a fragment would be opened. Zero words are written up to word 510, then the CRC.
+
+A zero word where a fragment header is due marks the end of the fragments, so the receiver needs no length in the frame header. A packet can therefore be split over several fragments and frames, a frame can hold several fragments of one packet, and the builder never waits for a word that has not arrived. A frame takes 512 cycles to write plus the queue read latency.
+
+A frame is never abandoned once opened. The builder raises ``build_done`` after word 511 is written, and the sequencer then starts the circulation pre-pass.
+
+Turbo code
+----------
+
+Couple ``j`` (0 to 8,191) of a frame is the pair of scrambled bits ``(A_j, B_j)`` at bits ``31 - 2*(j mod 16)`` and ``30 - 2*(j mod 16)`` of frame word ``j div 16``.
+
+Both constituent encoders are the same 16-state recursive systematic duo-binary code with state ``(s1, s2, s3, s4)``. For input couple ``(A, B)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Equation
+   * - feedback
+     - f = A xor B xor s3 xor s4
+   * - next state
+     - s1' = f, s2' = s1 xor B, s3' = s2 xor B, s4' = s3
+   * - parity Y
+     - Y = f xor s1 xor s4
+   * - parity W
+     - W = f xor s2 xor s4
+
+The state sequence with no input has period 15. Because 8,192 mod 15 is 2, the circulation state is a fixed linear function of the state ``x`` that an encoding from the zero state reaches after 8,192 couples:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Circulation state bit
+     - Equation
+   * - s1
+     - x2 xor x3 xor x4
+   * - s2
+     - x1 xor x3
+   * - s3
+     - x2 xor x4
+   * - s4
+     - x1 xor x3 xor x4
+
+Encoder 1 takes couple ``j`` at step ``j``. Encoder 2 takes couple ``pi(j)`` at step ``j``, with A and B exchanged when ``j`` is odd. The interleaver is the almost regular permutation
+
+``pi(j) = (77 * j + Q(j mod 4)) mod 8192`` with ``Q = (1, 4121, 13, 4133)``.
+
+All four values of Q are 1 modulo 4 and 77 is odd, so pi is a permutation of the 8,192 couples. The reference model checks this exhaustively.
+
+The circulation pre-pass encodes the whole frame from the zero state in both encoders at one couple per cycle (port 0 natural order, port 1 interleaved order), then stores the two circulation states in the frame's descriptor. It takes 8,192 cycles plus the read pipeline. Transmission encodes again from the circulation states, and both encoders end every frame in their start states.
+
+Code rates and puncturing
+-------------------------
+
+Every couple gives its systematic bits A and B. The parity bits that are kept follow the code rate, and a couple's coded bits are sent in the order A, B, Y1, W1, Y2, W2 with the punctured ones left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rate code
+     - Rate
+     - Parity kept at step j
+     - Coded bits per frame
+   * - 0
+     - 1/3
+     - Y1, W1, Y2, W2
+     - 49,152
+   * - 1
+     - 1/2
+     - Y1, Y2
+     - 32,768
+   * - 2
+     - 2/3
+     - Y1 if j is even, Y2 if j is odd
+     - 24,576
+   * - 3
+     - 4/5
+     - Y1 if j mod 4 = 0, Y2 if j mod 4 = 2
+     - 20,480
+   * - 4
+     - 8/9
+     - Y1 if j mod 8 = 0, Y2 if j mod 8 = 4
+     - 18,432
+
+Rate codes 5 to 7 are reserved. A frame built with a reserved rate code is sent at rate code 4.
+
+Symbols
+-------
+
+The modulation and code (modcod) is a 5-bit value, modulation in bits 4 to 3 (0 QPSK, 1 8PSK, 2 16APSK, 3 reserved and sent as 16APSK) and rate code in bits 2 to 0. A QPSK symbol takes 2 coded bits, 8PSK 3 and 16APSK 4. Data symbol ``k`` of a frame takes coded bits ``m*k`` to ``m*k + m - 1`` of the frame's coded bit stream, where ``m`` is the bits per symbol. The first of them is ``b0``. Bits past the end of the stream are 0. A data symbol draws on one to three couples. Three occur at 16APSK with rate 4/5 and 8/9.
+
+Symbol components are signed 10-bit values. In every constellation ``b0`` set makes the in-phase value negative and ``b1`` set makes the quadrature value negative, and the other bits choose the point in the first quadrant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modulation
+     - Other bits
+     - First-quadrant point (I, Q)
+   * - QPSK
+     - none
+     - (181, 181)
+   * - 8PSK
+     - b2 = 0
+     - (237, 98)
+   * - 8PSK
+     - b2 = 1
+     - (98, 237)
+   * - 16APSK
+     - b2 b3 = 00
+     - (72, 72)
+   * - 16APSK
+     - b2 b3 = 01
+     - (280, 75)
+   * - 16APSK
+     - b2 b3 = 11
+     - (205, 205)
+   * - 16APSK
+     - b2 b3 = 10
+     - (75, 280)
+
+A physical-layer frame is a header of 16 QPSK symbols, the data symbols, and a pilot block of 16 symbols after every 1,024 data symbols except after the last. The header carries the 32 bits ``0xF5A0`` followed by ``{modcod, 000, not modcod, 111}``, two bits a symbol with the first bit as ``b0``, most significant bit first. The modcod is the descriptor's at the time the frame is sent. Pilot, dummy and ramp symbols are all (181, 181). The burst preamble is 32 QPSK symbols from the 64 bits ``0x1ACFFC1D5A3C96E1``, most significant bit first. An off symbol is (0, 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modcod
+     - Data symbols
+     - Pilot symbols
+     - Frame symbols
+     - Frame cycles
+   * - QPSK 1/3
+     - 24,576
+     - 368
+     - 24,960
+     - 99,840
+   * - QPSK 4/5
+     - 10,240
+     - 144
+     - 10,400
+     - 41,600
+   * - 8PSK 2/3
+     - 8,192
+     - 112
+     - 8,320
+     - 33,280
+   * - 16APSK 4/5
+     - 5,120
+     - 64
+     - 5,200
+     - 20,800
+   * - 16APSK 8/9
+     - 4,608
+     - 64
+     - 4,688
+     - 18,752
+
+The frame symbols are ``16 + D + 16 * floor((D - 1) / 1024)`` for ``D`` data symbols, with ``D = ceil(coded bits / m)``.
+
+A carrier starts with 8 ramp symbols and the 32 preamble symbols, then sends frames. In continuous mode dummy symbols fill every symbol time in which no frame is ready. A carrier ends with 8 ramp symbols, after which off symbols enter the delay line.
+
+Interpolator and output
+-----------------------
+
+Symbols enter a delay line of ``T`` symbols once every four cycles. The output sample ``m = 4k + p`` (phase ``p`` = 0 to 3, symbol ``k`` the newest in the delay line) is
+
+``y(m) = sum over t = 0 to T-1 of h(4t + p) * s(k - t)``
+
+for I and Q alike, with the signed 12-bit coefficients ``h(0)`` to ``h(4T - 1)`` of the working set. The port value is
+
+``v = saturate((y * g + 2^14) >> 15)``
+
+with an arithmetic shift and saturation to -2,047 and +2,047. The gain ``g`` is 64 while the carrier is on. For the sample at phase ``p`` of ramp symbol ``r`` (0 to 7) it is ``2 * (4r + p + 1)`` during the ramp up and ``62 - 2 * (4r + p)`` during the ramp down. ``dac_valid`` is high from the first sample of the first ramp-up symbol to the last sample of the last ramp-down symbol. Outside that window ``dac_i``, ``dac_q`` and ``dac_valid`` are 0.
+
+The coefficient set for a root-raised-cosine pulse of roll-off 0.20 with its peak at ``h(2T)`` is produced by the reference model. After a core reset both coefficient sets are zero, so the coefficients must be loaded and committed before the first carrier starts.
+
+Coefficients are written over the register ring into the staging set. Writing 1 to ``COEF_COMMIT`` requests a commit, which copies the whole staging set into the working set at the first symbol time at which the carrier is off and the delay line holds only off symbols. While a commit is pending, writes to the staging set are refused, and the request can be cancelled by writing 2 to ``COEF_COMMIT``. A set is therefore never split and never reshapes symbols already in the filter.
+
+Latency
+-------
+
+A data symbol's reads are issued at fixed offsets from its first read, whatever the modulation and code rate. Edge E0 is the core clock edge at which a frame-buffer bank samples the symbol's first read address. Edge E12 is the edge after which the first output sample that depends on that word is driven on ``dac_i`` and ``dac_q``. The latency is 12 cycles for every data symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register stage
+   * - E0
+     - bank samples the first couple's addresses, port 0 natural and port 1 interleaved (second couple at E1, third at E2)
+   * - E1
+     - 16:1 couple select of the first words, beside each bank
+   * - E2
+     - bank and frame select of the first couples
+   * - E3, E4
+     - couple and bank select of the second and third couples
+   * - E5
+     - both constituent encoders over all couples of the symbol, puncturing and bit gather
+   * - E6
+     - constellation point or header, pilot, preamble, dummy or ramp symbol, symbol enters the delay line
+   * - E7, E8
+     - products
+   * - E9, E10
+     - adder trees
+   * - E11
+     - ramp gain, rounding and saturation
+   * - E12
+     - sample register driving ``dac_i``, ``dac_q`` and ``dac_valid``
+
+The banks give read data after the falling edge of the cycle that follows E0, so the couple select gets half a period. The E1 registers must be placed at the bank's read pins.
+
+Mode sequencer
+--------------
+
+Symbol grid and superframe
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer counts symbol times from the hub's superframe start. The edge at which ``hub_sof`` is first sampled high is the start of superframe symbol 0. Symbol time ``n`` of that superframe is the edge ``4n`` cycles after it. The superframe counter runs from 0 to ``SF_LENGTH - 1`` and wraps, so the next superframe start is predicted from the last one and a slot at symbol 0 can be prepared before ``hub_sof`` arrives. Each ``hub_sof`` sets the counter to 0 again.
+
+While the carrier is off the symbol grid is re-phased to every ``hub_sof``, so symbol times fall exactly on the hub's phase. While the carrier is on the grid cannot move, and ``hub_sof`` sets the counter at the next grid point, up to 3 cycles late.
+
+Reference sample and launch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every carrier start is aimed at a symbol time, the commanded time ``T_cmd`` or a burst slot's start. The reference sample is the sample at the pulse peak of the first preamble symbol, which is sample ``2T`` of that symbol's response. It is driven at the port in the cycle that starts at the aimed symbol time. The first preamble symbol therefore enters the delay line ``6 + 2T`` cycles before the aimed time, the first ramp symbol ``38 + 2T`` cycles before it, and its reads (for data symbols, E0) six cycles earlier still. Symbols enter the delay line on the cycles ``-(6 + 2T) mod 4`` after a grid point. The offset of the reference sample from the aimed time is 0 when the grid is in phase with ``hub_sof`` and at most 3 cycles otherwise, against a bound of 4 cycles.
+
+Modes and commands
+~~~~~~~~~~~~~~~~~~
+
+The sequencer is in one of three modes: off after a core reset, continuous, or burst. A command on the ``hub_cmd_`` ports names the new mode (continuous or burst), the symbol time ``T_cmd`` (a superframe symbol, taken at its next occurrence) and, for burst mode, the modcod of the first burst. It is accepted, and answered with ``hub_cmd_ack``, if the target mode differs from the current one, no change is pending, and the notice is sufficient. Otherwise it is refused with ``hub_cmd_reject`` and nothing changes.
+
+The notice is the number of symbol times from the command to ``T_cmd``. The minimum notice is
+
+``N_min = max(N_rest + 8, 2200) + 12 + ceil(T / 2)``
+
+symbols, where ``N_rest`` is the number of symbols left in the frame or burst being sent (0 if none), 8 is the ramp down, 2,200 symbols cover one frame build and pre-pass (about 8,800 cycles) and the last term is the launch lead. A command with less notice is refused, because the new mode's first frame could not be ready or the old carrier could not end in time.
+
+Frame schedule
+~~~~~~~~~~~~~~
+
+Each frame buffer has a descriptor: its state (free, building, pre-pass, ready, sending), the modcod, the slot time for a burst, and the two circulation states. The descriptor is written when the build starts, from ``CONT_MODCOD`` in continuous mode or from the slot's plan entry in burst mode, and only the descriptor is read afterwards. A register write or a plan change therefore never alters a frame that is already built. Frames are sent in the order in which they were built.
+
+The sequencer grants the builder a free buffer whenever the mode is not off or a change is pending. In burst mode each build is assigned to the next enabled plan slot (after any already assigned) whose start is at least 2,200 symbols ahead, and a burst carries exactly one frame. A slot whose frame is not ready at its launch time is skipped, and the frame moves to the next enabled slot with that slot's descriptor. A slot whose launch falls while the carrier of an earlier burst is still on is skipped.
+
+A change at ``T_cmd`` is carried out as follows:
+
+1. From the command on, an old-mode frame is started only if it ends, with its ramp down, before the new carrier's first ramp symbol.
+2. The frame being sent always completes. A ready frame that cannot be sent before the change is carried into the new mode with a new descriptor (``CONT_MODCOD``, or the first burst's modcod and ``T_cmd``). Its contents and pre-pass do not depend on the modulation, so no frame is discarded and the buffers are flushed by transmission.
+3. In continuous mode dummy symbols fill the time until the ramp down, which ends exactly where the new carrier's ramp up begins. In burst mode the carrier is off between bursts.
+4. The new mode's first carrier is aimed at ``T_cmd``. Its first frame is the oldest ready frame. If no frame is ready, a burst is not sent, and a continuous carrier sends dummy symbols after its preamble until a frame is ready.
+
+The restart is a marker that travels down the pipeline with the first new-mode symbol, so every unit acts on the same symbol. ``hub_frame_start`` is asserted with the port sample of each frame's first header symbol, and ``hub_frame_modcod`` gives the modcod it is sent with.
+
+Register ring
+-------------
+
+Settings and coefficients load over an 8-bit daisy-chained ring on ``ring_clk``. The node forwards every byte with a fixed delay of six ring cycles. A packet is eight bytes, with ``ring_in_frame`` high on byte 0 only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - hop count. The node acts on the packet when it is 0 and forwards it decremented by one (0 becomes 255)
+   * - 1
+     - bit 7 set for a write, other bits 0
+   * - 2
+     - register address
+   * - 3, 4
+     - write data, high byte first
+   * - 5, 6
+     - read data, high byte first, replaced by the node that acts
+   * - 7
+     - status, replaced by the node that acts: bit 0 done, bit 1 refused
+
+The node passes the access to the core clock domain after byte 4 through a two-phase request and acknowledge handshake, with address and data held stable until the acknowledge returns. Reads return the same way. When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. A refused access changes no register. Bytes of a packet that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in its domain. A reset of one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets and every register. Resets the core side of the ingress FIFO and, through a synchronized copy, its axis side. The ingress discards the rest of every packet that was open on the stream, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` stays low and ring accesses are refused until the core is out of reset.
+   * - ``axis_rst_n``
+     - Resets the axis side of the ingress FIFO and, through a synchronized copy, its core side, so words in the FIFO are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` stays low until both sides are out of reset.
+   * - ``ring_rst_n``
+     - Resets the ring node and, through a synchronized copy, the core side of the handshake. A ring access in flight is lost and no register changes.
+
+The axis side keeps one open bit for each class, set by a packet's first word and cleared by its last. A core reset does not clear these bits, and discarding applies only to the classes whose bit is set. No port accepts a transfer while the logic behind it is in reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 12.5 ns
+     - 50 ns
+     - 0.375 ns
+     - 0.05 ns
+   * - ``axis_clk``
+     - 20 ns
+     - 50 ns
+     - 0.6 ns
+     - 0.05 ns
+   * - ``ring_clk``
+     - 50 ns
+     - 50 ns
+     - 1.5 ns
+     - 0.05 ns
+
+The three clocks are mutually asynchronous. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, every clock runs at 50 ns, the reset synchronizers are bypassed by ``test_mode`` and the clock gates are opened by ``scan_en``. Every flip-flop is a scan flip-flop, and eight chains never mix domains: six on ``core_clk``, one on ``axis_clk`` and one on ``ring_clk``. Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` behind ``rtx_clock_gate``.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ingress FIFO write pointer (Gray)
+     - core
+     - two-stage synchronizer
+   * - ingress FIFO read pointer (Gray)
+     - axis
+     - two-stage synchronizer
+   * - ingress FIFO words
+     - core
+     - qualified by the synchronized write pointer
+   * - ring request toggle
+     - core
+     - two-stage synchronizer
+   * - ring address and write data
+     - core
+     - qualified by the synchronized request
+   * - core acknowledge toggle
+     - ring
+     - two-stage synchronizer
+   * - core read data
+     - ring
+     - qualified by the synchronized acknowledge
+   * - each reset into another domain
+     - that domain
+     - reset synchronizer
+
+Every crossing has a maximum delay of one core period (12.5 ns) in the constraints.
+
+Floorplan
+---------
+
+The outline is an L, with a notch at the northeast corner about a third of the width and half of the height for the DAC interface and its reference. Starting utilization is the synthesized standard-cell area plus the macro area over the L-shaped core area. The outline is derived from 45% starting utilization at the first synthesis and fixed at RTL freeze. The die is the bounding box with the notch blocked for cells and routing, and the ``dac_`` pins stand on the notch's two edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - west arm, north half
+     - queue banks in a 2 by 2 group, port 0 facing the ingress
+   * - west edge, middle
+     - AXI4-Stream pins and the ingress
+   * - middle of the L
+     - frame builder and sequencer
+   * - south arm, middle
+     - frame-buffer banks in a 2 by 2 group, each with its couple-select registers at its read pins
+   * - between the frame-buffer group and the inner corner
+     - encoder, read mux, mapper
+   * - inner corner
+     - interpolator and output stage, ``dac_`` pins on both notch edges next to the corner, ``core_clk`` pin
+   * - south edge
+     - ``hub_`` pins toward the east, ``ring_`` and scan pins toward the west
+
+Macros keep 60 um channels between them and to the logic, sit on the routing grid, and carry soft placement blockages in the channels. The interpolator's region gets a lower placement density.
+
+Signals route on met1 to met4. The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps across every macro joined to its met4 supply pins, and the block's supply pins on met5. Static IR drop must stay within 3% of the supply on each rail, with each SRAM drawing 8 mW, at the workload's activity.
+
+``core_clk`` enters at the inner corner and feeds the register tree and the sixteen macro clock pins, balanced with the registers that capture their data. ``axis_clk`` and ``ring_clk`` have small local trees.
+
+Sign-off corners are ``ss_100C_1v60`` with maximum RC for setup and hold, ``ff_n40C_1v95`` with minimum RC for hold, and ``tt_025C_1v80`` for power, with 5% on-chip variation on cells and nets and 10% on the typical-only SRAM views.
