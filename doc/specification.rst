@@ -277,7 +277,7 @@ for I and Q alike, with the signed 12-bit coefficients ``h(0)`` to ``h(4T - 1)``
 
 with an arithmetic shift and saturation to -2,047 and +2,047. The gain ``g`` is 64 while the carrier is on. For the sample at phase ``p`` of ramp symbol ``r`` (0 to 7) it is ``2 * (4r + p + 1)`` during the ramp up and ``62 - 2 * (4r + p)`` during the ramp down. ``dac_valid`` is high from the first sample of the first ramp-up symbol to the last sample of the last ramp-down symbol. Outside that window ``dac_i``, ``dac_q`` and ``dac_valid`` are 0.
 
-The coefficient set for a root-raised-cosine pulse of roll-off 0.20 with its peak at ``h(2T)`` is produced by the reference model. After a core reset both coefficient sets are zero, so the coefficients must be loaded and committed before the first carrier starts.
+The coefficient set for a root-raised-cosine pulse of roll-off 0.20 with its peak at ``h(2T)`` is produced by the reference model. Coefficient ``h(n)`` is ``round(1900 * p((n - 2T) / 4) / p(0))`` in 12-bit two's complement, where ``p`` is the root-raised-cosine impulse response with time in symbol periods. After a core reset both coefficient sets are zero, so the coefficients must be loaded and committed before the first carrier starts.
 
 Coefficients are written over the register ring into the staging set. Writing 1 to ``COEF_COMMIT`` requests a commit, which copies the whole staging set into the working set at the first symbol time at which the carrier is off and the delay line holds only off symbols. While a commit is pending, writes to the staging set are refused, and the request can be cancelled by writing 2 to ``COEF_COMMIT``. A set is therefore never split and never reshapes symbols already in the filter.
 
