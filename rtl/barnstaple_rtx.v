@@ -1,5 +1,5 @@
 module barnstaple_rtx #(
-    parameter TAPS_PER_BRANCH = 8
+    parameter TAPS_PER_BRANCH = 6
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,
