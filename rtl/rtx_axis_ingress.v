@@ -65,8 +65,11 @@ module rtx_axis_ingress (
     reg        in_last;
     reg [1:0]  in_dest;
 
-    always @(posedge axis_clk or negedge axis_fifo_rst_n) begin
-        if (!axis_fifo_rst_n) begin
+    // A transfer taken at the port just before a FIFO reset must still reach the open
+    // bits, or a lost last word would discard the next packet, so these follow the
+    // stream reset alone.
+    always @(posedge axis_clk or negedge stream_rst_n) begin
+        if (!stream_rst_n) begin
             in_valid <= 1'b0;
             in_ready <= 1'b0;
         end else begin
@@ -84,25 +87,36 @@ module rtx_axis_ingress (
 
     reg  [3:0] open;
     reg  [3:0] discard;
+    reg  [3:0] open_next;
+    reg  [3:0] discard_next;
     wire in_accept;
     wire in_discard;
     wire fifo_write;
 
     assign in_accept = in_valid & in_ready;
     assign in_discard = discard[in_dest];
-    assign fifo_write = in_accept & ~in_discard;
+    assign fifo_write = in_accept & ~in_discard & axis_fifo_rst_n;
 
     // open and discard bits per class
+    always @(*) begin
+        open_next = open;
+        discard_next = discard;
+        if (in_accept) begin
+            open_next[in_dest] = ~in_last;
+            if (in_last)
+                discard_next[in_dest] = 1'b0;
+        end
+        if (!axis_fifo_rst_n)
+            discard_next = discard_next | open_next;
+    end
+
     always @(posedge axis_clk or negedge stream_rst_n) begin
         if (!stream_rst_n) begin
             open <= 4'b0;
             discard <= 4'b0;
-        end else if (!axis_fifo_rst_n) begin
-            discard <= discard | open;
-        end else if (in_accept) begin
-            open[in_dest] <= ~in_last;
-            if (in_last)
-                discard[in_dest] <= 1'b0;
+        end else begin
+            open <= open_next;
+            discard <= discard_next;
         end
     end
 

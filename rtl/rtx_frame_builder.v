@@ -192,6 +192,11 @@ module rtx_frame_builder (
     reg [31:0] issue_value;
     reg        issue_end;
     reg        issue_is_crc;
+    reg        delay_valid;
+    reg [8:0]  delay_address;
+    reg [31:0] delay_value;
+    reg        delay_end;
+    reg        delay_is_crc;
     reg        align_valid;
     reg [8:0]  align_address;
     reg [31:0] align_value;
@@ -201,10 +206,12 @@ module rtx_frame_builder (
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_valid <= 1'b0;
+            delay_valid <= 1'b0;
             align_valid <= 1'b0;
         end else begin
             issue_valid <= open_frame | ((state == STATE_FILL) & ~settle);
-            align_valid <= issue_valid;
+            delay_valid <= issue_valid;
+            align_valid <= delay_valid;
         end
     end
 
@@ -213,10 +220,14 @@ module rtx_frame_builder (
         issue_value <= open_frame ? {8'hb8, frame_number, 16'h0000} : (issue_fragment ? fragment_header : 32'h0);
         issue_end <= issue_fragment & fragment_end;
         issue_is_crc <= issue_crc;
-        align_address <= issue_address;
-        align_value <= issue_value;
-        align_end <= issue_end;
-        align_is_crc <= issue_is_crc;
+        delay_address <= issue_address;
+        delay_value <= issue_value;
+        delay_end <= issue_end;
+        delay_is_crc <= issue_is_crc;
+        align_address <= delay_address;
+        align_value <= delay_value;
+        align_end <= delay_end;
+        align_is_crc <= delay_is_crc;
     end
 
     // crc, scrambler and frame-buffer write

@@ -55,24 +55,53 @@ module rtx_queue (
     end
 
     // read return
+    // The group is too wide for the falling-edge data to cross it in half a period, so each
+    // bank's word is registered beside its read pins and the class select takes the next cycle.
     reg        read_valid_bank;
     reg [1:0]  read_class_bank;
+    reg        read_valid_word;
+    reg [1:0]  read_class_word;
     wire [31:0] bank_rdata [0:3];
+    wire [31:0] bank_word [0:3];
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid_bank <= 1'b0;
+            read_valid_word <= 1'b0;
             read_data_valid <= 1'b0;
         end else begin
             read_valid_bank <= read_valid;
-            read_data_valid <= read_valid_bank;
+            read_valid_word <= read_valid_bank;
+            read_data_valid <= read_valid_word;
         end
     end
 
     always @(posedge core_clk) begin
         read_class_bank <= read_class;
-        read_data <= bank_rdata[read_class_bank];
+        read_class_word <= read_class_bank;
+        read_data <= bank_word[read_class_word];
     end
+
+    genvar bank_index;
+    generate
+        for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_bank_word
+            wire       word_clk;
+            reg [31:0] word;
+
+            rtx_clock_gate u_word_gate (
+                .clk       (core_clk),
+                .enable    (read_valid_bank && read_class_bank == bank_index),
+                .scan_en   (scan_en),
+                .gated_clk (word_clk)
+            );
+
+            always @(posedge word_clk) begin
+                word <= bank_rdata[bank_index];
+            end
+
+            assign bank_word[bank_index] = word;
+        end
+    endgenerate
 
     // class queues
     wire [3:0] bank_write;

@@ -627,17 +627,23 @@ module rtx_sequencer #(
     wire        search_pick;
     wire [22:0] search_length = {3'b0, sf_active};
 
-    assign desc_needs[0] = (mode == MODE_BURST) && desc_burst[0] && !desc_assigned[0] && !desc_first[0] &&
+    // slots are searched in burst mode, and from off while a change to burst is pending
+    wire        search_mode = (mode == MODE_BURST) || (mode == MODE_OFF && change_pending && change_mode == MODE_BURST);
+
+    assign desc_needs[0] = search_mode && desc_burst[0] && !desc_assigned[0] && !desc_first[0] &&
                            (desc_state[0 +: 3] != FREE) && (desc_state[0 +: 3] != SENDING);
-    assign desc_needs[1] = (mode == MODE_BURST) && desc_burst[1] && !desc_assigned[1] && !desc_first[1] &&
+    assign desc_needs[1] = search_mode && desc_burst[1] && !desc_assigned[1] && !desc_first[1] &&
                            (desc_state[3 +: 3] != FREE) && (desc_state[3 +: 3] != SENDING);
     assign search_pick = desc_needs[next_send] ? next_send : !next_send;
     assign search_go = !search_active && symbol_issue && (desc_needs != 2'b00);
 
     // a new build needs 2200 symbols of notice, a moved frame four, and the younger frame waits for the older one
     wire [22:0] search_lower_base = desc_fresh[search_pick] ? SLOT_NOTICE : 23'd4;
-    wire [22:0] search_lower_order = {2'b0, desc_wait[(next_send)*21 +: 21]} + 23'd1;
-    wire        search_ordered = (search_pick != next_send) && desc_assigned[next_send];
+    // behind the first burst of a pending change, a slot must come after the change's launch
+    wire        order_first = desc_first[next_send] && change_pending;
+    wire [22:0] search_lower_order = order_first ? {2'b0, change_wait} + 23'd1 :
+                                     {2'b0, desc_wait[(next_send)*21 +: 21]} + 23'd1;
+    wire        search_ordered = (search_pick != next_send) && (desc_assigned[next_send] || order_first);
     wire [22:0] search_lower_next = (search_ordered && search_lower_order > search_lower_base) ?
                                     search_lower_order : search_lower_base;
     wire        search_below1 = $signed(search_value[68:46]) < $signed(search_lower);
@@ -766,14 +772,18 @@ module rtx_sequencer #(
                 // descriptor contents
                 if (build_start && next_build == d[0]) begin
                     desc_burst[d] <= build_mode_burst;
-                    desc_first[d] <= build_mode_burst && (mode == MODE_OFF);
+                    desc_first[d] <= build_mode_burst && (mode == MODE_OFF) && !desc_first[!d[0]];
                     desc_fresh[d] <= 1'b1;
                     desc_assigned[d] <= 1'b0;
                     desc_modcod[(d)*5 +: 5] <= (mode == MODE_OFF && build_mode_burst) ? change_modcod : cont_modcod;
                 end else if (symbol_load && launch_change) begin
+                    // a frame built for a plan slot behind the first burst keeps its slot and descriptor
                     desc_first[d] <= 1'b0;
                     desc_fresh[d] <= 1'b0;
-                    desc_assigned[d] <= 1'b0;
+                    desc_assigned[d] <= desc_assigned[d] && desc_burst[d] && (change_mode == MODE_BURST) &&
+                                        !(launch_burst && next_send == d[0]);
+                    if (desc_wait[(d)*21 +: 21] != 21'd0)
+                        desc_wait[(d)*21 +: 21] <= desc_wait[(d)*21 +: 21] - 21'd1;
                     desc_burst[d] <= (change_mode == MODE_BURST);
                     if (launch_burst && next_send == d[0])
                         desc_modcod[(d)*5 +: 5] <= change_modcod;
