@@ -1,0 +1,77 @@
+DESIGN := barnstaple_rtx
+RTL_DIR ?= rtl
+CONSTRAINTS_DIR ?= constraints
+BUILD_DIR ?= build/$(DESIGN)
+KIT_DIR ?= build/kit
+export RTL_DIR CONSTRAINTS_DIR BUILD_DIR KIT_DIR
+
+OPENROAD ?= openroad
+YOSYS ?= yosys
+OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads 8
+STAGE = tools/stage.sh
+LOGS = $(BUILD_DIR)/logs
+
+RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
+FUNC_SDC = $(CONSTRAINTS_DIR)/$(DESIGN).func.sdc
+SHIFT_SDC = $(CONSTRAINTS_DIR)/$(DESIGN).shift.sdc
+SRAM_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_INPUTS = tools/kit.sh $(sort $(wildcard $(SRAM_SOURCE)/*/*.lef $(SRAM_SOURCE)/*/*.lib $(SRAM_SOURCE)/*/*.gds $(SRAM_SOURCE)/*/*.v $(SRAM_SOURCE)/*/*.spice))
+OPENROAD_INPUTS = flow/settings.tcl flow/load.tcl $(KIT_DIR)/kit.stamp
+TIMING_INPUTS = $(OPENROAD_INPUTS) flow/rc.tcl flow/report.tcl $(FUNC_SDC)
+
+.PHONY: kit synth floorplan pdn gpl place cts grt route finish handoff ci-flow clean
+
+kit:
+	@$(STAGE) $(KIT_DIR)/kit.stamp $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT_INPUTS) -- \
+	    tools/kit.sh $(KIT_DIR)
+
+synth: kit
+	@mkdir -p $(LOGS)
+	$(STAGE) $(BUILD_DIR)/synth.stamp $(BUILD_DIR)/synth.v flow/synth.tcl flow/settings.tcl $(KIT_DIR)/kit.stamp $(RTL) -- \
+	    sh -c '$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }'
+
+floorplan: synth
+	$(STAGE) $(BUILD_DIR)/floorplan.stamp $(BUILD_DIR)/2_floorplan.odb flow/floorplan.tcl $(OPENROAD_INPUTS) $(FUNC_SDC) $(BUILD_DIR)/synth.v -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/2_floorplan.log flow/floorplan.tcl
+
+pdn: floorplan
+	$(STAGE) $(BUILD_DIR)/pdn.stamp $(BUILD_DIR)/2_pdn.odb flow/pdn.tcl $(OPENROAD_INPUTS) $(BUILD_DIR)/2_floorplan.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/2_pdn.log flow/pdn.tcl
+
+gpl: pdn
+	$(STAGE) $(BUILD_DIR)/gpl.stamp $(BUILD_DIR)/3_gpl.odb flow/global_place.tcl flow/scan.tcl $(TIMING_INPUTS) $(BUILD_DIR)/2_pdn.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/3_gpl.log flow/global_place.tcl
+
+place: gpl
+	$(STAGE) $(BUILD_DIR)/place.stamp $(BUILD_DIR)/3_place.odb flow/place.tcl $(TIMING_INPUTS) $(BUILD_DIR)/3_gpl.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/3_place.log flow/place.tcl
+
+cts: place
+	$(STAGE) $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/3_place.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl
+
+grt: cts
+	$(STAGE) $(BUILD_DIR)/grt.stamp $(BUILD_DIR)/5_grt.odb flow/global_route.tcl flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/4_cts.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/5_grt.log flow/global_route.tcl
+
+route: grt
+	$(STAGE) $(BUILD_DIR)/route.stamp $(BUILD_DIR)/5_route.odb flow/route.tcl $(TIMING_INPUTS) $(BUILD_DIR)/5_grt.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/5_route.log flow/route.tcl
+
+finish: route
+	$(STAGE) $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/final.gds flow/finish.tcl tools/gds.py $(TIMING_INPUTS) $(BUILD_DIR)/5_route.odb -- \
+	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/6_finish.log flow/finish.tcl && \
+	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/6_gds.log 2>&1'
+
+handoff: finish
+	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl $(TIMING_INPUTS) $(BUILD_DIR)/final.odb -- \
+	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	        HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; done'
+
+ci-flow: gpl
+
+clean:
+	rm -rf $(BUILD_DIR) $(KIT_DIR)
+
+include flow/project.mk
+-include flow/checks.mk

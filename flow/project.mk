@@ -1,0 +1,40 @@
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_OUT = build/signoff
+CI_LOG = build/ci
+
+.PHONY: ci ci-model ci-function ci-placed ci-early ci-floorplan signoff
+
+# continuous integration: model, testbench and mutants, then the flow through global placement
+ci:
+	@mkdir -p $(CI_LOG)
+	@passed=0; failed=0; \
+	for step in ci-model ci-function ci-placed ci-early ci-floorplan; do \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
+	        echo "PASS  $$step"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL  $$step"; tail -25 $(CI_LOG)/$$step.log; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-placed: ci-flow
+	$(OPENROAD) -no_init -exit tools/check_placed.tcl
+
+ci-early: ci-flow
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_gpl.odb --out $(SIGNOFF_OUT)/ci-early
+
+ci-floorplan: ci-flow
+	python3 tools/check_floorplan.py --layout $(BUILD_DIR)/3_gpl.odb
+
+# the whole sign-off from a clean checkout: every stage to GDS and hand-off, the command, and the own scripts
+signoff: handoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+	python3 tools/check_floorplan.py --layout $(BUILD_DIR)/final.odb
