@@ -1,9 +1,12 @@
 include = "signoff/barnstaple_rtx.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/barnstaple_rtx/final"
+
 [files]
 synth = "build/barnstaple_rtx/synth.v"
-odb = "build/barnstaple_rtx/final.odb"
+odb = "$layout.odb"
 gds = "build/barnstaple_rtx/final.gds"
 
 [[mode]]
@@ -27,3 +30,49 @@ reason = "scan flip-flops are swapped in and the eight chains are stitched by th
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tkeep[0]"]
+reason = "the valid byte count of a last word is the position of the highest set tkeep bit plus one, so bit 0 never changes it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.read_binary[3]_reg", "u_ingress.read_gray[*]_reg", "u_ingress.write_binary[3]_reg", "u_ingress.write_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer; bit 3 of the binary count is merged with the equal Gray bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle_reg", "u_registers.ack_toggle_reg"]
+reason = "two-phase request and acknowledge toggles of the register ring handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.entry_word[*][*]_reg"]
+reason = "FIFO words, read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write_reg", "u_ring.request_address[*]_reg", "u_ring.request_data[*]_reg"]
+reason = "ring access held stable from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_data[*]_reg", "u_registers.ack_refused_reg"]
+reason = "read data and refusal held stable from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axis_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through a reset synchronizer in every domain it reaches"
+
+[[timing.macro_pin]]
+name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask pins that no standard cell can drive; these pins are held to the SDC's 0.5 ns limit instead"
+
+[[fault]]
+name = "plant_512x32"
+build = "sh tests/faults/plant_512x32.sh"
+command = "python3 tools/check_floorplan.py --layout $layout.odb"
+says = "512x32 instances in"
