@@ -345,7 +345,7 @@ Frame schedule
 
 Each frame buffer has a descriptor: its state (free, building, pre-pass, ready, sending), the modcod, the slot time for a burst, and the two circulation states. The descriptor is written when the build starts, from ``CONT_MODCOD`` in continuous mode or from the slot's plan entry in burst mode, and only the descriptor is read afterwards. A register write or a plan change therefore never alters a frame that is already built. Frames are sent in the order in which they were built.
 
-The sequencer grants the builder a free buffer whenever the mode is not off or a change is pending. In burst mode each build is assigned to the next enabled plan slot (after any already assigned) whose start is at least 2,200 symbols ahead, and a burst carries exactly one frame. A slot whose frame is not ready at its launch time is skipped, and the frame moves to the next enabled slot with that slot's descriptor. A slot whose launch falls while the carrier of an earlier burst is still on is skipped.
+The sequencer grants the builder a free buffer whenever the mode is not off or a change is pending. In burst mode each build is assigned to the next enabled plan slot (after any already assigned) whose start is at least 2,200 symbols ahead, and a burst carries exactly one frame. While the mode is off and a change to burst is pending, the first frame built is the first burst's, and a later build is assigned when it starts to the next enabled slot after the first burst's launch, as in burst mode. A slot whose frame is not ready at its launch time is skipped, and the frame moves to the next enabled slot with that slot's descriptor. A slot whose launch falls while the carrier of an earlier burst is still on is skipped.
 
 A change at ``T_cmd`` is carried out as follows:
 
