@@ -73,6 +73,6 @@ reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask 
 
 [[fault]]
 name = "plant_512x32"
-build = "sh tests/faults/plant_512x32.sh"
-command = "python3 tools/check_floorplan.py --layout $layout.odb"
+build = "sh tests/faults/plant_512x32.sh build/barnstaple_rtx/synth.v build/checks/faults/synth_512x32.v"
+command = "python3 tools/check_floorplan.py --layout $layout.odb --also build/checks/faults/synth_512x32.v"
 says = "512x32 instances in"

@@ -217,14 +217,23 @@ def parse_net(statement, scale, special, path):
 
 def odb_to_def(odb, folder):
     target = os.path.join(folder, "placed.def")
+    core_file = os.path.join(folder, "core.txt")
     script = os.path.join(folder, "write_def.tcl")
     with open(script, "w") as handle:
-        handle.write(f"read_db {{{odb}}}\nwrite_def {{{target}}}\n")
-    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
-                            capture_output=True, text=True, timeout=40)
-    if result.returncode != 0 or not os.path.isfile(target):
+        handle.write(f"read_db {{{odb}}}\nwrite_def {{{target}}}\n"
+                     "set core [[ord::get_db_block] getCoreArea]\n"
+                     f"set handle [open {{{core_file}}} w]\n"
+                     "puts $handle \"[$core xMin] [$core yMin] [$core xMax] [$core yMax]\"\n"
+                     "close $handle\n")
+    print(f"openroad: read_db {odb}, write_def, core area")
+    result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script],
+                            capture_output=True, text=True, timeout=60)
+    if result.returncode != 0 or not os.path.isfile(target) or not os.path.isfile(core_file):
         raise Failure(f"openroad could not write a DEF from {odb}: {result.stderr.strip()[-200:]}")
-    return target
+    values = open(core_file).read().split()
+    if len(values) != 4:
+        raise Failure(f"openroad gave no core area for {odb}")
+    return target, tuple(int(value) for value in values)
 
 
 # geometry
@@ -384,7 +393,23 @@ def check_notch(table, design, notch, macros):
               f"blocked on {BLOCKED_LAYERS[0]}-{BLOCKED_LAYERS[-1]} and for cells, no cell or wire inside")
 
 
-def check_utilization(table, design, notch, macros, netlist, site_width, row_height):
+def row_box(row, site_width, row_height):
+    x, y, columns, lines, step_x, step_y = row
+    return (x, y, x + (columns * step_x if columns > 1 else site_width), y + (lines * step_y if lines > 1 else row_height))
+
+
+def core_box(design, core_units, site_width, row_height):
+    if core_units:
+        return tuple(value / design["scale"] for value in core_units), "core area"
+    # a DEF carries no core area, and the rows at the core's edges survive the cuts around the macros
+    if not design["rows"]:
+        raise Failure("the DEF has no rows to bound the core")
+    boxes = [row_box(row, site_width, row_height) for row in design["rows"]]
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes)), "row bounding box"
+
+
+def check_utilization(table, design, notch, macros, netlist, core_units, site_width, row_height):
     if not os.path.isfile(netlist):
         raise Failure(f"no netlist {netlist}")
     text = open(netlist).read()
@@ -405,18 +430,20 @@ def check_utilization(table, design, notch, macros, netlist, site_width, row_hei
         count += 1
     if not count:
         raise Failure(f"{netlist}: no cell instances")
-    core = 0.0
-    for x, y, columns, lines, step_x, step_y in design["rows"]:
-        width = columns * step_x if columns > 1 else site_width
-        height = lines * step_y if lines > 1 else row_height
-        rect = (x, y, x + width, y + height)
-        core += area(rect) - area(intersection(rect, notch))
-    if core <= 0:
-        raise Failure("the DEF has no rows outside the notch")
-    utilization = (cell_area + macro_area) / core
+
+    # The tap step removes the rows under the macros and their halos, so the core is taken
+    # as its bounding box less the notch, and the notch as the blocked corner clipped to it.
+    core, source = core_box(design, core_units, site_width, row_height)
+    if area(core) <= 0:
+        raise Failure(f"empty core {core}")
+    l_area = area(core) - area(intersection(core, notch))
+    utilization = (cell_area + macro_area) / l_area
+    row_area = sum(area(row_box(row, site_width, row_height)) for row in design["rows"])
     passed = abs(utilization - START_UTILIZATION) <= UTILIZATION_DRIFT
     table.add("utilization on the L", passed,
-              f"{utilization:.1%} ({cell_area:.0f} um2 cells + {macro_area:.0f} um2 macros over {core:.0f} um2 of rows), target {START_UTILIZATION:.0%} +- {UTILIZATION_DRIFT:.0%}")
+              f"{utilization:.1%} ({cell_area:.0f} um2 cells + {macro_area:.0f} um2 macros over {l_area:.0f} um2, "
+              f"{source} {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um less the notch), "
+              f"target {START_UTILIZATION:.0%} +- {UTILIZATION_DRIFT:.0%}, rows cover {row_area:.0f} um2")
 
 
 def check_macros(table, design, notch, macros, macro_grid, macro_top_offset):
@@ -632,11 +659,13 @@ def check_scan(table, design, macros):
         pins = [name for name, pin in macros[masters[inst]]["pins"].items() if pin["direction"] == "INPUT"]
         return pins[0] if len(pins) == 1 else None
 
+    # A boundary flop in mid-chain also drives its own output port, so only scan_out ports end a chain.
     def next_stages(net, seen):
         found = []
         for inst, pin in loads.get(net, []):
             if inst == "PIN":
-                found.append(("PIN", pin))
+                if pin.startswith("scan_out["):
+                    found.append(("PIN", pin))
             elif pin == "SCD":
                 found.append((inst, pin))
             elif passing(masters[inst]) and inst not in seen:
@@ -742,7 +771,7 @@ def check_scan(table, design, macros):
 
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan targets of the placed block")
-    parser.add_argument("--layout", default=f"build/{DESIGN}/placed.odb", help="placed design, .odb or .def")
+    parser.add_argument("--layout", default=f"build/{DESIGN}/final.odb", help="placed design, .odb or .def")
     parser.add_argument("--netlist", default=f"build/{DESIGN}/synth.v", help="synthesized netlist for the starting utilization")
     parser.add_argument("--also", nargs="*", default=[], help="further netlists and DEFs searched for the 512x32 macro")
     parser.add_argument("--settings", default="flow/settings.tcl")
@@ -758,7 +787,11 @@ def main():
             layout = options.layout
             if not os.path.isfile(layout):
                 raise Failure(f"no layout {layout}")
-            def_path = odb_to_def(os.path.abspath(layout), folder) if layout.endswith(".odb") else layout
+            if layout.endswith(".odb"):
+                def_path, core_units = odb_to_def(os.path.abspath(layout), folder)
+            else:
+                def_path, core_units = layout, None
+            print(f"read: layout {layout}, netlist {options.netlist}, settings {options.settings}")
             check_withdrawn(table, [options.netlist] + [path for path in options.also if not path.endswith(".def")],
                             [def_path] + [path for path in options.also if path.endswith(".def")])
             grid = check_settings(table, options.settings)
@@ -767,9 +800,8 @@ def main():
             notch = find_notch(design)
             check_outline(table, design, notch)
             check_notch(table, design, notch, macros)
-            site_width = float(grid["site_width"])
-            row_height = float(grid["row_height"])
-            check_utilization(table, design, notch, macros, options.netlist, site_width, row_height)
+            check_utilization(table, design, notch, macros, options.netlist, core_units,
+                              float(grid["site_width"]), float(grid["row_height"]))
             queues = check_macros(table, design, notch, macros, float(grid["macro_grid"]), float(grid["macro_top_offset"]))
             axis = check_pins(table, design, notch)
             check_orientation(table, design, queues, axis, macros)

@@ -1,0 +1,74 @@
+CHECK_DATABASE ?= $(BUILD_DIR)/final.odb
+CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
+CHECK_PRE_TREE_DATABASE ?= $(BUILD_DIR)/3_place.odb
+CHECKS_DIR ?= build/checks
+CHECK_PYTHON ?= python3
+CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 3
+SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+
+.PHONY: checks check-floorplan check-scan check-fourstate check-clocks \
+    check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree
+
+checks: check-floorplan check-scan check-fourstate check-clocks
+
+check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree
+
+check-floorplan:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PYTHON) tools/check_floorplan.py --layout $(CHECK_DATABASE) --netlist $(CHECK_NETLIST) > $(CHECKS_DIR)/floorplan.txt 2>&1; \
+	    status=$$?; cat $(CHECKS_DIR)/floorplan.txt; exit $$status
+
+check-scan:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PYTHON) tools/scan_shift.py $(CHECK_DATABASE) --work $(CHECKS_DIR)/scan > $(CHECKS_DIR)/scan.txt 2>&1; \
+	    status=$$?; cat $(CHECKS_DIR)/scan.txt; exit $$status
+
+check-fourstate:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PYTHON) tools/four_state.py $(CHECK_NETLIST) --sram-model $(SRAM_MODEL) --work $(CHECKS_DIR)/four_state \
+	    > $(CHECKS_DIR)/four_state.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/four_state.txt; exit $$status
+
+check-clocks:
+	@mkdir -p $(CHECKS_DIR)
+	@CLOCK_DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) tools/clock_report.tcl > $(CHECKS_DIR)/clocks.log 2>&1; \
+	    status=$$?; grep -v STA-1140 $(CHECKS_DIR)/clocks.log > $(CHECKS_DIR)/clocks.txt; \
+	    cat $(CHECKS_DIR)/clocks.txt; exit $$status
+
+# Each fault target passes only when its check fails on the planted fault, on the row that the fault targets.
+fault-512x32:
+	@sh tests/faults/plant_512x32.sh $(CHECK_NETLIST) $(CHECKS_DIR)/faults/synth_512x32.v
+	@if $(CHECK_PYTHON) tools/check_floorplan.py --layout $(CHECK_DATABASE) --netlist $(CHECKS_DIR)/faults/synth_512x32.v \
+	    > $(CHECKS_DIR)/faults/floorplan_512x32.txt 2>&1; then cat $(CHECKS_DIR)/faults/floorplan_512x32.txt; \
+	    echo "fault-512x32: the floorplan check passed the planted 512x32 macro"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/floorplan_512x32.txt
+	@grep -q '^no 512x32 macro  *FAIL' $(CHECKS_DIR)/faults/floorplan_512x32.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/floorplan_512x32.txt)" = "FLOORPLAN FAIL"
+
+fault-break-chain:
+	@sh tests/faults/break_chain.sh $(CHECK_DATABASE) $(CHECKS_DIR)/faults/break_chain.v
+	@if $(CHECK_PYTHON) tools/scan_shift.py $(CHECK_DATABASE) --netlist $(CHECKS_DIR)/faults/break_chain.v \
+	    --work $(CHECKS_DIR)/faults/scan > $(CHECKS_DIR)/faults/scan_break_chain.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/scan_break_chain.txt; echo "fault-break-chain: the scan check passed a broken chain"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/scan_break_chain.txt
+	@grep -q '^scan_in\[2\] .* FAIL ' $(CHECKS_DIR)/faults/scan_break_chain.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/scan_break_chain.txt)" = "SCAN FAIL"
+
+fault-tied-reset:
+	@sh tests/faults/tie_off_reset.sh $(CHECK_NETLIST) $(CHECKS_DIR)/faults/synth_tied_reset.v
+	@if $(CHECK_PYTHON) tools/four_state.py $(CHECKS_DIR)/faults/synth_tied_reset.v --sram-model $(SRAM_MODEL) \
+	    --work $(CHECKS_DIR)/faults/four_state > $(CHECKS_DIR)/faults/four_state_tied_reset.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/four_state_tied_reset.txt; echo "fault-tied-reset: the four-state check passed a tied-off reset"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/four_state_tied_reset.txt
+	@grep -q '^hub_mode  *control  FAIL ' $(CHECKS_DIR)/faults/four_state_tied_reset.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/four_state_tied_reset.txt)" = "FOURSTATE FAIL"
+
+# The database before the clock tree stands in for a clock without a tree.
+fault-no-tree:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if CLOCK_DATABASE=$(CHECK_PRE_TREE_DATABASE) $(CHECK_OPENROAD) tools/clock_report.tcl \
+	    > $(CHECKS_DIR)/faults/clocks_no_tree.log 2>&1; then tail -20 $(CHECKS_DIR)/faults/clocks_no_tree.log; \
+	    echo "fault-no-tree: the clock report passed a database without a tree"; exit 1; fi
+	@grep -v STA-1140 $(CHECKS_DIR)/faults/clocks_no_tree.log > $(CHECKS_DIR)/faults/clocks_no_tree.txt
+	@cat $(CHECKS_DIR)/faults/clocks_no_tree.txt
+	@grep -q '^clock_report: core_clk has no tree' $(CHECKS_DIR)/faults/clocks_no_tree.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/clocks_no_tree.txt)" = "CLOCKS FAIL"

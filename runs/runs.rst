@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is the flow's own report at ``ss_100C_1v60`` (setup) and ``ff_n40C_1v95`` (hold) with the func constraints, 5% derates and 10% on the SRAM views, on estimated parasitics before routing. Area is the standard-cell area after the stage, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+     - Record
+   * - ``398c06a``, 8 taps
+     - placement
+     - -0.663
+     - -1.870
+     - 0.041
+     - not run
+     - not run
+     - 467,100
+     - 01_trial_synthesis.rst
+   * - ``d256df8``, 6 taps
+     - clock tree, global route stopped in repair
+     - -0.293 (place), +0.011 (tree), -2.07 (global route repair)
+     - -1.844 (place), 0 (tree)
+     - 0.048
+     - 0
+     - not run
+     - not recorded
+     - 02_placement.rst
+   * - ``956d9a3``
+     - placement
+     - +0.759
+     - 0
+     - 0.044
+     - not run
+     - not run
+     - 418,100
+     - 02_placement.rst
