@@ -218,6 +218,7 @@ module barnstaple_rtx_tb;
   bit partial_open [4] = '{default: 0};
   int delivered_count = 0;
   int aborted_count = 0;
+  int empty_aborts = 0;
 
   // figures
   int max_latency = -1;
@@ -346,6 +347,8 @@ module barnstaple_rtx_tb;
         fail($sformatf("frame %0d fragment header %h has abort without end", id, header));
       if (length == 0 && !header[29])
         fail($sformatf("frame %0d empty fragment %h without abort", id, header));
+      if (length == 0 && header[29])
+        empty_aborts++;
       if (position + 1 + length > 511) begin
         fail($sformatf("frame %0d fragment at word %0d of %0d words overruns the frame", id, position, length));
         return;
@@ -579,9 +582,14 @@ module barnstaple_rtx_tb;
   bit [7:0] ring_seen_data [MAX_RING_CYCLES];
   bit ring_seen_frame [MAX_RING_CYCLES];
   longint ring_cycle = 0;
+  bit ring_frame_in_reset = 0;
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    if (judge_from >= 0 && !ring_rst_n && ring_out_frame && !ring_frame_in_reset) begin
+      fail("ring_out_frame high while the ring node is in reset");
+      ring_frame_in_reset = 1;
+    end
     if (ring_cycle >= 1 && ring_cycle < MAX_RING_CYCLES) begin
       ring_seen_data[ring_cycle - 1] = ring_out_data;
       ring_seen_frame[ring_cycle - 1] = ring_out_frame;
@@ -1726,8 +1734,11 @@ module barnstaple_rtx_tb;
     ring_write(8'h43, 16'(set_b[3]) & 16'h0FFF);
     commit(id_b);
     ring_check(8'h06, 16'h0001, "COEF_COMMIT while pending");
+    // a refused write is the last ring access before the copy, and must stay refused after it
+    ring_write(8'h43, 16'(set_b[3] ^ 12'h0F0) & 16'h0FFF, 1);
     wait_carrier(0, 30000);
     wait_cycles(4 * taps + 200);
+    ring_check(8'h43, 16'(set_b[3]), "COEF(3) after a write refused before the commit");
     ring_check(8'h06, 16'h0000, "COEF_COMMIT after the carrier-off gap");
     // a cancelled set must never reach the filter
     wait_carrier(1, 3000);
@@ -1746,6 +1757,9 @@ module barnstaple_rtx_tb;
     bit [15:0] value;
     bit [7:0] status;
     bit lost;
+    longint deadline;
+    int empty_before;
+    bit frame_seen;
     bring_up(1);
     source_interleave = 1;
     // stream reset with a packet open and part of it queued
@@ -1761,6 +1775,30 @@ module barnstaple_rtx_tb;
     expect_next_frames(MAX_FRAMES, 5'h14);
     wait_started(1, 20000);
     wait_cycles(1000);
+
+    // stream reset after every queued word of the open packet was sent
+    source_interleave = 0;
+    cut = new_packet(1, 200, 2);
+    deadline = rtx_tb_probe::cycle + 80000;
+    while (packet_accepted[cut] < 48 && rtx_tb_probe::cycle < deadline)
+      @(posedge axis_clk);
+    source_pause = 1;
+    while (!(partial_open[1] && partial[1].size() == packet_accepted[cut]) && rtx_tb_probe::cycle < deadline)
+      wait_cycles(16);
+    if (!partial_open[1] || partial[1].size() != packet_accepted[cut])
+      fail($sformatf("%0d of the %0d accepted words of the open packet reached a frame", partial[1].size(),
+                     packet_accepted[cut]));
+    empty_before = empty_aborts;
+    axis_reset(6);
+    note("axis reset with the open packet fully sent");
+    source_pause = 0;
+    source_interleave = 1;
+    deadline = rtx_tb_probe::cycle + 40000;
+    while (empty_aborts == empty_before && rtx_tb_probe::cycle < deadline)
+      wait_cycles(16);
+    if (empty_aborts == empty_before)
+      fail("no fragment of length 0 closed the packet cut after all of its words were sent");
+
     // ring reset with a write in flight
     fork
       begin
@@ -1796,6 +1834,26 @@ module barnstaple_rtx_tb;
       fail("a ring packet sent during the ring reset came out");
     repeat (8) @(posedge ring_clk);
     ring_check(8'h02, 16'h0014, "CONT_MODCOD after a write during the ring reset");
+
+    // ring reset while byte 0 of a packet leaves the node
+    fork
+      ring_access(0, 8'h02, 0, 0, value, status, lost, 1);
+      begin
+        frame_seen = 0;
+        for (int n = 0; n < 30 && !frame_seen; n++) begin
+          @(posedge ring_clk);
+          #0.1;
+          frame_seen = ring_out_frame;
+        end
+        if (!frame_seen)
+          fail("ring_out_frame did not rise for the packet cut by the ring reset");
+        ring_rst_n = 0;
+        repeat (4) @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+    join
+    repeat (8) @(posedge ring_clk);
+    ring_check(8'h02, 16'h0014, "CONT_MODCOD after a ring reset at byte 0");
     // core reset with class 0 open and the other classes between packets
     source_hold[1] = 1;
     source_hold[2] = 1;
@@ -1829,7 +1887,42 @@ module barnstaple_rtx_tb;
     longint aim;
     int pause_packet;
     int pause_frames;
+    longint deadline;
+    longint stall_mark;
     bring_up(1);
+
+    // ingress FIFO full at every write-pointer position, with the mode off
+    // Eight one-word packets use up the end records of class 0, so the last word of the next class 0
+    // packet waits and class 1 words fill the FIFO. A core reset before each round puts the pointers at 0.
+    source_interleave = 0;
+    for (int position = 1; position <= 8; position++) begin
+      core_reset(24);
+      wait_cycles(40);
+      for (int n = 0; n < 8; n++)
+        void'(new_packet(0, 1, 1 + n % 4));
+      void'(new_packet(0, position, 4));
+      void'(new_packet(1, 12, 2));
+      stall_mark = stalled_cycles;
+      deadline = rtx_tb_probe::cycle + 4000;
+      while (stalled_cycles < stall_mark + 16 && rtx_tb_probe::cycle < deadline)
+        wait_cycles(4);
+      if (stalled_cycles < stall_mark + 16)
+        fail($sformatf("the ingress FIFO did not fill behind a %0d-word packet held by its end record", position));
+      send_sof(rtx_tb_probe::cycle + 4);
+      wait_cycles(40);
+      command(1, 0, 0, 0, 1, -1, aim);
+      deadline = rtx_tb_probe::cycle + 8000;
+      while ((packets_outstanding() > 0 || write_index != 0) && rtx_tb_probe::cycle < deadline)
+        wait_cycles(16);
+      if (packets_outstanding() > 0)
+        fail($sformatf("%0d packets missing after the FIFO filled behind a %0d-word packet", packets_outstanding(),
+                       position));
+    end
+    core_reset(24);
+    wait_cycles(40);
+    load_and_commit(coef_file);
+    stall_mark = stalled_cycles;
+
     start_continuous(5'h14, aim);
     expect_next_frames(MAX_FRAMES, 5'h14);
     // 1,500-byte packets alone, one class after another
@@ -1858,8 +1951,8 @@ module barnstaple_rtx_tb;
       fail("the frame closed during the pause was not sent");
     source_pause = 0;
     drain(120000);
-    note($sformatf("%0d stream cycles stalled by full queues", stalled_cycles));
-    if (stalled_cycles == 0)
+    note($sformatf("%0d stream cycles stalled by full queues", stalled_cycles - stall_mark));
+    if (stalled_cycles == stall_mark)
       fail("the stream was never held back");
     finish_run();
   endtask
@@ -1869,6 +1962,9 @@ module barnstaple_rtx_tb;
     bit [7:0] status;
     bit lost;
     bit [15:0] pattern;
+    int ready_edges;
+    longint aim;
+    longint deadline;
     bring_up(0);
     // reset values
     ring_check(8'h01, 16'(taps), "CONFIG");
@@ -1937,6 +2033,40 @@ module barnstaple_rtx_tb;
     ring_check(8'h00, 16'hB7A1, "ID after core reset");
     for (int n = 0; n < 4 * taps; n++)
       ring_check(8'h40 + n[7:0], 16'h0000, "COEF after core reset");
+
+    // stream reset with the synchronizers bypassed by test_mode
+    // Only test_mode is raised, because scan_en would open every clock gate and load state
+    // that the rest of the run still reads. The bypass does not depend on the clock period.
+    test_mode = 1;
+    @(negedge axis_clk);
+    axis_rst_n = 0;
+    void'(new_packet(0, 6, 3));
+    repeat (4) @(negedge axis_clk);
+    axis_rst_n = 1;
+    ready_edges = 0;
+    for (int n = 1; n <= 8 && ready_edges == 0; n++) begin
+      @(posedge axis_clk);
+      #0.1;
+      if (s_axis_tready)
+        ready_edges = n;
+    end
+    note($sformatf("s_axis_tready rose %0d stream cycles after a stream reset in test mode", ready_edges));
+    if (ready_edges == 0 || ready_edges > 2)
+      fail($sformatf("s_axis_tready rose %0d stream cycles after a stream reset in test mode, a two-stage synchronizer takes three",
+                     ready_edges));
+    wait_source_idle(400);
+    @(negedge axis_clk);
+    test_mode = 0;
+
+    // the packet offered as s_axis_tready rose must arrive whole
+    send_sof(rtx_tb_probe::cycle + 4);
+    wait_cycles(40);
+    command(1, 0, 0, 0, 1, -1, aim);
+    deadline = rtx_tb_probe::cycle + 4000;
+    while ((packets_outstanding() > 0 || write_index != 0) && rtx_tb_probe::cycle < deadline)
+      wait_cycles(16);
+    if (packets_outstanding() > 0)
+      fail("the packet offered at the end of a stream reset in test mode did not arrive");
     finish_run();
   endtask
 
@@ -2009,6 +2139,7 @@ module barnstaple_rtx_tb;
     longint aim;
     longint slot_aim;
     longint first_sof;
+    longint slot_start;
     bring_up(1);
     ring_write(8'h03, 16'h2000);
     ring_write(8'h04, 16'h0000);
@@ -2040,6 +2171,23 @@ module barnstaple_rtx_tb;
       fail("slot burst at superframe symbol 0 not launched before hub_sof");
     send_sof(first_sof + 4 * sf_length - 1);
     drain(60000);
+
+    // a superframe shorter than the build notice, so the slot is taken two superframes ahead
+    ring_write(8'h03, 16'd1500);
+    send_sof(rtx_tb_probe::cycle + 4);
+    sf_length = 1500;
+    wait_cycles(40);
+    slot_start = (rtx_tb_probe::cycle - sof_edge) / 4 + 300;
+    plan_write(0, slot_start, 5'h14, 1);
+    frame_expect_modcod[built_total] = 5'h14;
+    void'(new_packet(2, 100, 4));
+    slot_aim = sof_edge + 4 * (slot_start + 2 * sf_length);
+    aim_cycle.push_back(slot_aim);
+    aim_kind.push_back(AIM_BURST);
+    aim_matched.push_back(0);
+    drain(60000);
+    if (start_cycle.size() < 3)
+      fail("no burst in the slot two superframes ahead");
     finish_run();
   endtask
 
