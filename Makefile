@@ -19,7 +19,7 @@ KIT_INPUTS = tools/kit.sh $(sort $(wildcard $(SRAM_SOURCE)/*/*.lef $(SRAM_SOURCE
 OPENROAD_INPUTS = flow/settings.tcl flow/load.tcl $(KIT_DIR)/kit.stamp
 TIMING_INPUTS = $(OPENROAD_INPUTS) flow/rc.tcl flow/report.tcl $(FUNC_SDC)
 
-.PHONY: kit synth floorplan pdn gpl place cts grt route finish handoff ci-flow clean
+.PHONY: kit synth floorplan pdn gpl place cts grt route finish handoff pictures ci-flow clean
 
 kit:
 	@$(STAGE) $(KIT_DIR)/kit.stamp $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT_INPUTS) -- \
@@ -67,6 +67,11 @@ handoff: finish
 	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl $(TIMING_INPUTS) $(BUILD_DIR)/final.odb -- \
 	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; done'
+
+pictures: finish
+	$(PYTHON_EXE) tools/layout_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/layout.png 1200
+	$(PYTHON_EXE) tools/congestion_image.py $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/floorplan.txt \
+	    $(BUILD_DIR)/reports/congestion.png 800
 
 ci-flow: gpl
 

@@ -105,7 +105,7 @@ foreach net [$block getNets] {
         continue
     }
     set sinks {}
-    set others 0
+    set buffers 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -113,11 +113,11 @@ foreach net [$block getNets] {
         if {[register_clock $iterm]} {
             lassign [[$iterm getInst] getLocation] x y
             lappend sinks [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $iterm]
-        } else {
-            incr others
+        } elseif {[clock_buffer $iterm] && ![string match clkload* [[$iterm getInst] getName]]} {
+            incr buffers
         }
     }
-    if {$others > 0 || [llength $sinks] < 2} {
+    if {$buffers > 0 || [llength $sinks] < 2} {
         continue
     }
     set box [$net getTermBBox]
@@ -157,10 +157,82 @@ foreach net [$block getNets] {
 }
 puts "cts: $split_nets leaves over $leaf_span um split into $split_clusters clusters"
 
-# arrivals with the tree in place
-detailed_placement
+# The builder times its branches against the Liberty slew limit, not the 0.5 ns of the constraints,
+# so a branch net that still misses it at the slow corner is split, its loads halved by place, and
+# each half driven by a copy of the branch buffer on the same input, which keeps the levels even.
+proc split_branches {limit} {
+    global block clones
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {![clock_buffer $driver]} {
+            continue
+        }
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+                set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+        }
+        if {[llength $loads] < 2 || $worst <= $limit} {
+            continue
+        }
+        set groups [list $loads]
+        set parts [expr {$worst > 2 * $limit ? 4 : 2}]
+        while {[llength $groups] < $parts} {
+            set halves {}
+            foreach group $groups {
+                set xs [lmap load $group {lindex $load 0}]
+                set ys [lmap load $group {lindex $load 1}]
+                set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+                set group [lsort -integer -index $axis $group]
+                set middle [expr {[llength $group] / 2}]
+                lappend halves [lrange $group 0 [expr {$middle - 1}]] [lrange $group $middle end]
+            }
+            set groups $halves
+        }
+        set source [[[$driver getInst] findITerm A] getNet]
+        set master [[$driver getInst] getMaster]
+        foreach group [lrange $groups 1 end] {
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 0]
+                incr sum_y [lindex $load 1]
+            }
+            set clone [odb::dbInst_create $block $master clkbuf_clone_$clones]
+            $clone setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $clone setPlacementStatus PLACED
+            set clone_net [odb::dbNet_create $block clknet_clone_$clones]
+            $clone_net setSigType CLOCK
+            [$clone findITerm A] connect $source
+            [$clone findITerm X] connect $clone_net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr clones
+        }
+    }
+}
+
+# slews and arrivals with the tree in place
 set ::clock_tree_built 1
 read_sdc $constraints_dir/$design.func.sdc
+set clones 0
+foreach pass {1 2 3} {
+    estimate_parasitics -placement
+    split_branches 0.35
+    global_connect
+}
+puts "cts: $clones branch buffers copied for slew"
+detailed_placement
+
 estimate_parasitics -placement
 
 # taps on the ungated register tree of core_clk
@@ -170,67 +242,30 @@ foreach net [$block getNets] {
     if {![clock_buffer $driver] || [clock_source [[$driver getInst] findITerm A] 0] ne "core_clk"} {
         continue
     }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[register_clock $iterm]} {
+            set leaf 1
+        }
+    }
     lassign [[$driver getInst] getLocation] x y
     set pin [get_pins [plain_name [$driver getInst]]/X]
-    lappend taps [list $net $x $y [get_property $pin arrival_max_rise]]
+    lappend taps [list $net $x $y [get_property $pin arrival_max_rise] $leaf]
 }
 
-# Each bank clock pin gets a buffer of its own at the pin, fed from the tap whose arrival, with the
-# buffer's own delay, comes closest to the mean clock arrival of the registers that take the bank's
-# read data, or that drive its inputs where the port is never read.
+# The tap whose arrival, with the delay of a buffer behind it, comes closest to a target. The queue
+# banks lie among gated registers only, so a far tap is taken from the branches, whose loads are
+# buffers, and never a leaf.
 set tap_weight 0.0005
-set tap_reach 500
-set tap_delay 0.35
-set bank_buffers {}
-foreach iterm $banks {
-    set inst [$iterm getInst]
-    set name [plain_name $inst]
-    set port [string index [[$iterm getMTerm] getName] end]
-    set target [bank_target $name $port]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set tap_reach 1500
+set leaf_reach 150
+proc best_tap {x y target delay} {
+    global taps tap_weight tap_reach leaf_reach
     set best ""
     foreach tap $taps {
-        lassign $tap net tap_x tap_y arrival
+        lassign $tap net tap_x tap_y arrival leaf
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        if {$distance > $tap_reach} {
-            continue
-        }
-        set cost [expr {abs($arrival + $tap_delay - $target) + $tap_weight * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no tap of core_clk within $tap_reach um of $name/clk$port"
-    }
-    $iterm connect [lindex $best 1]
-    set label [string map {/ _} $name]_clk$port
-    insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins $name/clk$port] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clkbuf_bank_$label -net_name clknet_bank_$label
-    lappend bank_buffers [list $iterm $target]
-}
-
-# One more pass with each buffer's delay as timed, since a slow tap also slows its new buffer.
-estimate_parasitics -placement
-foreach item $bank_buffers {
-    lassign $item iterm target
-    set name [plain_name [$iterm getInst]]
-    set port [string index [[$iterm getMTerm] getName] end]
-    set buffer [[net_driver [$iterm getNet]] getInst]
-    set input [$buffer findITerm A]
-    set delay [expr {[get_property [get_pins $name/clk$port] arrival_max_rise] - \
-        [get_property [get_pins [plain_name $buffer]/A] arrival_max_rise]}]
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    foreach tap $taps {
-        lassign $tap net tap_x tap_y arrival
-        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        if {$distance > $tap_reach} {
+        if {$distance > ($leaf ? $leaf_reach : $tap_reach)} {
             continue
         }
         set cost [expr {abs($arrival + $delay - $target) + $tap_weight * $distance}]
@@ -238,15 +273,113 @@ foreach item $bank_buffers {
             set best [list $cost $net]
         }
     }
-    if {[lindex $best 1] ne [$input getNet]} {
+    if {$best eq ""} {
+        error "cts: no tap of core_clk within $tap_reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    return [lindex $best 1]
+}
+
+# Each bank clock pin gets a buffer of its own at the pin, timed to the mean clock arrival of the
+# registers that take the bank's read data, or that drive its inputs where the port is never read.
+set moves {}
+foreach iterm $banks {
+    set name [plain_name [$iterm getInst]]
+    set box [$iterm getBBox]
+    lappend moves [list bank_[string map {/ _} $name]_[[$iterm getMTerm] getName] [list $iterm] \
+        [bank_target $name [string index [[$iterm getMTerm] getName] end]] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Port budgets count from the mean arrival, and the ungated registers on the hub ports came out up to
+# 1 ns after it, so each leaf's share of them gets a buffer of its own timed to the mean.
+set port_window 0.3
+set mean [mean_clock_arrival core_clk $slow_corner]
+set port_registers {}
+foreach port [get_ports -filter "direction == input" {hub_* scan_in*}] {
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 -scenes $slow_corner] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
+        if {[$inst findITerm CLK] ne "NULL"} {
+            lappend port_registers $inst
+        }
+    }
+}
+foreach port [get_ports -filter "direction == output" {hub_* dac_* scan_out*}] {
+    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+        -unique_paths_to_endpoint -scenes $slow_corner] {
+        set pin [get_property $end startpoint]
+        if {[get_property $pin is_register_clock]} {
+            lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        }
+    }
+}
+set groups {}
+foreach inst [lsort -unique $port_registers] {
+    set iterm [$inst findITerm CLK]
+    if {[clock_source $iterm 0] ne "core_clk"} {
+        continue
+    }
+    set arrival [get_property [get_pins [plain_name $inst]/CLK] arrival_max_rise]
+    if {abs($arrival - $mean) > $port_window} {
+        dict lappend groups [$iterm getNet] $iterm
+    }
+}
+set group_count 0
+dict for {net iterms} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lappend moves [list port_$group_count $iterms $mean [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    incr group_count
+}
+puts "cts: [tcl::mathop::+ 0 {*}[lmap iterms [dict values $groups] {llength $iterms}]] port registers in $group_count groups retimed to the mean of $mean ns"
+
+# The buffers are made in odb, since insert_buffer fails once parasitics are estimated.
+set tap_delay 0.35
+set move_master [[ord::get_db] findMaster $cts_root_buffer]
+set retimed {}
+foreach move $moves {
+    lassign $move label iterms target x y
+    set buffer [odb::dbInst_create $block $move_master clkbuf_$label]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [best_tap $x $y $target $tap_delay]
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend retimed [list $buffer [lindex $iterms 0] $target $x $y]
+}
+global_connect
+
+# One more pass with each buffer's delay as timed, since a slow tap also slows its new buffer.
+estimate_parasitics -placement
+foreach item $retimed {
+    lassign $item buffer iterm target x y
+    set input [$buffer findITerm A]
+    set delay [expr {[get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise] - \
+        [get_property [get_pins [plain_name $buffer]/A] arrival_max_rise]}]
+    set tap [best_tap $x $y $target $delay]
+    if {$tap ne [$input getNet]} {
         $input disconnect
-        $input connect [lindex $best 1]
+        $input connect $tap
     }
 }
 detailed_placement
 
 # constraints again with the tree complete, so port budgets count from the registers' mean arrival
 read_sdc $constraints_dir/$design.func.sdc
+
+# The global router gave signal nets about 30% more length than the Steiner estimate, mostly on met1
+# and met3, so the repairs here see 2.2e-4 pF/um in place of met2's 1.36e-4. Left at met2, the hold
+# repair put delay cells on paths that then missed setup by 1.5 ns once routed.
+set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.2e-04
 
 # Setup is repaired in functional mode. The test controls are then left free, so the shift
 # paths through the scan inputs get their hold repair too, while the controls' own fanout,

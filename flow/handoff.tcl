@@ -27,6 +27,22 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
 
+# Timing of this corner on extracted parasitics, with the full constraints read over the view's.
+read_sdc $constraints_dir/$design.func.sdc
+set scene [sta::find_scene $corner]
+set report [open $report_dir/handoff_${corner}_timing.txt w]
+puts $report [format "%-14s %10s %10s %10s %10s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+set values {}
+foreach side {max min} {
+    lappend values [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+    lappend values [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+}
+puts $report [format "%-14s %10.3f %10.3f %10.3f %10.3f" $corner {*}$values]
+close $report
+puts [exec cat $report_dir/handoff_${corner}_timing.txt]
+report_checks -path_delay max -group_path_count 5 > $report_dir/handoff_${corner}_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $report_dir/handoff_${corner}_hold.rpt
+
 # abstract, netlist and constraints, once
 if {$corner eq $slow_corner} {
     write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef

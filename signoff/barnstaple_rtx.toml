@@ -7,7 +7,7 @@ layout = "build/barnstaple_rtx/final"
 [files]
 synth = "build/barnstaple_rtx/synth.v"
 odb = "$layout.odb"
-gds = "build/barnstaple_rtx/final.gds"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

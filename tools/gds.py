@@ -51,5 +51,27 @@ for cell in final.each_cell():
         errors += 1
 if errors:
     sys.exit("gds: %d cells without layout" % errors)
+
+# Signal wiring reaches met4, so the routing's own via cells must carry every via layer up to via3.
+via_layers = {"mcon": (67, 44), "via": (68, 44), "via2": (69, 44), "via3": (70, 44)}
+placed = dict.fromkeys(via_layers, 0)
+layers_of = {}
+for inst in final_top.each_inst():
+    cell = inst.cell
+    if cell.name.startswith("sky130_"):
+        continue
+    if cell.cell_index() not in layers_of:
+        layers_of[cell.cell_index()] = [
+            name for name, (layer, datatype) in via_layers.items()
+            if final.find_layer(layer, datatype) is not None
+            and not cell.shapes(final.find_layer(layer, datatype)).is_empty()
+        ]
+    for name in layers_of[cell.cell_index()]:
+        placed[name] += inst.na * inst.nb if inst.is_regular_array() else 1
+print("gds: routing vias: " + ", ".join("%s %d" % item for item in placed.items()))
+missing = [name for name, count in placed.items() if count == 0]
+if missing:
+    sys.exit("gds: no %s vias in %s" % (" or ".join(missing), design))
+
 final.write(gds_file)
 print("gds: %s with %d cells" % (gds_file, final.cells()))
