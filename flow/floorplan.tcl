@@ -59,8 +59,8 @@ set box_area [expr {$l_area / (1.0 - $notch_share)}]
 
 # Each half of the height holds a 2 by 2 bank group with its three 60 um channels.
 set group_height [expr {2 * $macro_height + 3 * $macro_channel}]
-set core_height [snap_up [expr {max(sqrt($box_area), 2 * $group_height)}] $row_height]
-set core_width [snap_up [expr {$box_area / $core_height}] $site_width]
+set target_height [snap_up [expr {max(sqrt($box_area), 2 * $group_height)}] $row_height]
+set target_width [snap_up [expr {$box_area / $target_height}] $site_width]
 set notch_width [snap_up [expr {$core_width * $notch_width_share}] $site_width]
 set notch_height [snap_up [expr {$core_height * $notch_height_share}] $row_height]
 set margin_x [snap_up $core_margin $site_width]
@@ -210,6 +210,7 @@ puts $report [format "%-40s %12.2f" "starting utilization target" $start_utiliza
 puts $report [format "%-40s %12.1f um2" "L-shaped core area for the target" $l_area]
 puts $report [format "%-40s %12.3f (%.3f of the width, %.3f of the height)" "notch share of the bounding box" $notch_share $notch_width_share $notch_height_share]
 puts $report [format "%-40s %12.1f um2" "core bounding box for the target" $box_area]
+puts $report [format "%-40s %8.2f x %.2f um" "core for the target, before freeze" $target_width $target_height]
 puts $report [format "%-40s %12.1f um" "least height for two bank groups" [expr {2 * $group_height}]]
 puts $report [format "%-40s %8.2f x %.2f um" "die" $die_width $die_height]
 puts $report [format "%-40s %8.2f x %.2f um at (%.2f, %.2f)" "core bounding box" $core_width $core_height $core_x0 $core_y0]

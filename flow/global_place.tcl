@@ -37,4 +37,7 @@ global_placement -timing_driven -density $place_density
 stitch_chains $scan_chains $scan_band $report_dir/scan_chains.txt
 puts [exec cat $report_dir/scan_chains.txt]
 
+# cells added by placement and repair join the supply nets before the checkpoint
+global_connect
+
 write_db $build_dir/3_gpl.odb

@@ -36,4 +36,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage place
 
+# cells added by placement and repair join the supply nets before the checkpoint
+global_connect
+
 write_db $build_dir/3_place.odb

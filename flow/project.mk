@@ -5,7 +5,7 @@ CI_LOG = build/ci
 
 .PHONY: ci ci-model ci-function ci-placed ci-early ci-floorplan signoff
 
-# continuous integration: model, testbench and mutants, then the flow through global placement
+# continuous integration: model, testbench and mutants, then the flow through detailed placement
 ci:
 	@mkdir -p $(CI_LOG)
 	@passed=0; failed=0; \
@@ -25,16 +25,16 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
 
-ci-placed: ci-flow
-	$(OPENROAD) -no_init -exit tools/check_placed.tcl
+ci-placed: place
+	PLACED_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) -no_init -exit tools/check_placed.tcl
 
-ci-early: ci-flow
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_gpl.odb --out $(SIGNOFF_OUT)/ci-early
+ci-early: place
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb --out $(SIGNOFF_OUT)/ci-early
 
-ci-floorplan: ci-flow
-	python3 tools/check_floorplan.py --layout $(BUILD_DIR)/3_gpl.odb
+ci-floorplan: place
+	python3 tools/check_floorplan.py --layout $(BUILD_DIR)/3_place.odb
 
 # the whole sign-off from a clean checkout: every stage to GDS and hand-off, the command, and the own scripts
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
-	python3 tools/check_floorplan.py --layout $(BUILD_DIR)/final.odb
+	$(MAKE) -k checks check-faults

@@ -36,6 +36,9 @@ set pass_buffer {sky130_fd_sc_hd__buf_4 A X}
 
 # floorplan
 set start_utilization 0.45
+# outline fixed at RTL freeze, from 45% starting utilization of the synthesized netlist of commit 956d9a3
+set core_width 2189.14
+set core_height 2189.60
 set notch_width_share [expr {1.0 / 3}]
 set notch_height_share 0.5
 set notch_clearance 0.5
