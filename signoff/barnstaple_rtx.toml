@@ -73,6 +73,7 @@ reason = "the SRAM view sets a 0.04 ns transition limit on its address and mask 
 
 [[fault]]
 name = "plant_512x32"
-build = "sh tests/faults/plant_512x32.sh build/barnstaple_rtx/synth.v build/checks/faults/synth_512x32.v"
-command = "python3 tools/check_floorplan.py --layout $layout.odb --also build/checks/faults/synth_512x32.v"
+build = "sh tests/faults/plant_512x32.sh build/barnstaple_rtx/synth.v build/planted_synth.v && mv build/planted_synth.v build/barnstaple_rtx/synth.v"
+command = "python3 tools/check_floorplan.py --layout $layout.odb --netlist build/barnstaple_rtx/synth.v"
+needs = ["build/barnstaple_rtx/synth.v", "$layout.odb"]
 says = "512x32 instances in"
