@@ -42,3 +42,21 @@ Each row is one run of the flow. Timing is the flow's own report at ``ss_100C_1v
      - not run
      - 418,100
      - 02_placement.rst
+   * - ``956d9a3`` RTL, flow ``6b38307``
+     - GDS and hand-off, whole sign-off
+     - +0.246 (extracted; -0.361 at global route)
+     - 0
+     - -0.051 (extracted)
+     - 0
+     - 0 router, 0 antenna, 0 drc markers
+     - 451,470
+     - 03_route.rst
+   * - ``3949cc1``
+     - placement, rebuilt from a clean build folder
+     - +0.759
+     - 0
+     - 0.044
+     - not run
+     - not run
+     - 418,100
+     - the same figures as ``956d9a3``
