@@ -90,3 +90,23 @@ Sign-off
 The IR figure is fed over the block's met5 supply pins, as the specification states. The SRAM timing views are typical only, so every timing figure across a macro is an estimate.
 
 The hold misses sit on scan-data pins timed in functional mode, the slew and capacitance misses on frame-buffer write-data nets fanned out to four banks, on nets carrying antenna diodes added after the last electrical repair, and on bank read-data nets whose E1 registers were not placed at the read pins. The next run must repair electrical limits after antenna repair, pull the E1 registers to the read pins with a placement region, and add hold delay cells before detailed routing. The port-skew miss is a scan-input port register behind a clock gate.
+
+Frame-buffer read path
+----------------------
+
+``tools/bank_read_report.tcl`` times the worst path from every read pin of the four frame banks at ``ss_100C_1v60`` on the routed database with its extracted parasitics (the DR-8 case). All 256 pins have a timed path, and the falling-edge read reaches the E1 couple-select registers with positive slack on every one:
+
+.. code-block:: text
+
+   bank                               port       slack ns  endpoint
+   u_fbuf/u_fbuf_a0/u_macro           dout0         0.527  u_fbuf/port0_couple[1]_reg/D
+   u_fbuf/u_fbuf_a0/u_macro           dout1         2.676  u_fbuf/port1_couple[0]_reg/D
+   u_fbuf/u_fbuf_a1/u_macro           dout0         0.689  u_fbuf/port0_couple[3]_reg/D
+   u_fbuf/u_fbuf_a1/u_macro           dout1         1.353  u_fbuf/port1_couple[2]_reg/D
+   u_fbuf/u_fbuf_b0/u_macro           dout0         3.292  u_fbuf/port0_couple[5]_reg/D
+   u_fbuf/u_fbuf_b0/u_macro           dout1         1.172  u_fbuf/port1_couple[4]_reg/D
+   u_fbuf/u_fbuf_b1/u_macro           dout0         3.122  u_fbuf/port0_couple[7]_reg/D
+   u_fbuf/u_fbuf_b1/u_macro           dout1         0.874  u_fbuf/port1_couple[7]_reg/D
+   timed read pins: 256
+
+The margin rests on the typical-only SRAM view derated by 10%, so it is an estimate.
