@@ -28,8 +28,8 @@ Hand-off views
      - ``handoff/barnstaple_rtx_CORNER.spef``
      - extracted from the routed database with the kit's RC rules
    * - constraints
-     - ``constraints/barnstaple_rtx.func.sdc``, ``constraints/barnstaple_rtx.shift.sdc``
-     - functional and scan shift modes
+     - ``handoff/barnstaple_rtx.sdc``, ``handoff/barnstaple_rtx_view.sdc``
+     - the functional constraints as signed off, and the same without the ports' driving cell, which the Liberty views were written from. The mode files are ``constraints/barnstaple_rtx.func.sdc`` and ``constraints/barnstaple_rtx.shift.sdc``
 
 The SRAM macros have a typical timing view only. Every slow- and fast-corner figure that crosses a macro is therefore an estimate, derated by 10% in the constraints.
 
