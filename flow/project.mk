@@ -23,7 +23,7 @@ ci-model:
 	python3 model/test_model.py
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
 ci-placed: place
 	PLACED_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) -no_init -exit tools/check_placed.tcl

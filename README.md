@@ -4,6 +4,10 @@ Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130
 
 ![layout of the routed block](runs/layout.png)
 
+## RTL freeze
+
+The RTL is frozen at commit 956d9a3. The outline was then fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. From the freeze on, CI also runs coverage, and an RTL change needs a reason from a report, a review or a failing test.
+
 ## Targets and results
 
 The RTL is that of commit 956d9a3 (RTL freeze) and the layout was routed with the flow of commit 6b38307. Layout figures come from `signoff run signoff/barnstaple_rtx.toml` on that routed database, recorded in runs/signoff.csv and described in runs/03_route.rst. Testbench figures come from the same run, and from the testbench runs named in the last column.
@@ -55,7 +59,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
 | `make place`, `make route`, `make finish` | the flow to placement, routing and GDS |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC in `build/barnstaple_rtx/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/barnstaple_rtx.toml` and the project's own checks with their planted faults |
