@@ -48,7 +48,14 @@ A routed-database ECO adding delay cells on 71 scan-data inputs for the fast-cor
 Sign-off
 --------
 
-``signoff run signoff/barnstaple_rtx.toml`` on this database passed 25 checks, among them drc, lvs, routing, antenna, grid, ir, power, equiv, gatesim, crossings, coverage and mutants, and failed slack, electrical, clocks and rtl (the faults and record checks failed on the configuration, which was then mended).
+``signoff run signoff/barnstaple_rtx.toml`` on this database first passed 25 checks and failed slack, electrical, clocks and rtl, with faults and record failing on the configuration (the 512x32 fault's command named a file that only its build writes, and runs/signoff.csv did not exist yet). After those two were mended, the run with ``--record`` (commit 0d76375) ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL barnstaple_rtx (not signed off): 26 passed; failed: rtl, slack, clocks, electrical;
+   not applicable: frozen, rebuilt, levels, record
+
+Among the 26 are drc, lvs, routing, antenna, grid, ir, power, equiv, gatesim, crossings, coverage, mutants, goals and faults. runs/signoff.csv holds the 17 figures that this run recorded (written by ``signoff run --record``). The four failing checks are listed in signoff/pending.
 
 .. code-block:: text
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Timing is the flow's own report at ``ss_100C_1v60`` (setup) and ``ff_n40C_1v95`` (hold) with the func constraints, 5% derates and 10% on the SRAM views, on estimated parasitics before routing. Area is the standard-cell area after the stage, macros excluded.
+Each row is one run of the flow. runs/signoff.csv holds the figures of the last recorded sign-off run and is written by ``signoff run --record``. Timing is the flow's own report at ``ss_100C_1v60`` (setup) and ``ff_n40C_1v95`` (hold) with the func constraints, 5% derates and 10% on the SRAM views, on estimated parasitics before routing. Area is the standard-cell area after the stage, macros excluded.
 
 .. list-table::
    :header-rows: 1
