@@ -48,7 +48,7 @@ A routed-database ECO adding delay cells on 71 scan-data inputs for the fast-cor
 Sign-off
 --------
 
-``signoff run signoff/barnstaple_rtx.toml`` on this database first passed 25 checks and failed slack, electrical, clocks and rtl, with faults and record failing on the configuration (the 512x32 fault's command named a file that only its build writes, and runs/signoff.csv did not exist yet). After those two were mended, the run with ``--record`` (commit 0d76375) ended:
+``signoff run signoff/barnstaple_rtx.toml`` on this database first passed 25 checks and failed slack, electrical, clocks and rtl, with faults and record failing on the configuration (the 512x32 fault's command named a file that only its build writes, and runs/signoff.csv did not exist yet). After those two were mended, the run with ``--record`` (configuration of commit efa22ec) ended:
 
 .. code-block:: text
 

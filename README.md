@@ -10,7 +10,7 @@ The RTL is frozen at commit 956d9a3. The outline was then fixed from 45% startin
 
 ## Targets and results
 
-The RTL is that of commit 956d9a3 (RTL freeze) and the layout was routed with the flow of commit 6b38307. Layout figures come from `signoff run signoff/barnstaple_rtx.toml` on that routed database, recorded in runs/signoff.csv and described in runs/03_route.rst. Testbench figures come from the same run, and from the testbench runs named in the last column.
+The RTL is that of commit 956d9a3 (RTL freeze) and the layout was routed with the flow of commit 6b38307. Layout figures come from `signoff run signoff/barnstaple_rtx.toml --record` with the configuration of commit efa22ec on that routed database, recorded in runs/signoff.csv and described in runs/03_route.rst. Testbench figures come from the same run, and from the testbench runs named in the last column.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
