@@ -55,7 +55,11 @@ Sign-off
    SIGNOFF FAIL barnstaple_rtx (not signed off): 26 passed; failed: rtl, slack, clocks, electrical;
    not applicable: frozen, rebuilt, levels, record
 
-Among the 26 are drc, lvs, routing, antenna, grid, ir, power, equiv, gatesim, crossings, coverage, mutants, goals and faults. runs/signoff.csv holds the 17 figures that this run recorded (written by ``signoff run --record``). The four failing checks are listed in signoff/pending.
+Among the 26 are drc, lvs, routing, antenna, grid, ir, power, equiv, gatesim, crossings, coverage, mutants, goals and faults. runs/signoff.csv holds the 17 figures that this run recorded (written by ``signoff run --record``). The four failing checks are listed in signoff/pending, which was written after this run had started. A run of those four checks alone with the list in place ended:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL barnstaple_rtx (not signed off): 0 passed; open: rtl, slack, clocks, electrical
 
 .. code-block:: text
 
