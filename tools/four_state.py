@@ -3,8 +3,9 @@ import argparse
 import os
 import re
 import shutil
-import subprocess
 import sys
+
+from sim_common import Failure, run
 
 DESIGN = "barnstaple_rtx"
 MACRO = "sky130_sram_1kbyte_1rw1r_32x256_8"
@@ -17,22 +18,6 @@ RESETS = ["core_rst_n", "axis_rst_n", "ring_rst_n"]
 RELEASE_NS = 1003
 # every reset synchronizer and synchronized copy has settled well within twenty ring cycles
 SETTLE_NS = 1000
-
-
-class Failure(Exception):
-    pass
-
-
-def run(command, log, timeout):
-    print("run: " + " ".join(command))
-    try:
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        raise Failure(f"{command[0]} ran past {timeout} s, log {log}")
-    if result.returncode != 0:
-        tail = open(log).read().strip().splitlines()[-5:]
-        raise Failure(f"{command[0]} exited with {result.returncode}, log {log}: " + " | ".join(tail))
 
 
 def read_netlist(netlist):
