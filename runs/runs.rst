@@ -60,3 +60,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - 418,100
      - the same figures as ``956d9a3``
+   * - ``86e4841``
+     - ECO on the routed database, stopped
+     - -0.088 (extracted, unclean layout)
+     - -0.088
+     - +0.056
+     - 0
+     - 2482 router, 1 antenna
+     - not recorded
+     - 04_eco.rst
