@@ -37,7 +37,7 @@ Closed (26 of the sign-off checks pass): the specification and interface, the re
 
 Open, each listed in signoff/pending with its figure:
 
-- hold at ff_n40C_1v95, -0.051 ns on 19 scan-data pins of the interpolator. A routed-database ECO that adds delay cells stopped twice in the detailed router.
+- hold at ff_n40C_1v95, -0.051 ns on 19 scan-data pins of the interpolator. Three routed-database ECO attempts missed it. The last, `make eco` (runs/04_eco.rst), met hold and reduced the slew misses, but its detailed route stuck at 2,482 violations, so it is not part of `make signoff`.
 - slew and capacitance on frame-buffer write-data nets, on nets carrying antenna diodes added after the last electrical repair, and on bank read-data nets whose E1 registers were not placed at the read pins.
 - port-register skew, 1.233 ns, on a scan-input port register behind a clock gate.
 - the rtl check, which leaves 634 register next states unproved because 65 RTL registers and 20 netlist registers are named differently (for example the sequencer's `mode` register is `hub_mode` in the netlist). Equivalence to the synthesized netlist and the gate-level testbench runs pass.
