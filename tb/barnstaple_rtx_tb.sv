@@ -691,7 +691,7 @@ module barnstaple_rtx_tb;
       fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
   endtask
 
-  // core clock helpers
+  // core clock tasks
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
