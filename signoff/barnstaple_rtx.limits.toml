@@ -1,6 +1,6 @@
 kind = "block"
 kit = "sky130hd"
-cells = 72000
+cells = 36000
 
 # setup at ss 1.60 V 100 C, hold there and at the fast corner
 [[corner]]
@@ -113,3 +113,8 @@ max = 12
 [[goal]]
 figure = "bench_preamble_offset_cycles"
 max = 4
+
+# outline fixed at RTL freeze from 45% starting utilization: die 2209.38 x 2211.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 4886000
