@@ -3,9 +3,10 @@ design = "design.json"
 
 [vars]
 layout = "build/barnstaple_rtx/final"
+synth = "build/barnstaple_rtx/synth.v"
 
 [files]
-synth = "build/barnstaple_rtx/synth.v"
+synth = "$synth"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
