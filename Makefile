@@ -19,7 +19,7 @@ KIT_INPUTS = tools/kit.sh $(sort $(wildcard $(SRAM_SOURCE)/*/*.lef $(SRAM_SOURCE
 OPENROAD_INPUTS = flow/settings.tcl flow/load.tcl $(KIT_DIR)/kit.stamp
 TIMING_INPUTS = $(OPENROAD_INPUTS) flow/rc.tcl flow/report.tcl $(FUNC_SDC)
 
-.PHONY: kit synth floorplan pdn gpl place cts grt route finish handoff pictures ci-flow clean
+.PHONY: kit synth floorplan pdn gpl place cts grt route finish eco handoff pictures ci-flow clean
 
 kit:
 	@$(STAGE) $(KIT_DIR)/kit.stamp $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT_INPUTS) -- \
@@ -59,16 +59,23 @@ route: grt
 	    $(OPENROAD_RUN) -log $(LOGS)/5_route.log flow/route.tcl
 
 finish: route
-	$(STAGE) $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/final.gds flow/finish.tcl tools/gds.py $(TIMING_INPUTS) $(BUILD_DIR)/5_route.odb -- \
-	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/6_finish.log flow/finish.tcl && \
-	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/6_gds.log 2>&1'
+	$(STAGE) $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/6_fill.odb flow/finish.tcl $(TIMING_INPUTS) $(BUILD_DIR)/5_route.odb -- \
+	    $(OPENROAD_RUN) -log $(LOGS)/6_finish.log flow/finish.tcl
 
-handoff: finish
+# ECO on the filled database: writes final.odb, final.def and final.v, and the GDS from them
+eco: finish
+	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
+	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	        ECO_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_eco_extract_$$corner.log flow/eco.tcl || exit 1; done && \
+	        $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
+	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/7_gds.log 2>&1'
+
+handoff: eco
 	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl $(TIMING_INPUTS) $(BUILD_DIR)/final.odb -- \
 	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	        HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl || exit 1; done'
+	        HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/8_handoff_$$corner.log flow/handoff.tcl || exit 1; done'
 
-pictures: finish
+pictures: eco
 	$(PYTHON_EXE) tools/layout_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/layout.png 1200
 	$(PYTHON_EXE) tools/congestion_image.py $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/floorplan.txt \
 	    $(BUILD_DIR)/reports/congestion.png 800
@@ -79,4 +86,6 @@ clean:
 	rm -rf $(BUILD_DIR) $(KIT_DIR)
 
 include flow/project.mk
--include flow/checks.mk
+include flow/checks.mk
+-include tb/bench.mk
+-include formal/formal.mk

@@ -3,7 +3,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 CI_LOG = build/ci
 
-.PHONY: ci ci-model ci-function ci-placed ci-early ci-floorplan signoff eco
+.PHONY: ci ci-model ci-function ci-placed ci-early ci-floorplan signoff
 
 # continuous integration: model, testbench and mutants, then the flow through detailed placement
 ci:
@@ -38,14 +38,3 @@ ci-floorplan: place
 signoff: handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) -k checks check-faults
-
-# routed-database ECO for the last hold and electrical misses; not yet part of the sign-off chain, see runs/04_eco.rst
-ECO_DIR = build/eco
-
-eco: handoff
-	mkdir -p $(ECO_DIR)/logs
-	for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	    ECO_CORNER=$$corner $(OPENROAD) -no_init -exit -threads 6 -log $(ECO_DIR)/logs/5_eco_extract_$$corner.log flow/eco.tcl || exit 1; \
-	done
-	$(OPENROAD) -no_init -exit -threads 6 -log $(ECO_DIR)/logs/5_eco.log flow/eco.tcl
-	$(PYTHON_EXE) tools/gds.py $(DESIGN) $(ECO_DIR)/final.def $(ECO_DIR)/final.gds > $(ECO_DIR)/logs/6_eco_gds.log 2>&1
