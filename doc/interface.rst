@@ -61,6 +61,8 @@ AXI4-Stream slave (``axis_clk``)
 
 ``s_axis_tready`` is low while either the axis or the core domain is in reset and for the synchronizer delay after both are out of reset. It may be high in the first cycle after that, and a word offered then is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
 
+A packet can be of any length. There is no length limit, no length error and no status bit for length, and a packet longer than one frame is split into fragments as given in the Barnstaple-RTX specification (Frame building). A class queue holds 256 words (1,024 bytes), so a longer packet is accepted only as fast as the frame builder draws its earlier words from the queue. While no frame can be built, ``s_axis_tready`` falls with such a packet partly accepted and rises again when building resumes. No word is dropped.
+
 DAC interface (``core_clk``)
 ----------------------------
 

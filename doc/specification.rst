@@ -109,6 +109,10 @@ A zero word where a fragment header is due marks the end of the fragments, so th
 
 A frame is never abandoned once opened. The builder raises ``build_done`` after word 511 is written, and the sequencer then starts the circulation pre-pass.
 
+A packet has no maximum length. No counter or header field spans a whole packet: a fragment header counts only the words of its own fragment, a queue level counts at most the 256 words of one bank, and whether a packet has started is held as one bit for each class. A packet of ``n`` words, which is ``4 * (n - 1) + k`` bytes with ``k`` valid bytes in its last word, is therefore carried in as many fragments and frames as it needs, with start set on the first fragment only and end on the last. A fragment never carries more than 256 payload words, because no more can be queued. The packets after a long one are handled as after any other, ``PACKET_COUNT`` counts the long packet once at its end, and no status bit reports a length.
+
+A packet longer than 256 words (1,024 bytes) cannot be held in its queue, so it is accepted whole only while the builder is granted buffers and draws its words. While the mode is off with no change pending, the stream stalls with the packet partly accepted once its queue is full, as it does for any full queue, and continues when a command is accepted.
+
 Turbo code
 ----------
 
