@@ -166,6 +166,8 @@ Register ring (``ring_clk``)
      - out
      - ``ring_in_frame`` delayed alike
 
+A ring write takes effect only when its reply reports done in status bit 0, and it does so before the node passes any later access to the core. A refused write changes no register, including one refused because the acknowledge returned late at a slow core clock. The timing of the write relative to the reply is given in the Barnstaple-RTX specification (Register ring).
+
 Test (shift mode only)
 ----------------------
 
@@ -291,6 +293,10 @@ Requests that meet
    * - axis reset during a packet
      - the packet is closed in its queue with an abort
    * - core reset during a ring access
-     - the access is refused
+     - the access is refused if byte 5 has not left, and every register returns to its reset value
    * - ring reset during a ring access
-     - the access is lost and no register changes
+     - the access is lost. A write whose byte 5 had left the node with the acknowledge is carried out, and no other access changes a register
+   * - ring write whose acknowledge returns after byte 5 has left
+     - refused, and the register is unchanged. The held write is dropped at the next request
+   * - ring packet for the node while the previous acknowledge is outstanding
+     - not passed to the core, and refused

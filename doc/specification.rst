@@ -383,7 +383,11 @@ Settings and coefficients load over an 8-bit daisy-chained ring on ``ring_clk``.
    * - 7
      - status, replaced by the node that acts: bit 0 done, bit 1 refused
 
-The node passes the access to the core clock domain after byte 4 through a two-phase request and acknowledge handshake, with address and data held stable until the acknowledge returns. Reads return the same way. When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. A refused access changes no register. Bytes of a packet that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low.
+The node passes the access to the core clock domain after byte 4 through a two-phase request and acknowledge handshake, with address and data held stable until the acknowledge returns. The core evaluates the access when the request arrives. It takes the read data and decides whether the access is refused, and it holds an accepted write in its own access registers without changing any register. Read data returns with the acknowledge, and no register has a side effect on read. A request for a packet that reaches the node while the previous acknowledge is still outstanding is not passed to the core.
+
+When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. A write reported done takes effect, and a refused access changes no register.
+
+Bytes of a packet that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. A write whose reply is cut short by a ring reset has taken effect if the reset was asserted after byte 5 left the node, and not otherwise.
 
 Resets
 ------
@@ -400,7 +404,7 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - ``axis_rst_n``
      - Resets the axis side of the ingress FIFO and, through a synchronized copy, its core side, so words in the FIFO are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` stays low until both sides are out of reset.
    * - ``ring_rst_n``
-     - Resets the ring node and, through a synchronized copy, the core side of the handshake. A ring access in flight is lost and no register changes.
+     - Resets the ring node and, through a synchronized copy, the core side of the handshake. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out. The commit toggle and its synchronizer follow ``core_rst_n`` alone, so a ring reset never produces a commit.
 
 The axis side keeps one open bit for each class, set by a packet's first word and cleared by its last. A core reset does not clear these bits, and discarding applies only to the classes whose bit is set. No port accepts a transfer while the logic behind it is in reset.
 
@@ -459,6 +463,9 @@ Crossings
      - qualified by the synchronized request
    * - core acknowledge toggle
      - ring
+     - two-stage synchronizer
+   * - ring commit toggle
+     - core
      - two-stage synchronizer
    * - core read data
      - ring

@@ -379,6 +379,7 @@ module barnstaple_rtx #(
     wire        request_write;
     wire [7:0]  request_address;
     wire [15:0] request_data;
+    wire        commit_toggle;
     wire        ack_toggle;
     wire [15:0] ack_data;
     wire        ack_refused;
@@ -397,6 +398,7 @@ module barnstaple_rtx #(
         .request_write   (request_write),
         .request_address (request_address),
         .request_data    (request_data),
+        .commit_toggle   (commit_toggle),
         .ack_toggle      (ack_toggle),
         .ack_data        (ack_data),
         .ack_refused     (ack_refused)
@@ -414,6 +416,7 @@ module barnstaple_rtx #(
         .request_write         (request_write),
         .request_address       (request_address),
         .request_data          (request_data),
+        .commit_toggle         (commit_toggle),
         .ack_toggle            (ack_toggle),
         .ack_data              (ack_data),
         .ack_refused           (ack_refused),

@@ -10,6 +10,7 @@ module rtx_registers #(
     input  wire                          request_write,
     input  wire [7:0]                    request_address,
     input  wire [15:0]                   request_data,
+    input  wire                          commit_toggle,
     output reg                           ack_toggle,
     output reg  [15:0]                   ack_data,
     output reg                           ack_refused,
@@ -148,7 +149,37 @@ module rtx_registers #(
     end
 
     wire refused = !known || (access_write && !writable);
-    wire write_now = access_valid && access_write && !refused;
+
+    // staged write and commit
+    // an accepted write waits in the access registers for the node's commit
+    // a commit and the next request can arrive in one cycle, and the write then takes the access registers before they reload
+    wire commit_level;
+    reg  commit_seen;
+    reg  write_staged;
+
+    rtx_synchronizer #(
+        .WIDTH(1)
+    ) u_commit_sync (
+        .clk(core_clk),
+        .rst_n(rst_n),
+        .d(commit_toggle),
+        .q(commit_level)
+    );
+
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            commit_seen <= 1'b0;
+            write_staged <= 1'b0;
+        end else begin
+            commit_seen <= commit_level;
+            if (request_new)
+                write_staged <= 1'b0;
+            else if (access_valid)
+                write_staged <= access_write && !refused;
+        end
+    end
+
+    wire write_now = commit_level != commit_seen && write_staged;
 
     // acknowledge
     wire ack_clk;

@@ -12,6 +12,7 @@ module rtx_ring_node (
     output reg         request_write,
     output reg  [7:0]  request_address,
     output reg  [15:0] request_data,
+    output reg         commit_toggle,
     input  wire        ack_toggle,
     input  wire [15:0] ack_data,
     input  wire        ack_refused
@@ -35,6 +36,16 @@ module rtx_ring_node (
         .rst_in_n(handshake_reset_in_n),
         .test_mode(test_mode),
         .rst_out_n(handshake_rst_n)
+    );
+
+    // the commit toggle follows the core reset alone, so a ring reset never flips it under the core's synchronizer
+    wire commit_rst_n;
+
+    rtx_reset_sync u_commit_reset (
+        .clk(ring_clk),
+        .rst_in_n(core_rst_n),
+        .test_mode(test_mode),
+        .rst_out_n(commit_rst_n)
     );
 
     // forwarding pipeline
@@ -135,6 +146,15 @@ module rtx_ring_node (
             if (reply_byte5)
                 reply_ok <= answer_valid;
         end
+    end
+
+    // commit to the core
+    // the core holds a write until this toggle arrives, and it is sent only with a successful byte 5, so a write answered late is never carried out
+    always @(posedge ring_clk or negedge commit_rst_n) begin
+        if (!commit_rst_n)
+            commit_toggle <= 1'b0;
+        else if (reply_byte5 && answer_valid)
+            commit_toggle <= ~commit_toggle;
     end
 
     // request to the core

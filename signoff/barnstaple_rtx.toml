@@ -48,6 +48,11 @@ from = ["u_ring.request_toggle_reg", "u_registers.ack_toggle_reg"]
 reason = "two-phase request and acknowledge toggles of the register ring handshake"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.commit_toggle_reg"]
+reason = "ring commit toggle, sent with a successful reply at byte 5, after which the core carries out the write held in its own access registers"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ingress.entry_word[*][*]_reg"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
