@@ -36,6 +36,8 @@ POINTS_16APSK = {(0, 0): (72, 72), (0, 1): (280, 75), (1, 1): (205, 205), (1, 0)
 
 ROLL_OFF = 0.20
 PEAK_COEFFICIENT = 1900
+SATURATION_GAIN = 8
+COEFFICIENT_LIMITS = (-2048, 2047)
 TAPS_RANGE = range(6, 13)
 PHASES = 4
 GAIN_ON = 64
@@ -394,6 +396,12 @@ def coefficients(taps):
     return [math.floor(value + 0.5) for value in coefficient_values(taps)]
 
 
+# the reference pulse at eight times its gain, clipped to the 12-bit register range
+def saturating_coefficients(taps):
+    low, high = COEFFICIENT_LIMITS
+    return [max(low, min(high, SATURATION_GAIN * value)) for value in coefficients(taps)]
+
+
 def filter_outputs(symbols, coefs):
     taps = len(coefs) // PHASES
     outputs = []
@@ -440,6 +448,10 @@ def carrier_samples(coefs, body=(), ramp_down=True):
 
 def burst_start(taps):
     return carrier_samples(coefficients(taps), ramp_down=False)
+
+
+def saturated_start(taps):
+    return carrier_samples(saturating_coefficients(taps), ramp_down=False)
 
 
 def reference_sample_index(taps):

@@ -11,7 +11,7 @@ import barnstaple_model as model
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 REFERENCE_SEED = 20480
 REFERENCE_SEQUENCE = 0
-REFERENCE_MODCODS = (0x00, 0x03, 0x0A, 0x13, 0x14)
+REFERENCE_MODCODS = tuple(8 * modulation + rate for modulation in range(3) for rate in range(5))
 
 # class, payload words, start, end, abort, valid bytes
 REFERENCE_PACKETS = (
@@ -56,6 +56,10 @@ def case_files():
         lines = ["%03x" % model.twos_complement(value, 12) for value in model.coefficients(taps)]
         files["coef_taps%d.hex" % taps] = lines
 
+    for taps in model.TAPS_RANGE:
+        lines = ["%03x" % model.twos_complement(value, 12) for value in model.saturating_coefficients(taps)]
+        files["coef_saturate_taps%d.hex" % taps] = lines
+
     stored = reference_frame()
     files["frame_ref_words.hex"] = ["%08x" % word for word in stored]
 
@@ -68,6 +72,9 @@ def case_files():
 
     for taps in model.TAPS_RANGE:
         files["burst_start_taps%d.hex" % taps] = [sample_line(sample, 12) for sample in model.burst_start(taps)]
+
+    for taps in model.TAPS_RANGE:
+        files["saturate_start_taps%d.hex" % taps] = [sample_line(sample, 12) for sample in model.saturated_start(taps)]
 
     return files
 
@@ -93,6 +100,12 @@ def readme(names):
 
 
 def describe(name):
+    if name.startswith("coef_saturate_taps"):
+        taps = name[len("coef_saturate_taps"):-4]
+        return "the T = %s set at %d times its gain, clipped to 12 bits" % (taps, model.SATURATION_GAIN)
+    if name.startswith("saturate_start_taps"):
+        taps = name[len("saturate_start_taps"):-4]
+        return "first 160 port samples of a carrier start with the clipped set for T = %s" % taps
     if name.startswith("coef_taps"):
         taps = name[len("coef_taps"):-4]
         return "%s coefficients h(0) to h(%d) for T = %s, 12 bits" % (4 * int(taps), 4 * int(taps) - 1, taps)

@@ -361,7 +361,9 @@ def test_case_symbols_match_model():
             lines = handle.read().split("\n")
         assert lines[-1] == ""
         symbols = model.data_symbols(stored, modcod, states)
-        assert len(lines) - 1 == len(symbols) == SPEC_SYMBOL_TABLE[modcod][0]
+        assert len(lines) - 1 == len(symbols) == model.data_symbol_count(modcod)
+        if modcod in SPEC_SYMBOL_TABLE:
+            assert len(symbols) == SPEC_SYMBOL_TABLE[modcod][0]
         for line, (i, q) in zip(lines, symbols):
             fields = line.split(" ")
             assert len(fields) == 2 and all(len(text) == 3 for text in fields)
@@ -446,6 +448,41 @@ def test_burst_start():
         assert max(max(abs(i), abs(q)) for i, q in samples) < 2047
 
 
+def test_reference_modcods():
+    assert len(make_cases.REFERENCE_MODCODS) == 15
+    assert {(model.modulation(modcod), model.rate_code(modcod)) for modcod in make_cases.REFERENCE_MODCODS} == \
+        {(modulation, rate) for modulation in range(3) for rate in range(5)}
+    for modcod in make_cases.REFERENCE_MODCODS:
+        data = model.data_symbol_count(modcod)
+        assert model.frame_symbol_count(modcod) == 16 + data + 16 * ((data - 1) // 1024)
+
+
+def test_saturating_coefficients():
+    low, high = model.COEFFICIENT_LIMITS
+    for taps in model.TAPS_RANGE:
+        reference = model.coefficients(taps)
+        coefs = model.saturating_coefficients(taps)
+        assert len(coefs) == 4 * taps
+        assert all(low <= value <= high for value in coefs)
+        assert low in coefs and high in coefs
+        for value, plain in zip(coefs, reference):
+            assert value == max(low, min(high, model.SATURATION_GAIN * plain))
+
+
+def test_saturation_reached():
+    generator = random.Random(11)
+    points = [(sign_i * i, sign_q * q) for i, q in model.POINTS_16APSK.values() for sign_i in (1, -1) for sign_q in (1, -1)]
+    body = [generator.choice(points) for _ in range(300)]
+    for taps in model.TAPS_RANGE:
+        samples = model.carrier_samples(model.saturating_coefficients(taps), body)
+        for component in (0, 1):
+            values = [sample[component] for sample in samples]
+            assert values.count(model.SAMPLE_LIMIT) > 10 and values.count(-model.SAMPLE_LIMIT) > 10
+        start = model.saturated_start(taps)
+        assert start == samples[:160]
+        assert any(abs(value) == model.SAMPLE_LIMIT for sample in start[32:] for value in sample)
+
+
 def test_carrier_end():
     coefs = model.coefficients(8)
     samples = model.carrier_samples(coefs, [model.PLAIN_SYMBOL] * 20)
@@ -471,7 +508,8 @@ def test_cases_up_to_date():
 
 def test_case_formats():
     widths = {"coef_taps": (3,), "frame_ref_words": (8,), "frame_ref_state": (1,),
-              "frame_ref_mc": (3, 3), "burst_start_taps": (3, 3)}
+              "frame_ref_mc": (3, 3), "burst_start_taps": (3, 3), "coef_saturate_taps": (3,),
+              "saturate_start_taps": (3, 3)}
     for name in os.listdir(make_cases.CASES_DIR):
         if not name.endswith(".hex"):
             continue
