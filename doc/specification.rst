@@ -318,6 +318,8 @@ A data symbol's reads are issued at fixed offsets from its first read, whatever 
 
 The banks give read data after the falling edge of the cycle that follows E0, so the couple select gets half a period. The E1 registers must be placed at the bank's read pins.
 
+The latency is measured at the pins of the frame-buffer banks and of the block. For every data symbol of a frame that is sent, E0 is the edge at which a bank samples the first address of the symbol's read group (the reads of one symbol fall on consecutive cycles, and those of the next symbol start at least two cycles later). E12 is found from the port cycle of ``hub_frame_start``, which carries the frame's first header sample, and the symbol's place in the frame after 16 header symbols and a 16-symbol pilot block for every 1,024 data symbols. The latency is the number of core clock edges from E0 to E12, and the worst value over every data symbol of every modcod must not exceed 12.
+
 Mode sequencer
 --------------
 
@@ -332,6 +334,8 @@ Reference sample and launch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every carrier start is aimed at a symbol time, the commanded time ``T_cmd`` or a burst slot's start. The reference sample is the sample at the pulse peak of the first preamble symbol, which is sample ``2T`` of that symbol's response. It is driven at the port in the cycle that starts at the aimed symbol time. The first preamble symbol therefore enters the delay line ``6 + 2T`` cycles before the aimed time, the first ramp symbol ``38 + 2T`` cycles before it, and its reads (for data symbols, E0) six cycles earlier still. Symbols enter the delay line on the cycles ``-(6 + 2T) mod 4`` after a grid point. The offset of the reference sample from the aimed time is 0 when the grid is in phase with ``hub_sof`` and at most 3 cycles otherwise, against a bound of 4 cycles.
+
+The offset is measured at the port. The aimed cycle is the edge at which ``hub_sof`` was sampled plus four cycles for each symbol up to ``T_cmd`` or the slot start. The reference sample's cycle is that of the first sample of the first ramp symbol plus ``32 + 2T``, where the first ramp sample is the first with ``dac_valid`` high or, when a burst follows a continuous carrier without a gap, the one found from the sample values against the model. The offset is the difference of the two. It is taken for the first burst after a command given during a continuous carrier, with ``hub_sof`` sampled at each of the four phases of the symbol grid while the carrier is on, and for a burst of every modcod.
 
 Modes and commands
 ~~~~~~~~~~~~~~~~~~
