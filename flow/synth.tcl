@@ -20,7 +20,12 @@ if {$taps_per_branch ne ""} {
 hierarchy -check -top $design
 
 # generic synthesis, one module at a time
-synth -top $design -noabc
+# Equal flops (a Gray bit beside its binary twin, a copied register) stay apart and state
+# machines keep their RTL coding, so that the comparison with the RTL finds a partner for
+# every register.
+yosys proc
+setattr -set keep 1 {t:$*dff*}
+synth -top $design -noabc -nofsm
 opt -purge
 
 # Name every flop after the register bit that it drives before mapping, so that
