@@ -70,6 +70,7 @@
     "plusargs": [
       "+test=workload",
       "+test=modcod",
+      "+test=modcod +frames=cut",
       "+test=burst +phase=0",
       "+test=burst +phase=2",
       "+test=flush",

@@ -4,8 +4,8 @@ module barnstaple_rtx_tb;
 
   import rtx_tb_model::*;
 
-  localparam int MAX_CYCLES = 480000;
-  localparam int MAX_FRAMES = 64;
+  localparam int MAX_CYCLES = 2000000;
+  localparam int MAX_FRAMES = 256;
   localparam int MAX_RING_CYCLES = MAX_CYCLES / 4 + 100;
   localparam int KEYS = 16 * 256;
 
@@ -16,6 +16,14 @@ module barnstaple_rtx_tb;
 
   localparam int AIM_CONTINUOUS = 0;
   localparam int AIM_BURST = 1;
+
+  localparam int CUT_SYMBOLS = 160;
+  localparam int BURST_GAP = 16;
+
+  // the fifteen modcods, longest frame first
+  localparam int MODCODS = 15;
+  localparam int MODCOD_ORDER [MODCODS] = '{5'h00, 5'h01, 5'h08, 5'h02, 5'h10, 5'h09, 5'h03, 5'h04, 5'h0a, 5'h11, 5'h0b,
+                                            5'h0c, 5'h12, 5'h13, 5'h14};
 
   // clocks and ports
   reg core_clk = 0;
@@ -106,11 +114,13 @@ module barnstaple_rtx_tb;
   );
 
   real core_period = 12.5;
+  real slow_period = 200.0;
   real axis_period = 20.0;
   real ring_period = 50.0;
   string test_name;
   int phase_plusarg = 0;
   int seed = 0;
+  bit trace = 0;
 
   // failures
   int errors = 0;
@@ -146,6 +156,8 @@ module barnstaple_rtx_tb;
   // run state
   int taps = 0;
   int coef_file [48];
+  int saturating_file [48];
+  longint cycle_limit = 478000;
   longint judge_from = -1;
   longint sf_length = 32'h80000;
 
@@ -170,6 +182,7 @@ module barnstaple_rtx_tb;
   bit [3:0] frame_state1 [MAX_FRAMES];
   bit [3:0] frame_state2 [MAX_FRAMES];
   longint frame_sent [MAX_FRAMES];
+  longint frame_begun [MAX_FRAMES];
   int frame_expect_modcod [MAX_FRAMES];
   int built_total = 0;
   int write_index = 0;
@@ -190,16 +203,19 @@ module barnstaple_rtx_tb;
   longint read_cycle [$];
   int read_frame [$];
 
-  // carrier aims
+  // carrier aims, with the modcod of a measured burst and the cycles an aim may be late by
   longint aim_cycle [$];
   int aim_kind [$];
   bit aim_matched [$];
+  int aim_label [int];
+  int aim_slack [int];
+  int aim_needed [$];
 
   // coefficient timeline
   longint coef_event_cycle [$];
   int coef_event_kind [$];
   int coef_event_set [$];
-  int coef_sets [16][48];
+  int coef_sets [64][48];
   int coef_set_count = 0;
 
   // core resets
@@ -225,6 +241,14 @@ module barnstaple_rtx_tb;
   int max_offset = -1;
   int offsets_measured = 0;
   int latency_symbols = 0;
+  int modcod_latency [32];
+  int modcod_symbols [32];
+  int modcod_frames [32];
+  int modcod_offset [32];
+  longint saturated [4];
+  bit expect_saturation = 0;
+  bit require_every_modcod = 0;
+  bit measuring = 0;
 
   // frame banks
   always @(posedge core_clk) begin
@@ -287,6 +311,7 @@ module barnstaple_rtx_tb;
         current_build = built_total;
         built_total++;
         frame_sent[current_build] = -1;
+        frame_begun[current_build] = c;
       end
       if (key_stamp[key] == current_build)
         fail($sformatf("frame %0d writes bank %0d word %0d twice", current_build, bank, addr));
@@ -347,6 +372,8 @@ module barnstaple_rtx_tb;
         fail($sformatf("frame %0d fragment header %h has abort without end", id, header));
       if (length == 0 && !header[29])
         fail($sformatf("frame %0d empty fragment %h without abort", id, header));
+      if (length > 256)
+        fail($sformatf("frame %0d fragment %h carries more words than a queue holds", id, header));
       if (length == 0 && header[29])
         empty_aborts++;
       if (position + 1 + length > 511) begin
@@ -912,7 +939,6 @@ module barnstaple_rtx_tb;
     bit [31:0] words [512];
     bit [3:0] states [2];
     bit [3:0] s1, s2;
-    int modcods [5];
     int mismatches;
     bit [11:0] values [48];
     int h [48];
@@ -930,25 +956,20 @@ module barnstaple_rtx_tb;
     circulation_states(s1, s2);
     if (s1 != states[0] || s2 != states[1])
       fail($sformatf("model circulation states %h %h, reference %h %h", s1, s2, states[0], states[1]));
-    modcods[0] = 5'h00;
-    modcods[1] = 5'h03;
-    modcods[2] = 5'h0a;
-    modcods[3] = 5'h13;
-    modcods[4] = 5'h14;
-    for (int m = 0; m < 5; m++) begin
-      name = $sformatf("tests/cases/frame_ref_mc%02h.hex", modcods[m]);
+    for (int m = 0; m < MODCODS; m++) begin
+      name = $sformatf("tests/cases/frame_ref_mc%02h.hex", MODCOD_ORDER[m]);
       if (!file_present(name))
         continue;
-      if (!encode(states[0], states[1], modcods[m] % 8))
-        fail($sformatf("encoders do not close their circle at modcod %h", modcods[m]));
-      map_data(modcods[m]);
+      if (!encode(states[0], states[1], MODCOD_ORDER[m] % 8))
+        fail($sformatf("encoders do not close their circle at modcod %h", MODCOD_ORDER[m]));
+      map_data(MODCOD_ORDER[m]);
       $readmemh(name, reference_symbols, 0, 2 * data_length - 1);
       mismatches = 0;
       for (int k = 0; k < data_length; k++)
         if (reference_symbols[2 * k] != data_i[k][9:0] || reference_symbols[2 * k + 1] != data_q[k][9:0])
           mismatches++;
-      if (data_length != data_symbols(modcods[m]) || mismatches > 0)
-        fail($sformatf("model symbols at modcod %h: %0d of %0d differ", modcods[m], mismatches, data_length));
+      if (data_length != data_symbols(MODCOD_ORDER[m]) || mismatches > 0)
+        fail($sformatf("model symbols at modcod %h: %0d of %0d differ", MODCOD_ORDER[m], mismatches, data_length));
     end
     for (int t = 6; t <= 12; t++) begin
       name = $sformatf("tests/cases/coef_taps%0d.hex", t);
@@ -1156,7 +1177,9 @@ module barnstaple_rtx_tb;
     longint cycle_of;
     int vi, vq;
     int shown;
+    int slack;
     bit file_set;
+    bit saturating_set;
     if (!cut && (e - s + 1) % 4 != 0)
       fail($sformatf("carrier %0d to %0d is not a whole number of symbols", s, e));
     symbols = int'((e - s + 1 + 3) / 4);
@@ -1164,22 +1187,31 @@ module barnstaple_rtx_tb;
     match = -1;
     for (int n = 0; n < aim_cycle.size(); n++) begin
       offset = int'(s + 32 + 2 * taps - aim_cycle[n]);
-      if (!aim_matched[n] && offset >= -16 && offset <= 16) begin
+      slack = aim_slack.exists(n) ? aim_slack[n] : 0;
+      if (!aim_matched[n] && offset >= -16 && offset <= 16 + slack) begin
         match = n;
         break;
       end
     end
     kind = AIM_CONTINUOUS;
+    if (trace)
+      note($sformatf("carrier from %0d to %0d, reference sample at %0d, aim %0d", s, e, s + 32 + 2 * taps,
+                     match >= 0 ? aim_cycle[match] : -1));
     if (match < 0)
       fail($sformatf("carrier starting at %0d was never commanded", s));
     else begin
       aim_matched[match] = 1;
       kind = aim_kind[match];
       offset = int'(s + 32 + 2 * taps - aim_cycle[match]);
-      offsets_measured++;
-      if ((offset < 0 ? -offset : offset) > max_offset)
-        max_offset = offset < 0 ? -offset : offset;
-      if (offset > 4 || offset < -4)
+      slack = aim_slack.exists(match) ? aim_slack[match] : 0;
+      if (slack == 0) begin
+        offsets_measured++;
+        if ((offset < 0 ? -offset : offset) > max_offset)
+          max_offset = offset < 0 ? -offset : offset;
+      end
+      if (aim_label.exists(match) && (offset < 0 ? -offset : offset) > modcod_offset[aim_label[match]])
+        modcod_offset[aim_label[match]] = offset < 0 ? -offset : offset;
+      if (offset > 4 + slack || offset < -4)
         fail($sformatf("reference sample of the carrier aimed at %0d is at %0d", aim_cycle[match], s + 32 + 2 * taps));
     end
     // symbol stream, with the previous carrier's ramp down in the filter when joined
@@ -1248,9 +1280,13 @@ module barnstaple_rtx_tb;
     // samples
     shown = 0;
     file_set = 1;
-    for (int n = 0; n < 4 * taps; n++)
+    saturating_set = 1;
+    for (int n = 0; n < 4 * taps; n++) begin
       if (h[n] != coef_file[n])
         file_set = 0;
+      if (h[n] != saturating_file[n])
+        saturating_set = 0;
+    end
     for (k = 0; k < symbols; k++)
       for (p = 0; p < 4; p++) begin
         cycle_of = s + 4 * k + p;
@@ -1285,13 +1321,31 @@ module barnstaple_rtx_tb;
             end
           end
         end
+        if (!joined && saturating_set && 4 * k + p < 160) begin
+          if (saturating_start[4 * k + p][0] != obs_i[cycle_of] || saturating_start[4 * k + p][1] != obs_q[cycle_of]) begin
+            if (shown < 6) begin
+              fail($sformatf("carrier at %0d sample %0d differs from the reference start with the clipped set", s, 4 * k + p));
+              shown++;
+            end
+          end
+        end
+        if (obs_i[cycle_of] == 2047)
+          saturated[0]++;
+        if (obs_i[cycle_of] == -2047)
+          saturated[1]++;
+        if (obs_q[cycle_of] == 2047)
+          saturated[2]++;
+        if (obs_q[cycle_of] == -2047)
+          saturated[3]++;
       end
   endtask
 
   int reference_start [160][2];
+  int saturating_start [160][2];
 
   function automatic void load_reference_start();
     string name;
+    bit [11:0] values [48];
     name = $sformatf("tests/cases/burst_start_taps%0d.hex", taps);
     if (!file_present(name))
       return;
@@ -1300,15 +1354,32 @@ module barnstaple_rtx_tb;
       reference_start[m][0] = int'($signed(reference_samples[2 * m]));
       reference_start[m][1] = int'($signed(reference_samples[2 * m + 1]));
     end
+    name = $sformatf("tests/cases/saturate_start_taps%0d.hex", taps);
+    if (!file_present(name))
+      return;
+    $readmemh(name, reference_samples);
+    for (int m = 0; m < 160; m++) begin
+      saturating_start[m][0] = int'($signed(reference_samples[2 * m]));
+      saturating_start[m][1] = int'($signed(reference_samples[2 * m + 1]));
+    end
+    name = $sformatf("tests/cases/coef_saturate_taps%0d.hex", taps);
+    if (!file_present(name))
+      return;
+    $readmemh(name, values, 0, 4 * taps - 1);
+    for (int n = 0; n < 48; n++)
+      saturating_file[n] = n < 4 * taps ? int'($signed(values[n])) : 0;
   endfunction
 
   // read groups of each sent frame against its symbol times
+  // A frame cut by a core reset is timed up to the last symbol that reached the port before the reset.
   task automatic check_latency();
     int id;
     int data;
+    int due;
     int groups;
     longint previous;
     longint f;
+    longint cut_at;
     int latency;
     int r;
     int modcod;
@@ -1318,40 +1389,66 @@ module barnstaple_rtx_tb;
       f = start_cycle[n];
       modcod = start_modcod[n];
       data = data_symbols(modcod[4:0]);
-      if (f + 4 * frame_symbols(data) > last_observed)
+      cut_at = -1;
+      for (int m = 0; m < reset_begin.size(); m++)
+        if (cut_at < 0 && reset_begin[m] >= f && reset_begin[m] <= f + 4 * frame_symbols(data))
+          cut_at = reset_begin[m];
+      if (cut_at < 0 && f + 4 * frame_symbols(data) > last_observed)
         continue;
-      if (reset_begin.size() > 0) begin
-        bit hit;
-        hit = 0;
-        for (int m = 0; m < reset_begin.size(); m++)
-          if (reset_begin[m] >= f && reset_begin[m] <= f + 4 * frame_symbols(data))
-            hit = 1;
-        if (hit)
-          continue;
+      due = data;
+      if (cut_at >= 0) begin
+        due = 0;
+        while (due < data && f + 4 * (16 + due + 16 * (due / 1024)) + 3 < cut_at - 2)
+          due++;
       end
       groups = 0;
       previous = -10;
       for (int m = 0; m < read_cycle.size(); m++) begin
-        if (read_frame[m] != id)
+        if (read_frame[m] != id || (cut_at >= 0 && read_cycle[m] >= cut_at))
           continue;
         if (read_cycle[m] > previous + 1) begin
-          if (groups < data) begin
+          if (groups < due) begin
             latency = int'(f + 4 * (16 + groups + 16 * (groups / 1024)) - read_cycle[m]);
             if (latency > max_latency)
               max_latency = latency;
+            if (latency > modcod_latency[modcod[4:0]])
+              modcod_latency[modcod[4:0]] = latency;
             if (latency > 12 && r < 5) begin
               fail($sformatf("frame %0d symbol %0d: first read at %0d, first sample at %0d, latency %0d",
                              id, groups, read_cycle[m], f + 4 * (16 + groups + 16 * (groups / 1024)), latency));
               r++;
             end
             latency_symbols++;
+            modcod_symbols[modcod[4:0]]++;
           end
           groups++;
         end
         previous = read_cycle[m];
       end
-      if (groups != data)
+      modcod_frames[modcod[4:0]]++;
+      if (cut_at < 0 && groups != data)
         fail($sformatf("frame %0d at modcod %h: %0d read groups for %0d data symbols", id, modcod, groups, data));
+      if (cut_at >= 0 && (groups < due || groups > data))
+        fail($sformatf("frame %0d at modcod %h, cut by a reset: %0d read groups for %0d data symbols sent", id, modcod,
+                       groups, due));
+    end
+  endtask
+
+  // every modcod sent, and each of its data symbols timed
+  task automatic report_modcods(bit require_all, bit measured);
+    int modcod;
+    for (int n = 0; n < MODCODS; n++) begin
+      modcod = MODCOD_ORDER[n];
+      if (modcod_frames[modcod] > 0)
+        $display("MODCOD 0x%02h frames %0d symbols %0d latency %0d", modcod, modcod_frames[modcod], modcod_symbols[modcod],
+                 modcod_latency[modcod]);
+      if (measured)
+        $display("MEASURE modcod 0x%02h phase %0d latency %0d offset %0d symbols %0d", modcod, phase_plusarg,
+                 modcod_latency[modcod], modcod_offset[modcod], modcod_symbols[modcod]);
+      if (require_all && (modcod_frames[modcod] == 0 || modcod_symbols[modcod] == 0))
+        fail($sformatf("no data symbol of modcod %h was timed", modcod));
+      if (measured && modcod_offset[modcod] < 0)
+        fail($sformatf("no first burst at modcod %h was measured", modcod));
     end
   endtask
 
@@ -1413,7 +1510,17 @@ module barnstaple_rtx_tb;
     if (rtx_tb_probe::collisions > 0)
       fail($sformatf("%0d port collisions in the banks", rtx_tb_probe::collisions));
     check_samples();
+    for (int n = 0; n < aim_needed.size(); n++)
+      if (!aim_matched[aim_needed[n]])
+        fail($sformatf("no carrier came for the aim at %0d", aim_cycle[aim_needed[n]]));
     check_latency();
+    report_modcods(require_every_modcod, measuring);
+    if (expect_saturation) begin
+      note($sformatf("port samples at the limits: I %0d at +2047 and %0d at -2047, Q %0d and %0d", saturated[0],
+                     saturated[1], saturated[2], saturated[3]));
+      if (saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0 || saturated[3] == 0)
+        fail("the clipped coefficient set did not drive both outputs to both limits");
+    end
     note($sformatf("%0d frames built, %0d sent, %0d emptied by a core reset, %0d packets delivered, %0d closed by abort, %0d data symbols timed, %0d queue bank accesses",
                    built_total, start_cycle.size(), frames_lost, delivered_count, aborted_count, latency_symbols,
                    rtx_tb_probe::queue_accesses));
@@ -1483,6 +1590,16 @@ module barnstaple_rtx_tb;
       wait_cycles(16);
     if (built_total < count)
       fail($sformatf("only %0d frames built, %0d expected", built_total, count));
+  endtask
+
+  // the frame's last word written, so that data queued now goes into the next frame
+  task automatic wait_written(int count, int limit);
+    longint deadline;
+    deadline = rtx_tb_probe::cycle + limit;
+    while ((built_total < count || write_index != 0) && rtx_tb_probe::cycle < deadline)
+      wait_cycles(16);
+    if (built_total < count || write_index != 0)
+      fail($sformatf("only %0d frames written, %0d expected", built_total - (write_index != 0), count));
   endtask
 
   task automatic wait_started(int count, int limit);
@@ -1575,6 +1692,17 @@ module barnstaple_rtx_tb;
   endtask
 
   task automatic test_modcod();
+    string frames;
+    frames = "";
+    void'($value$plusargs("frames=%s", frames));
+    case (frames)
+      "full": modcod_full();
+      "cut": modcod_cut();
+      default: modcod_changes();
+    endcase
+  endtask
+
+  task automatic modcod_changes();
     longint aim;
     int modcods [5];
     modcods[0] = 5'h14;
@@ -1748,6 +1876,20 @@ module barnstaple_rtx_tb;
     commit(coef_set_count - 1);
     cancel_commit();
     drain(60000);
+
+    // the reference set at eight times its gain, loaded after a core reset and sent in a 16APSK burst
+    core_reset(24);
+    wait_cycles(40);
+    expect_saturation = 1;
+    load_and_commit(saturating_file);
+    queue_frame_data(0);
+    wait_source_idle(4000);
+    send_sof(rtx_tb_probe::cycle + 4);
+    wait_cycles(40);
+    frame_expect_modcod[built_total] = 5'h14;
+    command(2, 5'h14, 0, 0, 1, AIM_BURST, aim);
+    aim_needed.push_back(aim_cycle.size() - 1);
+    drain(60000);
     finish_run();
   endtask
 
@@ -1920,6 +2062,28 @@ module barnstaple_rtx_tb;
     end
     core_reset(24);
     wait_cycles(40);
+
+    // With the mode off, a packet of the queue's 256 words is taken whole, and one of 257 words leaves its
+    // last word at the FIFO head. The words behind it fill the FIFO and the input register, and wait
+    // there until a command lets the builder draw.
+    begin
+      int at_size;
+      int one_over;
+      int behind;
+      source_interleave = 0;
+      at_size = new_packet(0, 256, 4);
+      one_over = new_packet(1, 257, 3);
+      behind = new_packet(2, 300, 2);
+      stall_mark = stalled_cycles;
+      deadline = rtx_tb_probe::cycle + 4000;
+      while (stalled_cycles < stall_mark + 32 && rtx_tb_probe::cycle < deadline)
+        wait_cycles(4);
+      note($sformatf("with the mode off: %0d, %0d and %0d words accepted of packets of 256, 257 and 300 words",
+                     packet_accepted[at_size], packet_accepted[one_over], packet_accepted[behind]));
+      if (packet_accepted[at_size] != 256 || packet_accepted[one_over] != 257 || packet_accepted[behind] < 1 ||
+          packet_accepted[behind] > 9 || stalled_cycles < stall_mark + 32)
+        fail("the stream did not stop with both packets whole and the next one partly accepted");
+    end
     load_and_commit(coef_file);
     stall_mark = stalled_cycles;
 
@@ -1945,7 +2109,7 @@ module barnstaple_rtx_tb;
     source_pause = 1;
     pause_frames = built_total;
     wait_built(pause_frames + 1, 60000);
-    while (frame_sent[built_total - 1] < 0 && rtx_tb_probe::cycle < MAX_CYCLES - 40000)
+    while (frame_sent[built_total - 1] < 0 && rtx_tb_probe::cycle < cycle_limit - 38000)
       wait_cycles(64);
     if (frame_sent[built_total - 1] < 0)
       fail("the frame closed during the pause was not sent");
@@ -2140,6 +2304,20 @@ module barnstaple_rtx_tb;
     longint slot_aim;
     longint first_sof;
     longint slot_start;
+    string variant;
+    variant = "";
+    void'($value$plusargs("length=%s", variant));
+    if (variant == "shortest") begin
+      superframe_shortest();
+      return;
+    end
+    if (variant == "plan") begin
+      cycle_limit = 1900000;
+      bring_up(1);
+      plan_longest(1);
+      finish_run();
+      return;
+    end
     bring_up(1);
     ring_write(8'h03, 16'h2000);
     ring_write(8'h04, 16'h0000);
@@ -2188,14 +2366,311 @@ module barnstaple_rtx_tb;
     drain(60000);
     if (start_cycle.size() < 3)
       fail("no burst in the slot two superframes ahead");
+    plan_longest(0);
     finish_run();
   endtask
 
+  // every modcod as a whole frame in one continuous carrier, shortest frame first
+  task automatic modcod_full();
+    longint aim;
+    int modcod;
+    cycle_limit = 1200000;
+    require_every_modcod = 1;
+    bring_up(1);
+    source_interleave = 0;
+    // the first two frames are built together, so both take the first modcod
+    queue_frame_data(0);
+    queue_frame_data(1);
+    wait_source_idle(4000);
+    expect_next_frames(2, MODCOD_ORDER[MODCODS - 1]);
+    start_continuous(MODCOD_ORDER[MODCODS - 1], aim);
+    wait_written(2, 20000);
+    for (int n = 1; n < MODCODS; n++) begin
+      // queued while both buffers are taken, so the next build finds its whole frame waiting
+      modcod = MODCOD_ORDER[MODCODS - 1 - n];
+      ring_write(8'h02, 16'(modcod));
+      expect_next_frames(1, modcod);
+      queue_frame_data(n + 1);
+      wait_written(n + 2, 220000);
+    end
+    drain(220000);
+    finish_run();
+  endtask
+
+  // every modcod in a frame cut by a core reset after its first data symbols, the last one sent whole
+  task automatic modcod_cut();
+    longint aim;
+    int modcod;
+    require_every_modcod = 1;
+    bring_up(1);
+    source_interleave = 0;
+    for (int n = 0; n < MODCODS; n++) begin
+      modcod = MODCOD_ORDER[n];
+      queue_frame_data(n);
+      if (n > 0)
+        load_and_commit(coef_file);
+      wait_source_idle(4000);
+      expect_next_frames(1, modcod);
+      start_continuous(modcod, aim);
+      wait_started(n + 1, 20000);
+      if (n == MODCODS - 1)
+        break;
+      wait_edge(start_cycle[n] + 4 * (16 + CUT_SYMBOLS));
+      core_reset(24);
+      wait_cycles(40);
+    end
+    drain(40000);
+    finish_run();
+  endtask
+
+  // first burst at every modcod behind a continuous frame, with hub_sof at one grid phase while the carrier is on
+  task automatic test_measure();
+    longint aim;
+    longint s;
+    int rest;
+    int modcod;
+    cycle_limit = 1900000;
+    measuring = 1;
+    require_every_modcod = 1;
+    bring_up(1);
+    source_interleave = 0;
+    for (int n = 0; n < MODCODS; n++) begin
+      modcod = MODCOD_ORDER[n];
+      if (n > 0) begin
+        core_reset(24);
+        wait_cycles(40);
+        load_and_commit(coef_file);
+      end
+      for (int slot = 0; slot < 8; slot++)
+        plan_write(slot, 0, 0, 0);
+      queue_frame_data(0);
+      queue_frame_data(1);
+      wait_source_idle(4000);
+      frame_expect_modcod[built_total] = 5'h14;
+      frame_expect_modcod[built_total + 1] = modcod;
+      start_continuous(5'h14, aim);
+      wait_started(2 * n + 1, 40000);
+      wait_cycles(400);
+      s = grid_zero + 4 * ((rtx_tb_probe::cycle + 40 - grid_zero) / 4) + phase_plusarg - 1;
+      send_sof(s);
+      while (rest_of_frame() > 2100)
+        wait_cycles(4);
+      rest = rest_of_frame();
+      command(2, modcod, rest, 0, 1, AIM_BURST, aim);
+      aim_label[aim_cycle.size() - 1] = modcod;
+      aim_needed.push_back(aim_cycle.size() - 1);
+      wait_started(2 * n + 2, 60000);
+      wait_carrier(0, 110000);
+      wait_cycles(100);
+    end
+    drain(20000);
+    finish_run();
+  endtask
+
+  // all eight plan entries in use, written out of time order, in a superframe that holds all of their bursts
+  // The first burst is commanded from the off mode with two frames queued, and each later frame's data
+  // is queued once the frame before it is built, so that every build finds a whole frame waiting.
+  task automatic plan_longest(bit whole);
+    int entry [8];
+    int modcod [8];
+    longint start [8];
+    longint length;
+    longint aim;
+    longint symbol;
+    int first_modcod;
+    int frames;
+    int base;
+    bit accepted;
+    entry = '{5, 2, 7, 0, 3, 6, 1, 4};
+    first_modcod = whole ? 5'h00 : 5'h14;
+    for (int k = 0; k < 8; k++)
+      modcod[k] = whole ? 5'h00 : (k % 2 == 1 ? 5'h13 : 5'h14);
+    frames = whole ? 10 : 3;
+    start[0] = 2400 + frame_symbols(data_symbols(first_modcod[4:0])) + 48 + BURST_GAP;
+    for (int k = 1; k < 8; k++)
+      start[k] = start[k - 1] + frame_symbols(data_symbols(modcod[k - 1][4:0])) + 48 + BURST_GAP;
+    length = start[7] + frame_symbols(data_symbols(modcod[7][4:0])) + 48 + BURST_GAP;
+    note($sformatf("plan of eight slots in a superframe of %0d symbols", length));
+
+    core_reset(24);
+    wait_cycles(40);
+    load_and_commit(coef_file);
+    ring_write(8'h03, 16'(length));
+    ring_write(8'h04, 16'(length >> 16));
+    source_interleave = 0;
+    base = built_total;
+    queue_frame_data(0);
+    queue_frame_data(1);
+    wait_source_idle(4000);
+    send_sof(rtx_tb_probe::cycle + 4);
+    sf_length = length;
+    for (int k = 0; k < 8; k++)
+      plan_write(entry[k], start[k], modcod[k], 1);
+
+    // first burst at superframe symbol 2400
+    symbol = next_symbol(8);
+    if (2400 - symbol < notice_minimum(0))
+      fail("the plan took too long to write for the first burst's notice");
+    hub_command(2, 2400, first_modcod, grid_zero + 4 * symbol, accepted);
+    if (!accepted)
+      fail($sformatf("burst command with notice %0d refused", 2400 - symbol));
+    add_aim(sof_edge + 4 * 2400, first_modcod);
+    frame_expect_modcod[base] = first_modcod;
+    for (int k = 0; k + 1 < frames; k++) begin
+      frame_expect_modcod[base + 1 + k] = modcod[k % 8];
+      add_aim(sof_edge + 4 * (start[k % 8] + (k / 8) * length), modcod[k % 8]);
+    end
+    for (int k = 2; k < frames; k++) begin
+      wait_written(base + k, 240000);
+      queue_frame_data(k);
+    end
+    drain(whole ? 1100000 : 240000);
+    if (start_cycle.size() < base + frames)
+      fail($sformatf("%0d bursts sent in the plan of eight slots, %0d expected", start_cycle.size() - base, frames));
+  endtask
+
+  task automatic add_aim(longint cycle, int label);
+    aim_cycle.push_back(cycle);
+    aim_kind.push_back(AIM_BURST);
+    aim_matched.push_back(0);
+    aim_label[aim_cycle.size() - 1] = label;
+    aim_needed.push_back(aim_cycle.size() - 1);
+  endtask
+
+  // a one-symbol superframe: every symbol time is the start of plan slot 0
+  // Commands cannot be accepted at this length, so burst mode is entered first and the length is changed after the first burst.
+  task automatic superframe_shortest();
+    longint aim;
+    int first;
+    int next;
+    longint deadline;
+    longint previous;
+    longint earliest;
+    cycle_limit = 400000;
+    bring_up(1);
+    for (int n = 1; n < 8; n++)
+      plan_write(n, 0, 0, 0);
+    plan_write(0, 0, 5'h14, 1);
+    source_interleave = 0;
+    queue_frame_data(0);
+    wait_source_idle(4000);
+    send_sof(rtx_tb_probe::cycle + 4);
+    wait_cycles(40);
+    command(2, 5'h14, 0, 0, 1, AIM_BURST, aim);
+    frame_expect_modcod[0] = 5'h14;
+    wait_carrier(1, 12000);
+    ring_write(8'h03, 16'd1);
+    ring_write(8'h04, 16'd0);
+    send_sof(rtx_tb_probe::cycle + 4);
+    sf_length = 1;
+    note("superframe length 1 symbol");
+    first = built_total;
+    queue_frame_data(1);
+    queue_frame_data(2);
+    // Each build goes to the first symbol time at least 2,200 symbols after it starts whose launch
+    // falls after the carrier of the burst before it has ended.
+    next = first;
+    previous = aim;
+    deadline = rtx_tb_probe::cycle + 100000;
+    while (rtx_tb_probe::cycle < deadline && (next < first + 2 || !source_idle())) begin
+      wait_cycles(16);
+      while (next < built_total) begin
+        frame_expect_modcod[next] = 5'h14;
+        earliest = frame_begun[next] + 4 * 2200;
+        if (earliest < previous + 4 * (48 + frame_symbols(data_symbols(5'h14))))
+          earliest = previous + 4 * (48 + frame_symbols(data_symbols(5'h14)));
+        previous = grid_zero + 4 * ((earliest - grid_zero + 3) / 4);
+        aim_cycle.push_back(previous);
+        aim_kind.push_back(AIM_BURST);
+        aim_matched.push_back(0);
+        aim_slack[aim_cycle.size() - 1] = 4 * (12 + (taps + 1) / 2 + 3);
+        aim_needed.push_back(aim_cycle.size() - 1);
+        next++;
+      end
+    end
+    drain(120000);
+    finish_run();
+  endtask
+
+  // packets far longer than a frame in one class, between short packets of the others
+  task automatic test_longpacket();
+    longint aim;
+    int words;
+    words = 16384;
+    void'($value$plusargs("words=%d", words));
+    cycle_limit = 1900000;
+    bring_up(1);
+    source_interleave = 1;
+    start_continuous(5'h14, aim);
+    expect_next_frames(MAX_FRAMES, 5'h14);
+    void'(new_packet(3, words, 3));
+    void'(new_packet(3, words + 1, 2));
+    random_packets(30, 4, 60);
+    drain(1800000);
+    note($sformatf("packets of %0d and %0d words delivered", words, words + 1));
+    finish_run();
+  endtask
+
+  // ring accesses with the core clock slowed until the acknowledge returns after byte 5 has left the node
+  task automatic test_ring_slow();
+    bit [15:0] value;
+    bit [7:0] status;
+    bit lost;
+    real normal;
+    void'($value$plusargs("slow_ns=%f", slow_period));
+    bring_up(0);
+    ring_write(8'h02, 16'h0005);
+    ring_write(8'h03, 16'h1234);
+    ring_check(8'h02, 16'h0005, "CONT_MODCOD at the normal clock");
+    normal = core_period;
+    @(negedge core_clk);
+    core_period = slow_period;
+    wait_cycles(4);
+    note($sformatf("core clock slowed to %0.1f ns", slow_period));
+    slow_write(8'h02, 16'h0013);
+    slow_write(8'h03, 16'h0777);
+    slow_write(8'h40, 16'h0155);
+    ring_access(0, 8'h00, 0, 0, value, status, lost);
+    if (lost || status != 8'h02 || value != 0)
+      fail($sformatf("ring read of ID with the core clock at %0.1f ns: status %h data %h, a refusal was expected",
+                     slow_period, status, value));
+    repeat (40) @(posedge ring_clk);
+    @(negedge core_clk);
+    core_period = normal;
+    wait_cycles(100);
+    ring_check(8'h02, 16'h0005, "CONT_MODCOD after a write refused for a late acknowledge");
+    ring_check(8'h03, 16'h1234, "SF_LENGTH_LOW after a write refused for a late acknowledge");
+    ring_check(8'h40, 16'h0000, "COEF(0) after a write refused for a late acknowledge");
+    ring_write(8'h02, 16'h0007);
+    ring_check(8'h02, 16'h0007, "CONT_MODCOD written after the clock returned");
+    finish_run();
+  endtask
+
+  // spaced so that each write reaches the core side before the next packet arrives
+  task automatic slow_write(bit [7:0] address, bit [15:0] data);
+    bit [15:0] read_data;
+    bit [7:0] status;
+    bit lost;
+    ring_access(1, address, data, 0, read_data, status, lost);
+    if (lost)
+      fail($sformatf("ring write of %h lost with the core clock slowed", address));
+    else if (status != 8'h02 || read_data != 0)
+      fail($sformatf("ring write of %h with the core clock at %0.1f ns: status %h data %h, a refusal was expected",
+                     address, slow_period, status, read_data));
+    repeat (40) @(posedge ring_clk);
+  endtask
+
+  // one frame of data, two packets that fill words 1 to 510
+  task automatic queue_frame_data(int n);
+    void'(new_packet((2 * n) % 4, 254, 4));
+    void'(new_packet((2 * n + 1) % 4, 254, 1 + n % 4));
+  endtask
+
+  bit ready = 0;
+
   // watchdog
   initial begin
-    longint limit;
-    limit = MAX_CYCLES - 2000;
-    wait (rtx_tb_probe::cycle >= limit);
+    wait (rtx_tb_probe::cycle >= cycle_limit);
     fail("watchdog: the run did not finish");
     $display("BENCH FAIL");
     $finish;
@@ -2209,6 +2684,13 @@ module barnstaple_rtx_tb;
     for (int n = 0; n < MAX_FRAMES; n++) begin
       frame_expect_modcod[n] = -1;
       frame_sent[n] = -1;
+      frame_begun[n] = -1;
+    end
+    for (int n = 0; n < 32; n++) begin
+      modcod_latency[n] = -1;
+      modcod_symbols[n] = 0;
+      modcod_frames[n] = 0;
+      modcod_offset[n] = -1;
     end
     for (int c = 0; c < 4; c++)
       source_current[c] = -1;
@@ -2217,6 +2699,7 @@ module barnstaple_rtx_tb;
     void'($urandom(seed));
     phase_plusarg = 0;
     void'($value$plusargs("phase=%d", phase_plusarg));
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     check_model();
@@ -2225,21 +2708,94 @@ module barnstaple_rtx_tb;
       fail($sformatf("%0d macros seen, %0d not named as queue or frame banks", rtx_tb_probe::bank_count,
                      rtx_tb_probe::unknown_banks));
     case (test_name)
-      "workload": test_workload();
-      "modcod": test_modcod();
-      "burst": test_burst(phase_plusarg, phase_plusarg + 1);
-      "flush": test_flush();
-      "coef": test_coef();
-      "resets": test_resets();
-      "packets": test_packets();
-      "registers": test_registers();
-      "notice": test_notice();
-      "superframe": test_superframe();
+      "workload", "modcod", "burst", "flush", "coef", "resets", "packets",
+      "registers", "notice", "superframe", "measure", "longpacket", "ring_slow":
+        ready = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
+  end
+
+  // Each test runs in a process of its own, which keeps the simulator's generated code in pieces
+  // that a C++ compiler can take in reasonable time.
+  initial begin
+    wait (ready);
+    if (test_name == "workload")
+      test_workload();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "modcod")
+      test_modcod();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "burst")
+      test_burst(phase_plusarg, phase_plusarg + 1);
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "flush")
+      test_flush();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "coef")
+      test_coef();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "resets")
+      test_resets();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "packets")
+      test_packets();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "registers")
+      test_registers();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "notice")
+      test_notice();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "superframe")
+      test_superframe();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "measure")
+      test_measure();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "longpacket")
+      test_longpacket();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "ring_slow")
+      test_ring_slow();
   end
 
 endmodule

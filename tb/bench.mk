@@ -1,0 +1,77 @@
+TB_BUILD ?= build/tb
+VERILATOR ?= verilator
+NETLIST ?= $(BUILD_DIR)/final.v
+TB_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+TB_SOURCES = tb/rtx_tb_probe.sv tb/rtx_tb_model.sv tb/sram_model.v tb/barnstaple_rtx_tb.sv
+TB_RUNS = python3 tb/bench_runs.py run
+TB_PHASES = 0 1 2 3
+TB_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -Wno-ZERODLY -Wno-UNOPTFLAT -DFUNCTIONAL -DUNIT_DELAY= --top-module barnstaple_rtx_tb --output-split-cfuncs 2000 \
+    -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+
+# RTL from a named commit when TB_COMMIT is set, else from RTL_DIR
+ifdef TB_COMMIT
+TB_RTL_DIR = $(TB_BUILD)/source/$(TB_COMMIT)/rtl
+TB_SOURCE = RTL of commit $(TB_COMMIT)
+else
+TB_RTL_DIR = $(RTL_DIR)
+TB_SOURCE = RTL of the working tree
+endif
+TB_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' design.json | sed 's|^rtl/|$(TB_RTL_DIR)/|')
+TB_RTL_BINARY = $(TB_BUILD)/rtl/$(if $(TB_COMMIT),$(TB_COMMIT),tree)/Vbarnstaple_rtx_tb
+TB_NETLIST_BINARY = $(TB_BUILD)/netlist/obj/Vbarnstaple_rtx_tb
+
+.PHONY: bench-build bench-long bench-ring-slow bench-superframe-shortest bench-sign-off-runs measure-rtl measure-netlist \
+    measured-results
+
+$(TB_BUILD)/source/%/rtl/barnstaple_rtx.v:
+	@mkdir -p $(TB_BUILD)/source/$*
+	git archive $* rtl | tar -x -C $(TB_BUILD)/source/$*
+
+$(TB_RTL_BINARY): $(TB_SOURCES) $(if $(TB_COMMIT),$(TB_RTL_DIR)/barnstaple_rtx.v,$(TB_RTL))
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(TB_FLAGS) -Mdir $(dir $@) $(TB_SOURCES) $(TB_RTL) $(TB_CELLS)/primitives.v $(TB_CELLS)/sky130_fd_sc_hd.v \
+	    > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+
+bench-build: $(TB_RTL_BINARY)
+
+# full-length forms of the sign-off runs
+bench-long: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/long "+test=modcod +frames=full" "+test=superframe +length=plan" \
+	    "+test=longpacket +words=16384"
+
+# ring writes refused for a late acknowledge, with the core clock slowed
+bench-ring-slow: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/ring_slow "+test=ring_slow +slow_ns=200"
+
+bench-superframe-shortest: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/superframe_shortest "+test=superframe +length=shortest"
+
+# the design.json runs on this build, for their times
+bench-sign-off-runs: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/sign_off_runs $(shell python3 -c 'import json; \
+	    print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+measure-rtl: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/rtl --measure --source "$(TB_SOURCE)" \
+	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
+
+# the routed netlist with the kit's cell models, zero delay, and the bench's SRAM model
+$(TB_BUILD)/netlist/logic.v: $(NETLIST)
+	@mkdir -p $(dir $@)
+	grep -v -E '^ *sky130_(fd|ef)_sc_hd__(fill|tapvpwrvgnd|decap|diode)_[0-9]+ +[^ ]+ +\(.*\);$$' $< > $@
+	@echo "$(NETLIST) $$(md5sum < $< | cut -c1-32) $$(date -u -r $< '+%Y-%m-%d %H:%M UTC')" > $(TB_BUILD)/netlist/source.txt
+
+$(TB_NETLIST_BINARY): $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v
+	$(VERILATOR) $(TB_FLAGS) -Mdir $(dir $@) $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v $(TB_CELLS)/primitives.v \
+	    $(TB_CELLS)/sky130_fd_sc_hd.v > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+
+measure-netlist: $(TB_NETLIST_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/netlist --measure \
+	    --source "$$(cut -d' ' -f1 $(TB_BUILD)/netlist/source.txt), md5 $$(cut -d' ' -f2 $(TB_BUILD)/netlist/source.txt), \
+	    written $$(cut -d' ' -f3- $(TB_BUILD)/netlist/source.txt)$(if $(NETLIST_SOURCE),; $(NETLIST_SOURCE))" \
+	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
+
+measured-results:
+	python3 tb/bench_runs.py table --rtl $(TB_BUILD)/measure/rtl/measured.txt \
+	    --netlist $(TB_BUILD)/measure/netlist/measured.txt --output runs/measured_results.rst
