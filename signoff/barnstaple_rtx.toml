@@ -39,8 +39,8 @@ reason = "the valid byte count of a last word is the position of the highest set
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.read_binary[3]_reg", "u_ingress.read_gray[*]_reg", "u_ingress.write_binary[3]_reg", "u_ingress.write_gray[*]_reg"]
-reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer; bit 3 of the binary count is merged with the equal Gray bit"
+from = ["u_ingress.read_gray[*]_reg", "u_ingress.write_gray[*]_reg"]
+reason = "Gray-coded FIFO pointers, each bit into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
