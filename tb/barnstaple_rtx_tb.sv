@@ -2407,11 +2407,12 @@ module barnstaple_rtx_tb;
     for (int n = 0; n < MODCODS; n++) begin
       modcod = MODCOD_ORDER[n];
       queue_frame_data(n);
-      if (n > 0)
-        load_and_commit(coef_file);
       wait_source_idle(4000);
       expect_next_frames(1, modcod);
       start_continuous(modcod, aim);
+      // loaded during the notice, and committed with the carrier still off
+      if (n > 0)
+        load_and_commit(coef_file);
       wait_started(n + 1, 20000);
       if (n == MODCODS - 1)
         break;
