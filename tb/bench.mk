@@ -18,11 +18,12 @@ TB_RTL_DIR = $(RTL_DIR)
 TB_SOURCE = RTL of the working tree
 endif
 TB_RTL = $(shell sed -n 's/^ *"\(rtl\/[^"]*\)",\{0,1\}$$/\1/p' design.json | sed 's|^rtl/|$(TB_RTL_DIR)/|')
-TB_RTL_BINARY = $(TB_BUILD)/rtl/$(if $(TB_COMMIT),$(TB_COMMIT),tree)/Vbarnstaple_rtx_tb
+TB_TAG = $(if $(TB_COMMIT),$(TB_COMMIT),tree)
+TB_RTL_BINARY = $(TB_BUILD)/rtl/$(TB_TAG)/Vbarnstaple_rtx_tb
 TB_NETLIST_BINARY = $(TB_BUILD)/netlist/obj/Vbarnstaple_rtx_tb
 
 .PHONY: bench-build bench-long bench-ring-slow bench-superframe-shortest bench-sign-off-runs measure-rtl measure-netlist \
-    measured-results
+    measured-results measure-fault
 
 $(TB_BUILD)/source/%/rtl/barnstaple_rtx.v:
 	@mkdir -p $(TB_BUILD)/source/$*
@@ -37,23 +38,23 @@ bench-build: $(TB_RTL_BINARY)
 
 # full-length forms of the sign-off runs
 bench-long: $(TB_RTL_BINARY)
-	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/long "+test=modcod +frames=full" "+test=superframe +length=plan" \
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/long/$(TB_TAG) "+test=modcod +frames=full" "+test=superframe +length=plan" \
 	    "+test=longpacket +words=16384"
 
 # ring writes refused for a late acknowledge, with the core clock slowed
 bench-ring-slow: $(TB_RTL_BINARY)
-	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/ring_slow "+test=ring_slow +slow_ns=200"
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/ring_slow/$(TB_TAG) "+test=ring_slow +slow_ns=200"
 
 bench-superframe-shortest: $(TB_RTL_BINARY)
-	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/superframe_shortest "+test=superframe +length=shortest"
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/superframe_shortest/$(TB_TAG) "+test=superframe +length=shortest"
 
 # the design.json runs on this build, for their times
 bench-sign-off-runs: $(TB_RTL_BINARY)
-	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/sign_off_runs $(shell python3 -c 'import json; \
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/sign_off_runs/$(TB_TAG) $(shell python3 -c 'import json; \
 	    print(" ".join(chr(34) + run + chr(34) for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 measure-rtl: $(TB_RTL_BINARY)
-	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/rtl --measure --source "$(TB_SOURCE)" \
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/rtl/$(TB_TAG) --measure --source "$(TB_SOURCE)" \
 	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
 
 # the routed netlist with the kit's cell models, zero delay, and the bench's SRAM model
@@ -63,6 +64,7 @@ $(TB_BUILD)/netlist/logic.v: $(NETLIST)
 	@echo "$(NETLIST) $$(md5sum < $< | cut -c1-32) $$(date -u -r $< '+%Y-%m-%d %H:%M UTC')" > $(TB_BUILD)/netlist/source.txt
 
 $(TB_NETLIST_BINARY): $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v
+	@mkdir -p $(dir $@)
 	$(VERILATOR) $(TB_FLAGS) -Mdir $(dir $@) $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v $(TB_CELLS)/primitives.v \
 	    $(TB_CELLS)/sky130_fd_sc_hd.v > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
 
@@ -73,5 +75,16 @@ measure-netlist: $(TB_NETLIST_BINARY)
 	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
 
 measured-results:
-	python3 tb/bench_runs.py table --rtl $(TB_BUILD)/measure/rtl/measured.txt \
+	python3 tb/bench_runs.py table --rtl $(TB_BUILD)/measure/rtl/$(TB_TAG)/measured.txt \
 	    --netlist $(TB_BUILD)/measure/netlist/measured.txt --output runs/measured_results.rst
+
+# the measurement check must fail on a latency one cycle over its bound
+measure-fault:
+	@rm -rf $(TB_BUILD)/measure/fault && mkdir -p $(TB_BUILD)/measure/fault
+	@cp $(TB_BUILD)/measure/rtl/$(TB_TAG)/*.log $(TB_BUILD)/measure/fault/
+	@sed -i '0,/^MEASURE modcod 0x13 phase 2 latency 12 /s//MEASURE modcod 0x13 phase 2 latency 13 /' \
+	    '$(TB_BUILD)/measure/fault/test=measure,phase=2.log'
+	@if python3 tb/bench_runs.py check --logs $(TB_BUILD)/measure/fault > $(TB_BUILD)/measure/fault/check.txt; then \
+	    cat $(TB_BUILD)/measure/fault/check.txt; echo "measure-fault: the check passed a latency of 13 cycles"; exit 1; fi
+	@cat $(TB_BUILD)/measure/fault/check.txt
+	@grep -q '^measure: modcod 0x13 phase 2: latency 13 over 12 cycles$$' $(TB_BUILD)/measure/fault/check.txt
