@@ -63,10 +63,16 @@ $(TB_BUILD)/netlist/logic.v: $(NETLIST)
 	grep -v -E '^ *sky130_(fd|ef)_sc_hd__(fill|tapvpwrvgnd|decap|diode)_[0-9]+ +[^ ]+ +\(.*\);$$' $< > $@
 	@echo "$(NETLIST) $$(md5sum < $< | cut -c1-32) $$(date -u -r $< '+%Y-%m-%d %H:%M UTC')" > $(TB_BUILD)/netlist/source.txt
 
-$(TB_NETLIST_BINARY): $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v
+TB_SEQUENTIAL = sdfrtp|sdfstp|sdfxtp|sdlclkp
+
+$(TB_BUILD)/netlist/cells.v: $(TB_CELLS)/sky130_fd_sc_hd.v
 	@mkdir -p $(dir $@)
-	$(VERILATOR) $(TB_FLAGS) -Mdir $(dir $@) $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v $(TB_CELLS)/primitives.v \
-	    $(TB_CELLS)/sky130_fd_sc_hd.v > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+	awk '/^module sky130_fd_sc_hd__($(TB_SEQUENTIAL))_[0-9]+ /{skip = 1} !skip {print} /^endmodule/{skip = 0}' $< > $@
+
+$(TB_NETLIST_BINARY): $(TB_SOURCES) tb/sequential_cells.v $(TB_BUILD)/netlist/logic.v $(TB_BUILD)/netlist/cells.v
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(TB_FLAGS) -Mdir $(dir $@) $(TB_SOURCES) $(TB_BUILD)/netlist/logic.v tb/sequential_cells.v \
+	    $(TB_CELLS)/primitives.v $(TB_BUILD)/netlist/cells.v > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
 
 measure-netlist: $(TB_NETLIST_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/netlist --measure \
