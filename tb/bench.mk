@@ -75,9 +75,9 @@ $(TB_NETLIST_BINARY): $(TB_SOURCES) tb/sequential_cells.v $(TB_BUILD)/netlist/lo
 	    $(TB_CELLS)/primitives.v $(TB_BUILD)/netlist/cells.v > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
 
 measure-netlist: $(TB_NETLIST_BINARY)
+	read netlist md5 written < $(TB_BUILD)/netlist/source.txt; \
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/netlist --measure \
-	    --source "$$(cut -d' ' -f1 $(TB_BUILD)/netlist/source.txt), md5 $$(cut -d' ' -f2 $(TB_BUILD)/netlist/source.txt), \
-	    written $$(cut -d' ' -f3- $(TB_BUILD)/netlist/source.txt)$(if $(NETLIST_SOURCE),; $(NETLIST_SOURCE))" \
+	    --source "$$netlist, md5 $$md5, written $$written$(if $(NETLIST_SOURCE),; $(NETLIST_SOURCE))" \
 	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
 
 measured-results:

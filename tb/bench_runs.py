@@ -182,7 +182,10 @@ def command_table(options):
               "the edge at which a frame-buffer bank samples a data symbol's first read address to the edge after which "
               "that symbol's first sample is driven at the port, worst over every data symbol of the frames at that "
               "modcod. The offset is the distance in cycles between the commanded time and the port cycle of the "
-              "first burst's reference sample. The bounds are 12 and 4 cycles.", ""]
+              "first burst's reference sample. The bounds are 12 and 4 cycles.", "",
+              "The routed netlist runs in Verilator with zero delay, with the kit's Verilog models for its logic cells, "
+              "the bench's non-blocking models for its scan flip-flops and clock gates, and the bench's SRAM model, "
+              "which gives read data 3 ns after the falling edge. Fill, tap, decap and diode cells are left out.", ""]
     lines += ["Inputs:", ""]
     for label, source, figures in views:
         lines.append(f"- {label}: {source}")
