@@ -67,13 +67,23 @@ eco: finish
 	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
 	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        ECO_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_eco_extract_$$corner.log flow/eco.tcl || exit 1; done && \
-	        $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
+	        OPENROAD=$(OPENROAD) $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
 	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/7_gds.log 2>&1'
 
 handoff: eco
-	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl $(TIMING_INPUTS) $(BUILD_DIR)/final.odb -- \
-	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	        HANDOFF_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/8_handoff_$$corner.log flow/handoff.tcl || exit 1; done'
+	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl tools/handoff_lef.py tools/check_handoff.py \
+	    $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds -- \
+	    sh -c 'rm -rf $(BUILD_DIR)/handoff && \
+	        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	        HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/8_handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; done && \
+	        HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/8_handoff_shift.log flow/handoff.tcl > /dev/null && \
+	        cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds && \
+	        python3 tools/handoff_lef.py $(BUILD_DIR)/reports/handoff_abstract.lef $(BUILD_DIR)/reports/handoff_outline.txt \
+	            $(BUILD_DIR)/handoff/$(DESIGN).lef && \
+	        { python3 tools/check_handoff.py --handoff $(BUILD_DIR)/handoff --outline $(BUILD_DIR)/reports/handoff_outline.txt \
+	            --gds $(BUILD_DIR)/final.gds --macro-lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	            --macro-lib $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib > $(LOGS)/8_handoff_check.txt 2>&1; \
+	        status=$$?; cat $(LOGS)/8_handoff_check.txt; exit $$status; }'
 
 pictures: eco
 	$(PYTHON_EXE) tools/layout_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/layout.png 1200
@@ -89,3 +99,4 @@ include flow/project.mk
 include flow/checks.mk
 -include tb/bench.mk
 -include formal/formal.mk
+-include flow/handoff.mk
