@@ -61,7 +61,7 @@ AXI4-Stream slave (``axis_clk``)
 
 ``s_axis_tready`` is low while either the axis or the core domain is in reset and for the synchronizer delay after both are out of reset. It may be high in the first cycle after that, and a word offered then is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
 
-A packet can be of any length. There is no length limit, no length error and no status bit for length, and a packet longer than one frame is split into fragments as given in the Barnstaple-RTX specification (Frame building). A class queue holds 256 words (1,024 bytes), so a longer packet is accepted only as fast as the frame builder draws its earlier words from the queue. While no frame can be built, ``s_axis_tready`` falls with such a packet partly accepted and rises again when building resumes. No word is dropped.
+A packet can be of any length. There is no length limit, no length error and no status bit for length, and a packet longer than one frame is split into fragments as given in the Barnstaple-RTX specification (Frame building). A class queue holds 256 words (1,024 bytes). While no frame can be built, the stream stops only when a word cannot enter its queue. That word waits in the register at the FIFO head, the eight FIFO entries behind it fill, and ``s_axis_tready`` then falls. With the queues empty at the start, a packet of up to 257 words is therefore accepted whole, its last word waiting at the FIFO head, and ``s_axis_tready`` falls after eight words of the packets that follow it, of any class. The input register adds no room, because ``s_axis_tready`` keeps a FIFO entry free for the word it holds. A longer packet is accepted as fast as the frame builder draws its earlier words from the queue, and ``s_axis_tready`` rises again when building resumes. No word is dropped.
 
 DAC interface (``core_clk``)
 ----------------------------
@@ -224,7 +224,7 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - ``SF_LENGTH_LOW``
      - read, write
      - 0
-     - bits 15 to 0 of the superframe length in symbols
+     - bits 15 to 0 of the superframe length in symbols. The length must be at least 25,020 + ceil(T / 2), which is 25,023 (0x061BF) at T = 6
    * - 0x04
      - ``SF_LENGTH_HIGH``
      - read, write
@@ -256,7 +256,7 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - 0
      - bits 11 to 0 staging coefficient ``h(n)``, n = 0 to 4T - 1, read back sign-extended
 
-The reset superframe length is 0x80000 symbols. A write of ``SF_LENGTH_LOW`` or ``SF_LENGTH_HIGH`` takes effect at the next superframe start. An access to an address that is not listed, a write to a read-only register, and a write to ``COEF(n)`` while a commit is pending are refused.
+The reset superframe length is 0x80000 symbols. A write of ``SF_LENGTH_LOW`` or ``SF_LENGTH_HIGH`` takes effect at the next superframe start. It is refused when the length that it forms with the other register is below the minimum, which is derived in the Barnstaple-RTX specification (Symbol grid and superframe). To change the length, write ``SF_LENGTH_HIGH`` first when the new length is 65,536 or more and ``SF_LENGTH_LOW`` first otherwise, so the intermediate length is never below the minimum. An access to an address that is not listed, a write to a read-only register, and a write to ``COEF(n)`` while a commit is pending are also refused.
 
 Requests that meet
 ------------------
@@ -272,6 +272,8 @@ Requests that meet
      - frames already started keep their descriptor, frames started after the write use the new value
    * - ring write of ``COEF(n)`` while a commit is pending
      - refused, the staging set is unchanged
+   * - ring write of ``SF_LENGTH_LOW`` or ``SF_LENGTH_HIGH`` that forms a superframe length below the minimum with the other register
+     - refused, both registers and the superframe length in use are unchanged
    * - commit request while the carrier is off and the delay line is clear
      - the copy is made at the next symbol time
    * - commit cancel after the copy was made
@@ -287,7 +289,7 @@ Requests that meet
    * - two slots whose bursts overlap
      - the later one is skipped
    * - word for a full queue, or a packet end with eight end records held
-     - the word waits at the FIFO head and ``s_axis_tready`` falls once the FIFO is full
+     - the word waits at the FIFO head and ``s_axis_tready`` falls once the eight FIFO entries behind it are full
    * - core reset during a packet
      - the rest of the packet is discarded up to its ``s_axis_tlast``
    * - axis reset during a packet

@@ -111,7 +111,7 @@ A frame is never abandoned once opened. The builder raises ``build_done`` after 
 
 A packet has no maximum length. No counter or header field spans a whole packet: a fragment header counts only the words of its own fragment, a queue level counts at most the 256 words of one bank, and whether a packet has started is held as one bit for each class. A packet of ``n`` words, which is ``4 * (n - 1) + k`` bytes with ``k`` valid bytes in its last word, is therefore carried in as many fragments and frames as it needs, with start set on the first fragment only and end on the last. A fragment never carries more than 256 payload words, because no more can be queued. The packets after a long one are handled as after any other, ``PACKET_COUNT`` counts the long packet once at its end, and no status bit reports a length.
 
-A packet longer than 256 words (1,024 bytes) cannot be held in its queue, so it is accepted whole only while the builder is granted buffers and draws its words. While the mode is off with no change pending, the stream stalls with the packet partly accepted once its queue is full, as it does for any full queue, and continues when a command is accepted.
+A packet longer than 256 words (1,024 bytes) cannot be held in its queue. While the mode is off with no change pending, the builder draws no words. Once the queue is full, the next word of the packet waits at the FIFO head and the stream stalls when the eight FIFO entries behind it are full, as it does for any full queue. The stream continues when a command is accepted. The words accepted before the stall are given in the Barnstaple-RTX interface (AXI4-Stream slave).
 
 Turbo code
 ----------
@@ -329,6 +329,12 @@ Symbol grid and superframe
 The sequencer counts symbol times from the hub's superframe start. The edge at which ``hub_sof`` is first sampled high is the start of superframe symbol 0. Symbol time ``n`` of that superframe is the edge ``4n`` cycles after it. The superframe counter runs from 0 to ``SF_LENGTH - 1`` and wraps, so the next superframe start is predicted from the last one and a slot at symbol 0 can be prepared before ``hub_sof`` arrives. Each ``hub_sof`` sets the counter to 0 again.
 
 While the carrier is off the symbol grid is re-phased to every ``hub_sof``, so symbol times fall exactly on the hub's phase. While the carrier is on the grid cannot move, and ``hub_sof`` sets the counter at the next grid point, up to 3 cycles late.
+
+The superframe length ``SF_LENGTH`` must be at least
+
+``L_min = 25,020 + ceil(T / 2)``
+
+symbols, which is 25,023 for the ``T`` of the RTL. Because ``T_cmd`` is taken at its next occurrence, the notice of a command is at most ``SF_LENGTH - 1`` symbols. The largest minimum notice applies in the symbol that launches a QPSK 1/3 burst, where ``N_rest`` is 24,999 (8 ramp, 32 preamble and 24,960 frame symbols, less the symbol being sent), and it is ``24,999 + 8 + 12 + ceil(T / 2)`` symbols. ``L_min`` is that notice plus one, so a command can be given with its minimum notice in every state of the sequencer. The slot search looks at most two superframes beyond the next occurrence of each slot. It finds a new build's slot for any length of 1,100 symbols or more, and the slot that follows an already assigned one for 2,200 or more, both well below ``L_min``. A superframe of ``L_min`` symbols also holds the longest burst (25,008 symbols). A register write that would set a shorter length is refused, as given in the Barnstaple-RTX interface (Registers).
 
 Reference sample and launch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
