@@ -51,8 +51,8 @@ cts: place
 	    $(OPENROAD_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl
 
 grt: cts
-	$(STAGE) $(BUILD_DIR)/grt.stamp $(BUILD_DIR)/5_grt.odb flow/global_route.tcl flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/4_cts.odb -- \
-	    $(OPENROAD_RUN) -log $(LOGS)/5_grt.log flow/global_route.tcl
+	$(STAGE) $(BUILD_DIR)/grt.stamp $(BUILD_DIR)/5_grt.odb flow/global_route.tcl tools/grt_overflow.sh flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/4_cts.odb -- \
+	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/5_grt.log flow/global_route.tcl && tools/grt_overflow.sh $(LOGS)/5_grt.log'
 
 route: grt
 	$(STAGE) $(BUILD_DIR)/route.stamp $(BUILD_DIR)/5_route.odb flow/route.tcl $(TIMING_INPUTS) $(BUILD_DIR)/5_grt.odb -- \

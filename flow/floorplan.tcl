@@ -76,15 +76,19 @@ set notch_y [expr {$core_y1 - $notch_height}]
 set l_area_final [expr {$core_width * $core_height - $notch_width * $notch_height}]
 set utilization [expr {($cell_area + $macro_area) / $l_area_final}]
 
+# The die and the core are the L, so the notch is outside the block.
+set edge_x [expr {$notch_x + $notch_clearance}]
+set edge_y [expr {$notch_y + $notch_clearance}]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+    -die_area [list 0 0 $die_width 0 $die_width $edge_y $edge_x $edge_y $edge_x $die_height 0 $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $notch_y $notch_x $notch_y $notch_x $core_y1 $core_x0 $core_y1]
 
 # rows end at the notch
 set west_sites [expr {round(($notch_x - $core_x0) / $site_width)}]
 foreach row [$block getRows] {
     lassign [$row getOrigin] x y
-    if {$y >= [um $notch_y]} {
+    set sites [$row getSiteCount]
+    if {$y >= [um $notch_y] && $x + $sites * [um $site_width] > [um $notch_x]} {
         set name [$row getName]
         set site_master [$row getSite]
         set orient [$row getOrient]
@@ -95,9 +99,8 @@ foreach row [$block getRows] {
     }
 }
 
-# The notch is blocked for cells and routing from just past the last rows, so the supply rails on their edges stay whole.
-set edge_x [expr {$notch_x + $notch_clearance}]
-set edge_y [expr {$notch_y + $notch_clearance}]
+# The router and the placer work within the bounding box, so the notch is blocked for both
+# until the finishing step removes the blockages again.
 odb::dbBlockage_create $block [um $edge_x] [um $edge_y] [um $die_width] [um $die_height]
 foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {
@@ -194,13 +197,32 @@ foreach name [concat [port_names dac_q*] dac_valid] {
 }
 
 # pins on the outer edges
+# The pin placer stops on a polygon die (a vector range check), so the pins are spread by hand.
+proc spread_pins {names side from to} {
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    if {$step < $::pin_pitch} {
+        error "floorplan: $count pins do not fit between $from and $to um on the $side edge"
+    }
+    set index 0
+    foreach name $names {
+        set position [expr {$from + $step * ($index + 0.5)}]
+        if {$side eq "left"} {
+            place_pin -pin_name $name -layer $::pin_layer_horizontal -pin_size [list $::pin_depth $::pin_width] \
+                -location [list [expr {$::pin_depth / 2}] [expr {[snap_down $position 0.68] + 0.34}]]
+        } else {
+            place_pin -pin_name $name -layer $::pin_layer_vertical -pin_size [list $::pin_width $::pin_depth] \
+                -location [list [expr {[snap_down $position 0.46] + 0.23}] [expr {$::pin_depth / 2}]]
+        }
+        incr index
+    }
+}
 set axis_pins [concat [port_names s_axis_*] axis_clk axis_rst_n]
 set test_pins [concat [port_names ring_*] [port_names scan_*] test_mode]
-set_io_pin_constraint -pin_names $axis_pins -region left:[expr {0.36 * $die_height}]-[expr {0.50 * $die_height}]
-set_io_pin_constraint -pin_names $test_pins -region bottom:[expr {0.05 * $die_width}]-[expr {0.35 * $die_width}]
-set_io_pin_constraint -pin_names core_rst_n -region bottom:[expr {0.52 * $die_width}]-[expr {0.55 * $die_width}]
-set_io_pin_constraint -pin_names [port_names hub_*] -region bottom:[expr {0.56 * $die_width}]-[expr {0.95 * $die_width}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance $pin_pitch
+spread_pins $axis_pins left [expr {0.36 * $die_height}] [expr {0.50 * $die_height}]
+spread_pins $test_pins bottom [expr {0.05 * $die_width}] [expr {0.35 * $die_width}]
+spread_pins core_rst_n bottom [expr {0.52 * $die_width}] [expr {0.55 * $die_width}]
+spread_pins [port_names hub_*] bottom [expr {0.56 * $die_width}] [expr {0.95 * $die_width}]
 
 # floorplan figures
 set report [open $report_dir/floorplan.txt w]
@@ -212,7 +234,7 @@ puts $report [format "%-40s %12.3f (%.3f of the width, %.3f of the height)" "not
 puts $report [format "%-40s %12.1f um2" "core bounding box for the target" $box_area]
 puts $report [format "%-40s %8.2f x %.2f um" "core for the target, before freeze" $target_width $target_height]
 puts $report [format "%-40s %12.1f um" "least height for two bank groups" [expr {2 * $group_height}]]
-puts $report [format "%-40s %8.2f x %.2f um" "die" $die_width $die_height]
+puts $report [format "%-40s %8.2f x %.2f um bounding box, %.1f um2 as the L" "die" $die_width $die_height [expr {$die_width * $die_height - ($die_width - $edge_x) * ($die_height - $edge_y)}]]
 puts $report [format "%-40s %8.2f x %.2f um at (%.2f, %.2f)" "core bounding box" $core_width $core_height $core_x0 $core_y0]
 puts $report [format "%-40s %8.2f x %.2f um of the core from (%.2f, %.2f)" "notch" $notch_width $notch_height $notch_x $notch_y]
 puts $report [format "%-40s %8.2f x %.2f um from (%.2f, %.2f)" "blocked notch to the die corner" [expr {$die_width - $edge_x}] [expr {$die_height - $edge_y}] $edge_x $edge_y]

@@ -6,6 +6,10 @@ source flow/rc.tcl
 source flow/scan.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    return [expr {round($value * $::dbu)}]
+}
 
 # scan flops
 puts "scan: [replace_flops] flops replaced by their scan twins"
@@ -32,6 +36,81 @@ if {$interpolator_count > 0} {
 
 # global placement
 global_placement -timing_driven -density $place_density
+
+# Each frame bank's read pins may drive only 27.56 fF, so the couple-select logic of every
+# bank port goes into a strip of its own beside that port's read pins, held there by a region.
+set strip_gap 5.0
+set strip_depth 25.0
+set pulled 0
+foreach bank {a0 a1 b0 b1} {
+    set macro [sta::sta_to_db_inst [get_cells u_fbuf/u_fbuf_$bank/u_macro]]
+    set box [$macro getBBox]
+    set bank_index [lsearch {a0 a1 b0 b1} $bank]
+    foreach port {0 1} {
+        set pins [get_pins u_fbuf/u_fbuf_$bank/u_macro/dout$port*]
+        set cells [get_fanout -from $pins -flat -only_cells]
+        for {set bit 0} {$bit < 4} {incr bit} {
+            lappend cells [get_cells "u_fbuf/port${port}_position_e0\[[expr {$bank_index * 4 + $bit}]\]_reg"]
+        }
+        set pin_x {}
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            lassign [$iterm getAvgXY] found x y
+            lappend pin_x $x
+        }
+        set x0 [tcl::mathfunc::min {*}$pin_x]
+        set x1 [tcl::mathfunc::max {*}$pin_x]
+        if {$port == 0} {
+            set y1 [expr {[$box yMin] - [um $strip_gap]}]
+            set y0 [expr {$y1 - [um $strip_depth]}]
+        } else {
+            set y0 [expr {[$box yMax] + [um $strip_gap]}]
+            set y1 [expr {$y0 + [um $strip_depth]}]
+        }
+        set region [odb::dbRegion_create $block read_${bank}_$port]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [expr {$x0 - [um 10]}] $y0 [expr {$x1 + [um 10]}] $y1
+        set group [odb::dbGroup_create $region read_${bank}_$port]
+        set step [expr {($x1 - $x0) / max(1, [llength $cells] - 1)}]
+        set index 0
+        foreach cell [lsort -unique -dictionary [lmap cell $cells {get_full_name $cell}]] {
+            set inst [sta::sta_to_db_inst [get_cells $cell]]
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            $group addInst $inst
+            $inst setLocation [expr {round($x0 + $step * $index)}] [expr {($y0 + $y1) / 2}]
+            incr index
+            incr pulled
+        }
+    }
+}
+puts "place: $pulled couple-select cells held beside the frame-bank read pins"
+
+# Write data reaches all four frame banks, so each bank pin gets its own buffer beside it,
+# and the register drives only the four buffers.
+set din_master [[ord::get_db] findMaster $port_buffer]
+set din_count 0
+foreach bank {a0 a1 b0 b1} {
+    set macro [sta::sta_to_db_inst [get_cells u_fbuf/u_fbuf_$bank/u_macro]]
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match din0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set buffer [odb::dbInst_create $block $din_master write_buffer_${bank}_$din_count]
+        $buffer setLocation $x [expr {[$box yMin] - [um $strip_gap] - [um 4]}]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block write_data_${bank}_$din_count]
+        [$buffer findITerm A] connect [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        [$buffer findITerm X] connect $net
+        incr din_count
+    }
+}
+puts "place: $din_count frame-bank write-data pins buffered"
 
 # scan chains by location
 stitch_chains $scan_chains $scan_band $report_dir/scan_chains.txt

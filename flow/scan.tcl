@@ -190,16 +190,25 @@ proc stitch_chains {chains band report_file} {
                 lappend order [lindex $entry 2]
             }
 
-            # the scan output must not come from a synchronizer's first stage
-            for {set end [expr {[llength $order] - 1}]} {$end >= 0} {incr end -1} {
-                if {![first_stage [lindex $order $end] $clock]} {
+            # Both ends are port registers, which must be clocked near the mean arrival, so each
+            # chain starts and ends on an ungated register, and never ends on a synchronizer's first stage.
+            for {set start 0} {$start < [llength $order]} {incr start} {
+                if {[clock_source [clock_pin [lindex $order $start]] 0] ne ""} {
                     break
                 }
             }
-            if {$end < 0} {
-                error "scan: chain $index holds only synchronizer first stages"
+            for {set end [expr {[llength $order] - 1}]} {$end > $start} {incr end -1} {
+                set inst [lindex $order $end]
+                if {![first_stage $inst $clock] && [clock_source [clock_pin $inst] 0] ne ""} {
+                    break
+                }
             }
-            set order [concat [lreplace $order $end $end] [list [lindex $order $end]]]
+            if {$end <= $start} {
+                error "scan: chain $index has no two ungated registers for its ends"
+            }
+            set first [lindex $order $start]
+            set last [lindex $order $end]
+            set order [concat [list $first] [lreplace [lreplace $order $end $end] $start $start] [list $last]]
 
             set previous [port_net $block "scan_in\[$index\]"]
             foreach inst $order {

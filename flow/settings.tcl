@@ -74,10 +74,13 @@ set port_buffer sky130_fd_sc_hd__buf_4
 set clock_port_buffer sky130_fd_sc_hd__clkbuf_16
 set scan_chains {core_clk 6 axis_clk 1 ring_clk 1}
 set scan_band 27.2
-set slew_margin 20
-set cap_margin 20
+# repair_design crashed (segmentation fault in its first pass) at a slew margin of 40 on this netlist
+set slew_margin 30
+set cap_margin 30
 set setup_margin 0.05
 set hold_margin 0.05
+# hold on global-route parasitics at ff_n40C_1v95 read 0.048 ns better than extracted in the last routed run
+set grt_hold_margin 0.10
 
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
