@@ -24,9 +24,11 @@ BLOCKED_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 SCAN_CHAINS = {"core_clk": 6, "axis_clk": 1, "ring_clk": 1}
 CHAIN_CLOCK = ["core_clk"] * 6 + ["axis_clk", "ring_clk"]
 EDGE_TOLERANCE = 1.0
+OUTLINE_TOLERANCE = 0.005
 SETTINGS = ["start_utilization", "notch_width_share", "notch_height_share", "macro_channel",
             "min_routing_layer", "max_routing_layer", "scan_chains", "pin_layer_horizontal",
-            "pin_layer_vertical", "site_width", "row_height", "macro_grid", "macro_top_offset"]
+            "pin_layer_vertical", "site_width", "row_height", "macro_grid", "macro_top_offset",
+            "core_width", "core_height", "core_margin", "notch_clearance"]
 
 
 class Failure(Exception):
@@ -101,9 +103,14 @@ def read_def(path):
         raise Failure(f"{path}: no UNITS or DIEAREA")
     scale = float(units.group(1))
     points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
-    if len(points) != 2:
-        raise Failure(f"{path}: DIEAREA is not a rectangle, the die must be the L's bounding box")
-    design = {"scale": scale, "die": (points[0][0], points[0][1], points[1][0], points[1][1])}
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    elif len(points) < 4:
+        raise Failure(f"{path}: DIEAREA has {len(points)} points")
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    design = {"scale": scale, "die_points": points, "die": (min(xs), min(ys), max(xs), max(ys))}
 
     rows = []
     for match in re.finditer(r"^\s*ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
@@ -224,16 +231,25 @@ def odb_to_def(odb, folder):
                      "set core [[ord::get_db_block] getCoreArea]\n"
                      f"set handle [open {{{core_file}}} w]\n"
                      "puts $handle \"[$core xMin] [$core yMin] [$core xMax] [$core yMax]\"\n"
+                     "set points [[[ord::get_db_block] getCoreAreaPolygon] getPoints]\n"
+                     "for {set index 0} {$index < [$points size]} {incr index} {\n"
+                     "    set point [$points get $index]\n"
+                     "    puts -nonewline $handle \"[$point getX] [$point getY] \"\n"
+                     "}\n"
+                     "puts $handle \"\"\n"
                      "close $handle\n")
     print(f"openroad: read_db {odb}, write_def, core area")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script],
                             capture_output=True, text=True, timeout=60)
     if result.returncode != 0 or not os.path.isfile(target) or not os.path.isfile(core_file):
         raise Failure(f"openroad could not write a DEF from {odb}: {result.stderr.strip()[-200:]}")
-    values = open(core_file).read().split()
-    if len(values) != 4:
+    lines = open(core_file).read().splitlines()
+    values = lines[0].split() if lines else []
+    corners = lines[1].split() if len(lines) > 1 else []
+    if len(values) != 4 or len(corners) < 8 or len(corners) % 2:
         raise Failure(f"openroad gave no core area for {odb}")
-    return target, tuple(int(value) for value in values)
+    polygon = [(int(corners[index]), int(corners[index + 1])) for index in range(0, len(corners), 2)]
+    return target, {"box": tuple(int(value) for value in values), "polygon": polygon}
 
 
 # geometry
@@ -260,6 +276,49 @@ def covered(target, rects):
             if not any(rect[0] <= middle[0] <= rect[2] and rect[1] <= middle[1] <= rect[3] for rect in rects):
                 return False
     return True
+
+
+def polygon_area(points):
+    return abs(sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))) / 2
+
+
+def corners_of(points):
+    corners = [point for index, point in enumerate(points) if point != points[index - 1]]
+    while len(corners) > 2 and corners[0] == corners[-1]:
+        corners.pop()
+    # drop points in the middle of a straight edge
+    changed = True
+    while changed and len(corners) > 2:
+        changed = False
+        for index, point in enumerate(corners):
+            before, after = corners[index - 1], corners[(index + 1) % len(corners)]
+            if (before[0] == point[0] == after[0]) or (before[1] == point[1] == after[1]):
+                corners.pop(index)
+                changed = True
+                break
+    return corners
+
+
+def outline_shape(points):
+    """('rectangle', None), ('L', notch box) for a notch at the northeast corner, or ('other', reason)"""
+    corners = corners_of(points)
+    edges = list(zip(corners, corners[1:] + corners[:1]))
+    if any(first[0] != second[0] and first[1] != second[1] for first, second in edges):
+        return "other", f"{len(corners)} corners with a slanted edge"
+    x1, y1 = min(point[0] for point in corners), min(point[1] for point in corners)
+    x2, y2 = max(point[0] for point in corners), max(point[1] for point in corners)
+    if len(corners) == 4:
+        return "rectangle", None
+    if len(corners) != 6:
+        return "other", f"{len(corners)} corners"
+    rest = set(corners) - {(x1, y1), (x2, y1), (x1, y2)}
+    if len(rest) != 3 or (x2, y2) in corners:
+        return "other", "an L whose notch is not at the northeast corner"
+    notch_x = min(point[0] for point in rest)
+    notch_y = min(point[1] for point in rest)
+    if rest != {(x2, notch_y), (notch_x, notch_y), (notch_x, y2)} or not (x1 < notch_x < x2 and y1 < notch_y < y2):
+        return "other", "an L whose notch is not at the northeast corner"
+    return "L", (notch_x, notch_y, x2, y2)
 
 
 def gap(first, second):
@@ -340,10 +399,17 @@ def check_settings(table, settings_path):
     table.add("flow settings", not problems, "; ".join(problems) if problems else
               f"utilization {values['start_utilization']}, channel {values['macro_channel']} um, "
               f"routing {values['min_routing_layer']}-{values['max_routing_layer']}, chains {values['scan_chains']}")
-    return {name: values[name] for name in ("site_width", "row_height", "macro_grid", "macro_top_offset")}
+    return {name: values[name] for name in ("site_width", "row_height", "macro_grid", "macro_top_offset", "core_width",
+                                            "core_height", "core_margin", "notch_width_share", "notch_height_share",
+                                            "notch_clearance")}
 
 
 def find_notch(design):
+    shape, notch = outline_shape(design["die_points"])
+    if shape == "L":
+        return notch
+    # Without an L the notch is taken from the blocked corner, so that the other rows still
+    # report on the layout while the outline row fails.
     x1, y1, x2, y2 = design["die"]
     candidates = []
     for blockage in design["blockages"]:
@@ -357,7 +423,55 @@ def find_notch(design):
     return max(candidates, key=area)
 
 
-def check_outline(table, design, notch):
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-9) * grid
+
+
+def frozen_outline(grid):
+    """die box, core box and the core's notch corner as the floorplan derives them from the frozen settings"""
+    site_width, row_height = float(grid["site_width"]), float(grid["row_height"])
+    core_width, core_height = float(grid["core_width"]), float(grid["core_height"])
+    margin_x = snap_up(float(grid["core_margin"]), site_width)
+    margin_y = snap_up(float(grid["core_margin"]), row_height)
+    notch_width = snap_up(core_width * float(grid["notch_width_share"]), site_width)
+    notch_height = snap_up(core_height * float(grid["notch_height_share"]), row_height)
+    core = (margin_x, margin_y, margin_x + core_width, margin_y + core_height)
+    return {"die": (0.0, 0.0, core_width + 2 * margin_x, core_height + 2 * margin_y), "core": core,
+            "core_notch": (core[2] - notch_width, core[3] - notch_height),
+            "die_notch": (core[2] - notch_width + float(grid["notch_clearance"]),
+                          core[3] - notch_height + float(grid["notch_clearance"]))}
+
+
+def check_outline(table, design, notch, grid, core_units):
+    frozen = frozen_outline(grid)
+    shape, detail = outline_shape(design["die_points"])
+    problems = []
+    if shape == "rectangle":
+        problems.append("DIEAREA is a rectangle, the die must be the L polygon")
+    elif shape != "L":
+        problems.append(f"DIEAREA is {detail}, not an L")
+    else:
+        if any(abs(value - target) > OUTLINE_TOLERANCE for value, target in zip(design["die"], frozen["die"])):
+            problems.append("die box ({:.2f}, {:.2f}) ({:.2f}, {:.2f}), frozen ({:.2f}, {:.2f}) ({:.2f}, {:.2f})".format(
+                *design["die"], *frozen["die"]))
+        if any(abs(value - target) > OUTLINE_TOLERANCE for value, target in zip(notch[:2], frozen["die_notch"])):
+            problems.append("die notch corner ({:.2f}, {:.2f}), frozen ({:.2f}, {:.2f})".format(*notch[:2], *frozen["die_notch"]))
+    if core_units:
+        core_points = [(x / design["scale"], y / design["scale"]) for x, y in core_units["polygon"]]
+        core_shape, core_notch = outline_shape(core_points)
+        core = (min(x for x, y in core_points), min(y for x, y in core_points),
+                max(x for x, y in core_points), max(y for x, y in core_points))
+        if core_shape != "L":
+            problems.append(f"core area is {'a rectangle' if core_shape == 'rectangle' else core_notch}, not an L")
+        elif any(abs(value - target) > OUTLINE_TOLERANCE for value, target in zip(core + core_notch[:2], frozen["core"] + frozen["core_notch"])):
+            problems.append("core box ({:.2f}, {:.2f}) ({:.2f}, {:.2f}) with notch corner ({:.2f}, {:.2f}), frozen "
+                            "({:.2f}, {:.2f}) ({:.2f}, {:.2f}) with ({:.2f}, {:.2f})".format(
+                                *core, *core_notch[:2], *frozen["core"], *frozen["core_notch"]))
+    table.add("L outline", not problems, "; ".join(problems) if problems else
+              "die L {:.2f} x {:.2f} um, notch from ({:.2f}, {:.2f}), core L with notch from ({:.2f}, {:.2f}){}".format(
+                  design["die"][2] - design["die"][0], design["die"][3] - design["die"][1], *notch[:2],
+                  *frozen["core_notch"], "" if core_units else ", core area not read from a DEF"))
+
     x1, y1, x2, y2 = design["die"]
     width_share = (notch[2] - notch[0]) / (x2 - x1)
     height_share = (notch[3] - notch[1]) / (y2 - y1)
@@ -366,12 +480,18 @@ def check_outline(table, design, notch):
 
 
 def check_notch(table, design, notch, macros):
+    # An L die leaves the notch outside the block, so its blockages may be gone once the
+    # finishing step has run. A rectangular die must block it on every layer.
     problems = []
+    open_layers = []
     for layer in BLOCKED_LAYERS:
         rects = [rect for blockage in design["blockages"] if blockage["kind"] == "LAYER" and blockage["layer"] == layer
                  for rect in blockage["rects"]]
         if not covered(notch, rects):
-            problems.append(f"{layer} not blocked")
+            open_layers.append(layer)
+    outside = outline_shape(design["die_points"])[0] == "L"
+    if open_layers and not outside:
+        problems.extend(f"{layer} not blocked" for layer in open_layers)
     unknown = [component["master"] for component in design["components"] if component["master"] not in macros]
     if unknown:
         raise Failure(f"component master {unknown[0]} has no LEF")
@@ -389,8 +509,9 @@ def check_notch(table, design, notch, macros):
                 wired.add(net["name"])
     if wired:
         problems.append(f"{len(wired)} nets wired inside ({sorted(wired)[0]})")
-    table.add("notch keep-out", not problems, "; ".join(problems) if problems else
-              f"blocked on {BLOCKED_LAYERS[0]}-{BLOCKED_LAYERS[-1]} and for cells, no cell or wire inside")
+    blocked = (f"outside the die, not blocked on {' '.join(open_layers)}" if open_layers else
+               f"blocked on {BLOCKED_LAYERS[0]}-{BLOCKED_LAYERS[-1]} and for cells")
+    table.add("notch keep-out", not problems, "; ".join(problems) if problems else f"{blocked}, no cell or wire inside")
 
 
 def row_box(row, site_width, row_height):
@@ -400,7 +521,7 @@ def row_box(row, site_width, row_height):
 
 def core_box(design, core_units, site_width, row_height):
     if core_units:
-        return tuple(value / design["scale"] for value in core_units), "core area"
+        return tuple(value / design["scale"] for value in core_units["box"]), "core area"
     # a DEF carries no core area, and the rows at the core's edges survive the cuts around the macros
     if not design["rows"]:
         raise Failure("the DEF has no rows to bound the core")
@@ -431,12 +552,17 @@ def check_utilization(table, design, notch, macros, netlist, core_units, site_wi
     if not count:
         raise Failure(f"{netlist}: no cell instances")
 
-    # The tap step removes the rows under the macros and their halos, so the core is taken
-    # as its bounding box less the notch, and the notch as the blocked corner clipped to it.
+    # The tap step removes the rows under the macros and their halos, so the core is taken as the
+    # database's core polygon when it is an L, else as its bounding box less the notch clipped to it.
     core, source = core_box(design, core_units, site_width, row_height)
     if area(core) <= 0:
         raise Failure(f"empty core {core}")
     l_area = area(core) - area(intersection(core, notch))
+    if core_units:
+        core_points = [(x / design["scale"], y / design["scale"]) for x, y in core_units["polygon"]]
+        if outline_shape(core_points)[0] == "L":
+            l_area = polygon_area(corners_of(core_points))
+            source = "core polygon"
     utilization = (cell_area + macro_area) / l_area
     row_area = sum(area(row_box(row, site_width, row_height)) for row in design["rows"])
     passed = abs(utilization - START_UTILIZATION) <= UTILIZATION_DRIFT
@@ -798,7 +924,7 @@ def main():
             macros = read_lef([options.cell_lef, options.macro_lef, options.withdrawn_lef])
             design = read_def(def_path)
             notch = find_notch(design)
-            check_outline(table, design, notch)
+            check_outline(table, design, notch, grid, core_units)
             check_notch(table, design, notch, macros)
             check_utilization(table, design, notch, macros, options.netlist, core_units,
                               float(grid["site_width"]), float(grid["row_height"]))
