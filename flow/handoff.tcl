@@ -9,8 +9,8 @@ set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir $report_dir
 set ::clock_tree_built 1
 
-# The shift constraints are written from their own session on this corner's parasitics, so that
-# at_mean_arrival picks its reference pins exactly as sign-off does.
+# The shift constraints are written from a session of their own on the slow corner's parasitics,
+# so that at_mean_arrival picks its reference pins on extracted wires, as the func constraints do.
 if {$mode eq "shift"} {
     read_spef $handoff_dir/${design}_$corner.spef
     read_sdc $constraints_dir/$design.shift.sdc
