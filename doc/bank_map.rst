@@ -55,3 +55,10 @@ The block holds eight ``sky130_sram_1kbyte_1rw1r_32x256_8`` macros, each 256 wor
 Couple ``j`` of a frame lies in frame word ``j div 16``, so the natural-order read of couple ``j`` goes to bank ``(j div 16) div 256`` and the interleaved read to bank ``(pi(j) div 16) div 256`` of the same frame. Each bank has its own address and chip-select register placed at the macro, and only the addressed bank is enabled.
 
 A frame buffer is in one phase at a time: written by the builder (port 0 only), read by the circulation pre-pass (both ports), or read for transmission (both ports). The other frame's banks can be in another phase at the same time. A port-1 read of the word that port 0 writes in the same cycle never occurs, because a frame is never written and read at once, and a queue is read only at words whose write completed in an earlier cycle.
+
+Placement
+---------
+
+The queue banks form a 2 by 2 group in the north half of the west arm, and the frame-buffer banks a 2 by 2 group in the middle of the south arm, with 60 um channels between the banks. The queue group keeps 60 um from the core's west and north edges. Port 0 of every bank faces west, toward the ingress. Positions are the lower-left and upper-right corners of each macro's outline in the block's coordinates (generated).
+
+.. include:: generated/banks.rst

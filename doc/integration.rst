@@ -1,7 +1,9 @@
 Barnstaple-RTX integration notes
 ================================
 
-Barnstaple-RTX is delivered as one hardened block, ``barnstaple_rtx``, for sky130hd. ``make handoff`` builds the views that chip integration needs into ``build/barnstaple_rtx/handoff/``.
+Barnstaple-RTX is delivered as one hardened block, ``barnstaple_rtx``, for sky130hd. Its die is an L, with the notch at the northeast corner left to the chip for the DAC interface and its reference. ``make handoff`` builds the views that chip integration needs from the database after the ECO stage into ``build/barnstaple_rtx/handoff/``, and checks them with ``tools/check_handoff.py``.
+
+The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present the outline, pin, supply and bank tables come from the floorplan and power-grid stages of the flow at commit 5a010e9, the first with the L die. The clock, scan and IR tables come from the routed database of the run record "Clock tree, routing and the first sign-off run", whose die was still the bounding box with the notch blocked. Their figures will change with the first routed run on the L.
 
 Hand-off views
 --------------
@@ -10,36 +12,51 @@ Hand-off views
    :header-rows: 1
 
    * - View
-     - File
-     - Notes
+     - File in ``handoff/``
+     - Contents
+     - Checked by
    * - layout
-     - ``final.gds``
-     - standard cells, SRAM macros and fill merged into the block's top cell
+     - ``barnstaple_rtx.gds``
+     - copy of ``final.gds``: standard cells, SRAM macros and fill merged into the top cell ``barnstaple_rtx``
+     - same file as ``final.gds``, one top cell, SRAM layout present
    * - abstract
-     - ``handoff/barnstaple_rtx.lef``
-     - pins, supply pins on met5, obstructions over the whole die including the notch
+     - ``barnstaple_rtx.lef``
+     - signal pins on met2 and met3, ``VPWR`` and ``VGND`` on met5, obstructions on nwell, pwell and li1 to met5 over the L only
+     - SIZE is the L's bounding box, no obstruction or pin shape in the notch, every layer's obstructions cover the L, pins on the L's edges and equal to the netlist's ports, read by OpenROAD with the technology LEF
    * - timing
-     - ``handoff/barnstaple_rtx_CORNER.lib``
-     - one Liberty file for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, each written in a session of its own
+     - ``barnstaple_rtx_CORNER.lib``
+     - one Liberty file for each of ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, each written in an OpenROAD session with that corner alone
+     - pins equal to the netlist's ports, nominal voltage and temperature of the corner, mean delay rising from ``ff`` to ``tt`` to ``ss``
    * - netlist
-     - ``handoff/barnstaple_rtx.v``
-     - the routed netlist with scan chains
+     - ``barnstaple_rtx.v``
+     - the routed netlist with the eight scan chains, tap and fill cells included
+     - eight SRAMs, 16 scan ports, no flip-flop without scan
    * - parasitics
-     - ``handoff/barnstaple_rtx_CORNER.spef``
-     - extracted from the routed database with the kit's RC rules
+     - ``barnstaple_rtx_CORNER.spef``
+     - extracted from the routed database with the kit's RC rules (maximum, nominal and minimum RC)
+     - same nets in each corner, total capacitance falling from maximum to minimum RC
    * - constraints
-     - ``handoff/barnstaple_rtx.sdc``, ``handoff/barnstaple_rtx_view.sdc``
-     - the functional constraints as signed off, and the same without the ports' driving cell, which the Liberty views were written from. The mode files are ``constraints/barnstaple_rtx.func.sdc`` and ``constraints/barnstaple_rtx.shift.sdc``
+     - ``barnstaple_rtx.func.sdc``, ``barnstaple_rtx.shift.sdc``
+     - the func and shift constraints as signed off, written by ``write_sdc`` with every port budget tied to its reference clock pin
+     - no ``source`` or ``at_mean_arrival`` left, periods and test controls of the mode, each read alone by OpenSTA over the hand-off netlist without a warning
 
-The SRAM macros have a typical timing view only. Every slow- and fast-corner figure that crosses a macro is therefore an estimate, derated by 10% in the constraints.
+The Liberty views are written from the func constraints without the ports' driving cell, because ``write_timing_model`` would count that cell's delay into every arc. The mode files in the repository are ``constraints/barnstaple_rtx.func.sdc`` and ``constraints/barnstaple_rtx.shift.sdc``. They call the sign-off command's ``at_mean_arrival``, so the hand-off carries the resolved copies instead.
+
+The SRAM macros have a typical timing view only. Every slow- and fast-corner figure that crosses a macro, in the Liberty views and in the tables below, is therefore an estimate, derated by 10% in the constraints.
 
 Outline and notch
 -----------------
 
-The block is an L. The northeast notch, a third of the width and half of the height, belongs to the DAC interface and its reference. The tools of the flow take only rectangular dies, so the die is the bounding box and the notch is blocked for cells and for routing on every layer. The LEF abstract covers the notch with obstructions, so the integrator must not place anything there through this block's abstract. The ``dac_`` pins stand on the two inner edges of the notch, next to its inner corner, together with ``core_clk``. This must be taken into account by the chip's own floorplan, which routes the DAC interface into the notch from the outside.
+The die is the L polygon. The core is an L inside it, 10.12 um from the west and east edges, 10.88 um from the south and north edges and 0.5 um from the notch's edges. The block's database, its DEF and its abstract all carry the L. The notch is outside the die. No cell, wire or pin of the block lies in it, the abstract has no obstruction there, and the chip may place and route in it.
 
-Pins and clocks
----------------
+``write_abstract_lef`` writes a rectangular abstract whose obstructions cover the whole bounding box, notch included, even when the die is an L. ``tools/handoff_lef.py`` cuts every obstruction to the L from the die polygon that the hand-off session reads from the database, and stops if a pin shape lies in the notch. The abstract keeps the bounding box as its SIZE, as LEF requires, so a placer that reads only SIZE sees a rectangle. The chip's floorplan must take the notch from the obstructions or from the table below.
+
+.. include:: generated/outline.rst
+
+Pins
+----
+
+The ``dac_`` pins stand on the two inner edges of the notch, next to its inner corner, together with ``core_clk``. The chip routes the DAC interface into the notch from outside the block.
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +72,52 @@ Pins and clocks
    * - south, west part
      - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
 
-The three clocks are mutually asynchronous, and every crossing inside the block is synchronized. Port budgets count from the mean clock arrival at the block's port registers, so the chip-level clock tree must deliver each clock to the block pin with the insertion delay that the Liberty views assume (zero at the pin).
+Each pin's edge and position, as the centre of its shape, is given below (generated).
+
+.. include:: generated/pins.rst
+
+Clocks
+------
+
+The three clocks are mutually asynchronous, and every crossing inside the block is synchronized. The Liberty views are timed with the block's clock trees propagated from the clock pins, so every arc already holds the block's insertion delay. The chip's tree delivers each clock to the block pin, and the chip balances its own registers against the insertion delay that the views give on that pin (``min_clock_tree_path`` and ``max_clock_tree_path``).
+
+Port budgets in the constraints count from the mean clock arrival at the block's port registers, the registers that capture from an input port or launch the worst path to an output port. The table gives that mean, the spread of the port registers about it (port skew), and the range over every register of the clock. Arrivals are late rising edges at the register clock pins, in the hand-off session of each corner with the view's constraints.
+
+.. include:: generated/clocks.rst
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in every domain that it reaches. A reset of one domain alone does the following at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - At the ports
+   * - ``core_rst_n``
+     - The carrier is off, so ``dac_valid`` and ``hub_carrier_on`` are low, and ``hub_mode`` is 0 (off). ``hub_sof``, commands and plan writes are ignored. ``s_axis_tready`` stays low until the core is out of reset and the synchronizer delay has passed. Ring bytes are still forwarded, and every ring access to the block is refused (bytes 5 and 6 are 0, status bit 1 is set). After release, the rest of every packet that was open on the stream is accepted and dropped up to its ``s_axis_tlast``, and the next packet is accepted whole.
+   * - ``axis_rst_n``
+     - ``s_axis_tready`` stays low until both the axis and the core side are out of reset. Words in the ingress FIFO are lost, and every packet that had words queued and no end is closed with an abort in its class queue, so the stream must restart at a packet start.
+   * - ``ring_rst_n``
+     - Bytes that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. A ring access in flight is lost and no register changes.
+
+Scan
+----
+
+In shift mode ``scan_en`` and ``test_mode`` are both held at 1 and every clock runs at 50 ns. Both must be 0 in functional operation. The eight chains never mix domains and are given below (generated).
+
+.. include:: generated/scan.rst
 
 Power
 -----
 
-``VPWR`` and ``VGND`` are on met5 straps, which are the block's supply pins. Signals route on met1 to met4 only, so the chip's grid can run met5 over the block.
+``VPWR`` and ``VGND`` are the block's supply pins, the met5 straps along their whole length. Signals route on met1 to met4 only. The abstract obstructs met5 over the L apart from the supply straps, so the chip joins the block on its met5 pins and runs no other met5 over it.
 
-Resets and test
----------------
+.. include:: generated/supplies.rst
 
-Each domain's reset can be asserted alone, with the effects given in the specification. ``s_axis_tready`` stays low and ring accesses are refused until the core is out of reset. For scan, ``scan_en`` and ``test_mode`` are both held at 1 and every clock runs at 50 ns. The eight chains are ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 5 on ``core_clk``, 6 on ``axis_clk`` and 7 on ``ring_clk``.
+Sign-off fed the block over its met5 supply pins and read a worst static drop of 0.055% (0.99 mV, on ``VGND``) at the workload's activity, 134.3 mW at ``tt_025C_1v80`` with each SRAM drawing 8 mW (run record "Clock tree, routing and the first sign-off run", section Sign-off). That figure leaves out the chip's own grid down to met5, which must be budgeted at the chip level.
+
+A chip whose grid reaches the block only at its boundary sees a larger drop inside the block. ``tools/ir_boundary.tcl`` runs ``analyze_power_grid`` on the routed database with the sign-off run's instance power and the 8 mW of each SRAM, once with the default feed over the supply pins and once with voltage sources (``-vsrc``) only at both ends of every met5 strap, where the straps meet the L's west, east and notch edges. No source lies inside the outline. Resistances are the technology LEF's. The same method fed over the supply pins reads somewhat below the sign-off figure, so the boundary-fed figure is best read against that row.
+
+.. include:: generated/ir.rst
