@@ -118,8 +118,6 @@ def shapes(text, path):
                                   max(values[0], values[2]), max(values[1], values[3]))))
         elif words[0] in ("POLYGON", "VIA", "PATH"):
             raise Failure(f"{path}: {words[0]} geometry is not handled")
-        elif words[-2:-1] == ["LAYER"]:
-            layer = words[-1]
         else:
             raise Failure(f"{path}: unparsed '{statement.strip()[:60]}'")
     return found
@@ -359,7 +357,6 @@ def tool(command, script, timeout):
 
 
 def check_reading(table, handoff, lef_path, macro_lef, macro_lib):
-    """The abstract reads with the kit's LEFs, and each mode's constraints read alone over the netlist."""
     problems = []
     details = []
     tech_lef = os.path.join(CELL_DIR, "techlef/sky130_fd_sc_hd__nom.tlef")

@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Write the clock, scan and IR tables of the integration notes as reStructuredText include files
-in doc/generated/, from the hand-off views and reports and the boundary-fed IR report."""
+"""Clock, scan and IR tables of the integration notes, read from the hand-off views and reports."""
 import argparse
 import datetime
 import os

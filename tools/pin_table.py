@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
-"""Write the outline, pin, supply and bank tables of the integration notes and the bank map
-from a database, as reStructuredText include files in doc/generated/."""
+"""Outline, pin, supply and bank tables of the integration notes and the bank map, read from a database."""
 import argparse
 import datetime
 import hashlib
