@@ -30,6 +30,10 @@ module rtx_registers #(
     localparam       COEFFICIENTS = 4 * TAPS_PER_BRANCH;
     localparam [5:0] COEFFICIENT_LIMIT = COEFFICIENTS[5:0];
 
+    // shortest superframe: the longest minimum notice, from the launch of a QPSK 1/3 burst, plus one
+    localparam integer SF_MINIMUM = 24999 + 8 + 12 + (TAPS_PER_BRANCH + 1) / 2 + 1;
+    localparam [19:0]  SF_LENGTH_MINIMUM = SF_MINIMUM[19:0];
+
     localparam ADDRESS_ID = 8'h00;
     localparam ADDRESS_CONFIG = 8'h01;
     localparam ADDRESS_CONT_MODCOD = 8'h02;
@@ -124,11 +128,11 @@ module rtx_registers #(
             end
             ADDRESS_SF_LENGTH_LOW: begin
                 read_value = sf_length_low;
-                writable = 1'b1;
+                writable = {sf_length_high, access_data} >= SF_LENGTH_MINIMUM;
             end
             ADDRESS_SF_LENGTH_HIGH: begin
                 read_value = {12'd0, sf_length_high};
-                writable = 1'b1;
+                writable = {access_data[3:0], sf_length_low} >= SF_LENGTH_MINIMUM;
             end
             ADDRESS_STATUS:
                 read_value = {9'd0, status_frames_ready, commit_pending, status_change_pending, status_carrier_on, status_mode};
