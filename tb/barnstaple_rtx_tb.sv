@@ -2183,6 +2183,8 @@ module barnstaple_rtx_tb;
     if (lost)
       fail("passing ring packet lost");
     ring_check(8'h02, 16'h0013, "CONT_MODCOD after a packet for another node");
+    ring_at_period(20.0, 5'h0a, 16'h5A3C, 16'h0ABC);
+    ring_at_period(25.0, 5'h11, 16'hC3A5, 16'h0F0F);
     // access during a core reset
     @(negedge core_clk);
     core_rst_n = 0;
@@ -2232,6 +2234,35 @@ module barnstaple_rtx_tb;
     if (packets_outstanding() > 0)
       fail("the packet offered at the end of a stream reset in test mode did not arrive");
     finish_run();
+  endtask
+
+  // ring accesses with the core clock slowed, yet fast enough for every acknowledge to return before byte 5 leaves
+  // Each read follows an access to another register, so a reply that carries an earlier answer shows.
+  task automatic ring_at_period(real period, bit [4:0] modcod, bit [15:0] low, bit [15:0] coefficient);
+    string what;
+    real normal;
+    normal = core_period;
+    what = $sformatf("with the core clock at %0.1f ns", period);
+    @(negedge core_clk);
+    core_period = period;
+    wait_cycles(4);
+    ring_write(8'h02, 16'(modcod));
+    ring_check(8'h00, 16'hB7A1, {"ID ", what});
+    ring_check(8'h02, 16'(modcod), {"CONT_MODCOD ", what});
+    ring_write(8'h40, coefficient);
+    ring_check(8'h01, 16'(taps), {"CONFIG ", what});
+    ring_check(8'h40, {{4{coefficient[11]}}, coefficient[11:0]}, {"COEF(0) ", what});
+    ring_write(8'h03, low);
+    ring_check(8'h02, 16'(modcod), {"CONT_MODCOD ", what});
+    ring_check(8'h03, low, {"SF_LENGTH_LOW ", what});
+    ring_write(8'h07, 16'h1111, 1);
+    ring_check(8'h07, 16'h0000, {"FRAME_COUNT after a refused write ", what});
+    @(negedge core_clk);
+    core_period = normal;
+    wait_cycles(20);
+    ring_check(8'h02, 16'(modcod), {"CONT_MODCOD written ", what});
+    ring_check(8'h40, {{4{coefficient[11]}}, coefficient[11:0]}, {"COEF(0) written ", what});
+    ring_check(8'h03, low, {"SF_LENGTH_LOW written ", what});
   endtask
 
   task automatic test_notice();
@@ -2304,6 +2335,7 @@ module barnstaple_rtx_tb;
     longint slot_aim;
     longint first_sof;
     longint slot_start;
+    int base;
     string variant;
     variant = "";
     void'($value$plusargs("length=%s", variant));
@@ -2318,10 +2350,9 @@ module barnstaple_rtx_tb;
       finish_run();
       return;
     end
+    cycle_limit = 600000;
     bring_up(1);
-    ring_write(8'h03, 16'h2000);
-    ring_write(8'h04, 16'h0000);
-    sf_length = 8192;
+    superframe_minimum();
     for (int n = 1; n < 8; n++)
       plan_write(n, 0, 0, 0);
     plan_write(0, 0, 5'h13, 1);
@@ -2347,25 +2378,31 @@ module barnstaple_rtx_tb;
     wait_edge(slot_aim - 24);
     if (!dac_valid)
       fail("slot burst at superframe symbol 0 not launched before hub_sof");
+    expect_launch(slot_aim, "slot burst at the first wrap");
     send_sof(first_sof + 4 * sf_length - 1);
     drain(60000);
 
-    // a superframe shorter than the build notice, so the slot is taken two superframes ahead
-    ring_write(8'h03, 16'd1500);
-    send_sof(rtx_tb_probe::cycle + 4);
-    sf_length = 1500;
-    wait_cycles(40);
-    slot_start = (rtx_tb_probe::cycle - sof_edge) / 4 + 300;
-    plan_write(0, slot_start, 5'h14, 1);
-    frame_expect_modcod[built_total] = 5'h14;
-    void'(new_packet(2, 100, 4));
-    slot_aim = sof_edge + 4 * (slot_start + 2 * sf_length);
-    aim_cycle.push_back(slot_aim);
-    aim_kind.push_back(AIM_BURST);
-    aim_matched.push_back(0);
-    drain(60000);
-    if (start_cycle.size() < 3)
-      fail("no burst in the slot two superframes ahead");
+    // two one-word frames built within the notice of the only enabled slot
+    // The first is pushed to the slot's next superframe, and the second, which must follow it, takes the
+    // search's second superframe step.
+    plan_write(0, 0, 0, 0);
+    slot_start = (rtx_tb_probe::cycle - sof_edge) / 4 + 1000;
+    plan_write(1, slot_start, 5'h14, 1);
+    base = built_total;
+    for (int k = 1; k <= 2; k++) begin
+      frame_expect_modcod[base + k - 1] = 5'h14;
+      add_aim(sof_edge + 4 * (slot_start + k * sf_length), 5'h14);
+    end
+    void'(new_packet(0, 1, 4));
+    wait_written(base + 1, 4000);
+    void'(new_packet(1, 1, 2));
+    wait_written(base + 2, 4000);
+    for (int k = 1; k <= 2; k++) begin
+      slot_aim = sof_edge + 4 * (slot_start + k * sf_length);
+      wait_edge(slot_aim - 24);
+      expect_launch(slot_aim, $sformatf("one-word frame %0d in the slot at symbol %0d", k, slot_start));
+    end
+    drain(40000);
     plan_longest(0);
     finish_run();
   endtask
@@ -2538,58 +2575,88 @@ module barnstaple_rtx_tb;
     aim_needed.push_back(aim_cycle.size() - 1);
   endtask
 
-  // a one-symbol superframe: every symbol time is the start of plan slot 0
-  // Commands cannot be accepted at this length, so burst mode is entered first and the length is changed after the first burst.
+  function automatic int shortest_superframe();
+    return 25020 + (taps + 1) / 2;
+  endfunction
+
+  // SF_LENGTH set to exactly the shortest length, after lengths below it were refused through either register
+  // The first pair keeps the write order of a one-symbol superframe.
+  task automatic superframe_minimum();
+    int minimum;
+    minimum = shortest_superframe();
+    ring_write(8'h03, 16'd1);
+    ring_write(8'h04, 16'h0000, 1);
+    ring_check(8'h04, 16'h0008, "SF_LENGTH_HIGH after a refused length of 1");
+    ring_write(8'h03, 16'(minimum - 1));
+    ring_write(8'h04, 16'h0000, 1);
+    ring_check(8'h04, 16'h0008, "SF_LENGTH_HIGH after a refused length one below the minimum");
+    ring_check(8'h03, 16'(minimum - 1), "SF_LENGTH_LOW after a refused SF_LENGTH_HIGH write");
+    ring_write(8'h03, 16'(minimum));
+    ring_write(8'h04, 16'h0000);
+    sf_length = minimum;
+    note($sformatf("superframe length %0d symbols", minimum));
+    superframe_refusals();
+  endtask
+
+  task automatic superframe_refusals();
+    ring_write(8'h03, 16'(sf_length - 1), 1);
+    ring_write(8'h03, 16'd1500, 1);
+    ring_write(8'h03, 16'd1, 1);
+    ring_check(8'h03, 16'(sf_length), "SF_LENGTH_LOW after refused writes");
+    ring_check(8'h04, 16'h0000, "SF_LENGTH_HIGH after refused writes");
+  endtask
+
+  // the grid is in phase with hub_sof, so the reference sample falls on the aimed cycle
+  task automatic expect_launch(longint aim, string what);
+    if (last_rise + 32 + 2 * taps != aim)
+      fail($sformatf("%s: reference sample at %0d, aimed at %0d", what, last_rise + 32 + 2 * taps, aim));
+  endtask
+
+  // superframes of the shortest length, each with a burst in plan slot 0 at symbol 0
+  // Refused length writes in the first superframe would show in the length of the second. Each frame's
+  // data is queued while both buffers are taken, so that every build finds a whole frame waiting.
   task automatic superframe_shortest();
     longint aim;
-    int first;
-    int next;
-    longint deadline;
-    longint previous;
-    longint earliest;
-    cycle_limit = 400000;
+    longint first_sof;
+    longint slot_aim;
+    int slots;
+    cycle_limit = 700000;
+    slots = 3;
     bring_up(1);
+    superframe_minimum();
     for (int n = 1; n < 8; n++)
       plan_write(n, 0, 0, 0);
     plan_write(0, 0, 5'h14, 1);
     source_interleave = 0;
     queue_frame_data(0);
+    queue_frame_data(1);
     wait_source_idle(4000);
     send_sof(rtx_tb_probe::cycle + 4);
+    first_sof = sof_edge;
     wait_cycles(40);
     command(2, 5'h14, 0, 0, 1, AIM_BURST, aim);
     frame_expect_modcod[0] = 5'h14;
-    wait_carrier(1, 12000);
-    ring_write(8'h03, 16'd1);
-    ring_write(8'h04, 16'd0);
-    send_sof(rtx_tb_probe::cycle + 4);
-    sf_length = 1;
-    note("superframe length 1 symbol");
-    first = built_total;
-    queue_frame_data(1);
-    queue_frame_data(2);
-    // Each build goes to the first symbol time at least 2,200 symbols after it starts whose launch
-    // falls after the carrier of the burst before it has ended.
-    next = first;
-    previous = aim;
-    deadline = rtx_tb_probe::cycle + 100000;
-    while (rtx_tb_probe::cycle < deadline && (next < first + 2 || !source_idle())) begin
-      wait_cycles(16);
-      while (next < built_total) begin
-        frame_expect_modcod[next] = 5'h14;
-        earliest = frame_begun[next] + 4 * 2200;
-        if (earliest < previous + 4 * (48 + frame_symbols(data_symbols(5'h14))))
-          earliest = previous + 4 * (48 + frame_symbols(data_symbols(5'h14)));
-        previous = grid_zero + 4 * ((earliest - grid_zero + 3) / 4);
-        aim_cycle.push_back(previous);
-        aim_kind.push_back(AIM_BURST);
-        aim_matched.push_back(0);
-        aim_slack[aim_cycle.size() - 1] = 4 * (12 + (taps + 1) / 2 + 3);
-        aim_needed.push_back(aim_cycle.size() - 1);
-        next++;
-      end
+    for (int k = 1; k <= slots; k++) begin
+      frame_expect_modcod[k] = 5'h14;
+      add_aim(first_sof + 4 * k * sf_length, 5'h14);
     end
-    drain(120000);
+    wait_written(2, 20000);
+    queue_frame_data(2);
+    wait_carrier(1, 12000);
+    superframe_refusals();
+    expect_launch(aim, "first burst");
+    wait_written(3, 40000);
+    queue_frame_data(3);
+    for (int k = 1; k <= slots; k++) begin
+      slot_aim = first_sof + 4 * k * sf_length;
+      wait_edge(slot_aim - 24);
+      if (!dac_valid)
+        fail($sformatf("slot burst of superframe %0d not launched", k));
+      expect_launch(slot_aim, $sformatf("slot burst of superframe %0d", k));
+    end
+    drain(40000);
+    if (start_cycle.size() != slots + 1)
+      fail($sformatf("%0d bursts sent, %0d expected", start_cycle.size(), slots + 1));
     finish_run();
   endtask
 

@@ -45,6 +45,7 @@ bench-long: $(TB_RTL_BINARY)
 bench-ring-slow: $(TB_RTL_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/ring_slow/$(TB_TAG) "+test=ring_slow +slow_ns=200"
 
+# bursts in three superframes of the shortest length, and lengths below it refused
 bench-superframe-shortest: $(TB_RTL_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/superframe_shortest/$(TB_TAG) "+test=superframe +length=shortest"
 
