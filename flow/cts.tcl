@@ -177,7 +177,9 @@ proc split_branches {limit} {
                 set worst [expr {max($worst, $slew)}]
             }
         }
-        if {[llength $loads] < 2 || $worst <= $limit} {
+        # A copy beside a lone far load only lengthens its input wire, and such copies sent a
+        # delay chain back and forth over 500 um, so only nets of four loads or more are split.
+        if {[llength $loads] < 4 || $worst <= $limit} {
             continue
         }
         set groups [list $loads]
@@ -227,49 +229,52 @@ read_sdc $constraints_dir/$design.func.sdc
 
 # A clock gate drove its branch buffers over several hundred um and missed the slew limit by up
 # to 2 ns, so a gate whose output still misses it gets a root buffer beside it.
-estimate_parasitics -placement
-set gate_master [[ord::get_db] findMaster $cts_root_buffer]
-set gate_buffers 0
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
-            set worst [expr {max($worst, $slew)}]
+proc drive_gates {limit} {
+    global block gate_buffers cts_root_buffer
+    set gate_master [[ord::get_db] findMaster $cts_root_buffer]
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match *dlclkp* [[[$driver getInst] getMaster] getName]]} {
+            continue
         }
+        set worst 0.0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+                lappend loads $iterm
+            }
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_$gate_buffers]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set gate_net [odb::dbNet_create $block clknet_gate_$gate_buffers]
+        $gate_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $gate_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $gate_net
+        }
+        incr gate_buffers
     }
-    if {$worst <= 0.35} {
-        continue
-    }
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    lassign [[$driver getInst] getLocation] x y
-    set buffer [odb::dbInst_create $block $gate_master clkbuf_gate_$gate_buffers]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set gate_net [odb::dbNet_create $block clknet_gate_$gate_buffers]
-    $gate_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $gate_net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $gate_net
-    }
-    incr gate_buffers
 }
-global_connect
-puts "cts: $gate_buffers clock gates given a root buffer for slew"
 
 set clones 0
+set gate_buffers 0
 foreach pass {1 2 3} {
+    estimate_parasitics -placement
+    drive_gates 0.35
     estimate_parasitics -placement
     split_branches 0.35
     global_connect
 }
-puts "cts: $clones branch buffers copied for slew"
+puts "cts: $gate_buffers clock gates given a root buffer and $clones branch buffers copied for slew"
 
 detailed_placement
 
@@ -412,6 +417,15 @@ foreach item $retimed {
     }
 }
 detailed_placement
+
+# The new buffers load their taps, so slews are checked once more.
+estimate_parasitics -placement
+drive_gates 0.35
+estimate_parasitics -placement
+split_branches 0.35
+global_connect
+detailed_placement
+puts "cts: $gate_buffers clock gates given a root buffer and $clones branch buffers copied, after retiming"
 
 # constraints again with the tree complete, so port budgets count from the registers' mean arrival
 read_sdc $constraints_dir/$design.func.sdc

@@ -18,20 +18,24 @@ global_connect
 # spacing
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $placement_padding -right $placement_padding
 
-# The interpolator's adder trees are the densest logic, so their cells are padded to the lower target density.
-set interpolator_width 0
-set interpolator_count 0
-foreach inst [$block getInsts] {
-    if {[string match u_interpolator/* [plain_name $inst]]} {
-        incr interpolator_width [[$inst getMaster] getWidth]
-        incr interpolator_count
+# The interpolator's adder trees and the coefficient registers, with a gated clock for every
+# staging word, are the densest logic (the coefficient block held most of the 94 gcells over
+# capacity in the first global route), so their cells are padded to the lower target density.
+foreach unit {u_interpolator u_registers} {
+    set width 0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {[string match $unit/* [plain_name $inst]]} {
+            incr width [[$inst getMaster] getWidth]
+            incr count
+        }
     }
-}
-if {$interpolator_count > 0} {
-    set mean_sites [expr {double($interpolator_width) / $interpolator_count / [ord::microns_to_dbu $site_width]}]
-    set padding [expr {max(1, round($mean_sites * ($place_density / $interpolator_density - 1) / 2))}]
-    set_placement_padding -instances [get_cells u_interpolator/*] -left $padding -right $padding
-    puts "place: $interpolator_count interpolator cells of [format %.1f $mean_sites] sites padded by $padding sites"
+    if {$count > 0} {
+        set mean_sites [expr {double($width) / $count / [ord::microns_to_dbu $site_width]}]
+        set padding [expr {max(1, round($mean_sites * ($place_density / $interpolator_density - 1) / 2))}]
+        set_placement_padding -instances [get_cells $unit/*] -left $padding -right $padding
+        puts "place: $count $unit cells of [format %.1f $mean_sites] sites padded by $padding sites"
+    }
 }
 
 # global placement
