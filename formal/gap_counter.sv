@@ -90,6 +90,31 @@ module gap_counter (
         assert (stuck_next == u_sequencer.gap_next);
     end
 
+    // a second counter whose bit 1 always reads 1, loaded by the real symbol load
+    // if both counters request a load in exactly the same cycles, the stuck bit changes no state or output
+    reg  [1:0] high_gap;
+    wire [1:0] high_read = {1'b1, high_gap[0]};
+    wire [1:0] high_next = u_sequencer.symbol_load ? 2'd1 : (high_read == 2'd3) ? 2'd3 : high_read + 2'd1;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            high_gap <= 2'd3;
+        else
+            high_gap <= high_next;
+
+    // a load falls on the decision phase, and the real counter is below 3 only in the two cycles after it
+    wire [1:0] phase = u_sequencer.phase;
+    wire [1:0] decision = u_sequencer.DECISION_PHASE;
+    wire       decision_next = u_sequencer.phase_next == decision;
+
+    always @(*) begin
+        assert (!u_sequencer.symbol_load || phase == decision);
+        assert (gap != 2'd1 || phase == decision + 2'd1 || phase == 2'd1);
+        assert (gap != 2'd2 || phase == decision + 2'd2 || phase == 2'd2);
+        assert (high_gap[0]);
+        assert ((decision_next && high_next == 2'd3) == (decision_next && u_sequencer.gap_next == 2'd3));
+    end
+
 endmodule
 
 // behaviour of the kit's clock gate cell, enable latched while the clock is low
