@@ -30,7 +30,10 @@ foreach inst [$block getInsts] {
 # The tree builder clusters the clock gates as macros, and left alone it put four of them on a 960 um leaf.
 set gate_cluster_size 4
 set gate_cluster_diameter 150
+# Left to itself the builder ran branch wires of up to 1 mm between buffers, whose slew it judges
+# against the Liberty limit and not the 0.5 ns of the constraints, so buffers are kept closer.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -distance_between_buffers 200 \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $gate_cluster_diameter \
@@ -269,12 +272,10 @@ set clones 0
 set gate_buffers 0
 foreach pass {1 2 3} {
     estimate_parasitics -placement
-    drive_gates 0.35
-    estimate_parasitics -placement
     split_branches 0.35
     global_connect
 }
-puts "cts: $gate_buffers clock gates given a root buffer and $clones branch buffers copied for slew"
+puts "cts: $clones branch buffers copied for slew"
 
 detailed_placement
 
@@ -418,14 +419,78 @@ foreach item $retimed {
 }
 detailed_placement
 
-# The new buffers load their taps, so slews are checked once more.
+# Copies of branch buffers load the net that feeds them, which for a gated branch is the gate's
+# weak output, so the gates are checked last, with the tree complete.
 estimate_parasitics -placement
 drive_gates 0.35
-estimate_parasitics -placement
-split_branches 0.35
 global_connect
+puts "cts: $gate_buffers clock gates given a root buffer for slew"
+
+# The retimed bank and port buffers hang on taps up to 1.5 mm away, which left tap nets with
+# up to 1.3 ns of slew. A driver of such a net is made the strongest clock buffer, and loads over
+# 250 um away then get a buffer of their own beside the driver, so the tap net keeps a short stub.
+proc repair_clock_slew {limit reach} {
+    global block cts_root_buffer
+    set strong [[ord::get_db] findMaster $cts_root_buffer]
+    set resized 0
+    set isolated 0
+    foreach step {resize isolate} {
+        estimate_parasitics -placement
+        foreach net [$block getNets] {
+            set driver [net_driver $net]
+            if {![clock_buffer $driver]} {
+                continue
+            }
+            set worst 0.0
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
+                    set worst [expr {max($worst, $slew)}]
+                    lappend loads $iterm
+                }
+            }
+            if {$worst <= $limit} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {$step eq "resize"} {
+                if {[$inst getMaster] ne $strong} {
+                    $inst swapMaster $strong
+                    incr resized
+                }
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set far {}
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                if {[ord::dbu_to_microns [expr {abs($load_x - $x) + abs($load_y - $y)}]] > $reach} {
+                    lappend far $iterm
+                }
+            }
+            if {[llength $far] == 0} {
+                continue
+            }
+            set buffer [odb::dbInst_create $block $strong clkbuf_far_$isolated]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set far_net [odb::dbNet_create $block clknet_far_$isolated]
+            $far_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $far_net
+            foreach iterm $far {
+                $iterm disconnect
+                $iterm connect $far_net
+            }
+            incr isolated
+        }
+    }
+    global_connect
+    puts "cts: $resized clock buffers upsized and $isolated far load groups given a buffer for slew"
+}
+repair_clock_slew 0.4 250
 detailed_placement
-puts "cts: $gate_buffers clock gates given a root buffer and $clones branch buffers copied, after retiming"
 
 # constraints again with the tree complete, so port budgets count from the registers' mean arrival
 read_sdc $constraints_dir/$design.func.sdc
