@@ -1,159 +1,403 @@
 source flow/settings.tcl
-set threads 6
-set eco_dir [expr {[info exists ::env(ECO_DIR)] ? $::env(ECO_DIR) : "build/eco"}]
-set report_dir $eco_dir/reports
-file mkdir $report_dir
+# The count given to the session with -threads (8 from the Makefile) holds for every session it starts.
+set threads [thread_count]
+set eco_dir $build_dir/eco
+file mkdir $eco_dir $report_dir $build_dir/logs
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_fill"}]
 
-# Parasitics are extracted in a session of their own for each corner (ECO_CORNER set), because
-# extraction in the ECO session rewrote routed wires that the detailed router then rejected.
+# Parasitics are extracted in a session of their own for each corner (ECO_CORNER set). Extraction
+# rewrites the routed wires of the session's database, which the detailed router then no longer matches.
 if {[info exists ::env(ECO_CORNER)]} {
     set corner $::env(ECO_CORNER)
     set analysis_corners [list $corner]
     source flow/load.tcl
-    read_db $build_dir/final.odb
+    read_db $build_dir/$input.odb
     define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rcx_rules($corner)
-    write_spef $eco_dir/${design}_$corner.spef
+    write_spef $eco_dir/${input}_$corner.spef
+    exit
+}
+
+# Detailed routing of the edited database runs in a session of its own (ECO_ROUTE set). After an
+# error (DRT-1231) the router keeps the state and the markers of the stopped run, and a second call
+# in the same session never clears them. The pin without access point is handed back instead.
+if {[info exists ::env(ECO_ROUTE)]} {
+    source flow/load.tcl
+    read_db $eco_dir/edited.odb
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            error $message
+        }
+        set file [open $eco_dir/no_access.txt w]
+        puts $file $pin
+        close $file
+        exit
+    }
+
+    # antennas on the rerouted nets
+    set rounds 0
+    check_antennas -report_file $report_dir/eco_antenna.rpt
+    while {[ant::antenna_violation_count] > 0 && $rounds < 3} {
+        repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+        check_antennas -report_file $report_dir/eco_antenna.rpt
+        incr rounds
+    }
+    check_placement -verbose
+    set violations [detailed_route_num_drvs]
+    set antennas [ant::antenna_violation_count]
+    set file [open $eco_dir/route.txt w]
+    puts $file "router violations: $violations\nantenna violations: $antennas"
+    close $file
+    if {$violations > 0 || $antennas > 0} {
+        write_db $eco_dir/unclean.odb
+        error "eco: $violations router and $antennas antenna violations, written to $eco_dir/unclean.odb"
+    }
+
+    # fill and final views
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    write_db $build_dir/final.odb
+    write_def $build_dir/final.def
+    write_verilog $build_dir/final.v
     exit
 }
 
 source flow/load.tcl
-read_db $build_dir/final.odb
+read_db $build_dir/$input.odb
+source flow/rc.tcl
 set block [ord::get_db_block]
-
-# timing on extracted parasitics
 foreach corner $analysis_corners {
-    read_spef -corner $corner $eco_dir/${design}_$corner.spef
+    read_spef -corner $corner $eco_dir/${input}_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc $constraints_dir/$design.func.sdc
-source flow/rc.tcl
-source flow/report.tcl
-set_dont_use $dont_use
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $placement_padding -right $placement_padding
-report_stage eco_start
 
-# placement before the edits
-proc placement_state {block} {
-    set state {}
-    foreach inst [$block getInsts] {
-        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+# misses of one mode, a row for each corner
+proc electrical_misses {file} {
+    set misses [dict create slew {} capacitance {} fanout {}]
+    set check ""
+    set source [open $file]
+    while {[gets $source line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string match -* $line] || [string match "Pin *" $line]} {
+            continue
+        }
+        if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
+            continue
+        }
+        if {$check eq "" || ![string match "*(VIOLATED)" $line]} {
+            close $source
+            error "eco: unparsed line in $file: $line"
+        }
+        dict lappend misses $check [lindex $line 0]
     }
-    return $state
+    close $source
+    return $misses
 }
-set before [placement_state $block]
+proc endpoint_misses {corner side} {
+    set count 0
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0] {
+        if {[get_property $path slack] < 0} {
+            incr count
+        }
+    }
+    return $count
+}
+proc measure {mode label} {
+    global analysis_corners report_dir
+    set rows {}
+    foreach corner $analysis_corners {
+        set scene [sta::find_scene $corner]
+        set row [list $mode $corner]
+        foreach side {max min} {
+            lappend row [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend row [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+            lappend row [endpoint_misses $corner $side]
+        }
+        set file $report_dir/eco_${label}_${mode}_${corner}_electrical.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -scenes $corner > $file
+        foreach pins [dict values [electrical_misses $file]] {
+            lappend row [llength $pins]
+        }
+        lappend rows $row
+    }
+    return $rows
+}
 
+# The sign-off constraint helper refuses a second set of port delays in one session, so shift mode
+# is timed in a session of its own (ECO_MODE=shift) on the same database and parasitics.
+if {[info exists ::env(ECO_MODE)]} {
+    set mode $::env(ECO_MODE)
+    read_sdc $constraints_dir/$design.$mode.sdc
+    if {$mode eq "func"} {
+        source flow/report.tcl
+        report_stage eco_$::env(ECO_LABEL)
+    }
+    set output [open $eco_dir/${input}_$mode.txt w]
+    foreach row [measure $mode $::env(ECO_LABEL)] {
+        puts $output $row
+    }
+    close $output
+    exit
+}
+
+set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
+proc openroad_session {log args} {
+    global threads openroad
+    if {[catch {exec env {*}$args $openroad -no_init -exit -threads $threads -log $log flow/eco.tcl > /dev/null 2>@1}]} {
+        error "eco: session with $args failed, see $log"
+    }
+}
+proc mode_rows {mode label} {
+    global build_dir eco_dir input
+    openroad_session $build_dir/logs/7_eco_${label}_$mode.log ECO_MODE=$mode ECO_INPUT=$input ECO_LABEL=$label
+    set rows {}
+    set source [open $eco_dir/${input}_$mode.txt]
+    while {[gets $source line] >= 0} {
+        lappend rows $line
+    }
+    close $source
+    return $rows
+}
+proc format_rows {rows} {
+    set text [format "%-6s %-14s %9s %9s %6s %9s %9s %6s %6s %6s %6s\n" mode corner \
+        "setup WNS" "setup TNS" misses "hold WNS" "hold TNS" misses slew cap fanout]
+    foreach row $rows {
+        append text [format "%-6s %-14s %9.3f %9.3f %6d %9.3f %9.3f %6d %6d %6d %6d\n" {*}$row]
+    }
+    return $text
+}
+proc misses {rows} {
+    set total 0
+    foreach row $rows {
+        foreach index {4 7 8 9 10} {
+            incr total [lindex $row $index]
+        }
+    }
+    return $total
+}
+
+# timing before the edits, both modes
+read_sdc $constraints_dir/$design.func.sdc
+source flow/report.tcl
+report_stage eco_before
+set before [concat [measure func before] [mode_rows shift before]]
+set report [open $report_dir/eco.txt w]
+puts $report "before, on $input.odb, $threads threads\n[format_rows $before]"
+puts [format_rows $before]
+
+if {[misses $before] == 0} {
+    puts $report "eco: nothing to fix, database unchanged"
+    close $report
+    puts "eco: nothing to fix, database unchanged"
+    write_db $build_dir/final.odb
+    write_def $build_dir/final.def
+    write_verilog $build_dir/final.v
+    exit
+}
+
+set_dont_use $dont_use
+
+# connections and placement ahead of the edits
+proc net_terms {block} {
+    set terms {}
+    foreach net [$block getNets] {
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set terms [$net getName] [lsort $names]
+    }
+    return $terms
+}
+proc placement {block} {
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $places
+}
 remove_fillers
+set terms_before [net_terms $block]
+set places_before [placement $block]
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
-# slew and capacitance
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# The extracted parasitics are read again over placement estimates. Nets that the repairs make
+# then get estimates of their own, where on the extracted parasitics alone they had none (EST-0027),
+# and a repeater sized for no wire at all came out 1 ns slow once routed.
+estimate_parasitics -placement
+foreach corner $analysis_corners {
+    read_spef -corner $corner $eco_dir/${input}_$corner.spef
+}
 
-# hold, in functional and shift modes
+# Slew and capacitance are repaired on the signal nets that miss, in either mode or corner, to
+# the flow's margins. repair_design over the whole block takes every net within those margins,
+# some thousands on this database. Clock nets are left to the tree, because a stronger clock gate
+# moved its registers' capture edge by up to 1 ns.
+set miss_nets {}
+foreach mode {func shift} {
+    foreach corner $analysis_corners {
+        dict for {check pins} [electrical_misses $report_dir/eco_before_${mode}_${corner}_electrical.rpt] {
+            foreach name $pins {
+                set pin [get_pins -quiet $name]
+                if {[llength $pin] != 1} {
+                    error "eco: pin $name of the $check misses not found"
+                }
+                set net [get_nets -of_objects $pin]
+                if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+                    dict set miss_nets [get_full_name $net] $net
+                }
+            }
+        }
+    }
+}
+# The resizer cannot buffer a net that an SRAM read pin drives, so such a net gets a buffer at the
+# pin, which then carries the wire and the loads.
+set read_buffer sky130_fd_sc_hd__buf_4
+set dbu [$block getDbUnitsPerMicron]
+set read_buffers 0
+dict for {name net} $miss_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set inst NULL
+    if {[llength $driver] == 1} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    }
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
+        set buffer [insert_buffer -net $net -buffer_cell $read_buffer -buffer_name eco_read \
+            -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
+        rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] 0 $slew_margin $cap_margin
+        incr read_buffers
+    } else {
+        rsz::repair_net_cmd $net 0 $slew_margin $cap_margin
+    }
+}
+puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins"
+
+# hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -verbose
 
-# Only new and resized cells may move, so every other placed cell is locked for the legalization.
-# Tie cells stay free as well, because the legalizer keeps their padding only against cells it moves.
+# Only new and resized cells may move. Every other placed cell is locked for the legalization, and
+# the moving cells keep a free site on either side, so that none abuts a tie cell or blocks the pins
+# of its neighbours. The tie cells themselves get no padding here, since the antenna repair left
+# diodes against some of them, which a padding check on locked cells would reject.
 set locked {}
+set edited {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq $master && $master ne "sky130_fd_sc_hd__conb_1"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $places_before $name] && [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend edited $name
     }
 }
+puts "eco: [llength $edited] new or resized cells, [llength $locked] locked"
+set moving [get_cells -quiet [lmap name $edited {string map {\\ ""} $name}]]
+if {[llength $moving] != [llength $edited]} {
+    error "eco: [llength $moving] of [llength $edited] new or resized cells found by name"
+}
+set_placement_padding -instances $moving -left $placement_padding -right $placement_padding
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
 
-# wires of the nets at new, resized or moved cells
-set after [placement_state $block]
+# wires of every net whose pins changed or moved
+set places_after [placement $block]
 set changed {}
-dict for {name place} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $place} {
+dict for {name net_names} [net_terms $block] {
+    if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne $net_names} {
+        dict set changed $name 1
+    }
+}
+dict for {name place} $places_after {
+    if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set changed [$net getName] $net
+                dict set changed [$net getName] 1
             }
         }
     }
 }
 set destroyed 0
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
+foreach name [dict keys $changed] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr destroyed
     }
 }
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
-# Detailed routing can stop on a pin without access point (DRT-1231) on a net that was not edited.
-# That net's wire is then removed as well and the routing is started again, a few times at most.
+# Detailed routing, fill and the final views, in sessions of their own. A net whose pin has no
+# access point loses its wire as well, and the routing starts again.
 set attempts 4
-proc route_nets {} {
-    global block attempts report_dir
-    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-            error $message
-        }
-        set iterm NULL
-        foreach name [list $pin [string map {\\ {}} $pin]] {
-            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
-            if {$inst ne "NULL"} {
-                set iterm [$inst findITerm [lindex [split $name /] end]]
-                break
-            }
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            error $message
-        }
-        puts "eco: no access point at $pin, wire of [[$iterm getNet] getName] removed"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    file delete $eco_dir/no_access.txt $eco_dir/route.txt
+    write_db $eco_dir/edited.odb
+    openroad_session $build_dir/logs/7_eco_route_$attempt.log ECO_ROUTE=1
+    if {![file exists $eco_dir/no_access.txt]} {
+        break
     }
-    error "eco: detailed routing stopped $attempts times without access points"
+    set pin [string trim [exec cat $eco_dir/no_access.txt]]
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+        error "eco: cell of pin $pin not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: pin $pin without access point has no routed net"
+    }
+    puts "eco: no access point at $pin, wire of [$net getName] removed"
+    odb::dbWire_destroy [$net getWire]
 }
-route_nets
-
-# antennas on the rerouted nets
-check_antennas -report_file $report_dir/eco_antenna.rpt
-if {[ant::antenna_violation_count] > 0} {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-    route_nets
-    check_antennas -report_file $report_dir/eco_antenna.rpt
+if {![file exists $eco_dir/route.txt]} {
+    error "eco: detailed routing found pins without access point $attempts times"
 }
-check_placement -verbose
+puts $report "[exec cat $eco_dir/route.txt]\n"
 
-set report [open $report_dir/eco.txt w]
-puts $report "router violations: [detailed_route_num_drvs]"
-puts $report "antenna violations: [ant::antenna_violation_count]"
+# timing after the edits, on the final database's own parasitics
+foreach corner $analysis_corners {
+    openroad_session $build_dir/logs/7_eco_final_extract_$corner.log ECO_CORNER=$corner ECO_INPUT=final
+}
+set input final
+set after [concat [mode_rows func after] [mode_rows shift after]]
+puts $report "after, on final.odb\n[format_rows $after]"
 close $report
 puts [exec cat $report_dir/eco.txt]
-write_db $eco_dir/5_eco.odb
 
-# fill and final views
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
-write_verilog $eco_dir/final.v
+foreach row $after {
+    if {[lindex $row 2] < 0} {
+        error "eco: setup slack [lindex $row 2] ns in [lindex $row 0] mode at [lindex $row 1]"
+    }
+}
