@@ -5,6 +5,29 @@ set eco_dir $build_dir/eco
 file mkdir $eco_dir $report_dir $build_dir/logs
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_fill"}]
 
+# The notch was blocked for the placer and the router only, so the final views leave it empty.
+# The floorplan's own blockages of the polygon's complement are system-reserved and stay.
+proc clear_notch {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set cleared 0
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSystemReserved] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [$box xMin] > [$die xMin]} {
+            odb::dbBlockage_destroy $blockage
+            incr cleared
+        }
+    }
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {![$obstruction isSystemReserved] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [$box xMin] > [$die xMin]} {
+            odb::dbObstruction_destroy $obstruction
+            incr cleared
+        }
+    }
+    puts "eco: $cleared notch blockages and obstructions removed"
+}
+
 # Parasitics are extracted in a session of their own for each corner (ECO_CORNER set). Extraction
 # rewrites the routed wires of the session's database, which the detailed router then no longer matches.
 if {[info exists ::env(ECO_CORNER)]} {
@@ -62,6 +85,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    clear_notch
     write_db $build_dir/final.odb
     write_def $build_dir/final.def
     write_verilog $build_dir/final.v
@@ -196,6 +220,7 @@ if {[misses $before] == 0} {
     puts $report "eco: nothing to fix, database unchanged"
     close $report
     puts "eco: nothing to fix, database unchanged"
+    clear_notch
     write_db $build_dir/final.odb
     write_def $build_dir/final.def
     write_verilog $build_dir/final.v

@@ -40,6 +40,7 @@ set routed_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_
 # minutes a move here. The repair therefore runs on placement parasitics with the wire load that
 # the router gave (as after the tree), and the changed nets are rerouted once at the end.
 set repair_passes 20
+set max_repair_margin 0.5
 global_route -start_incremental
 set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.2e-04
 estimate_parasitics -placement
@@ -47,7 +48,9 @@ estimate_parasitics -placement
 # The worst path still came out 0.45 ns slower routed than estimated, so the setup repair
 # aims that much higher, by the gap measured here.
 set placed_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_corner] max]]
-set repair_margin [expr {max($setup_margin, $setup_margin + $placed_wns - $routed_wns)}]
+# The gap reached 1.5 ns on the L floorplan, mostly from a few long nets and clock skew that the
+# placement estimate cannot see, so the margin is capped and those are repaired on routed parasitics below.
+set repair_margin [expr {min($max_repair_margin, max($setup_margin, $setup_margin + $placed_wns - $routed_wns))}]
 puts [format "grt: worst slack %.3f ns routed, %.3f ns estimated, setup repair margin %.3f ns" \
     $routed_wns $placed_wns $repair_margin]
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -62,25 +65,6 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
 check_overflow $report_dir/congestion_repair.rpt
-
-# The routed wires ran longer than the estimate above, and the last run left 239 slew and
-# capacitance misses at this point and hold 0.048 ns worse extracted than here. Slew, capacitance
-# and hold are therefore repaired once more on global-route parasitics, hold with that gap added
-# to its margin, in both modes.
-set hold_cells_before [llength [get_cells -quiet hold*]]
-global_route -start_incremental
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/grt_before_repair_electrical.rpt
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $grt_hold_margin -max_passes $repair_passes -verbose
-unset_path_exceptions -from [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_final.rpt -allow_congestion
-check_overflow $report_dir/congestion_final.rpt
-puts "grt: hold margin $grt_hold_margin ns, [expr {[llength [get_cells -quiet hold*]] - $hold_cells_before}] hold cells added on global-route parasitics, [llength [get_cells -quiet hold*]] in all"
 
 # Timing in functional mode. The antenna repair drops the router's own routes, so this comes first.
 estimate_parasitics -global_routing
