@@ -69,3 +69,21 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 2482 router, 1 antenna
      - not recorded
      - 04_eco.rst
+   * - ``a8a9663``, ECO on the routed database of ``6b38307``
+     - ECO stage on the filled database, routing-clean
+     - +0.240 (extracted)
+     - 0
+     - +0.056 (extracted)
+     - not measured
+     - 0 router, 0 antenna
+     - 452,561
+     - 05_eco_stage.rst
+   * - ``10ce581`` RTL, synthesis ``fd622c0``, flow of this record's commit
+     - L-shaped die, detailed route, partial sign-off without the ECO stage
+     - -1.620 (global route)
+     - -58.329 (global route)
+     - -0.719 (global route, ff)
+     - 0
+     - 0 router, 1 antenna
+     - not recorded
+     - 06_l_floorplan.rst

@@ -1,55 +1,62 @@
 # Barnstaple-RTX
 
-Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. It is not signed off yet: the open items are listed below.
+Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. It is not signed off: the open items are listed below.
 
-![layout of the routed block](runs/layout.png)
+![layout of the routed L-shaped block, run B](runs/layout.png)
 
 ## RTL freeze
 
-The RTL is frozen at commit 956d9a3. The outline was then fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. From the freeze on, CI also runs coverage, and an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um as a bounding box, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. Since then the RTL has changed twice, each time for a failing testbench run: a ring write reported refused at a slow core clock was still carried out (cf33ac8, now held until a commit toggle), and superframes shorter than the slot search can serve were accepted (10ce581, now refused below 25,023 symbols).
 
 ## Targets and results
 
-The RTL is that of commit 956d9a3 (RTL freeze) and the layout was routed with the flow of commit 6b38307. Layout figures come from `signoff run signoff/barnstaple_rtx.toml --record` with the configuration of commit efa22ec on that routed database, recorded in runs/signoff.csv and described in runs/03_route.rst. Testbench figures come from the same run, and from the testbench runs named in the last column.
+Two layout runs stand behind the figures. Run A (runs/03_route.rst) is the RTL of 956d9a3 with the flow of 6b38307 on a rectangular die with the notch blocked, signed with the configuration of efa22ec and recorded in runs/signoff.csv. Its ECO (runs/05_eco_stage.rst, commit a8a9663) met hold. Run B (runs/06_l_floorplan.rst) is the current RTL and flow on the L-shaped die, routed clean but far short on timing, with a partial sign-off run only. Testbench figures come from the sign-off bench of commit d3a2e74 and from runs/measured_results.rst.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | symbol rate | at least 20 Msymbol/s | 20.000 | testbench `workload` |
-| latency, frame-buffer read address to sample | at most 12 cycles | 12 on every data symbol of every run | testbench, all runs |
-| first preamble against the commanded time | at most 4 cycles | 3 at worst (`burst +phase=0`); the sign-off figure, taken from `workload`, is 0 | testbench `burst` |
-| taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (38,047 cells) | runs/01_trial_synthesis.rst |
-| setup, every mode and corner | slack at least 0 | +0.246 ns | sign-off, slack |
-| hold, every mode and corner | slack at least 0 | -0.051 ns at ff_n40C_1v95, 19 endpoints (open) | sign-off, slack |
-| slew, capacitance, fanout | Liberty and SDC limits | 262 slew and 12 capacitance misses at ss (open) | sign-off, electrical |
-| port registers against the mean clock arrival | within 0.5 ns | 1.233 ns at ss (open) | sign-off, clocks |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps | 118 ps | sign-off, clocks |
-| routing overflow, router and antenna violations | 0 | 0, 0, 0 | runs/03_route.rst |
-| DRC and LVS | clean | clean | sign-off, drc and lvs |
-| static IR drop per rail | at most 3% | 0.055%, fed over the met5 supply pins | sign-off, ir |
-| power at the workload's activity | | 134.3 mW, 88.7 mW of it in the SRAMs | sign-off, power |
-| starting utilization on the L | 45% | 45.0% | tools/check_floorplan.py |
-| outline | fixed at RTL freeze | die 2209.38 x 2211.36 um, notch 730.02 x 1096.16 um of the core, L core 3.993 mm2 | flow/settings.tcl |
-| no 512x32 macro in any netlist or DEF | none | none, and the check fails on a planted one | tools/check_floorplan.py, sign-off faults |
+| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, RTL and routed netlist | runs/measured_results.rst (RTL 956d9a3, netlist of run A) |
+| first preamble against the commanded time | at most 4 cycles | 3 at worst (phase 1), every modcod | runs/measured_results.rst |
+| taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (38,301 cells after synthesis at fd622c0) | flow reports |
+| die area | at most 4,886,000 um2 | 4,885,700 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | run B, runs/06_signoff_excerpt.txt |
+| setup, every mode and corner | slack at least 0 | run A +0.246 ns; run B -1.976 ns (open) | sign-off; runs/06_signoff_excerpt.txt |
+| hold, every mode and corner | slack at least 0 | run A -0.051 ns, +0.056 ns after its ECO; run B -1.839 ns at ss_100C_1v60 on a scan-data pin (open) | sign-off; runs/05_eco_stage.rst; runs/06_signoff_excerpt.txt |
+| slew, capacitance, fanout | Liberty and SDC limits | run A 262 slew, 12 capacitance misses, 78 and 1 after its ECO; run B 513 slew and 15 capacitance misses at ss (open) | sign-off; runs/05_eco_stage.rst; runs/06_signoff_excerpt.txt |
+| port registers against the mean clock arrival | within 0.5 ns | run A 1.233 ns; run B 2.084 ns at ss on an interpolator register that ends a scan chain (open) | sign-off, clocks |
+| routing overflow, router and antenna violations | 0 | run B 0, 0 and 1 | runs/06_l_floorplan.rst |
+| DRC and LVS | clean | run A clean; not run on run B | sign-off |
+| static IR drop per rail | at most 3% | run A 0.055% over the met5 supply pins, 0.54% fed only at the outline | sign-off; doc/integration.rst |
+| power at the workload's activity | | run A 134.3 mW, 88.7 mW of it in the SRAMs | sign-off, power |
+| rtl proof | every point | 4,851 of 4,851 registers, 46 outputs, 456 macro inputs on the floorplan netlist of fd622c0 | `signoff run --only rtl` |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 control (both survivors proved to change nothing by `make prove-gap`) | `signoff run --only mutants`, d3a2e74 |
 
 ## What is closed and what is open
 
-Closed (26 of the sign-off checks pass): the specification and interface, the reference model and its vectors, the whole RTL at full size, the self-checking testbench (eleven runs, all passing, with the three locked goals met), coverage, mutants (30 of 30 and 19 of 20 control mutants caught), gate-level simulation on the synthesized and routed netlists, equivalence of the routed netlist to the synthesized one, crossings, placement, routing, antennas, the power grid, IR drop, DRC and LVS. The project's own checks pass on the routed database: the floorplan check, the scan shift simulation through all eight chains, the four-state simulation and the clock report.
+The block is not signed off. No run of the current RTL has been through the whole sign-off.
 
-Open, each listed in signoff/pending with its figure:
+Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (twelve sign-off runs in 25 s, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and a routed netlist; coverage and mutants; the rtl proof, after synthesis stopped merging equal registers; the L-shaped die through detailed routing; the hand-off views and their checks, with the abstract cut to the L; the integration notes; the ECO stage, routing-clean on run A.
 
-- hold at ff_n40C_1v95, -0.051 ns on 19 scan-data pins of the interpolator. Three routed-database ECO attempts missed it. The last, `make eco` (runs/04_eco.rst), met hold and reduced the slew misses, but its detailed route stuck at 2,482 violations, so it is not part of `make signoff`.
-- slew and capacitance on frame-buffer write-data nets, on nets carrying antenna diodes added after the last electrical repair, and on bank read-data nets whose E1 registers were not placed at the read pins.
-- port-register skew, 1.233 ns, on a scan-input port register behind a clock gate.
-- the rtl check, which leaves 634 register next states unproved because 65 RTL registers and 20 netlist registers are named differently (for example the sequencer's `mode` register is `hub_mode` in the netlist). Equivalence to the synthesized netlist and the gate-level testbench runs pass.
-- the locked limits plan 72,000 cells where the requirements estimate about 36,000. The size check passes at either figure.
+Open, each in signoff/pending with its figure:
+
+- timing on the L-shaped die: setup -1.976 ns and hold -1.839 ns in run B, whose scan-data paths now cross from the queue to the interpolator. Run B lost 1.5 ns between placement and global-route parasitics, against 0.47 ns in run A, and two repair rounds on global-route parasitics made it worse (runs/06_l_floorplan.rst). The cause is not found.
+- hold at ff_n40C_1v95. Run A met it only through the ECO stage. The repair before detailed routing was tried on global-route parasitics with the measured gap as margin and failed as above.
+- slew and capacitance. Run A's ECO left 78 slew misses, 36 of them on clock nets that the stage does not touch. The clock-tree repairs of run B brought the tree stage to 13 misses on placement parasitics, but the routed run B has 513 slew misses at ss, and the couple-select strips did not keep the read pins under 27.56 fF (76 fF at u_fbuf/u_fbuf_a1/u_macro/dout1[10] at tt).
+- port-register skew. Chains now start and end on ungated registers, so the gated scan-input register of run A is gone, but in run B the chain-end registers in the interpolator arrive up to 2.08 ns after the mean.
+- one antenna violation in run B (net20165, ratio 910 against 400), left after the route stage's second antenna round.
 
 Known weaknesses that no check flags:
 
-- A ring write that the node reports refused because the acknowledge came late can still change the register. It needs a core clock far below 80 MHz and was seen only in a unit bench at 200 ns.
-- One control mutant (the sequencer's grid gap counter with a bit stuck at 1) survives. It can only act when the counter holds 0, which a k-induction run on a copy of the sequencer showed never happens after reset; the copy is not kept.
-- The testbench never drives the output stage into saturation with the reference coefficients, runs four of the fifteen modcods in its modcod run, and tests no superframe shorter than about 1,100 symbols. The specification sets no maximum packet length, and the longest packet tested is 1,020 words.
+- A ring reset after byte 5 has left completes a write whose reply may be cut, so the master must read the register back.
+- SF_LENGTH is enforced only at the register. A hub that sends `hub_sof` more often than the length restarts the superframe early. Slot starts and command times at or above SF_LENGTH are not checked, and a write of the two halves in the wrong order can be refused although the final length is legal.
+- The reasoning behind the minimum superframe length (a command at the longest notice while a QPSK 1/3 burst launches) is not tested, only the refusals and the wrap timing.
+- The catch of the ring request-toggle mutant depends on the clock alignment at a 20 ns core period. The data bytes of a write's reply are not checked.
+- The sign-off modcod run cuts ten of the fourteen cut modcods' frames, so their frame ends and later pilot blocks are checked only in `make bench-long` and the measure runs. Latency is measured on data symbols only.
+- The netlist measure runs use the bench's own non-blocking models for scan flip-flops and clock gates, because Verilator ignores the kit models' delays.
 - The scan shift simulation runs without delays, so it proves chain connectivity, order, domain and length, not shift timing. The clock report has no pass limits of its own.
 - The SRAM views are typical only, so every timing figure across a macro is an estimate.
+- `write_abstract_lef` writes a rectangle over an L die and `write_timing_model` writes the supply pins as inputs. The abstract is cut to the L by a committed script, and its SIZE stays the bounding box.
+- The global-route gate reads only the first global route's congestion table, not the incremental reroutes after repair.
+- Synthesis now keeps equal registers that the RTL duplicates (for example the top Gray and binary pointer bits), a few hundred cells in all.
 
 Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
@@ -60,9 +67,11 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
-| `make place`, `make route`, `make finish` | the flow to placement, routing and GDS |
+| `make place`, `make route`, `make finish`, `make eco` | the flow to placement, routing, fill, and the ECO stage that writes the final database and GDS |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC in `build/barnstaple_rtx/handoff/` |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/barnstaple_rtx.toml` and the project's own checks with their planted faults |
+| `make bench-long`, `make bench-ring-slow`, `make measure-rtl`, `make measure-netlist` | the long testbench runs and the two measured results |
+| `make prove-gap` | the proof that the two surviving gap-counter mutants change nothing (outside CI) |
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state and clock checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
