@@ -79,8 +79,6 @@ set slew_margin 30
 set cap_margin 30
 set setup_margin 0.05
 set hold_margin 0.05
-# hold on global-route parasitics at ff_n40C_1v95 read 0.048 ns better than extracted in the last routed run
-set grt_hold_margin 0.10
 
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
