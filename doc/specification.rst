@@ -489,7 +489,7 @@ Every crossing has a maximum delay of one core period (12.5 ns) in the constrain
 Floorplan
 ---------
 
-The outline is an L, with a notch at the northeast corner about a third of the width and half of the height for the DAC interface and its reference. Starting utilization is the synthesized standard-cell area plus the macro area over the L-shaped core area. The outline is derived from 45% starting utilization at the first synthesis and fixed at RTL freeze. The die is the bounding box with the notch blocked for cells and routing, and the ``dac_`` pins stand on the notch's two edges.
+The outline is an L, with a notch at the northeast corner about a third of the width and half of the height for the DAC interface and its reference. Starting utilization is the synthesized standard-cell area plus the macro area over the L-shaped core area. The outline is derived from 45% starting utilization at the first synthesis and fixed at RTL freeze. The die and the core are drawn as the L, so the notch lies outside the block, and the ``dac_`` pins stand on the notch's two edges. The die is 2209.38 x 2211.36 um as a bounding box and 4,067,293 um2 as the L.
 
 .. list-table::
    :header-rows: 1
