@@ -75,6 +75,8 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state and clock checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
+`make ci` passed in a clean clone of commit 0792870 with an empty HOME and an empty build folder in 898 s (5 passed, 0 failed).
+
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
 ## Documents
