@@ -251,6 +251,22 @@ proc placement {block} {
     }
     return $places
 }
+# The placement regions and groups (the couple-select strips beside the frame-bank read pins) have
+# done their work once the block is routed, and the legalizer stopped with a segmentation fault in
+# its group pass (dpl::Opendp::placeGroups, dbInst::getMaster) after the repairs had removed group
+# members. The groups are dissolved first; cells that may not move are locked below in any case.
+set dissolved 0
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    incr dissolved
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+puts "eco: $dissolved placement groups dissolved"
 remove_fillers
 set terms_before [net_terms $block]
 set places_before [placement $block]

@@ -87,3 +87,21 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 1 antenna
      - not recorded
      - 06_l_floorplan.rst
+   * - ``6d2dfff`` with an interpolator region in global placement (not kept)
+     - global or detailed placement, stopped (eight attempts)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+     - 07_interpolator_region.rst
+   * - ``6d2dfff``, rerun from synthesis; whole sign-off on the database of 06_l_floorplan.rst
+     - filled database; ECO stage stopped (segmentation fault in the legalizer's group pass)
+     - -1.965 (extracted)
+     - -59.384 (extracted)
+     - -1.825 (extracted, ss)
+     - 0
+     - 0 router, 1 antenna; 1 npc.2 in sign-off
+     - 460,410
+     - 07_interpolator_region.rst, 07_signoff_whole_excerpt.txt
