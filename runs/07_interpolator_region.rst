@@ -70,3 +70,13 @@ The ECO stage then stopped with a segmentation fault in the legalizer's group pa
    Segmentation fault
 
 The rectangular run had no placement groups; the L run has one for each couple-select strip, and the repairs had removed group members. The ECO stage now dissolves the groups and regions before its edits (the cells that may not move are locked for the legalization in any case).
+
+With the groups dissolved, the stage ran through (runs/07_eco_stage_report.txt): three routing sessions (the first two stopped with DRT-1231 on reset pins of ``u_registers/packet_count[0]_reg`` and ``u_sequencer/plan_start_in[7]_reg``, whose wires the next session removed), then 0 router and 0 antenna violations. On the final database's own parasitics:
+
+.. code-block:: text
+
+   mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+   func   ss_100C_1v60      -1.652   -43.056     59     0.184     0.000      0    228      0      0
+   func   ff_n40C_1v95       3.445     0.000      0     0.045     0.000      0     32      0      0
+
+The stage ends in an error on negative setup slack, as written, so ``make eco`` fails and writes no GDS; the GDS of this database was streamed from its DEF by tools/gds.py by hand for a partial sign-off run (runs/07_eco_signoff_excerpt.txt): setup -1.663 ns at ``ss_100C_1v60``, hold met at ``ss_100C_1v60`` and ``ff_n40C_1v95`` and -0.026 ns at ``tt_025C_1v80`` on one write-data pin, 228 slew misses at ss, no capacitance miss, no antenna violation, removal met, port skew 2.028 ns, routing and placement passed. DRC, LVS and the function checks were not run on this database.

@@ -105,3 +105,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 1 antenna; 1 npc.2 in sign-off
      - 460,410
      - 07_interpolator_region.rst, 07_signoff_whole_excerpt.txt
+   * - ``6d2dfff`` with the ECO stage of ``7e3bd3a``
+     - ECO stage on the filled database, routing-clean; partial sign-off
+     - -1.663 (sign-off)
+     - -43.1 (sign-off)
+     - -0.026 (sign-off, tt); +0.184 ss, +0.045 ff
+     - 0
+     - 0 router, 0 antenna; DRC not run
+     - 469,650
+     - 07_interpolator_region.rst, 07_eco_signoff_excerpt.txt

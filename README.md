@@ -10,7 +10,7 @@ The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting ut
 
 ## Targets and results
 
-Two layout runs stand behind the figures. Run A (runs/03_route.rst) is the RTL of 956d9a3 with the flow of 6b38307 on a rectangular die with the notch blocked, signed with the configuration of efa22ec and recorded in runs/signoff.csv. Its ECO (runs/05_eco_stage.rst, commit a8a9663) met hold. Run B (runs/06_l_floorplan.rst) is the current RTL and flow on the L-shaped die, routed clean but far short on timing, with a partial sign-off run only. Testbench figures come from the sign-off bench of commit d3a2e74 and from runs/measured_results.rst.
+Two layout runs stand behind the figures. Run A (runs/03_route.rst) is the RTL of 956d9a3 with the flow of 6b38307 on a rectangular die with the notch blocked, signed with the configuration of efa22ec and recorded in runs/signoff.csv. Its ECO (runs/05_eco_stage.rst, commit a8a9663) met hold. Run B (runs/06_l_floorplan.rst) is the current RTL and flow on the L-shaped die, routed clean but far short on timing; it went through the whole sign-off before its ECO stage (runs/07_signoff_whole_excerpt.txt: 25 checks passed; drc, slack and record failed; antenna, clocks and electrical open), and through a partial sign-off after it (runs/07_eco_signoff_excerpt.txt, ECO stage of commit 7e3bd3a). Run B with its ECO stage is the best routed database of the current RTL. Testbench figures come from the sign-off bench of commit d3a2e74 and from runs/measured_results.rst.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
@@ -19,12 +19,12 @@ Two layout runs stand behind the figures. Run A (runs/03_route.rst) is the RTL o
 | first preamble against the commanded time | at most 4 cycles | 3 at worst (phase 1), every modcod | runs/measured_results.rst |
 | taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (38,301 cells after synthesis at fd622c0) | flow reports |
 | die area | at most 4,886,000 um2 | 4,885,700 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | run B, runs/06_signoff_excerpt.txt |
-| setup, every mode and corner | slack at least 0 | run A +0.246 ns; run B -1.976 ns (open) | sign-off; runs/06_signoff_excerpt.txt |
-| hold, every mode and corner | slack at least 0 | run A -0.051 ns, +0.056 ns after its ECO; run B -1.839 ns at ss_100C_1v60 on a scan-data pin (open) | sign-off; runs/05_eco_stage.rst; runs/06_signoff_excerpt.txt |
-| slew, capacitance, fanout | Liberty and SDC limits | run A 262 slew, 12 capacitance misses, 78 and 1 after its ECO; run B 513 slew and 15 capacitance misses at ss (open) | sign-off; runs/05_eco_stage.rst; runs/06_signoff_excerpt.txt |
-| port registers against the mean clock arrival | within 0.5 ns | run A 1.233 ns; run B 2.084 ns at ss on an interpolator register that ends a scan chain (open) | sign-off, clocks |
-| routing overflow, router and antenna violations | 0 | run B 0, 0 and 1 | runs/06_l_floorplan.rst |
-| DRC and LVS | clean | run A clean; not run on run B | sign-off |
+| setup, every mode and corner | slack at least 0 | run A +0.246 ns; run B -1.976 ns, -1.663 ns after its ECO stage (open) | sign-off; runs/07_signoff_whole_excerpt.txt; runs/07_eco_signoff_excerpt.txt |
+| hold, every mode and corner | slack at least 0 | run A -0.051 ns, +0.056 ns after its ECO; run B -1.839 ns at ss_100C_1v60 on a scan-data pin, after its ECO stage met at ss and ff and -0.026 ns at tt_025C_1v80 on one write-data pin (open) | sign-off; runs/05_eco_stage.rst; runs/07_signoff_whole_excerpt.txt; runs/07_eco_signoff_excerpt.txt |
+| slew, capacitance, fanout | Liberty and SDC limits | run A 262 slew, 12 capacitance misses, 78 and 1 after its ECO; run B 513 slew and 15 capacitance misses at ss, 228 slew and no capacitance miss after its ECO stage (open) | sign-off; runs/05_eco_stage.rst; runs/07_eco_signoff_excerpt.txt |
+| port registers against the mean clock arrival | within 0.5 ns | run A 1.233 ns; run B 2.084 ns, 2.028 ns after its ECO stage, at ss on an interpolator register that ends a scan chain (open) | sign-off, clocks; runs/07_eco_signoff_excerpt.txt |
+| routing overflow, router and antenna violations | 0 | run B 0, 0 and 1; 0 router and 0 antenna after its ECO stage | runs/06_l_floorplan.rst; runs/07_eco_signoff_excerpt.txt |
+| DRC and LVS | clean | run A clean; run B before its ECO stage: LVS clean, DRC one npc.2 marker (open); not run after the ECO stage | sign-off; runs/07_signoff_whole_excerpt.txt |
 | static IR drop per rail | at most 3% | run A 0.055% over the met5 supply pins, 0.54% fed only at the outline | sign-off; doc/integration.rst |
 | power at the workload's activity | | run A 134.3 mW, 88.7 mW of it in the SRAMs | sign-off, power |
 | rtl proof | every point | 4,851 of 4,851 registers, 46 outputs, 456 macro inputs on the floorplan netlist of fd622c0 | `signoff run --only rtl` |
@@ -32,17 +32,18 @@ Two layout runs stand behind the figures. Run A (runs/03_route.rst) is the RTL o
 
 ## What is closed and what is open
 
-The block is not signed off. No run of the current RTL has been through the whole sign-off.
+The block is not signed off. The whole sign-off of run B (current RTL, before its ECO stage) ends in SIGNOFF FAIL, and its ECO stage ends in an error on negative setup slack, as the stage is written to do.
 
-Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (twelve sign-off runs in 25 s, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and a routed netlist; coverage and mutants; the rtl proof, after synthesis stopped merging equal registers; the L-shaped die through detailed routing; the hand-off views and their checks, with the abstract cut to the L; the integration notes; the ECO stage, routing-clean on run A.
+Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (twelve sign-off runs in 25 s, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and a routed netlist; coverage and mutants; the rtl proof, after synthesis stopped merging equal registers; the L-shaped die through detailed routing; the hand-off views and their checks, with the abstract cut to the L; the integration notes; the ECO stage, routing-clean on run A and, with placement groups dissolved, on run B.
 
 Open, each in signoff/pending with its figure:
 
-- timing on the L-shaped die: setup -1.976 ns and hold -1.839 ns in run B, whose scan-data paths now cross from the queue to the interpolator. Run B lost 1.5 ns between placement and global-route parasitics, against 0.47 ns in run A, and two repair rounds on global-route parasitics made it worse (runs/06_l_floorplan.rst). The cause is not found.
-- hold at ff_n40C_1v95. Run A met it only through the ECO stage. The repair before detailed routing was tried on global-route parasitics with the measured gap as margin and failed as above.
-- slew and capacitance. Run A's ECO left 78 slew misses, 36 of them on clock nets that the stage does not touch. The clock-tree repairs of run B brought the tree stage to 13 misses on placement parasitics, but the routed run B has 513 slew misses at ss, and the couple-select strips did not keep the read pins under 27.56 fF (76 fF at u_fbuf/u_fbuf_a1/u_macro/dout1[10] at tt).
-- port-register skew. Chains now start and end on ungated registers, so the gated scan-input register of run A is gone, but in run B the chain-end registers in the interpolator arrive up to 2.08 ns after the mean.
-- one antenna violation in run B (net20165, ratio 910 against 400), left after the route stage's second antenna round.
+- setup on the L-shaped die: -1.663 ns after run B's ECO stage. The cause of the 1.5 ns that run B lost between placement and global-route parasitics is found (runs/07_interpolator_region.rst): the interpolator lies stretched 1.3 mm along the congested channel between the bank groups, so its routed nets and the clock branches there detour. A region holding it in the east arm stopped the placer in eight attempts (RSZ-2008, GPL-0305, GPL-0307, DPL-0036), so it is not in the flow.
+- hold: run B's ECO stage met it at ss_100C_1v60 and ff_n40C_1v95, but one write-data pin misses by 0.026 ns at tt_025C_1v80, a corner that the stage does not repair. The routed database does not meet hold without the ECO stage; the repair before detailed routing on global-route parasitics failed (runs/06_l_floorplan.rst).
+- slew and capacitance. Run A's ECO left 78 slew misses, 36 of them on clock nets that the stage does not touch. The clock-tree repairs of run B brought the tree stage to 13 misses on placement parasitics, but the routed run B has 513 slew misses at ss, 228 after its ECO stage. The couple-select strips did not keep the read pins under 27.56 fF before the ECO stage (76 fF at u_fbuf/u_fbuf_a1/u_macro/dout1[10] at tt); the stage's buffers at the read pins cleared every capacitance miss.
+- port-register skew. Chains now start and end on ungated registers, so the gated scan-input register of run A is gone, but in run B the chain-end registers in the interpolator arrive up to 2.03 ns after the mean after its ECO stage.
+- one npc.2 DRC marker in run B at (624.76, 1108.16) um, not yet read. DRC was not run after the ECO stage.
+- the ECO stage writes no GDS when setup is negative, so `make eco`, `make handoff` and `make signoff` stop there on the current flow; the hand-off views in build come from earlier databases.
 
 Known weaknesses that no check flags:
 
