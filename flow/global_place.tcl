@@ -10,6 +10,29 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} {
     return [expr {round($value * $::dbu)}]
 }
+# 10th to 90th percentile of the cell positions of the large units
+proc unit_spread {label} {
+    set xs [dict create]
+    set ys [dict create]
+    foreach inst [$::block getInsts] {
+        set unit [lindex [split [plain_name $inst] /] 0]
+        if {$unit ni {u_interpolator u_mapper u_output u_registers u_queue u_sequencer u_builder u_encoder u_fbuf u_ingress u_ring}} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict lappend xs $unit [expr {$x / double($::dbu)}]
+        dict lappend ys $unit [expr {$y / double($::dbu)}]
+    }
+    foreach unit [lsort [dict keys $xs]] {
+        set x [lsort -real [dict get $xs $unit]]
+        set y [lsort -real [dict get $ys $unit]]
+        set n [llength $x]
+        set lo [expr {$n / 10}]
+        set hi [expr {$n * 9 / 10}]
+        puts [format "place: %s %-16s %6d cells x %6.0f..%6.0f y %6.0f..%6.0f" $label $unit $n \
+            [lindex $x $lo] [lindex $x $hi] [lindex $y $lo] [lindex $y $hi]]
+    }
+}
 
 # scan flops
 puts "scan: [replace_flops] flops replaced by their scan twins"
@@ -38,8 +61,55 @@ foreach unit {u_interpolator u_registers} {
     }
 }
 
+# The working coefficient set (288 registers of the register block) feeds every tap of the
+# interpolator. Placed freely, the interpolator lay stretched 1.3 mm along the congested channel
+# between the bank groups, from these registers near the register block in the west to the sample
+# pins at the notch's inner corner. The registers are therefore held, for global placement only, in
+# a grid in the east arm under the notch, so that the interpolator gathers between them and the
+# corner. The legalizer and every later stage may move them again.
+set east_x0 0
+foreach bank {a0 a1 b0 b1} {
+    set box [[sta::sta_to_db_inst [get_cells u_fbuf/u_fbuf_$bank/u_macro]] getBBox]
+    set east_x0 [expr {max($east_x0, [$box xMax] / double($dbu) + $macro_channel)}]
+}
+set east_x1 0.0
+set east_y1 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] / double($dbu) > $east_x0} {
+        set east_x1 [expr {max($east_x1, [$box xMax] / double($dbu))}]
+        set east_y1 [expr {max($east_y1, [$box yMax] / double($dbu))}]
+    }
+}
+# 45 um in from the arm's west side, 40 um from the core's east edge, 100 to 340 um under the notch
+set coefficient_box [list [expr {$east_x0 + 45}] [expr {$east_y1 - 340}] [expr {$east_x1 - 40}] [expr {$east_y1 - 100}]]
+set coefficient_cells [lsort -dictionary [lmap cell [get_cells u_registers/coefficients*_reg] {get_full_name $cell}]]
+if {[llength $coefficient_cells] != 288} {
+    error "place: [llength $coefficient_cells] working coefficient registers found, 288 expected"
+}
+lassign $coefficient_box box_x0 box_y0 box_x1 box_y1
+set columns 24
+set rows [expr {[llength $coefficient_cells] / $columns}]
+set held {}
+set index 0
+foreach name $coefficient_cells {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $inst setLocation [um [expr {$box_x0 + ($box_x1 - $box_x0) * ($column + 0.5) / $columns}]] \
+        [um [expr {$box_y0 + ($box_y1 - $box_y0) * ($row + 0.5) / $rows}]]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+    incr index
+}
+puts "place: [llength $held] working coefficient registers held in ($coefficient_box) um for global placement"
+
 # global placement
 global_placement -timing_driven -density $place_density
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+unit_spread "after global placement"
 
 # Each frame bank's read pins may drive only 27.56 fF, so the couple-select logic of every
 # bank port goes into a strip of its own beside that port's read pins, held there by a region.
