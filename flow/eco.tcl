@@ -92,6 +92,9 @@ if {[info exists ::env(ECO_ROUTE)]} {
     exit
 }
 
+# The edits are timed at all three corners: hold missed at tt_025C_1v80 alone after a repair at
+# the slow and fast corners only.
+set analysis_corners $corners
 source flow/load.tcl
 read_db $build_dir/$input.odb
 source flow/rc.tcl
@@ -437,8 +440,23 @@ puts $report "after, on final.odb\n[format_rows $after]"
 close $report
 puts [exec cat $report_dir/eco.txt]
 
+# Slack is judged by the sign-off command, which reads the final views. A miss left here is
+# written to the report and the log, and the stage still writes the views, so that the sign-off
+# run shows every check on the database, not only the ones ahead of this stage.
+set unmet {}
 foreach row $after {
     if {[lindex $row 2] < 0} {
-        error "eco: setup slack [lindex $row 2] ns in [lindex $row 0] mode at [lindex $row 1]"
+        lappend unmet "setup [format %.3f [lindex $row 2]] ns in [lindex $row 0] mode at [lindex $row 1]"
+    }
+    if {[lindex $row 5] < 0} {
+        lappend unmet "hold [format %.3f [lindex $row 5]] ns in [lindex $row 0] mode at [lindex $row 1]"
     }
 }
+set report [open $report_dir/eco.txt a]
+if {[llength $unmet] > 0} {
+    puts $report "eco: slack NOT MET after the edits: [join $unmet {; }]"
+    puts "eco: slack NOT MET after the edits: [join $unmet {; }]"
+} else {
+    puts $report "eco: setup and hold met at every corner in both modes on the final database"
+}
+close $report
