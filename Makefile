@@ -64,8 +64,12 @@ finish: route
 
 # ECO on the filled database: writes final.odb, final.def and final.v, and the GDS from them
 eco: finish
-	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
-	    sh -c 'for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl flow/port_clocks.tcl flow/scan.tcl flow/npc.tcl \
+	    tools/npc_edges.py tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
+	    sh -c 'mkdir -p $(BUILD_DIR)/eco && \
+	        $(PYTHON_EXE) tools/npc_edges.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	            $(BUILD_DIR)/eco/npc_edges.tcl > $(LOGS)/7_eco_npc.log 2>&1 || { cat $(LOGS)/7_eco_npc.log; exit 1; }; \
+	        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        ECO_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_eco_extract_$$corner.log flow/eco.tcl || exit 1; done && \
 	        OPENROAD=$(OPENROAD) $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
 	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/7_gds.log 2>&1'

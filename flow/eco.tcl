@@ -274,6 +274,16 @@ remove_fillers
 set terms_before [net_terms $block]
 set places_before [placement $block]
 
+# Port registers that the routed tree clocks away from the mean get a tap closer to it
+# (flow/port_clocks.tcl), ahead of the repairs, which then time their paths with the new clocks.
+# This runs on the extracted parasitics before the placement estimates are made: a reconnection
+# after them stopped the repairs with EST-0104 (inconsistent parasitics state).
+source flow/scan.tcl
+source flow/port_clocks.tcl
+set retimed_ports [retime_port_clocks $slow_corner 0.3 $cts_root_buffer $report_dir/eco_port_clocks.txt]
+puts [exec cat $report_dir/eco_port_clocks.txt]
+puts "eco: $retimed_ports port registers given a new clock tap"
+
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -338,7 +348,9 @@ set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin -verbose
+# Buffer removal is left out: on the L database the incremental router then stopped with GRT-0703
+# (no segment at the pin position of a removed buffer's net).
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
 
 # Only new and resized cells may move. Every other placed cell is locked for the legalization, and
 # the moving cells keep a free site on either side, so that none abuts a tie cell or blocks the pins
@@ -365,6 +377,34 @@ if {[llength $moving] != [llength $edited]} {
 }
 set_placement_padding -instances $moving -left $placement_padding -right $placement_padding
 detailed_placement
+
+# The legalizer does not know the kit's npc.2 rule, which some abutting pairs break (one marker in
+# the whole sign-off of run B, an and2_0 beside an o21ai_1). The right-hand cell of each such pair,
+# from the table of tools/npc_edges.py, is freed with a site of padding, and the rest stay locked.
+source $eco_dir/npc_edges.tcl
+source flow/npc.tcl
+set npc_moved 0
+for {set round 1} {$round <= 3} {incr round} {
+    set pairs [npc_pairs]
+    puts "eco: npc.2 round $round: [llength $pairs] abutting pairs"
+    if {[llength $pairs] == 0} {
+        break
+    }
+    foreach inst $pairs {
+        puts "eco:   [$inst getName] ([[$inst getMaster] getName] [$inst getOrient]) freed"
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+        set_placement_padding -instances [get_cells [string map {\\ ""} [$inst getName]]] \
+            -left $placement_padding -right $placement_padding
+        incr npc_moved
+    }
+    detailed_placement
+}
+if {[llength [npc_pairs]] > 0} {
+    error "eco: [llength [npc_pairs]] abutting pairs still break npc.2 after three rounds"
+}
+puts "eco: $npc_moved cells moved apart for npc.2"
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

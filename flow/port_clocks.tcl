@@ -1,0 +1,196 @@
+# Port registers against the mean clock arrival of core_clk, on extracted parasitics.
+#
+# The tree stage times the port registers' clock buffers to the mean on placement estimates. Once
+# routed, the dedicated port buffers of the hub inputs came out 0.50 to 0.55 ns after the mean at
+# ss_100C_1v60, over the 0.5 ns that sign-off allows. retime_port_clocks moves each port register
+# that is more than $window from the mean onto a buffer of its own, hung on the tap of the ungated
+# core_clk tree whose arrival, with the buffer's delay, comes closest to the mean. A dedicated port
+# buffer whose registers all miss is moved to a new tap instead. It needs flow/scan.tcl (clock_source,
+# net_driver, plain_name) and the functional constraints with the tree built.
+
+proc port_registers {corner} {
+    set insts {}
+    foreach port [get_ports -filter "direction == input" {hub_* scan_in*}] {
+        foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 -scenes $corner] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend insts $inst
+            }
+        }
+    }
+    foreach port [get_ports -filter "direction == output" {hub_* dac_* scan_out*}] {
+        foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+            -unique_paths_to_endpoint -scenes $corner] {
+            set pin [get_property $end startpoint]
+            if {[get_property $pin is_register_clock]} {
+                lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            }
+        }
+    }
+    set result {}
+    foreach inst [lsort -unique $insts] {
+        if {[clock_source [$inst findITerm CLK] 0] eq "core_clk"} {
+            lappend result $inst
+        }
+    }
+    return $result
+}
+
+proc clock_pin_arrival {iterm} {
+    return [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# branch nets of the ungated core_clk tree, and leaves, with their driver's place and arrival
+proc clock_taps {exclude} {
+    set block [ord::get_db_block]
+    set taps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [lsearch -exact $exclude [$net getName]] >= 0} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [clock_source $input 0] ne "core_clk"} {
+            continue
+        }
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm A] ne "NULL"} {
+                set leaf 0
+            }
+        }
+        lassign [$inst getLocation] x y
+        lappend taps [list $net $x $y [clock_pin_arrival $driver] $leaf]
+    }
+    return $taps
+}
+
+# A tap takes at most $::tap_limit new loads, and each one it has taken costs as much as 0.1 ns of
+# arrival, so that the new wires do not pile onto one branch net and slow its own registers.
+set tap_limit 3
+proc nearest_tap {taps x y target delay} {
+    global tap_uses tap_limit
+    set best ""
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival leaf
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        if {$distance > ($leaf ? 150 : 600)} {
+            continue
+        }
+        set uses [expr {[info exists tap_uses([$net getName])] ? $tap_uses([$net getName]) : 0}]
+        if {$uses >= $tap_limit} {
+            continue
+        }
+        set cost [expr {abs($arrival + $delay - $target) + 0.0005 * $distance + 0.1 * $uses}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $arrival $distance]
+        }
+    }
+    if {$best ne ""} {
+        incr tap_uses([[lindex $best 1] getName])
+    }
+    return $best
+}
+
+proc retime_port_clocks {corner window buffer_master report} {
+    global tap_uses
+    array unset tap_uses
+    set block [ord::get_db_block]
+    set mean [mean_clock_arrival core_clk $corner]
+    set late {}
+    set count 0
+    foreach inst [port_registers $corner] {
+        incr count
+        set iterm [$inst findITerm CLK]
+        set arrival [clock_pin_arrival $iterm]
+        if {abs($arrival - $mean) > $window} {
+            dict lappend late [$iterm getNet] [list $iterm $arrival]
+        }
+    }
+    set file [open $report w]
+    puts $file [format "port registers of core_clk at %s: %d, mean arrival %.3f ns, %d clock nets with registers over %.2f ns from it" \
+        $corner $count $mean [dict size $late] $window]
+    if {[dict size $late] == 0} {
+        close $file
+        return 0
+    }
+    set exclude [lmap net [dict keys $late] {$net getName}]
+    set taps [clock_taps $exclude]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set moved 0
+    set index 0
+    dict for {net members} $late {
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} {
+                incr loads
+            }
+        }
+        set sum 0.0
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member iterm arrival
+            set sum [expr {$sum + $arrival}]
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set group_arrival [expr {$sum / [llength $members]}]
+        set x [expr {$sum_x / [llength $members]}]
+        set y [expr {$sum_y / [llength $members]}]
+        set driver [net_driver $net]
+        if {$loads == [llength $members] && [string match clkbuf_port_* [[$driver getInst] getName]]} {
+            # the whole net misses: the buffer keeps its registers and takes a new tap
+            set input [[$driver getInst] findITerm A]
+            set delay [expr {$group_arrival - [clock_pin_arrival $input]}]
+            set best [nearest_tap $taps {*}[[$driver getInst] getLocation] $mean $delay]
+            if {$best eq ""} {
+                puts $file "  [$net getName]: no tap within reach"
+                continue
+            }
+            lassign $best cost tap tap_arrival distance
+            if {$tap eq [$input getNet]} {
+                puts $file [format "  %-28s %2d registers at %.3f ns: buffer %s kept on %s, no tap nearer the mean" \
+                    [$net getName] [llength $members] $group_arrival [[$driver getInst] getName] [$tap getName]]
+                continue
+            }
+            puts $file [format "  %-28s %2d registers at %.3f ns: buffer %s from %s to tap %s (%.3f ns, %.0f um)" \
+                [$net getName] [llength $members] $group_arrival [[$driver getInst] getName] [[$input getNet] getName] \
+                [$tap getName] $tap_arrival $distance]
+            $input disconnect
+            $input connect $tap
+        } else {
+            # some registers of a shared leaf miss: they get a buffer of their own
+            set delay 0.35
+            set best [nearest_tap $taps $x $y $mean $delay]
+            if {$best eq ""} {
+                puts $file "  [$net getName]: no tap within reach"
+                continue
+            }
+            lassign $best cost tap tap_arrival distance
+            set buffer [odb::dbInst_create $block $master clkbuf_eco_port_$index]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set new_net [odb::dbNet_create $block clknet_eco_port_$index]
+            $new_net setSigType CLOCK
+            [$buffer findITerm A] connect $tap
+            [$buffer findITerm X] connect $new_net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $new_net
+            }
+            puts $file [format "  %-28s %2d of %2d registers at %.3f ns: new buffer %s on tap %s (%.3f ns, %.0f um)" \
+                [$net getName] [llength $members] $loads $group_arrival [$buffer getName] [$tap getName] $tap_arrival $distance]
+            incr index
+        }
+        incr moved [llength $members]
+    }
+    close $file
+    return $moved
+}
