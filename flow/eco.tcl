@@ -345,7 +345,10 @@ puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $
 # hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -verbose
+# At the flow's margin of 0.05 ns, the rerouting after the edits took 0.052 ns from one scan-data
+# path (-0.002 ns at ff_n40C_1v95 on the east-arm database), so the stage repairs to 0.1 ns.
+set eco_hold_margin 0.1
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Buffer removal is left out: on the L database the incremental router then stopped with GRT-0703
