@@ -57,10 +57,13 @@ proc clock_taps {exclude} {
         if {$input eq "NULL" || [clock_source $input 0] ne "core_clk"} {
             continue
         }
-        set leaf 1
+        # A net that clocks any register directly is a leaf, as in the tree stage: a leaf taken as a
+        # branch, with new wires of up to 550 um, missed the 150 ps clock-pin slew at tt_025C_1v80.
+        set leaf 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isSequential] && [[$iterm getInst] findITerm A] ne "NULL"} {
-                set leaf 0
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [$master isSequential] && ![$master isBlock] && [[$iterm getMTerm] getName] in {CLK CLK_N}} {
+                set leaf 1
             }
         }
         lassign [$inst getLocation] x y
@@ -78,7 +81,7 @@ proc nearest_tap {taps x y target delay} {
     foreach tap $taps {
         lassign $tap net tap_x tap_y arrival leaf
         set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        if {$distance > ($leaf ? 150 : 600)} {
+        if {$distance > ($leaf ? 150 : 1000)} {
             continue
         }
         set uses [expr {[info exists tap_uses([$net getName])] ? $tap_uses([$net getName]) : 0}]

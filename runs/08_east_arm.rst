@@ -91,7 +91,7 @@ Three changes, each from a run of this session:
 
 - All three corners are timed and repaired. On run B rebuilt the stage then met hold at every corner (ss +0.260, tt +0.034, ff +0.046 ns), where it had left -0.026 ns at ``tt_025C_1v80``; setup -1.608 ns, 206 slew misses, no capacitance miss. The stage no longer stops on unmet slack: it writes the views and the line ``eco: slack NOT MET after the edits: ...`` to its report, and the sign-off command judges the slack.
 - Buffer removal is left out of its setup repair: on the east-arm database the incremental router stopped with ``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position.`` after the repair removed a buffer.
-- Port registers more than 0.3 ns from the mean clock arrival at ``ss_100C_1v60`` get a nearer tap (flow/port_clocks.tcl). On the routed east-arm database the dedicated port buffers of the hub inputs arrived 0.50 to 0.55 ns after the mean of 4.635 ns, just over the 0.5 ns that sign-off allows (a probe of the filled database with its extracted parasitics), so each such buffer was moved to a tap of the ungated tree nearer the mean, at most three new loads a tap and 600 um away. A first version reconnected after the placement estimates and stopped the repairs with ``[ERROR EST-0104] inconsistent parasitics state``; it now runs on the extracted parasitics before them. On the east-arm database it moved 56 registers (``eco_port_clocks.txt``).
+- Port registers more than 0.3 ns from the mean clock arrival at ``ss_100C_1v60`` get a nearer tap (flow/port_clocks.tcl). On the routed east-arm database the dedicated port buffers of the hub inputs arrived 0.50 to 0.55 ns after the mean of 4.635 ns, just over the 0.5 ns that sign-off allows (a probe of the filled database with its extracted parasitics), so each such buffer was moved to a tap of the ungated tree nearer the mean, at most three new loads a tap, a branch of the tree up to 1,000 um away or a leaf up to 150 um away. A first version reconnected after the placement estimates and stopped the repairs with ``[ERROR EST-0104] inconsistent parasitics state``; it now runs on the extracted parasitics before them. On the east-arm database that version moved 56 registers (``eco_port_clocks.txt``), and the sign-off clocks check passed port skew at every corner. It counted a net with registers and single-register sink buffers as a branch, though, and hung port buffers on two such leaves up to 549 um away; the sign-off then failed the clock-pin slew at ``tt_025C_1v80`` on those two leaves (167.6 ps against 150 ps, 14 pins, ``clknet_leaf_280_core_clk_regs`` and ``clknet_leaf_199_core_clk_regs``). The step now treats every net that clocks a register directly as a leaf, taken only within 150 um as in the tree stage, and takes branches up to 1,000 um away (a probe on the same database then found a tap for every one of the 17 port clock nets).
 - Abutting cells whose nitride poly cut (NPC) shapes break npc.2 are moved apart. tools/npc_edges.py cuts each cell's NPC to strips along its edges in the four row orientations, abuts every right strip to every left strip and runs a space and notch check of 0.27 um on the pair (102 distinct strips a side, 2,300 of the 10,404 pairs of strips break the rule). On the database of run B, which the sign-off DRC had marked once at (624.76, 1108.16) um, the table flags exactly one abutment, ``u_interpolator/_6821_`` (``and2_0``, MX) at (624.68, 1107.04) um beside an ``o21ai_1``: the same pair (the signoff run ``--only drc`` on run B rebuilt after its ECO stage still showed that marker). On the east-arm database it found none.
 
 After the stage on the east-arm database, on the final database's own parasitics:
