@@ -84,6 +84,19 @@ proc nearest_tap {taps x y target delay} {
         if {$distance > ($leaf ? 150 : 1000)} {
             continue
         }
+        # No new wire across an SRAM: one such tap wire (605 um, past u_fbuf/u_fbuf_b0) ended in four
+        # router shorts with the macro that the stage could not clear.
+        set crosses 0
+        foreach macro $::tap_macro_boxes {
+            lassign $macro mx0 my0 mx1 my1
+            if {min($x, $tap_x) < $mx1 && max($x, $tap_x) > $mx0 && min($y, $tap_y) < $my1 && max($y, $tap_y) > $my0} {
+                set crosses 1
+                break
+            }
+        }
+        if {$crosses} {
+            continue
+        }
         set uses [expr {[info exists tap_uses([$net getName])] ? $tap_uses([$net getName]) : 0}]
         if {$uses >= $tap_limit} {
             continue
@@ -100,9 +113,16 @@ proc nearest_tap {taps x y target delay} {
 }
 
 proc retime_port_clocks {corner window buffer_master report} {
-    global tap_uses
+    global tap_uses tap_macro_boxes
     array unset tap_uses
     set block [ord::get_db_block]
+    set tap_macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend tap_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set mean [mean_clock_arrival core_clk $corner]
     set late {}
     set count 0

@@ -114,3 +114,21 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC not run
      - 469,650
      - 07_interpolator_region.rst, 07_eco_signoff_excerpt.txt
+   * - ``b681931`` rebuilt from synthesis, with the ECO stage of ``261e2b4``
+     - ECO stage on the filled database, routing-clean; DRC alone in sign-off
+     - -1.620 (global route), -1.997 (extracted, before ECO), -1.608 (after ECO)
+     - -58.3 (global route), -45.1 (after ECO)
+     - -1.134 ss (global route); after ECO +0.260 ss, +0.034 tt, +0.046 ff
+     - 0 (58 gcells over capacity after the main iterations)
+     - 0 router, 0 antenna; 1 npc.2 in sign-off, the same marker as run B
+     - not read
+     - 08_east_arm.rst
+   * - ``993f61e`` (east-arm placement), with the ECO stage of ``af81f80``
+     - ECO stage, routing-clean; whole sign-off (26 passed)
+     - -0.691 (global route), -0.544 (extracted, before ECO), -0.426 (sign-off)
+     - -12.3 (global route), -2.12 (sign-off)
+     - +0.021 ff (global route); -0.001 ff (sign-off)
+     - 0 (15 gcells over capacity after the main iterations)
+     - 0 router, 0 antenna; DRC clean in sign-off
+     - 457,010
+     - 08_east_arm.rst, 08_signoff_excerpt.txt
