@@ -106,4 +106,20 @@ After the stage on the east-arm database, on the final database's own parasitics
    router violations: 0
    antenna violations: 0
 
-The stage took 19 minutes with two routing sessions (the first stopped with DRT-1231 on ``u_builder/frame_number[1]_reg/RESET_B``, whose wire the next one removed). The sign-off of this database is in runs/08_signoff_excerpt.txt.
+The stage took 19 minutes with two routing sessions (the first stopped with DRT-1231 on ``u_builder/frame_number[1]_reg/RESET_B``, whose wire the next one removed). The sign-off of this database is in runs/08_signoff_excerpt.txt: 26 checks passed, DRC clean (no npc.2), port skew met at every corner; setup -0.426 ns on the read path of ``u_queue/u_queue0`` into ``u_queue/bank_word[0][*]_reg``, hold -0.001 ns at ``ff_n40C_1v95`` on one scan-data pin, 85 slew misses at ``ss_100C_1v60``, and the clock-pin slew miss at ``tt_025C_1v80`` described above.
+
+The release run
+---------------
+
+``make signoff`` in a clean checkout of commit af81f80 with an empty build folder; the checkout was brought to commits 602d80a and ebfd551 before its ECO stage began (both change only the ECO stage: hold repaired to 0.1 ns, and the leaf rule of the port-clock step). Every stage before the ECO stage gave the same databases as the east-arm run up to placement (equal md5 sums of ``2_floorplan.odb`` to ``3_place.odb``), but the clock tree stage gave a different tree from the same placed database, so the later databases differ: the clock tree stage does not repeat exactly at the pinned thread count.
+
+Its ECO stage then stopped: the port-clock step had hung ``clkbuf_port_16`` on ``clknet_4_2_0_core_clk_regs`` 605 um away, past the frame bank ``u_fbuf/u_fbuf_b0``, and the router left four shorts between that net and the macro (``violation type: Short``, ``srcs: inst:u_fbuf\/u_fbuf_b0\/u_macro net:clknet_4_2_0_core_clk_regs``, on met1 and met2 from y 121 to 518 um) through all its optimization iterations, so the stage wrote ``unclean.odb`` and ended in an error. Commit 827d4e9 takes no tap whose box with the buffer crosses an SRAM, and ``make signoff`` was run again in the same folder, which reran the ECO stage and all after it. The stage routed clean (two sessions, after DRT-1231 on ``u_builder/frame_number[1]_reg/RESET_B``) and, on the final database's own parasitics:
+
+.. code-block:: text
+
+   mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+   func   ss_100C_1v60      -0.525    -2.005      9     0.294     0.000      0    113      0      0
+   func   tt_025C_1v80       2.137     0.000      0     0.070     0.000      0     11      0      0
+   func   ff_n40C_1v95       3.257     0.000      0     0.020     0.000      0      2      0      0
+
+Its sign-off (runs/08_release_signoff_excerpt.txt): 26 checks passed, DRC and LVS clean, hold, port skew and clock-pin slew met at every corner; setup -0.527 ns on 9 endpoints of the same queue-bank read path, 113 slew misses at ``ss_100C_1v60``. The failing pending items of that run are rows of run B that this database no longer breaks; the rows were rewritten from it. ``make signoff`` stops once the sign-off command fails, so the project's own checks ran after it as ``make -k checks check-faults`` on the same database: floorplan, scan shift, four-state and clock checks passed, and each caught its planted fault.

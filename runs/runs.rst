@@ -132,3 +132,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC clean in sign-off
      - 457,010
      - 08_east_arm.rst, 08_signoff_excerpt.txt
+   * - ``827d4e9``, release run (clean checkout of ``af81f80``, ECO stage rerun at ``827d4e9``)
+     - ``make signoff``: every stage, hand-off, sign-off; then the own checks
+     - -0.525 (ECO stage, final database), -0.527 (sign-off)
+     - -2.0 (sign-off)
+     - +0.020 ff (sign-off); met at every corner
+     - 0
+     - 0 router, 0 antenna; DRC and LVS clean in sign-off
+     - 457,700
+     - 08_east_arm.rst, 08_release_signoff_excerpt.txt

@@ -2,7 +2,13 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. It is not signed off: the open items are listed below.
 
-![layout of the routed L-shaped block, run B](runs/layout.png)
+![layout of the routed L-shaped block, release run](runs/layout.png)
+
+The picture is the final database of the release run (below); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It is not signed off: `make signoff` from a clean checkout ends in SIGNOFF FAIL, and every miss is listed in signoff/pending with its figure and cause. The release run started `make signoff` in a clean checkout of commit af81f80 with an empty build folder, brought to commits 602d80a and ebfd551 before its ECO stage began (both change only that stage). The ECO stage stopped on four router shorts with a frame bank, commit 827d4e9 fixed their cause in the stage's port-clock step, and `make signoff` was run again in the same folder, which reran the ECO stage and every stage after it; the stages before it rerun on a change of their inputs' content, and none of their inputs differs between those commits (runs/08_east_arm.rst, section The release run). The figures below are that run's. They were recorded in runs/signoff.csv by `signoff run --record` on the same database, with the pending rows rewritten from the run (that run: 28 checks passed, record failed only on its then stale pending row, slack and electrical open; with the row removed, a run of slack, electrical, clocks and record on the same database passed record and clocks and left slack and electrical open, runs/08_release_signoff_excerpt.txt). No whole run with the committed rows has been made; by the two runs above it would end in SIGNOFF OPEN, which does not sign the block off. The clock tree stage did not repeat exactly at the pinned eight threads (the same placed database gave a different tree in two runs), so a rebuild can differ in its last figures.
 
 ## RTL freeze
 
@@ -10,43 +16,45 @@ The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting ut
 
 ## Targets and results
 
-Two layout runs stand behind the figures. Run A (runs/03_route.rst) is the RTL of 956d9a3 with the flow of 6b38307 on a rectangular die with the notch blocked, signed with the configuration of efa22ec and recorded in runs/signoff.csv. Its ECO (runs/05_eco_stage.rst, commit a8a9663) met hold. Run B (runs/06_l_floorplan.rst) is the current RTL and flow on the L-shaped die, routed clean but far short on timing; it went through the whole sign-off before its ECO stage (runs/07_signoff_whole_excerpt.txt: 25 checks passed; drc, slack and record failed; antenna, clocks and electrical open), and through a partial sign-off after it (runs/07_eco_signoff_excerpt.txt, ECO stage of commit 7e3bd3a). Run B with its ECO stage is the best routed database of the current RTL. Testbench figures come from the sign-off bench of commit d3a2e74 and from runs/measured_results.rst.
+The layout figures come from the release run (runs/08_east_arm.rst, runs/08_release_signoff_excerpt.txt): the current RTL on the L-shaped die with the interpolator gathered in the east arm, after the ECO stage of commit 827d4e9. Earlier runs are in runs/runs.rst. Testbench figures come from the sign-off bench of the release run and from runs/measured_results.rst.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
-| symbol rate | at least 20 Msymbol/s | 20.000 | testbench `workload` |
-| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, RTL and routed netlist | runs/measured_results.rst (RTL 956d9a3, netlist of run A) |
-| first preamble against the commanded time | at most 4 cycles | 3 at worst (phase 1), every modcod | runs/measured_results.rst |
-| taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (38,301 cells after synthesis at fd622c0) | flow reports |
-| die area | at most 4,886,000 um2 | 4,885,700 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | run B, runs/06_signoff_excerpt.txt |
-| setup, every mode and corner | slack at least 0 | run A +0.246 ns; run B -1.976 ns, -1.663 ns after its ECO stage (open) | sign-off; runs/07_signoff_whole_excerpt.txt; runs/07_eco_signoff_excerpt.txt |
-| hold, every mode and corner | slack at least 0 | run A -0.051 ns, +0.056 ns after its ECO; run B -1.839 ns at ss_100C_1v60 on a scan-data pin, after its ECO stage met at ss and ff and -0.026 ns at tt_025C_1v80 on one write-data pin (open) | sign-off; runs/05_eco_stage.rst; runs/07_signoff_whole_excerpt.txt; runs/07_eco_signoff_excerpt.txt |
-| slew, capacitance, fanout | Liberty and SDC limits | run A 262 slew, 12 capacitance misses, 78 and 1 after its ECO; run B 513 slew and 15 capacitance misses at ss, 228 slew and no capacitance miss after its ECO stage (open) | sign-off; runs/05_eco_stage.rst; runs/07_eco_signoff_excerpt.txt |
-| port registers against the mean clock arrival | within 0.5 ns | run A 1.233 ns; run B 2.084 ns, 2.028 ns after its ECO stage, at ss on an interpolator register that ends a scan chain (open) | sign-off, clocks; runs/07_eco_signoff_excerpt.txt |
-| routing overflow, router and antenna violations | 0 | run B 0, 0 and 1; 0 router and 0 antenna after its ECO stage | runs/06_l_floorplan.rst; runs/07_eco_signoff_excerpt.txt |
-| DRC and LVS | clean | run A clean; run B before its ECO stage: LVS clean, DRC one npc.2 marker (open); not run after the ECO stage | sign-off; runs/07_signoff_whole_excerpt.txt |
-| static IR drop per rail | at most 3% | run A 0.055% over the met5 supply pins, 0.54% fed only at the outline | sign-off; doc/integration.rst |
-| power at the workload's activity | | run A 134.3 mW, 88.7 mW of it in the SRAMs | sign-off, power |
-| rtl proof | every point | 4,851 of 4,851 registers, 46 outputs, 456 macro inputs on the floorplan netlist of fd622c0 | `signoff run --only rtl` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 control (both survivors proved to change nothing by `make prove-gap`) | `signoff run --only mutants`, d3a2e74 |
+| symbol rate | at least 20 Msymbol/s | 20.000 | sign-off bench, `workload` |
+| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, RTL of 827d4e9 and the release run's routed netlist | runs/measured_results.rst |
+| first preamble against the commanded time | at most 4 cycles | 3 at worst, every modcod, RTL and routed netlist | runs/measured_results.rst |
+| taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (38,301 cells after synthesis) | sign-off, size |
+| die area | at most 4,886,000 um2 | 4,885,700 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | release run |
+| setup, every mode and corner | slack at least 0 | -0.527 ns at ss_100C_1v60, 9 endpoints on the read path of one queue bank (open) | release run, runs/08_release_signoff_excerpt.txt |
+| hold, every mode and corner | slack at least 0 | +0.020 ns (ff_n40C_1v95) | release run |
+| slew, capacitance, fanout | Liberty and SDC limits | 113 slew misses at ss_100C_1v60, 11 at tt, 2 at ff (open); no capacitance or fanout miss | release run |
+| port registers against the mean clock arrival | within 0.5 ns | met at every corner (0.81 ns spread of the 103 core_clk port registers at ss, all within 0.5 ns of the mean) | release run; doc/generated/clocks.rst |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps | met | release run |
+| routing overflow, router and antenna violations | 0 | 0, 0, 0 | release run |
+| DRC and LVS | clean | clean | release run |
+| static IR drop per rail | at most 3% | 0.055% over the met5 supply pins, 0.56% fed only at the outline | release run; doc/generated/ir.rst |
+| power at the workload's activity | | 133.2 mW at tt_025C_1v80, 8 mW of it in each SRAM | release run, power |
+| rtl proof | every point | passed; 2 of 14,967 compare points (two bits of an interpolator group sum) rest on 20,000 random cycles, not a proof, and the scan outputs are not compared | release run, rtl |
+| mutants | 26 of 30, 14 of 20 control | passed; the two control survivors (97 and 111) are in the sequencer's gap counter, which `make prove-gap` proves change nothing | release run, mutants |
 
 ## What is closed and what is open
 
-The block is not signed off. The whole sign-off of run B (current RTL, before its ECO stage) ends in SIGNOFF FAIL, and its ECO stage ends in an error on negative setup slack, as the stage is written to do.
+The block is not signed off. The whole sign-off of the release run ends in SIGNOFF FAIL: its drc, slack and clocks checks failed only on pending rows of run B that this database no longer breaks, and its own misses are setup and slew.
 
-Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (twelve sign-off runs in 25 s, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and a routed netlist; coverage and mutants; the rtl proof, after synthesis stopped merging equal registers; the L-shaped die through detailed routing; the hand-off views and their checks, with the abstract cut to the L; the integration notes; the ECO stage, routing-clean on run A and, with placement groups dissolved, on run B.
+Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the release run's routed netlist; coverage and mutants; the L-shaped die through detailed routing; hold at every corner and mode; port-register skew and clock-pin slew; DRC (the one npc.2 marker of run B is gone, and the ECO stage now moves such pairs apart); LVS, antenna, routing, IR drop and power; the hand-off views and their checks, with the abstract cut to the L; the integration notes, regenerated from the release run; the ECO stage, routing-clean and part of `make signoff`.
 
 Open, each in signoff/pending with its figure:
 
-- setup on the L-shaped die: -1.663 ns after run B's ECO stage. The cause of the 1.5 ns that run B lost between placement and global-route parasitics is found (runs/07_interpolator_region.rst): the interpolator lies stretched 1.3 mm along the congested channel between the bank groups, so its routed nets and the clock branches there detour. A region holding it in the east arm stopped the placer in eight attempts (RSZ-2008, GPL-0305, GPL-0307, DPL-0036), so it is not in the flow.
-- hold: run B's ECO stage met it at ss_100C_1v60 and ff_n40C_1v95, but one write-data pin misses by 0.026 ns at tt_025C_1v80, a corner that the stage does not repair. The routed database does not meet hold without the ECO stage; the repair before detailed routing on global-route parasitics failed (runs/06_l_floorplan.rst).
-- slew and capacitance. Run A's ECO left 78 slew misses, 36 of them on clock nets that the stage does not touch. The clock-tree repairs of run B brought the tree stage to 13 misses on placement parasitics, but the routed run B has 513 slew misses at ss, 228 after its ECO stage. The couple-select strips did not keep the read pins under 27.56 fF before the ECO stage (76 fF at u_fbuf/u_fbuf_a1/u_macro/dout1[10] at tt); the stage's buffers at the read pins cleared every capacitance miss.
-- port-register skew. Chains now start and end on ungated registers, so the gated scan-input register of run A is gone, but in run B the chain-end registers in the interpolator arrive up to 2.03 ns after the mean after its ECO stage.
-- one npc.2 DRC marker in run B at (624.76, 1108.16) um, not yet read. DRC was not run after the ECO stage.
-- the ECO stage writes no GDS when setup is negative, so `make eco`, `make handoff` and `make signoff` stop there on the current flow; the hand-off views in build come from earlier databases.
+- setup: -0.527 ns at ss_100C_1v60 on 9 endpoints, every one from the read pins of `u_queue/u_queue0` to `u_queue/bank_word[0][*]_reg`. With the interpolator gathered in the east arm (runs/08_east_arm.rst), which took setup at global route from -1.52 to -0.68 ns and met hold there, the frame builder and the word registers moved south, about 2 mm from the queue bank behind 13 repeaters. The word registers were not held at the bank, as the frame-bank couple-select registers are.
+- slew: 113 pins over 0.5 ns at ss_100C_1v60: antenna diodes that detailed routing adds after the last electrical repair, core_clk branch nets that feed copied branch buffers, and the ring_clk root wire from its port buffer to the ring node, which moved 1.4 mm east with the register block. The ECO stage repairs signal nets only, and none after its own routing.
 
 Known weaknesses that no check flags:
 
+- The clock tree stage does not repeat exactly at the pinned eight threads: the same placed database gave a different tree in two runs (the east-arm run beside other jobs, and the release run), so a rebuild can give other final figures.
+- The ring node and the register block lie in the east arm, about 1.4 mm from the `ring_` pins on the south edge's west part, against the plan's "port registers beside their pins"; the 50 ns ring clock leaves room, and the clocks check passes its port registers.
+- The ECO stage's port-clock step times its choice of tap on the extracted parasitics of the old connection; the new wires are judged only by the final extraction.
+- The npc.2 step of the ECO stage moves only cells that the stage locks; the placement stages before it do not know the rule.
+- `make signoff` stops after the sign-off command when that fails, so the project's own checks and planted faults run only as `make -k checks check-faults`; for the release run they were run that way after it, on its database: the floorplan, scan shift, four-state and clock checks passed, and each caught its planted fault.
 - A ring reset after byte 5 has left completes a write whose reply may be cut, so the master must read the register back.
 - SF_LENGTH is enforced only at the register. A hub that sends `hub_sof` more often than the length restarts the superframe early. Slot starts and command times at or above SF_LENGTH are not checked, and a write of the two halves in the wrong order can be refused although the final length is legal.
 - The reasoning behind the minimum superframe length (a command at the longest notice while a QPSK 1/3 burst launches) is not tested, only the refusals and the wrap timing.
@@ -57,7 +65,8 @@ Known weaknesses that no check flags:
 - The SRAM views are typical only, so every timing figure across a macro is an estimate.
 - `write_abstract_lef` writes a rectangle over an L die and `write_timing_model` writes the supply pins as inputs. The abstract is cut to the L by a committed script, and its SIZE stays the bounding box.
 - The global-route gate reads only the first global route's congestion table, not the incremental reroutes after repair.
-- Synthesis now keeps equal registers that the RTL duplicates (for example the top Gray and binary pointer bits), a few hundred cells in all.
+- Synthesis keeps equal registers that the RTL duplicates (for example the top Gray and binary pointer bits), a few hundred cells in all.
+- Placement regions with a group could not be used: the global placer counts the die's fixed area into a region and sets a negative target density (runs/08_east_arm.rst).
 
 Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
@@ -76,7 +85,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state and clock checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` passed in a clean clone of commit 0792870 with an empty HOME and an empty build folder in 898 s (5 passed, 0 failed).
+`make ci` (through `.ci/run`) passed in a clean clone of commit 827d4e9 with an empty HOME and an empty build folder in 927 s (5 passed, 0 failed); the commits after it change only the records, the documents and signoff/pending.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
