@@ -41,7 +41,7 @@ The layout figures come from the release run (runs/08_east_arm.rst, runs/08_rele
 
 The block is not signed off. The whole sign-off of the release run ends in SIGNOFF FAIL: its drc, slack and clocks checks failed only on pending rows of run B that this database no longer breaks, and its own misses are setup and slew.
 
-Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the release run's routed netlist; coverage and mutants; the L-shaped die through detailed routing; hold at every corner and mode; port-register skew and clock-pin slew; DRC (the one npc.2 marker of run B is gone, and the ECO stage now moves such pairs apart); LVS, antenna, routing, IR drop and power; the hand-off views and their checks, with the abstract cut to the L; the integration notes, regenerated from the release run; the ECO stage, routing-clean and part of `make signoff`.
+Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the release run's routed netlist; coverage and mutants; the L-shaped die through detailed routing; hold at every corner and mode; port-register skew and clock-pin slew; DRC (the one npc.2 marker of run B is gone, and the ECO stage now moves such pairs apart); LVS, antenna, routing, IR drop and power; the hand-off views and their checks from the release run's final database (runs/08_handoff_check.txt: HANDOFF PASS), with the abstract cut to the L; the integration notes, regenerated from the release run; the ECO stage, routing-clean and part of `make signoff`.
 
 Open, each in signoff/pending with its figure:
 
