@@ -8,7 +8,7 @@ The picture is the final database of the release run (below); the congestion map
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It is not signed off: `make signoff` from a clean checkout ends in SIGNOFF FAIL, and every miss is listed in signoff/pending with its figure and cause. The release run started `make signoff` in a clean checkout of commit af81f80 with an empty build folder, brought to commits 602d80a and ebfd551 before its ECO stage began (both change only that stage). The ECO stage stopped on four router shorts with a frame bank, commit 827d4e9 fixed their cause in the stage's port-clock step, and `make signoff` was run again in the same folder, which reran the ECO stage and every stage after it; the stages before it rerun on a change of their inputs' content, and none of their inputs differs between those commits (runs/08_east_arm.rst, section The release run). The figures below are that run's. They were recorded in runs/signoff.csv by `signoff run --record` on the same database, with the pending rows rewritten from the run (that run: 28 checks passed, record failed only on its then stale pending row, slack and electrical open; with the row removed, a run of slack, electrical, clocks and record on the same database passed record and clocks and left slack and electrical open, runs/08_release_signoff_excerpt.txt). No whole run with the committed rows has been made; by the two runs above it would end in SIGNOFF OPEN, which does not sign the block off. The clock tree stage did not repeat exactly at the pinned eight threads (the same placed database gave a different tree in two runs), so a rebuild can differ in its last figures.
+Release 1.0 is commit 3434320, tagged `v1.0`; later commits change only this README and the records. It is not signed off: `make signoff` from a clean checkout ends in SIGNOFF FAIL, and every miss is listed in signoff/pending with its figure and cause. The release run started `make signoff` in a clean checkout of commit af81f80 with an empty build folder, brought to commits 602d80a and ebfd551 before its ECO stage began (both change only that stage). The ECO stage stopped on four router shorts with a frame bank, commit 827d4e9 fixed their cause in the stage's port-clock step, and `make signoff` was run again in the same folder, which reran the ECO stage and every stage after it; the stages before it rerun on a change of their inputs' content, and none of their inputs differs between those commits (runs/08_east_arm.rst, section The release run). The figures below are that run's. They were recorded in runs/signoff.csv by `signoff run --record` on the same database, with the pending rows rewritten from the run (that run: 28 checks passed, record failed only on its then stale pending row, slack and electrical open; with the row removed, a run of slack, electrical, clocks and record on the same database passed record and clocks and left slack and electrical open, runs/08_release_signoff_excerpt.txt). No whole run with the committed rows has been made; by the two runs above it would end in SIGNOFF OPEN, which does not sign the block off. The clock tree stage did not repeat exactly at the pinned eight threads (the same placed database gave a different tree in two runs), so a rebuild can differ in its last figures.
 
 ## RTL freeze
 
