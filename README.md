@@ -35,7 +35,7 @@ The layout figures come from the release run (runs/08_east_arm.rst, runs/08_rele
 | static IR drop per rail | at most 3% | 0.055% over the met5 supply pins, 0.56% fed only at the outline | release run; doc/generated/ir.rst |
 | power at the workload's activity | | 133.2 mW at tt_025C_1v80, 8 mW of it in each SRAM | release run, power |
 | rtl proof | every point | passed; 2 of 14,967 compare points (two bits of an interpolator group sum) rest on 20,000 random cycles, not a proof, and the scan outputs are not compared | release run, rtl |
-| mutants | 26 of 30, 14 of 20 control | passed; the two control survivors (97 and 111) are in the sequencer's gap counter, which `make prove-gap` proves change nothing | release run, mutants |
+| mutants | 26 of 30, 14 of 20 control | passed; the two control survivors (97 and 111) are in the sequencer's gap counter, which `make prove-gap` proves change nothing (rerun on this RTL: PASS by k-induction) | release run, mutants; formal/gap_counter.sby |
 
 ## What is closed and what is open
 
