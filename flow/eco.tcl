@@ -288,7 +288,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
+# long nets on the upper layers, as in the global route stage
+global_route -start_incremental -resistance_aware
 
 # The extracted parasitics are read again over placement estimates. Nets that the repairs make
 # then get estimates of their own, where on the extracted parasitics alone they had none (EST-0027),
@@ -440,7 +441,7 @@ foreach name [dict keys $changed] {
     }
 }
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -resistance_aware
 
 # Detailed routing, fill and the final views, in sessions of their own. A net whose pin has no
 # access point loses its wire as well, and the routing starts again.

@@ -104,17 +104,95 @@ foreach name $coefficient_cells {
 }
 puts "place: [llength $held] working coefficient registers held in ($coefficient_box) um for global placement"
 
+# Each queue bank is read on the falling edge, and its word register (the queue's read return)
+# takes the data at the next rising edge, half a period later. Placed freely, the 128 word
+# registers were scattered over the die: in the release run those of bank 0 lay up to 2 mm from
+# its read pins, behind 13 repeaters, and missed setup by 0.527 ns. Each bank's 32 registers and
+# their clock gate are therefore put in a strip of their own beside the bank's read pins, held
+# there at fixed spots during global placement and by a region for the legalizer afterwards.
+set strip_gap 5.0
+set strip_depth 25.0
+set word_strips {}
+foreach bank {0 1 2 3} {
+    set macro [sta::sta_to_db_inst [get_cells u_queue/u_queue$bank/u_macro]]
+    set box [$macro getBBox]
+    set pins [get_pins u_queue/u_queue$bank/u_macro/dout1*]
+    set cells {}
+    foreach pin $pins {
+        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            lappend cells [sta::sta_to_db_inst [get_cells -of_objects $load]]
+        }
+    }
+    set cells [lsort -unique $cells]
+    if {[llength $cells] != 32} {
+        error "place: [llength $cells] cells on the read pins of queue bank $bank, 32 word registers expected"
+    }
+    set gates {}
+    foreach iterm [[[[lindex $cells 0] findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend gates [$iterm getInst]
+        }
+    }
+    foreach inst $cells {
+        if {![[$inst getMaster] isSequential]} {
+            error "place: [plain_name $inst] on the read pins of queue bank $bank is not a register"
+        }
+    }
+    if {[llength $gates] != 1 || ![string match *dlclkp* [[[lindex $gates 0] getMaster] getName]]} {
+        error "place: the word registers of queue bank $bank are not clocked by one clock gate"
+    }
+    lappend cells [lindex $gates 0]
+    set pin_x {}
+    set pin_y {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend pin_x $x
+        lappend pin_y $y
+    }
+    set x0 [expr {[tcl::mathfunc::min {*}$pin_x] - [um 10]}]
+    set x1 [expr {[tcl::mathfunc::max {*}$pin_x] + [um 10]}]
+    set mean_y [expr {([tcl::mathfunc::max {*}$pin_y] + [tcl::mathfunc::min {*}$pin_y]) / 2}]
+    if {abs($mean_y - [$box yMax]) < abs($mean_y - [$box yMin])} {
+        set y0 [expr {[$box yMax] + [um $strip_gap]}]
+        set y1 [expr {$y0 + [um $strip_depth]}]
+    } else {
+        set y1 [expr {[$box yMin] - [um $strip_gap]}]
+        set y0 [expr {$y1 - [um $strip_depth]}]
+    }
+    set columns 11
+    set index 0
+    foreach inst $cells {
+        set column [expr {$index % $columns}]
+        set row [expr {$index / $columns}]
+        $inst setLocation [expr {round($x0 + ($x1 - $x0) * ($column + 0.5) / $columns)}] \
+            [expr {round($y0 + ($y1 - $y0) * ($row + 0.5) / 3)}]
+        $inst setPlacementStatus FIRM
+        incr index
+    }
+    lappend word_strips [list $bank $x0 $y0 $x1 $y1 $cells]
+    puts "place: queue bank $bank: 32 word registers and their clock gate held in ([format %.1f [expr {$x0 / double($dbu)}]] [format %.1f [expr {$y0 / double($dbu)}]] [format %.1f [expr {$x1 / double($dbu)}]] [format %.1f [expr {$y1 / double($dbu)}]]) um"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 unit_spread "after global placement"
+foreach strip $word_strips {
+    lassign $strip bank x0 y0 x1 y1 cells
+    set region [odb::dbRegion_create $block queue_word_$bank]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region queue_word_$bank]
+    foreach inst $cells {
+        $inst setPlacementStatus PLACED
+        $group addInst $inst
+    }
+}
 
 # Each frame bank's read pins may drive only 27.56 fF, so the couple-select logic of every
 # bank port goes into a strip of its own beside that port's read pins, held there by a region.
-set strip_gap 5.0
-set strip_depth 25.0
 set pulled 0
 foreach bank {a0 a1 b0 b1} {
     set macro [sta::sta_to_db_inst [get_cells u_fbuf/u_fbuf_$bank/u_macro]]

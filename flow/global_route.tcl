@@ -25,9 +25,14 @@ proc check_overflow {file} {
     }
     puts "grt: $gcells gcells over capacity after the main iterations"
 }
+# Long nets are laid on the upper layers by the router's resistance-aware layer assignment. Without it
+# the release run's clock nets ran up to 800 um on met1 (0.89 ohm/um, against 0.16 on met3 and met4),
+# along the strip between the core and the die edge as well: the ring clock's root wire had 1,985 ohm
+# over 2 mm and a slew of 1.15 ns at the slow corner, and long signal nets missed the slew limit alike.
 pin_access
 file delete $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion.rpt -allow_congestion -verbose \
+    -resistance_aware
 check_overflow $report_dir/congestion.rpt
 
 # timing on routed parasitics ahead of repair
@@ -41,7 +46,7 @@ set routed_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_
 # the router gave (as after the tree), and the changed nets are rerouted once at the end.
 set repair_passes 20
 set max_repair_margin 0.5
-global_route -start_incremental
+global_route -start_incremental -resistance_aware
 set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.2e-04
 estimate_parasitics -placement
 
@@ -63,7 +68,8 @@ repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes -verbos
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt -allow_congestion \
+    -resistance_aware
 check_overflow $report_dir/congestion_repair.rpt
 
 # Timing in functional mode. The antenna repair drops the router's own routes, so this comes first.
