@@ -239,18 +239,24 @@ foreach bank {a0 a1 b0 b1} {
 }
 puts "place: $pulled couple-select cells held beside the frame-bank read pins"
 
-# Write data reaches all four frame banks, so each bank pin gets its own buffer beside it,
-# and the register drives only the four buffers.
+# Write data reaches all four banks of a group (the frame banks, and the queue banks from the
+# queue's write stage), so each bank pin gets its own buffer beside it, and the register drives
+# only the four buffers. Unbuffered, the queue banks' data pins missed the slew limit at sign-off
+# (15 pins up to 0.62 ns in the release run).
 set din_master [[ord::get_db] findMaster $port_buffer]
 set din_count 0
-foreach bank {a0 a1 b0 b1} {
-    set macro [sta::sta_to_db_inst [get_cells u_fbuf/u_fbuf_$bank/u_macro]]
+foreach {bank macro_cell} {a0 u_fbuf/u_fbuf_a0/u_macro a1 u_fbuf/u_fbuf_a1/u_macro b0 u_fbuf/u_fbuf_b0/u_macro b1 u_fbuf/u_fbuf_b1/u_macro
+                           q0 u_queue/u_queue0/u_macro q1 u_queue/u_queue1/u_macro q2 u_queue/u_queue2/u_macro q3 u_queue/u_queue3/u_macro} {
+    set macro [sta::sta_to_db_inst [get_cells $macro_cell]]
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
         if {![string match din0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
         lassign [$iterm getAvgXY] found x y
+        if {abs($y - [$box yMin]) > [um 1]} {
+            error "place: write-data pin [[$iterm getMTerm] getName] of $macro_cell is not on the bank's lower edge"
+        }
         set buffer [odb::dbInst_create $block $din_master write_buffer_${bank}_$din_count]
         $buffer setLocation $x [expr {[$box yMin] - [um $strip_gap] - [um 4]}]
         $buffer setPlacementStatus PLACED
@@ -262,7 +268,7 @@ foreach bank {a0 a1 b0 b1} {
         incr din_count
     }
 }
-puts "place: $din_count frame-bank write-data pins buffered"
+puts "place: $din_count bank write-data pins buffered"
 
 # scan chains by location
 stitch_chains $scan_chains $scan_band $report_dir/scan_chains.txt
