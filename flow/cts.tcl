@@ -490,6 +490,182 @@ proc repair_clock_slew {limit reach} {
     puts "cts: $resized clock buffers upsized and $isolated far load groups given a buffer for slew"
 }
 repair_clock_slew 0.4 250
+
+# A far load group's buffer still drives the whole distance: the ring clock's root wire ran 2 mm from
+# its port buffer to the ring node and missed the limit at 0.72 ns here (1.15 ns routed in the release
+# run), and copied branch buffers hung up to 1.6 mm from their branch. The loads of a net that misses
+# are taken in groups of at most 300 um, and the wire to each group gets a repeater every 600 um or
+# less along an L-shaped path to the group's centre, on rows and clear of the banks.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set row_boxes {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc on_rows {x y} {
+    set clear [ord::microns_to_dbu 10]
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - $clear && $x < $x1 + $clear && $y > $y0 - $clear && $y < $y1 + $clear} {
+            return 0
+        }
+    }
+    foreach box $::row_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+# the point at a share of the way along the L, horizontal leg first (xy) or vertical leg first (yx)
+proc l_point {x0 y0 x1 y1 order share} {
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set way [expr {$share * (abs($dx) + abs($dy))}]
+    if {$order eq "xy"} {
+        if {$way <= abs($dx)} {
+            return [list [expr {round($x0 + ($dx < 0 ? -$way : $way))}] $y0]
+        }
+        set rest [expr {$way - abs($dx)}]
+        return [list $x1 [expr {round($y0 + ($dy < 0 ? -$rest : $rest))}]]
+    }
+    if {$way <= abs($dy)} {
+        return [list $x0 [expr {round($y0 + ($dy < 0 ? -$way : $way))}]]
+    }
+    set rest [expr {$way - abs($dy)}]
+    return [list [expr {round($x0 + ($dx < 0 ? -$rest : $rest))}] $y1]
+}
+# the nearest free spot on rows, searched in rings of 10 um out to 300 um
+proc nearest_on_rows {x y} {
+    if {[on_rows $x $y]} {
+        return [list $x $y]
+    }
+    set unit [ord::microns_to_dbu 10]
+    for {set ring 1} {$ring <= 30} {incr ring} {
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
+                set px [expr {$x + $dx * $unit}]
+                set py [expr {$y + $dy * $unit}]
+                if {[on_rows $px $py]} {
+                    return [list $px $py]
+                }
+            }
+        }
+    }
+    error "cts: no row within 300 um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for a clock repeater"
+}
+set repeaters 0
+proc repeat_clock_wires {limit step span} {
+    global block cts_root_buffer repeaters
+    set strong [[ord::get_db] findMaster $cts_root_buffer]
+    set first $repeaters
+    set wires 0
+    estimate_parasitics -placement
+    foreach net [$block getNets] {
+        set driver [net_driver $net]
+        if {[$net getSigType] ne "CLOCK" || ![clock_buffer $driver]} {
+            continue
+        }
+        set worst 0.0
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+                lassign [$iterm getAvgXY] found x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {$worst <= $limit} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x0 y0
+        # loads in groups of at most span um around the farthest load left
+        set groups {}
+        while {[llength $loads] > 0} {
+            set far [lindex [lsort -integer -decreasing -index 0 [lmap load $loads {
+                list [expr {abs([lindex $load 0] - $x0) + abs([lindex $load 1] - $y0)}] $load}]] 0 1]
+            lassign $far far_x far_y
+            set group {}
+            set rest {}
+            foreach load $loads {
+                lassign $load x y
+                if {[ord::dbu_to_microns [expr {abs($x - $far_x) + abs($y - $far_y)}]] <= $span} {
+                    lappend group $load
+                } else {
+                    lappend rest $load
+                }
+            }
+            lappend groups $group
+            set loads $rest
+        }
+        set repeated 0
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                incr sum_x [lindex $load 0]
+                incr sum_y [lindex $load 1]
+            }
+            set x1 [expr {$sum_x / [llength $group]}]
+            set y1 [expr {$sum_y / [llength $group]}]
+            set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+            set count [expr {int(ceil($distance / $step)) - 1}]
+            if {$count < 1} {
+                continue
+            }
+            # the leg order whose points all lie on rows, else the first with each point moved to rows
+            set points {}
+            foreach order {xy yx} {
+                set candidate {}
+                set fits 1
+                for {set k 1} {$k <= $count} {incr k} {
+                    set point [l_point $x0 $y0 $x1 $y1 $order [expr {double($k) / ($count + 1)}]]
+                    if {![on_rows {*}$point]} {
+                        set fits 0
+                    }
+                    lappend candidate $point
+                }
+                if {$fits} {
+                    set points $candidate
+                    break
+                }
+                if {$points eq ""} {
+                    set points [lmap point $candidate {nearest_on_rows {*}$point}]
+                }
+            }
+            set source $net
+            foreach point $points {
+                set buffer [odb::dbInst_create $block $strong clkbuf_repeat_$repeaters]
+                $buffer setLocation {*}$point
+                $buffer setPlacementStatus PLACED
+                set repeat_net [odb::dbNet_create $block clknet_repeat_$repeaters]
+                $repeat_net setSigType CLOCK
+                [$buffer findITerm A] connect $source
+                [$buffer findITerm X] connect $repeat_net
+                set source $repeat_net
+                incr repeaters
+            }
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $source
+            }
+            set repeated 1
+        }
+        incr wires $repeated
+    }
+    global_connect
+    puts "cts: $wires clock nets given [expr {$repeaters - $first}] repeaters for slew"
+}
+repeat_clock_wires 0.4 600 300
 detailed_placement
 
 # constraints again with the tree complete, so port budgets count from the registers' mean arrival
@@ -513,6 +689,11 @@ set_false_path -from [get_ports {scan_en test_mode}]
 repair_timing -hold -hold_margin $cts_hold_margin
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Far load groups of copied branch buffers that still miss at this point (six nets of 1.1 to 1.5 mm
+# at 0.5 ns after the pass above) get their repeaters here. The global route stage repairs the
+# timing again with them in place.
+repeat_clock_wires 0.4 600 300
 detailed_placement
 check_placement -verbose
 
