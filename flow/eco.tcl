@@ -320,12 +320,37 @@ foreach mode {func shift} {
         }
     }
 }
+# The resizer times the wires it plans by their length, so on its own it only resized the drivers of
+# routed nets that detour: in the channel between the frame-bank rows, nets of 150 to 450 um carried
+# 0.27 to 0.33 pF and reached 1.15 ns of slew. Each such net therefore gets a longest wire between
+# buffers of its pins' half-perimeter over the number of pieces that brings the routed slew, which
+# falls with the square of the length, under 0.35 ns.
+proc piece_length {net} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set box [[sta::sta_to_db_net $net] getTermBBox]
+    set span [ord::dbu_to_microns [expr {[$box dx] + [$box dy]}]]
+    set pieces [expr {max(1, int(ceil(sqrt($slew / 0.35))))}]
+    if {$pieces < 2 || $span < 80} {
+        return 0
+    }
+    # the resizer takes the length in metres
+    return [expr {max(40.0, 0.9 * $span / $pieces) * 1e-6}]
+}
+
 # The resizer cannot buffer a net that an SRAM read pin drives, so such a net gets a buffer at the
 # pin, which then carries the wire and the loads.
 set read_buffer sky130_fd_sc_hd__buf_4
 set dbu [$block getDbUnitsPerMicron]
 set read_buffers 0
+set split_nets 0
 dict for {name net} $miss_nets {
+    set max_length [piece_length $net]
+    if {$max_length > 0} {
+        incr split_nets
+    }
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     set inst NULL
     if {[llength $driver] == 1} {
@@ -335,13 +360,13 @@ dict for {name net} $miss_nets {
         set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
         set buffer [insert_buffer -net $net -buffer_cell $read_buffer -buffer_name eco_read \
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
-        rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] 0 $slew_margin $cap_margin
+        rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] $max_length $slew_margin $cap_margin
         incr read_buffers
     } else {
-        rsz::repair_net_cmd $net 0 $slew_margin $cap_margin
+        rsz::repair_net_cmd $net $max_length $slew_margin $cap_margin
     }
 }
-puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins"
+puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $split_nets with a longest wire"
 
 # hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
