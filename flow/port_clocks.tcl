@@ -214,6 +214,32 @@ proc retime_port_clocks {corner window buffer_master report} {
         }
         incr moved [llength $members]
     }
+    # A clock buffer whose loads all took other taps is left driving nothing, and the router stops on
+    # its pin (DRT-0222, no guide visits it). Such a buffer is removed with its net, and then any
+    # buffer that this leaves without loads in turn.
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            set output [$inst findITerm X]
+            set input [$inst findITerm A]
+            if {$output eq "NULL" || $input eq "NULL" || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set net [$output getNet]
+            if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+                continue
+            }
+            puts $file "  [$inst getName]: no load left, removed with [$net getName]"
+            $input disconnect
+            $output disconnect
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
     close $file
     return $moved
 }
