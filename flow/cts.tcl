@@ -567,6 +567,7 @@ proc repeat_clock_wires {limit step span} {
     set strong [[ord::get_db] findMaster $cts_root_buffer]
     set first $repeaters
     set wires 0
+    set skipped 0
     estimate_parasitics -placement
     foreach net [$block getNets] {
         set driver [net_driver $net]
@@ -584,6 +585,20 @@ proc repeat_clock_wires {limit step span} {
             }
         }
         if {$worst <= $limit} {
+            continue
+        }
+        # The bank and port buffers were given taps for their arrival, and a repeater ahead of them
+        # would move it: in a trial with them included, the port registers came out 0.9 to 1.5 ns after
+        # the mean, and the ECO stage's retapping then left hold misses of 0.14 ns once routed.
+        set retimed 0
+        foreach load $loads {
+            set name [[[lindex $load 2] getInst] getName]
+            if {[string match clkbuf_bank_* $name] || [string match clkbuf_port_* $name]} {
+                set retimed 1
+            }
+        }
+        if {$retimed} {
+            incr skipped
             continue
         }
         lassign [[$driver getInst] getLocation] x0 y0
@@ -663,7 +678,7 @@ proc repeat_clock_wires {limit step span} {
         incr wires $repeated
     }
     global_connect
-    puts "cts: $wires clock nets given [expr {$repeaters - $first}] repeaters for slew"
+    puts "cts: $wires clock nets given [expr {$repeaters - $first}] repeaters for slew, $skipped that feed bank or port buffers left"
 }
 repeat_clock_wires 0.4 600 300
 detailed_placement
@@ -690,8 +705,9 @@ repair_timing -hold -hold_margin $cts_hold_margin
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Far load groups of copied branch buffers that still miss at this point (six nets of 1.1 to 1.5 mm
-# at 0.5 ns after the pass above) get their repeaters here. The global route stage repairs the
+# Far load groups of copied branch buffers that still miss at this point get their repeaters here:
+# in the first run with this pass, the pass above found only the ring clock's root over the limit,
+# and this one eleven nets of 1.1 to 1.5 mm at up to 0.53 ns. Why the first pass saw less is not known. The global route stage repairs the
 # timing again with them in place.
 repeat_clock_wires 0.4 600 300
 detailed_placement
