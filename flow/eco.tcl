@@ -336,8 +336,27 @@ proc piece_length {net} {
     if {$pieces < 2 || $span < 80} {
         return 0
     }
+    # The resizer lays its buffers on the straight path, so a net whose pins lie on both sides of a
+    # bank got buffers on either edge of it, with weak drivers for the wire around it: in the first
+    # run with this step, slew misses at tt_025C_1v80 rose from 27 to 112. Such nets keep the
+    # resizer's own repair.
+    set margin [ord::microns_to_dbu 10]
+    foreach macro $::macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if {[$box xMin] < $x1 - $margin && [$box xMax] > $x0 + $margin && [$box yMin] < $y1 - $margin && [$box yMax] > $y0 + $margin} {
+            return 0
+        }
+    }
     # the resizer takes the length in metres
     return [expr {max(40.0, 0.9 * $span / $pieces) * 1e-6}]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
 }
 
 # The resizer cannot buffer a net that an SRAM read pin drives, so such a net gets a buffer at the
