@@ -561,6 +561,35 @@ proc nearest_on_rows {x y} {
     }
     error "cts: no row within 300 um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for a clock repeater"
 }
+# whether a bank or port buffer hangs anywhere below a clock net
+proc feeds_retimed {net} {
+    set nets [list $net]
+    set seen {}
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        if {[dict exists $seen [$current getName]]} {
+            continue
+        }
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match clkbuf_bank_* [$inst getName]] || [string match clkbuf_port_* [$inst getName]]} {
+                return 1
+            }
+            set output [$inst findITerm X]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm GCLK]
+            }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+    return 0
+}
 set repeaters 0
 proc repeat_clock_wires {limit step span} {
     global block cts_root_buffer repeaters
@@ -587,16 +616,13 @@ proc repeat_clock_wires {limit step span} {
         if {$worst <= $limit} {
             continue
         }
-        # The bank and port buffers were given taps for their arrival, and a repeater ahead of them
-        # would move it: in a trial with them included, the port registers came out 0.9 to 1.5 ns after
-        # the mean, and the ECO stage's retapping then left hold misses of 0.14 ns once routed.
-        set retimed 0
-        foreach load $loads {
-            set name [[[lindex $load 2] getInst] getName]
-            if {[string match clkbuf_bank_* $name] || [string match clkbuf_port_* $name]} {
-                set retimed 1
-            }
-        }
+        # The bank and port buffers were given taps for their arrival, and a repeater anywhere above
+        # them would move it: with repeaters on their own input nets, the port registers came out 0.9 to
+        # 1.5 ns after the mean, and the ECO stage's retapping then left hold misses of 0.14 ns once
+        # routed. With only those nets left out, the hub port buffers on the south edge still hung
+        # below a repeater further up (clkbuf_repeat_4 on clknet_far_2) and came out as late. So a net
+        # with such a buffer anywhere below it gets no repeater.
+        set retimed [feeds_retimed $net]
         if {$retimed} {
             incr skipped
             continue
