@@ -141,3 +141,39 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC and LVS clean in sign-off
      - 457,700
      - 08_east_arm.rst, 08_release_signoff_excerpt.txt
+   * - ``75fe16a``, run C (queue word strips, resistance-aware routing)
+     - global route; routing stopped once run E superseded it
+     - -0.252 (place), -0.067 (tree), -0.046 (global route)
+     - -0.19 (global route)
+     - -0.130 ff (global route)
+     - 0 (19 gcells over capacity after the main iterations)
+     - not run
+     - not read
+     - 09_word_strips.rst
+   * - ``6fc0cc4``, run D (and queue write-data buffers)
+     - global route
+     - -0.062 (global route)
+     - -0.34 (global route)
+     - -0.124 ff (global route)
+     - 0 (20)
+     - not run
+     - not read
+     - 09_word_strips.rst
+   * - ``79eb27e``, run E (and clock repeaters), ECO stages of ``2e240c2``, ``066f9bf`` and ``b23f4ef``
+     - ECO stage, three tries; partial sign-off
+     - -0.646 (global route), +0.366 (extracted, before ECO), +0.348 (sign-off)
+     - -0.83 (global route), 0 (sign-off)
+     - -0.042 ff (sign-off); port skew 1.13 ns
+     - 0 (41)
+     - 0 router, 0 antenna; DRC not run
+     - not read
+     - 09_word_strips.rst
+   * - ``d905921``, release run 1.1 (clean checkout of ``79eb27e``, brought to ``066f9bf``, ``6be1c62`` and ``d905921``)
+     - ``make signoff``: every stage, hand-off, sign-off; then the own checks
+     - -0.055 (global route), +0.311 (ECO stage, final database), +0.309 (sign-off)
+     - 0 (sign-off)
+     - +0.014 ff (sign-off); met at every corner
+     - 0 (37)
+     - 0 router, 0 antenna; DRC and LVS clean in sign-off
+     - 450,080
+     - 09_word_strips.rst, 09_release_signoff_excerpt.txt

@@ -2,13 +2,17 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. It is not signed off: the open items are listed below.
 
-![layout of the routed L-shaped block, release run](runs/layout.png)
+![layout of the routed L-shaped block, release run 1.1](runs/layout.png)
 
-The picture is the final database of the release run (below); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
+The picture is the final database of release run 1.1 (below); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 3434320, tagged `v1.0`; later commits change only this README and the records. It is not signed off: `make signoff` from a clean checkout ends in SIGNOFF FAIL, and every miss is listed in signoff/pending with its figure and cause. The release run started `make signoff` in a clean checkout of commit af81f80 with an empty build folder, brought to commits 602d80a and ebfd551 before its ECO stage began (both change only that stage). The ECO stage stopped on four router shorts with a frame bank, commit 827d4e9 fixed their cause in the stage's port-clock step, and `make signoff` was run again in the same folder, which reran the ECO stage and every stage after it; the stages before it rerun on a change of their inputs' content, and none of their inputs differs between those commits (runs/08_east_arm.rst, section The release run). The figures below are that run's. They were recorded in runs/signoff.csv by `signoff run --record` on the same database, with the pending rows rewritten from the run (that run: 28 checks passed, record failed only on its then stale pending row, slack and electrical open; with the row removed, a run of slack, electrical, clocks and record on the same database passed record and clocks and left slack and electrical open, runs/08_release_signoff_excerpt.txt). No whole run with the committed rows has been made; by the two runs above it would end in SIGNOFF OPEN, which does not sign the block off. The clock tree stage did not repeat exactly at the pinned eight threads (the same placed database gave a different tree in two runs), so a rebuild can differ in its last figures.
+Release 1.1 is tagged `v1.1`; the flow of its run is commit d905921, and the later commits up to the tag change only signoff/pending, the records, the documents, the generated tables and this README. It is not signed off: the whole sign-off of its run ends in SIGNOFF FAIL, and every miss is listed in signoff/pending with its figure and cause. Against release 1.0 it meets setup (+0.309 ns, was -0.527 ns), cuts the slew misses from 113 to 68 at ss_100C_1v60 and to none at tt_025C_1v80 and ff_n40C_1v95, and keeps DRC, LVS, hold, clock-pin slew and IR drop clean, but it misses port skew (1.04 ns on 9 of 103 core_clk port registers, met in 1.0) and the capacitance limit on two frame-bank read pins (none in 1.0).
+
+Release run 1.1 started `make signoff` in a clean checkout of commit 79eb27e with an empty build folder. The checkout was brought to later commits before the stages that they change, each time by stopping the run and starting `make signoff` again in the same folder, which reruns only the stages whose inputs changed by content: to 066f9bf before the ECO stage, then to 6be1c62 and to d905921, each from the clock tree stage on; the ECO stage that made the final database is that of d905921 (runs/09_word_strips.rst, section Release run 1.1). Synthesis, floorplan and placement are those of 79eb27e, and their inputs are the same by content at d905921. The figures below are that run's, recorded in runs/signoff.csv by `signoff run --record` on the same database at commit 4f8e771, whose pending rows were written from the run; that whole run ended in SIGNOFF OPEN (28 passed; open: clocks, electrical; runs/09_release_signoff_excerpt.txt), which does not sign the block off. The clock tree stage did not repeat exactly at the pinned eight threads in the earlier release (the same placed database gave a different tree), so a rebuild can differ in its last figures.
+
+Release 1.0 (commit 3434320, tag `v1.0`) is described in runs/08_east_arm.rst; its sign-off excerpt is runs/08_release_signoff_excerpt.txt.
 
 ## RTL freeze
 
@@ -16,45 +20,48 @@ The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting ut
 
 ## Targets and results
 
-The layout figures come from the release run (runs/08_east_arm.rst, runs/08_release_signoff_excerpt.txt): the current RTL on the L-shaped die with the interpolator gathered in the east arm, after the ECO stage of commit 827d4e9. Earlier runs are in runs/runs.rst. Testbench figures come from the sign-off bench of the release run and from runs/measured_results.rst.
+The layout figures come from release run 1.1 (runs/09_word_strips.rst, runs/09_release_signoff_excerpt.txt): the current RTL on the L-shaped die, with the interpolator gathered in the east arm and each queue bank's word registers at its read pins, after the ECO stage of commit d905921. Earlier runs are in runs/runs.rst. Testbench figures come from the sign-off bench of that run and from runs/measured_results.rst.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | symbol rate | at least 20 Msymbol/s | 20.000 | sign-off bench, `workload` |
-| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, RTL of 827d4e9 and the release run's routed netlist | runs/measured_results.rst |
+| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, on the RTL and on the routed netlist of release run 1.1 | runs/measured_results.rst |
 | first preamble against the commanded time | at most 4 cycles | 3 at worst, every modcod, RTL and routed netlist | runs/measured_results.rst |
 | taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (38,301 cells after synthesis) | sign-off, size |
-| die area | at most 4,886,000 um2 | 4,885,700 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | release run |
-| setup, every mode and corner | slack at least 0 | -0.527 ns at ss_100C_1v60, 9 endpoints on the read path of one queue bank (open) | release run, runs/08_release_signoff_excerpt.txt |
-| hold, every mode and corner | slack at least 0 | +0.020 ns (ff_n40C_1v95) | release run |
-| slew, capacitance, fanout | Liberty and SDC limits | 113 slew misses at ss_100C_1v60, 11 at tt, 2 at ff (open); no capacitance or fanout miss | release run |
-| port registers against the mean clock arrival | within 0.5 ns | met at every corner (0.81 ns spread of the 103 core_clk port registers at ss, all within 0.5 ns of the mean) | release run; doc/generated/clocks.rst |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps | met | release run |
-| routing overflow, router and antenna violations | 0 | 0, 0, 0 | release run |
-| DRC and LVS | clean | clean | release run |
-| static IR drop per rail | at most 3% | 0.055% over the met5 supply pins, 0.56% fed only at the outline | release run; doc/generated/ir.rst |
-| power at the workload's activity | | 133.2 mW at tt_025C_1v80, 8 mW of it in each SRAM | release run, power |
-| rtl proof | every point | passed; 2 of 14,967 compare points (two bits of an interpolator group sum) rest on 20,000 random cycles, not a proof, and the scan outputs are not compared | release run, rtl |
-| mutants | 26 of 30, 14 of 20 control | passed; the two control survivors (97 and 111) are in the sequencer's gap counter, which `make prove-gap` proves change nothing (rerun on this RTL: PASS by k-induction) | release run, mutants; formal/gap_counter.sby |
+| die area | at most 4,886,000 um2 | 4,885,700 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | release run 1.1 |
+| setup, every mode and corner | slack at least 0 | +0.309 ns (ss_100C_1v60) | release run 1.1 |
+| hold, every mode and corner | slack at least 0 | +0.014 ns (ff_n40C_1v95) | release run 1.1 |
+| slew, capacitance, fanout | Liberty and SDC limits | 68 slew misses at ss_100C_1v60, none at tt or ff (open); 2 capacitance misses on frame-bank read pins at ss and tt, 1 at ff (open); no fanout miss | release run 1.1 |
+| port registers against the mean clock arrival | within 0.5 ns | 1.04 ns at ss_100C_1v60 and 0.581 ns at tt, 9 of 103 core_clk port registers (open); axis_clk and ring_clk met | release run 1.1 |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps | 114.9 ps, met | release run 1.1 |
+| routing overflow, router and antenna violations | 0 | 0, 0, 0 | release run 1.1 |
+| DRC and LVS | clean | clean | release run 1.1 |
+| static IR drop per rail | at most 3% | 0.055% over the met5 supply pins | release run 1.1; doc/generated/ir.rst |
+| power at the workload's activity | | 134.4 mW at tt_025C_1v80 | release run 1.1, power |
+| rtl proof | every point | passed: 46 of 46 outputs, 4,851 of 4,851 registers and 456 of 456 macro inputs proved; the scan outputs are not compared | release run 1.1, rtl |
+| mutants | 26 of 30, 14 of 20 control | passed, 30 of 30 and 18 of 20; the two control survivors (97 and 111) are in the sequencer's gap counter, which `make prove-gap` proves change nothing (PASS by k-induction on this RTL) | release run 1.1, mutants; formal/gap_counter.sby |
 
 ## What is closed and what is open
 
-The block is not signed off. The whole sign-off of the release run ends in SIGNOFF FAIL: its drc, slack and clocks checks failed only on pending rows of run B that this database no longer breaks, and its own misses are setup and slew.
+The block is not signed off. The whole sign-off of release run 1.1 ends in SIGNOFF FAIL: 27 checks passed, slack failed only on the setup row that release 1.0 had left in signoff/pending, record failed because runs/signoff.csv still held release 1.0's figures (both rewritten from this run), and the block's own misses are port skew, slew and capacitance.
 
-Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the release run's routed netlist; coverage and mutants; the L-shaped die through detailed routing; hold at every corner and mode; port-register skew and clock-pin slew; DRC (the one npc.2 marker of run B is gone, and the ECO stage now moves such pairs apart); LVS, antenna, routing, IR drop and power; the hand-off views and their checks from the release run's final database (runs/08_handoff_check.txt: HANDOFF PASS), with the abstract cut to the L; the integration notes, regenerated from the release run; the ECO stage, routing-clean and part of `make signoff`.
+Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die through detailed routing; setup and hold at every corner and mode; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.1 (runs/09_handoff_check.txt: HANDOFF PASS), with the abstract cut to the L; the integration notes, regenerated from that run; the ECO stage, routing-clean and part of `make signoff`.
 
 Open, each in signoff/pending with its figure:
 
-- setup: -0.527 ns at ss_100C_1v60 on 9 endpoints, every one from the read pins of `u_queue/u_queue0` to `u_queue/bank_word[0][*]_reg`. With the interpolator gathered in the east arm (runs/08_east_arm.rst), which took setup at global route from -1.52 to -0.68 ns and met hold there, the frame builder and the word registers moved south, about 2 mm from the queue bank behind 13 repeaters. The word registers were not held at the bank, as the frame-bank couple-select registers are.
-- slew: 113 pins over 0.5 ns at ss_100C_1v60: antenna diodes that detailed routing adds after the last electrical repair, core_clk branch nets that feed copied branch buffers, and the ring_clk root wire from its port buffer to the ring node, which moved 1.4 mm east with the register block. The ECO stage repairs signal nets only, and none after its own routing.
+- port skew: 1.04 ns at ss_100C_1v60 and 0.581 ns at tt_025C_1v80, 9 of the 103 core_clk port registers, worst `u_sequencer/hub_cmd_reject_reg`. The hub port registers on the south edge lie below a late part of the register tree (0.6 to 1.2 ns after the mean before the ECO stage), and the ECO stage's port-clock step finds no tap near the mean within its reach for all of them. Release 1.0 met this. Tried in this release: no clock repeater above a port buffer (commits 6be1c62 and d905921), and, outside the release, taps up to 1 mm away through a buffer of their own, which left 12 registers over (runs/09_word_strips.rst).
+- slew: 68 pins over 0.5 ns at ss_100C_1v60, none at the other corners. 57 are signal pins on long nets, most in the channels between banks: 22 antenna diodes (in the channel between the queue-bank rows and in the one between frame banks a0 and a1), repeaters on the read-data nets of the queue word registers around their banks, bit 5 of the eight sequencer plan entries on the south edge, and six pins in the channel between the frame-bank rows. 11 are pins of the register tree: four on `clknet_far_3`, which feeds retimed bank or port buffers and so gets no repeater (worst `clkbuf_clone_54/A`, 0.738 ns), and seven on `clknet_clone_4`, which met the limit at the clock tree stage's estimate.
+- capacitance: `u_fbuf/u_fbuf_b0/u_macro/dout1[16]` at 33.36 fF and `dout1[18]` at 30.22 fF against 27.56 fF, couple-select nets between the frame-bank rows that met the limit before the ECO stage and missed after its rerouting (the stage repaired five other read pins).
 
 Known weaknesses that no check flags:
 
-- The clock tree stage does not repeat exactly at the pinned eight threads: the same placed database gave a different tree in two runs (the east-arm run beside other jobs, and the release run), so a rebuild can give other final figures.
+- The clock tree stage did not repeat exactly at the pinned eight threads in release 1.0's runs (the same placed database gave a different tree), so a rebuild can give other final figures.
+- In the clock tree stage, the repeater pass right after the far-load pass found only the ring clock's root over the limit, where the same pass at the stage's end found eleven nets; why the first pass saw less is not known.
+- The 65 um channel between the frame-bank rows holds the couple-select strips, the write-data buffers and through traffic; its routed nets carry three to five times the capacitance of their length, which neither the placement estimates nor the repairs before routing see. The ECO stage splits such nets by their routed slew, except nets across a bank.
 - The ring node and the register block lie in the east arm, about 1.4 mm from the `ring_` pins on the south edge's west part, against the plan's "port registers beside their pins"; the 50 ns ring clock leaves room, and the clocks check passes its port registers.
 - The ECO stage's port-clock step times its choice of tap on the extracted parasitics of the old connection; the new wires are judged only by the final extraction.
 - The npc.2 step of the ECO stage moves only cells that the stage locks; the placement stages before it do not know the rule.
-- `make signoff` stops after the sign-off command when that fails, so the project's own checks and planted faults run only as `make -k checks check-faults`; for the release run they were run that way after it, on its database: the floorplan, scan shift, four-state and clock checks passed, and each caught its planted fault.
+- `make signoff` stops after the sign-off command when that fails, so the project's own checks and planted faults run only as `make -k checks check-faults`; for release run 1.1 they ran that way on its database: the floorplan, scan shift, four-state and clock checks passed, and each caught its planted fault.
 - A ring reset after byte 5 has left completes a write whose reply may be cut, so the master must read the register back.
 - SF_LENGTH is enforced only at the register. A hub that sends `hub_sof` more often than the length restarts the superframe early. Slot starts and command times at or above SF_LENGTH are not checked, and a write of the two halves in the wrong order can be refused although the final length is legal.
 - The reasoning behind the minimum superframe length (a command at the longest notice while a QPSK 1/3 burst launches) is not tested, only the refusals and the wrap timing.
@@ -85,7 +92,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state and clock checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit 827d4e9 with an empty HOME and an empty build folder in 927 s (5 passed, 0 failed); the commits after it change only the records, the documents and signoff/pending.
+`make ci` (through `.ci/run`) passed in a clean clone of commit d905921 with an empty HOME and an empty build folder in 728 s (5 passed, 0 failed); the commits after it change only the records, the documents and signoff/pending.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
