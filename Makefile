@@ -47,8 +47,9 @@ place: gpl
 	    $(OPENROAD_RUN) -log $(LOGS)/3_place.log flow/place.tcl
 
 cts: place
-	$(STAGE) $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/3_place.odb -- \
-	    $(OPENROAD_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl
+	$(STAGE) $(BUILD_DIR)/cts.stamp $(BUILD_DIR)/4_cts.odb flow/cts.tcl flow/cts_repair.tcl flow/clock_tree.tcl flow/clocks.tcl flow/rows.tcl \
+	    $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/3_place.odb -- \
+	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl && $(OPENROAD_RUN) -log $(LOGS)/4_cts_repair.log flow/cts_repair.tcl'
 
 grt: cts
 	$(STAGE) $(BUILD_DIR)/grt.stamp $(BUILD_DIR)/5_grt.odb flow/global_route.tcl tools/grt_overflow.sh flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/4_cts.odb -- \
@@ -62,16 +63,17 @@ finish: route
 	$(STAGE) $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/6_fill.odb flow/finish.tcl $(TIMING_INPUTS) $(BUILD_DIR)/5_route.odb -- \
 	    $(OPENROAD_RUN) -log $(LOGS)/6_finish.log flow/finish.tcl
 
-# ECO on the filled database: writes final.odb, final.def and final.v, and the GDS from them
+# ECO on the filled database, in two rounds (eco1.odb, then final.odb, final.def and final.v), and the GDS from them
 eco: finish
-	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl flow/port_clocks.tcl flow/scan.tcl flow/npc.tcl \
+	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl flow/port_clocks.tcl flow/clocks.tcl flow/rows.tcl flow/scan.tcl flow/npc.tcl \
 	    tools/npc_edges.py tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
 	    sh -c 'mkdir -p $(BUILD_DIR)/eco && \
 	        $(PYTHON_EXE) tools/npc_edges.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
 	            $(BUILD_DIR)/eco/npc_edges.tcl > $(LOGS)/7_eco_npc.log 2>&1 || { cat $(LOGS)/7_eco_npc.log; exit 1; }; \
 	        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        ECO_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_eco_extract_$$corner.log flow/eco.tcl || exit 1; done && \
-	        OPENROAD=$(OPENROAD) $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
+	        OPENROAD=$(OPENROAD) ECO_OUTPUT=eco1 $(OPENROAD_RUN) -log $(LOGS)/7_eco1.log flow/eco.tcl && \
+	        OPENROAD=$(OPENROAD) ECO_INPUT=eco1 $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
 	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/7_gds.log 2>&1'
 
 handoff: eco

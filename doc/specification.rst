@@ -515,6 +515,6 @@ Macros keep 60 um channels between them and to the logic, sit on the routing gri
 
 Signals route on met1 to met4, clock nets on met3 and met4, and long nets are laid on the upper layers by resistance-aware layer assignment. The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps across every macro joined to its met4 supply pins, and the block's supply pins on met5. Static IR drop must stay within 3% of the supply on each rail, with each SRAM drawing 8 mW, at the workload's activity. The block is fed from the chip's grid over its met5 supply pins, which are the met5 straps along their whole length, and the IR analysis takes those pins as its feed points. The drop inside the chip's own grid down to met5 comes on top of the block's figure and must be budgeted at the chip level.
 
-``core_clk`` enters at the inner corner and feeds the register tree and the sixteen macro clock pins, balanced with the registers that capture their data. ``axis_clk`` and ``ring_clk`` have small local trees. A clock wire that misses the slew limit at the tree's estimate gets repeaters about every 600 um along its path, unless a bank or port clock buffer that was timed for its arrival hangs below it.
+``core_clk`` enters at the inner corner and feeds the register tree and the sixteen macro clock pins, balanced with the registers that capture their data. ``axis_clk`` and ``ring_clk`` have small local trees. A clock wire that misses the slew limit at the tree's estimate gets repeaters about every 600 um along its path. The tree is complete before the bank clock pins and the registers on port paths are timed: each of these gets a clock buffer of its own, hung on the branch whose arrival brings it nearest its target, through a chain of repeaters at most 500 um apart where that branch is more than 250 um away. A register on a port path is one on a path from a ``hub_`` or scan input or to a ``hub_``, ``dac_`` or scan output, and its target is the mean clock arrival of the ``core_clk`` registers. No repeater is added above a timed buffer afterwards.
 
 Sign-off corners are ``ss_100C_1v60`` with maximum RC for setup and hold, ``ff_n40C_1v95`` with minimum RC for hold, and ``tt_025C_1v80`` for power, with 5% on-chip variation on cells and nets and 10% on the typical-only SRAM views.

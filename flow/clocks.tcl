@@ -62,3 +62,60 @@ proc bank_clocks {file} {
     close $report
     puts [exec cat $file]
 }
+
+# The core_clk registers on paths from the hub and scan inputs and to the hub, DAC and scan outputs.
+# A path to an output starts at the register's Q pin in the timer's report, not at its clock pin:
+# taken only when the start was a clock pin, the nine hub output registers were never retimed, and
+# in release run 1.1 they came out up to 1.04 ns after the mean at ss_100C_1v60.
+proc port_registers {corner} {
+    set insts {}
+    foreach port [get_ports -filter "direction == input" {hub_* scan_in*}] {
+        foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 -scenes $corner] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
+            if {[$inst findITerm CLK] ne "NULL"} {
+                lappend insts $inst
+            }
+        }
+    }
+    foreach port [get_ports -filter "direction == output" {hub_* dac_* scan_out*}] {
+        foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100 \
+            -unique_paths_to_endpoint -scenes $corner] {
+            set pin [get_property $end startpoint]
+            if {[$pin is_top_level_port]} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
+                lappend insts $inst
+            }
+        }
+    }
+    set result {}
+    foreach inst [lsort -unique $insts] {
+        if {[clock_source [$inst findITerm CLK] 0] eq "core_clk"} {
+            lappend result $inst
+        }
+    }
+    return $result
+}
+
+# The mean clock arrival of a clock's registers as the flow reads arrivals: get_property
+# arrival_max_rise carries the constraints' 5% late derate, while mean_clock_arrival is not derated.
+# Registers timed against the mean without it came out 5% early, 0.24 ns at ss_100C_1v60 in release
+# run 1.1, where this mean was 5.044 ns against 4.804 ns. The sign-off port skew compares figures without
+# the derate, so a window here is 5% wider than the same window there.
+proc derated_mean_arrival {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "clocks: no register clock pin of $clock has an arrival"
+    }
+    return [expr {$sum / $count}]
+}

@@ -6,9 +6,11 @@ source flow/rc.tcl
 source flow/report.tcl
 source flow/scan.tcl
 source flow/clocks.tcl
+source flow/clock_tree.tcl
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $placement_padding -right $placement_padding
 set block [ord::get_db_block]
+
 
 # The tree builder would give the banks a tree of their own, clocked well ahead of the
 # registers that capture their data, so their clock pins wait outside the tree.
@@ -48,13 +50,6 @@ foreach clock {core_clk axis_clk ring_clk} {
         -buffer_name input_$clock -net_name ${clock}_buffered
 }
 
-proc clock_buffer {iterm} {
-    return [expr {$iterm ne "NULL" && [lsearch -exact $::cts_buffers [[[$iterm getInst] getMaster] getName]] >= 0}]
-}
-proc register_clock {iterm} {
-    set master [[$iterm getInst] getMaster]
-    return [expr {[[$iterm getMTerm] getName] in {CLK CLK_N} && [$master isSequential] && ![$master isBlock]}]
-}
 proc sink_pins {iterms} {
     set pins {}
     foreach iterm $iterms {
@@ -268,174 +263,46 @@ proc drive_gates {limit} {
     }
 }
 
+
 set clones 0
 set gate_buffers 0
 foreach pass {1 2 3} {
-    estimate_parasitics -placement
+    estimate_placed
     split_branches 0.35
     global_connect
 }
 puts "cts: $clones branch buffers copied for slew"
 
+gather_dummy_loads
 detailed_placement
 
-estimate_parasitics -placement
+estimate_placed
 
-# taps on the ungated register tree of core_clk
-set taps {}
-foreach net [$block getNets] {
-    set driver [net_driver $net]
-    if {![clock_buffer $driver] || [clock_source [[$driver getInst] findITerm A] 0] ne "core_clk"} {
-        continue
-    }
-    set leaf 0
-    foreach iterm [$net getITerms] {
-        if {[register_clock $iterm]} {
-            set leaf 1
-        }
-    }
-    lassign [[$driver getInst] getLocation] x y
-    set pin [get_pins [plain_name [$driver getInst]]/X]
-    lappend taps [list $net $x $y [get_property $pin arrival_max_rise] $leaf]
-}
+source flow/rows.tcl
+row_geometry
 
-# The tap whose arrival, with the delay of a buffer behind it, comes closest to a target. The queue
-# banks lie among gated registers only, so a far tap is taken from the branches, whose loads are
-# buffers, and never a leaf.
-set tap_weight 0.0005
-set tap_reach 1500
-set leaf_reach 150
-proc best_tap {x y target delay} {
-    global taps tap_weight tap_reach leaf_reach
-    set best ""
-    foreach tap $taps {
-        lassign $tap net tap_x tap_y arrival leaf
-        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-        if {$distance > ($leaf ? $leaf_reach : $tap_reach)} {
-            continue
-        }
-        set cost [expr {abs($arrival + $delay - $target) + $tap_weight * $distance}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-            set best [list $cost $net]
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no tap of core_clk within $tap_reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
-    }
-    return [lindex $best 1]
-}
-
-# Each bank clock pin gets a buffer of its own at the pin, timed to the mean clock arrival of the
-# registers that take the bank's read data, or that drive its inputs where the port is never read.
-set moves {}
-foreach iterm $banks {
-    set name [plain_name [$iterm getInst]]
-    set box [$iterm getBBox]
-    lappend moves [list bank_[string map {/ _} $name]_[[$iterm getMTerm] getName] [list $iterm] \
-        [bank_target $name [string index [[$iterm getMTerm] getName] end]] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Port budgets count from the mean arrival, and the ungated registers on the hub ports came out up to
-# 1 ns after it, so each leaf's share of them gets a buffer of its own timed to the mean.
-set port_window 0.3
-set mean [mean_clock_arrival core_clk $slow_corner]
-set port_registers {}
-foreach port [get_ports -filter "direction == input" {hub_* scan_in*}] {
-    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 -scenes $slow_corner] {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
-        if {[$inst findITerm CLK] ne "NULL"} {
-            lappend port_registers $inst
-        }
-    }
-}
-foreach port [get_ports -filter "direction == output" {hub_* dac_* scan_out*}] {
-    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100 \
-        -unique_paths_to_endpoint -scenes $slow_corner] {
-        set pin [get_property $end startpoint]
-        if {[get_property $pin is_register_clock]} {
-            lappend port_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        }
-    }
-}
-set groups {}
-foreach inst [lsort -unique $port_registers] {
-    set iterm [$inst findITerm CLK]
-    if {[clock_source $iterm 0] ne "core_clk"} {
-        continue
-    }
-    set arrival [get_property [get_pins [plain_name $inst]/CLK] arrival_max_rise]
-    if {abs($arrival - $mean) > $port_window} {
-        dict lappend groups [$iterm getNet] $iterm
-    }
-}
-set group_count 0
-dict for {net iterms} $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    lappend moves [list port_$group_count $iterms $mean [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-    incr group_count
-}
-puts "cts: [tcl::mathop::+ 0 {*}[lmap iterms [dict values $groups] {llength $iterms}]] port registers in $group_count groups retimed to the mean of $mean ns"
-
-# The buffers are made in odb, since insert_buffer fails once parasitics are estimated.
-set tap_delay 0.35
-set move_master [[ord::get_db] findMaster $cts_root_buffer]
-set retimed {}
-foreach move $moves {
-    lassign $move label iterms target x y
-    set buffer [odb::dbInst_create $block $move_master clkbuf_$label]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_$label]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [best_tap $x $y $target $tap_delay]
-    [$buffer findITerm X] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    lappend retimed [list $buffer [lindex $iterms 0] $target $x $y]
-}
-global_connect
-
-# One more pass with each buffer's delay as timed, since a slow tap also slows its new buffer.
-estimate_parasitics -placement
-foreach item $retimed {
-    lassign $item buffer iterm target x y
-    set input [$buffer findITerm A]
-    set delay [expr {[get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise] - \
-        [get_property [get_pins [plain_name $buffer]/A] arrival_max_rise]}]
-    set tap [best_tap $x $y $target $delay]
-    if {$tap ne [$input getNet]} {
-        $input disconnect
-        $input connect $tap
-    }
-}
-detailed_placement
 
 # Copies of branch buffers load the net that feeds them, which for a gated branch is the gate's
-# weak output, so the gates are checked last, with the tree complete.
-estimate_parasitics -placement
+# weak output, so the gates are checked once the copies are made. The retimed buffers below hang
+# on the ungated tree only.
+estimate_placed
 drive_gates 0.35
 global_connect
 puts "cts: $gate_buffers clock gates given a root buffer for slew"
 
-# The retimed bank and port buffers hang on taps up to 1.5 mm away, which left tap nets with
-# up to 1.3 ns of slew. A driver of such a net is made the strongest clock buffer, and loads over
-# 250 um away then get a buffer of their own beside the driver, so the tap net keeps a short stub.
+# A clock net that still misses the limit has its driver made the strongest clock buffer, and loads
+# over 250 um away then get a buffer of their own beside the driver, so the net keeps a short stub.
+# This and the repeaters below come before the bank and port buffers are timed, since any buffer
+# added above a timed buffer moves its arrival: with the repeaters added after the timing, in the
+# first run with port registers on output paths counted, hub port registers that had been within
+# 0.3 ns of the mean came out up to 1.5 ns after it at this stage's estimate.
 proc repair_clock_slew {limit reach} {
     global block cts_root_buffer
     set strong [[ord::get_db] findMaster $cts_root_buffer]
     set resized 0
     set isolated 0
     foreach step {resize isolate} {
-        estimate_parasitics -placement
+        estimate_placed
         foreach net [$block getNets] {
             set driver [net_driver $net]
             if {![clock_buffer $driver]} {
@@ -496,253 +363,213 @@ repair_clock_slew 0.4 250
 # run), and copied branch buffers hung up to 1.6 mm from their branch. The loads of a net that misses
 # are taken in groups of at most 300 um, and the wire to each group gets a repeater every 600 um or
 # less along an L-shaped path to the group's centre, on rows and clear of the banks.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+repeat_clock_wires 0.4 600 300
+gather_dummy_loads
+detailed_placement
+clock_slew_census "before the retimed buffers"
+
+# Taps on the ungated register tree of core_clk. A net with less than $tap_headroom ns of slew to
+# spare is no tap: with every branch open, the buffers hung on the long wires of the far load
+# groups took ten of them from under 0.4 ns to up to 0.53 ns at this stage's estimate.
+set tap_headroom 0.1
+set taps {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {![clock_buffer $driver] || [clock_source [[$driver getInst] findITerm A] 0] ne "core_clk"} {
+        continue
     }
-}
-set row_boxes {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend row_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-proc on_rows {x y} {
-    set clear [ord::microns_to_dbu 10]
-    foreach box $::macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 - $clear && $x < $x1 + $clear && $y > $y0 - $clear && $y < $y1 + $clear} {
-            return 0
+    set leaf 0
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+        if {[register_clock $iterm]} {
+            set leaf 1
+        }
+        if {[$iterm isInputSignal]} {
+            set slew [expr {max($slew, [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max])}]
         }
     }
-    foreach box $::row_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            return 1
-        }
+    if {$slew > 0.4 - $tap_headroom} {
+        continue
     }
-    return 0
+    lassign [[$driver getInst] getLocation] x y
+    set pin [get_pins [plain_name [$driver getInst]]/X]
+    lappend taps [list $net $x $y [get_property $pin arrival_max_rise] $leaf]
 }
-# the point at a share of the way along the L, horizontal leg first (xy) or vertical leg first (yx)
-proc l_point {x0 y0 x1 y1 order share} {
-    set dx [expr {$x1 - $x0}]
-    set dy [expr {$y1 - $y0}]
-    set way [expr {$share * (abs($dx) + abs($dy))}]
-    if {$order eq "xy"} {
-        if {$way <= abs($dx)} {
-            return [list [expr {round($x0 + ($dx < 0 ? -$way : $way))}] $y0]
-        }
-        set rest [expr {$way - abs($dx)}]
-        return [list $x1 [expr {round($y0 + ($dy < 0 ? -$rest : $rest))}]]
+
+# The tap whose arrival, with the delay of a buffer behind it, comes closest to a target. The queue
+# banks lie among gated registers only, so a far tap is taken from the branches, whose loads are
+# buffers, and never a leaf.
+set tap_weight 0.0005
+set tap_reach 1500
+set leaf_reach 150
+# A retimed buffer more than $chain_free um from its tap is fed through a chain of repeaters, the
+# first beside the tap's driver and the others at most $chain_step um apart. Hung straight on taps
+# up to 1.5 mm away, the buffers gave the tap nets up to 1.3 ns of slew; the far load buffers that
+# repair_clock_slew then put between tap and buffer moved the buffers' arrival, and the nets above
+# them could not be repeated without moving it again, which in release run 1.1 left 11 clock pins
+# over the slew limit at ss_100C_1v60. A chain's delay is counted in the tap's arrival instead.
+set chain_free 250
+set chain_step 500
+set chain_stage_delay 0.4
+proc chain_length {distance} {
+    if {$distance <= $::chain_free} {
+        return 0
     }
-    if {$way <= abs($dy)} {
-        return [list $x0 [expr {round($y0 + ($dy < 0 ? -$way : $way))}]]
-    }
-    set rest [expr {$way - abs($dy)}]
-    return [list [expr {round($x0 + ($dx < 0 ? -$rest : $rest))}] $y1]
+    return [expr {int(ceil($distance / $::chain_step))}]
 }
-# the nearest free spot on rows, searched in rings of 10 um out to 300 um
-proc nearest_on_rows {x y} {
-    if {[on_rows $x $y]} {
-        return [list $x $y]
-    }
-    set unit [ord::microns_to_dbu 10]
-    for {set ring 1} {$ring <= 30} {incr ring} {
-        for {set i -$ring} {$i <= $ring} {incr i} {
-            foreach {dx dy} [list $i -$ring $i $ring -$ring $i $ring $i] {
-                set px [expr {$x + $dx * $unit}]
-                set py [expr {$y + $dy * $unit}]
-                if {[on_rows $px $py]} {
-                    return [list $px $py]
-                }
-            }
-        }
-    }
-    error "cts: no row within 300 um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) for a clock repeater"
-}
-# whether a bank or port buffer hangs anywhere below a clock net
-proc feeds_retimed {net} {
-    set nets [list $net]
-    set seen {}
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
-        if {[dict exists $seen [$current getName]]} {
+# the best tap as {net distance repeaters}, for a buffer whose own delay is $delay
+proc best_tap {x y target delay} {
+    global taps tap_weight tap_reach leaf_reach chain_stage_delay
+    set best ""
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival leaf
+        set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+        if {$distance > ($leaf ? $leaf_reach : $tap_reach)} {
             continue
         }
-        dict set seen [$current getName] 1
-        foreach iterm [$current getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match clkbuf_bank_* [$inst getName]] || [string match clkbuf_port_* [$inst getName]]} {
-                return 1
-            }
-            set output [$inst findITerm X]
-            if {$output eq "NULL"} {
-                set output [$inst findITerm GCLK]
-            }
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
-            }
+        set stages [chain_length $distance]
+        if {$leaf && $stages > 0} {
+            continue
+        }
+        set cost [expr {abs($arrival + $delay + $stages * $chain_stage_delay - $target) + $tap_weight * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $net $tap_x $tap_y $stages]
         }
     }
-    return 0
+    if {$best eq ""} {
+        error "cts: no tap of core_clk within $tap_reach um of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    return [lrange $best 1 end]
 }
-set repeaters 0
-proc repeat_clock_wires {limit step span} {
-    global block cts_root_buffer repeaters
-    set strong [[ord::get_db] findMaster $cts_root_buffer]
-    set first $repeaters
-    set wires 0
-    set skipped 0
-    estimate_parasitics -placement
-    foreach net [$block getNets] {
-        set driver [net_driver $net]
-        if {[$net getSigType] ne "CLOCK" || ![clock_buffer $driver]} {
-            continue
+# Connects a retimed buffer's input to a tap through a chain of the given length, and returns the
+# chain's repeaters.
+proc hang_on_tap {buffer label choice} {
+    global block move_master
+    lassign $choice tap tap_x tap_y stages
+    lassign [$buffer getLocation] x y
+    set source $tap
+    set chain {}
+    if {$stages > 0} {
+        set shares {}
+        for {set k 0} {$k < $stages} {incr k} {
+            lappend shares [expr {double($k) / $stages}]
         }
-        set worst 0.0
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set slew [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] slew_max]
-                set worst [expr {max($worst, $slew)}]
-                lassign [$iterm getAvgXY] found x y
-                lappend loads [list $x $y $iterm]
-            }
-        }
-        if {$worst <= $limit} {
-            continue
-        }
-        # The bank and port buffers were given taps for their arrival, and a repeater anywhere above
-        # them would move it: with repeaters on their own input nets, the port registers came out 0.9 to
-        # 1.5 ns after the mean, and the ECO stage's retapping then left hold misses of 0.14 ns once
-        # routed. With only those nets left out, the hub port buffers on the south edge still hung
-        # below a repeater further up (clkbuf_repeat_4 on clknet_far_2) and came out as late. So a net
-        # with such a buffer anywhere below it gets no repeater.
-        set retimed [feeds_retimed $net]
-        if {$retimed} {
-            incr skipped
-            continue
-        }
-        lassign [[$driver getInst] getLocation] x0 y0
-        # loads in groups of at most span um around the farthest load left
-        set groups {}
-        while {[llength $loads] > 0} {
-            set far [lindex [lsort -integer -decreasing -index 0 [lmap load $loads {
-                list [expr {abs([lindex $load 0] - $x0) + abs([lindex $load 1] - $y0)}] $load}]] 0 1]
-            lassign $far far_x far_y
-            set group {}
-            set rest {}
-            foreach load $loads {
-                lassign $load x y
-                if {[ord::dbu_to_microns [expr {abs($x - $far_x) + abs($y - $far_y)}]] <= $span} {
-                    lappend group $load
-                } else {
-                    lappend rest $load
-                }
-            }
-            lappend groups $group
-            set loads $rest
-        }
-        set repeated 0
-        foreach group $groups {
-            set sum_x 0
-            set sum_y 0
-            foreach load $group {
-                incr sum_x [lindex $load 0]
-                incr sum_y [lindex $load 1]
-            }
-            set x1 [expr {$sum_x / [llength $group]}]
-            set y1 [expr {$sum_y / [llength $group]}]
-            set distance [ord::dbu_to_microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
-            set count [expr {int(ceil($distance / $step)) - 1}]
-            if {$count < 1} {
-                continue
-            }
-            # the leg order whose points all lie on rows, else the first with each point moved to rows
-            set points {}
-            foreach order {xy yx} {
-                set candidate {}
-                set fits 1
-                for {set k 1} {$k <= $count} {incr k} {
-                    set point [l_point $x0 $y0 $x1 $y1 $order [expr {double($k) / ($count + 1)}]]
-                    if {![on_rows {*}$point]} {
-                        set fits 0
-                    }
-                    lappend candidate $point
-                }
-                if {$fits} {
-                    set points $candidate
-                    break
-                }
-                if {$points eq ""} {
-                    set points [lmap point $candidate {nearest_on_rows {*}$point}]
-                }
-            }
+        set k 0
+        foreach point [l_path_points $tap_x $tap_y $x $y $shares] {
+            set repeater [odb::dbInst_create $block $move_master clkbuf_chain_${label}_$k]
+            $repeater setLocation {*}$point
+            $repeater setPlacementStatus PLACED
+            set net [odb::dbNet_create $block clknet_chain_${label}_$k]
+            $net setSigType CLOCK
+            [$repeater findITerm A] connect $source
+            [$repeater findITerm X] connect $net
             set source $net
-            foreach point $points {
-                set buffer [odb::dbInst_create $block $strong clkbuf_repeat_$repeaters]
-                $buffer setLocation {*}$point
-                $buffer setPlacementStatus PLACED
-                set repeat_net [odb::dbNet_create $block clknet_repeat_$repeaters]
-                $repeat_net setSigType CLOCK
-                [$buffer findITerm A] connect $source
-                [$buffer findITerm X] connect $repeat_net
-                set source $repeat_net
-                incr repeaters
-            }
-            foreach load $group {
-                set iterm [lindex $load 2]
-                $iterm disconnect
-                $iterm connect $source
-            }
-            set repeated 1
+            lappend chain $repeater
+            incr k
         }
-        incr wires $repeated
     }
-    global_connect
-    puts "cts: $wires clock nets given [expr {$repeaters - $first}] repeaters for slew, $skipped that feed bank or port buffers left"
+    [$buffer findITerm A] connect $source
+    return $chain
 }
-repeat_clock_wires 0.4 600 300
+proc drop_chain {buffer chain} {
+    [$buffer findITerm A] disconnect
+    foreach repeater $chain {
+        set net [[$repeater findITerm X] getNet]
+        [$repeater findITerm A] disconnect
+        [$repeater findITerm X] disconnect
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $repeater
+    }
+}
+
+# Each bank clock pin gets a buffer of its own at the pin, timed to the mean clock arrival of the
+# registers that take the bank's read data, or that drive its inputs where the port is never read.
+set moves {}
+foreach iterm $banks {
+    set name [plain_name [$iterm getInst]]
+    set box [$iterm getBBox]
+    lappend moves [list bank_[string map {/ _} $name]_[[$iterm getMTerm] getName] [list $iterm] \
+        [bank_target $name [string index [[$iterm getMTerm] getName] end]] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Port budgets count from the mean arrival, and the ungated registers on the hub ports came out up to
+# 1 ns after it, so each leaf's share of them gets a buffer of its own timed to the mean.
+set port_window 0.3
+set mean [derated_mean_arrival core_clk]
+set port_registers [port_registers $slow_corner]
+set groups {}
+foreach inst $port_registers {
+    set iterm [$inst findITerm CLK]
+    set arrival [get_property [get_pins [plain_name $inst]/CLK] arrival_max_rise]
+    if {abs($arrival - $mean) > $port_window} {
+        dict lappend groups [$iterm getNet] $iterm
+    }
+}
+set group_count 0
+dict for {net iterms} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    lappend moves [list port_$group_count $iterms $mean [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+    incr group_count
+}
+puts "cts: [tcl::mathop::+ 0 {*}[lmap iterms [dict values $groups] {llength $iterms}]] port registers in $group_count groups retimed to the mean of $mean ns"
+
+# The buffers are made in odb, since insert_buffer fails once parasitics are estimated.
+set tap_delay 0.35
+set move_master [[ord::get_db] findMaster $cts_root_buffer]
+set retimed {}
+foreach move $moves {
+    lassign $move label iterms target x y
+    set buffer [odb::dbInst_create $block $move_master clkbuf_$label]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set choice [best_tap $x $y $target $tap_delay]
+    set chain [hang_on_tap $buffer $label $choice]
+    lappend retimed [list $buffer [lindex $iterms 0] $target $x $y $label $choice $chain]
+}
+global_connect
+
+# One more pass with the delay from tap to registers as timed, less the chain's share as counted,
+# since a slow tap also slows its new buffer and a chain need not take the counted time.
+estimate_placed
+set chains 0
+set rehung 0
+foreach item $retimed {
+    lassign $item buffer iterm target x y label choice chain
+    lassign $choice tap tap_x tap_y stages
+    set tap_arrival [get_property [get_pins [plain_name [[net_driver $tap] getInst]]/X] arrival_max_rise]
+    set delay [expr {[get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise] - \
+        $tap_arrival - $stages * $chain_stage_delay}]
+    set better [best_tap $x $y $target $delay]
+    if {[lindex $better 0] ne $tap || [lindex $better 3] != $stages} {
+        drop_chain $buffer $chain
+        set chain [hang_on_tap $buffer $label $better]
+        set stages [lindex $better 3]
+        incr rehung
+    }
+    if {$stages > 0} {
+        incr chains
+    }
+}
+global_connect
+puts "cts: [llength $retimed] retimed buffers, $chains of them behind a chain of repeaters, $rehung moved to another tap"
+gather_dummy_loads
 detailed_placement
+clock_slew_census "with the retimed buffers"
 
-# constraints again with the tree complete, so port budgets count from the registers' mean arrival
-read_sdc $constraints_dir/$design.func.sdc
-
-# The global router gave signal nets about 30% more length than the Steiner estimate, mostly on met1
-# and met3, so the repairs here see 2.2e-4 pF/um in place of met2's 1.36e-4. Left at met2, the hold
-# repair put delay cells on paths that then missed setup by 1.5 ns once routed.
-set_wire_rc -signal -resistance 8.929e-04 -capacitance 2.2e-04
-
-# Setup is repaired in functional mode. The test controls are then left free, so the shift
-# paths through the scan inputs get their hold repair too, while the controls' own fanout,
-# which stays constant in both modes, is taken out of timing.
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin $setup_margin
-unset_case_analysis [get_ports {scan_en test_mode}]
-set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $cts_hold_margin
-unset_path_exceptions -from [get_ports {scan_en test_mode}]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# Far load groups of copied branch buffers that still miss at this point get their repeaters here:
-# in the first run with this pass, the pass above found only the ring clock's root over the limit,
-# and this one eleven nets of 1.1 to 1.5 mm at up to 0.53 ns. Why the first pass saw less is not known. The global route stage repairs the
-# timing again with them in place.
-repeat_clock_wires 0.4 600 300
-detailed_placement
-check_placement -verbose
-
-# timing in functional mode
-estimate_parasitics -placement
-report_clock_skew > $report_dir/cts_skew.rpt
-report_stage cts
-bank_clocks $report_dir/bank_clocks.txt
-
-write_db $build_dir/4_cts.odb
+# The repairs run in a session of their own (flow/cts_repair.tcl): once the timer had been told of
+# the netlist changes here, repair_design stopped on a pin that it no longer knew (ORD-2018).
+write_db $build_dir/4_cts_tree.odb

@@ -4,6 +4,14 @@ set threads [thread_count]
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $report_dir $build_dir/logs
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_fill"}]
+# The stage runs in two rounds: the first writes eco1.odb, and the second edits that into final.odb
+# with the final views. In release run 1.1 the one round left two SRAM read pins over their
+# capacitance limit and 57 signal pins over the slew limit at ss_100C_1v60, some of them on nets
+# that met before the stage and were lengthened by the rerouting around its edits, which only a
+# repair on the routed result can see. A round's reports and logs carry its output's name (eco for
+# final.odb, eco1 for the first round).
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+set prefix [expr {$eco_output eq "final" ? "eco" : $eco_output}]
 
 # The notch was blocked for the placer and the router only, so the final views leave it empty.
 # The floorplan's own blockages of the polygon's complement are system-reserved and stay.
@@ -49,7 +57,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
     read_db $eco_dir/edited.odb
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $report_dir/${prefix}_drc.rpt -verbose 1} message]
     set output [utl::teeStringEnd]
     if {$failed} {
         if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
@@ -63,11 +71,11 @@ if {[info exists ::env(ECO_ROUTE)]} {
 
     # antennas on the rerouted nets
     set rounds 0
-    check_antennas -report_file $report_dir/eco_antenna.rpt
+    check_antennas -report_file $report_dir/${prefix}_antenna.rpt
     while {[ant::antenna_violation_count] > 0 && $rounds < 3} {
         repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-        check_antennas -report_file $report_dir/eco_antenna.rpt
+        detailed_route -output_drc $report_dir/${prefix}_drc.rpt -verbose 1
+        check_antennas -report_file $report_dir/${prefix}_antenna.rpt
         incr rounds
     }
     check_placement -verbose
@@ -81,14 +89,18 @@ if {[info exists ::env(ECO_ROUTE)]} {
         error "eco: $violations router and $antennas antenna violations, written to $eco_dir/unclean.odb"
     }
 
-    # fill and final views
+    # fill, and the final views after the last round
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
-    clear_notch
-    write_db $build_dir/final.odb
-    write_def $build_dir/final.def
-    write_verilog $build_dir/final.v
+    if {$eco_output eq "final"} {
+        clear_notch
+        write_db $build_dir/final.odb
+        write_def $build_dir/final.def
+        write_verilog $build_dir/final.v
+    } else {
+        write_db $build_dir/$eco_output.odb
+    }
     exit
 }
 
@@ -137,7 +149,7 @@ proc endpoint_misses {corner side} {
     return $count
 }
 proc measure {mode label} {
-    global analysis_corners report_dir
+    global analysis_corners report_dir prefix
     set rows {}
     foreach corner $analysis_corners {
         set scene [sta::find_scene $corner]
@@ -147,7 +159,7 @@ proc measure {mode label} {
             lappend row [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
             lappend row [endpoint_misses $corner $side]
         }
-        set file $report_dir/eco_${label}_${mode}_${corner}_electrical.rpt
+        set file $report_dir/${prefix}_${label}_${mode}_${corner}_electrical.rpt
         report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -scenes $corner > $file
         foreach pins [dict values [electrical_misses $file]] {
             lappend row [llength $pins]
@@ -164,7 +176,7 @@ if {[info exists ::env(ECO_MODE)]} {
     read_sdc $constraints_dir/$design.$mode.sdc
     if {$mode eq "func"} {
         source flow/report.tcl
-        report_stage eco_$::env(ECO_LABEL)
+        report_stage ${prefix}_$::env(ECO_LABEL)
     }
     set output [open $eco_dir/${input}_$mode.txt w]
     foreach row [measure $mode $::env(ECO_LABEL)] {
@@ -182,8 +194,8 @@ proc openroad_session {log args} {
     }
 }
 proc mode_rows {mode label} {
-    global build_dir eco_dir input
-    openroad_session $build_dir/logs/7_eco_${label}_$mode.log ECO_MODE=$mode ECO_INPUT=$input ECO_LABEL=$label
+    global build_dir eco_dir input prefix
+    openroad_session $build_dir/logs/7_${prefix}_${label}_$mode.log ECO_MODE=$mode ECO_INPUT=$input ECO_LABEL=$label
     set rows {}
     set source [open $eco_dir/${input}_$mode.txt]
     while {[gets $source line] >= 0} {
@@ -213,9 +225,9 @@ proc misses {rows} {
 # timing before the edits, both modes
 read_sdc $constraints_dir/$design.func.sdc
 source flow/report.tcl
-report_stage eco_before
+report_stage ${prefix}_before
 set before [concat [measure func before] [mode_rows shift before]]
-set report [open $report_dir/eco.txt w]
+set report [open $report_dir/$prefix.txt w]
 puts $report "before, on $input.odb, $threads threads\n[format_rows $before]"
 puts [format_rows $before]
 
@@ -223,10 +235,17 @@ if {[misses $before] == 0} {
     puts $report "eco: nothing to fix, database unchanged"
     close $report
     puts "eco: nothing to fix, database unchanged"
-    clear_notch
-    write_db $build_dir/final.odb
-    write_def $build_dir/final.def
-    write_verilog $build_dir/final.v
+    if {$eco_output eq "final"} {
+        clear_notch
+        write_db $build_dir/final.odb
+        write_def $build_dir/final.def
+        write_verilog $build_dir/final.v
+    } else {
+        write_db $build_dir/$eco_output.odb
+        foreach corner $analysis_corners {
+            file copy -force $eco_dir/${input}_$corner.spef $eco_dir/${output}_$corner.spef
+        }
+    }
     exit
 }
 
@@ -279,9 +298,10 @@ set places_before [placement $block]
 # This runs on the extracted parasitics before the placement estimates are made: a reconnection
 # after them stopped the repairs with EST-0104 (inconsistent parasitics state).
 source flow/scan.tcl
+source flow/clocks.tcl
 source flow/port_clocks.tcl
-set retimed_ports [retime_port_clocks $slow_corner 0.3 $cts_root_buffer $report_dir/eco_port_clocks.txt]
-puts [exec cat $report_dir/eco_port_clocks.txt]
+set retimed_ports [retime_port_clocks $slow_corner 0.3 $cts_root_buffer $report_dir/${prefix}_port_clocks.txt]
+puts [exec cat $report_dir/${prefix}_port_clocks.txt]
 puts "eco: $retimed_ports port registers given a new clock tap"
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -293,7 +313,10 @@ global_route -start_incremental -resistance_aware
 
 # The extracted parasitics are read again over placement estimates. Nets that the repairs make
 # then get estimates of their own, where on the extracted parasitics alone they had none (EST-0027),
-# and a repeater sized for no wire at all came out 1 ns slow once routed.
+# and a repeater sized for no wire at all came out 1 ns slow once routed. The timer is first told
+# that the netlist changed, since the port-clock step's new buffers and nets, made in the database,
+# were otherwise left unannotated, as in the tree stage (flow/cts.tcl, estimate_placed).
+sta::network_changed_non_sdc
 estimate_parasitics -placement
 foreach corner $analysis_corners {
     read_spef -corner $corner $eco_dir/${input}_$corner.spef
@@ -306,7 +329,7 @@ foreach corner $analysis_corners {
 set miss_nets {}
 foreach mode {func shift} {
     foreach corner $analysis_corners {
-        dict for {check pins} [electrical_misses $report_dir/eco_before_${mode}_${corner}_electrical.rpt] {
+        dict for {check pins} [electrical_misses $report_dir/${prefix}_before_${mode}_${corner}_electrical.rpt] {
             foreach name $pins {
                 set pin [get_pins -quiet $name]
                 if {[llength $pin] != 1} {
@@ -320,6 +343,53 @@ foreach mode {func shift} {
         }
     }
 }
+# An SRAM read pin near its capacitance limit is not safe either: in release run 1.1 the read nets
+# of u_fbuf/u_fbuf_b0 dout1[16] and dout1[18], at 27.9 and 26.2 fF before this stage, reached 33.4
+# and 30.2 fF against 27.56 fF after the rerouting around the stage's edits. Every read net over
+# $read_share of its pin's limit at any corner therefore gets the buffer at its pin as well.
+set read_share 0.8
+# a bus's max_capacitance in a Liberty file, in farads as the timer gives capacitance
+proc liberty_bus_limit {file bus} {
+    set text [exec cat $file]
+    if {![regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*"?([pPfF][fF])"?\s*\)} $text -> scale unit]} {
+        error "eco: no capacitive_load_unit found in $file"
+    }
+    set unit [expr {$scale * ([string tolower $unit] eq "pf" ? 1e-12 : 1e-15)}]
+    set start [string first "bus($bus)" $text]
+    set at [string first max_capacitance $text $start]
+    if {$start < 0 || $at < 0 || [string first "\}" $text $start] < $at ||
+            ![regexp -start $at {max_capacitance\s*:\s*([0-9.eE+-]+)} $text -> limit]} {
+        error "eco: no max_capacitance found for bus $bus in $file"
+    }
+    return [expr {$limit * $unit}]
+}
+set near_read 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin_name [[$iterm getMTerm] getName]
+        set bus [lindex [split $pin_name {[}] 0]
+        if {![info exists read_limit($bus)]} {
+            set read_limit($bus) [liberty_bus_limit $macro_lib $bus]
+        }
+        set net [get_nets -of_objects [get_pins [plain_name $inst]/$pin_name]]
+        set worst 0.0
+        foreach corner $analysis_corners {
+            set worst [expr {max($worst, [$net capacitance [sta::find_scene $corner] max])}]
+        }
+        if {$worst > $read_share * $read_limit($bus) && ![dict exists $miss_nets [get_full_name $net]]} {
+            dict set miss_nets [get_full_name $net] $net
+            incr near_read
+        }
+    }
+}
+puts "eco: $near_read SRAM read nets over $read_share of their limit added to the repair"
+
 # The resizer times the wires it plans by their length, so on its own it only resized the drivers of
 # routed nets that detour: in the channel between the frame-bank rows, nets of 150 to 450 um carried
 # 0.27 to 0.33 pF and reached 1.15 ns of slew. Each such net therefore gets a longest wire between
@@ -351,13 +421,75 @@ proc piece_length {net} {
     return [expr {max(40.0, 0.9 * $span / $pieces) * 1e-6}]
 }
 
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+source flow/rows.tcl
+row_geometry
+
+# The resizer lays its buffers on the straight path, which for a net from one side of a bank to the
+# other lies over the bank, and the router takes such a net round it: in release run 1.1, twelve
+# repeated nets between 440 and 570 um apart, each across a bank, had 835 to 1,471 um of routed wire
+# and made 40 of the 57 signal pins over the slew limit at ss_100C_1v60. A net whose driver lies on
+# one side of a bank and all its loads on the far side gets a buffer halfway round the bank, 20 um
+# from the edge on the side nearer its pins, and the resizer then sizes the two halves.
+proc detour_point {net} {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [net_driver $db_net]
+    if {$driver eq "NULL"} {
+        return ""
     }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y]
+        }
+    }
+    if {[llength $loads] == 0} {
+        return ""
+    }
+    set offset [ord::microns_to_dbu 20]
+    foreach macro $::macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        foreach axis {x y} {
+            # the coordinate along which the bank separates driver and loads, and the other one
+            if {$axis eq "x"} {
+                set d $driver_x; set e $driver_y; set low $x0; set high $x1; set side_low $y0; set side_high $y1
+            } else {
+                set d $driver_y; set e $driver_x; set low $y0; set high $y1; set side_low $x0; set side_high $x1
+            }
+            set across 1
+            set min_e $e
+            set max_e $e
+            set cost_low [expr {abs($e - $side_low)}]
+            set cost_high [expr {abs($e - $side_high)}]
+            foreach load $loads {
+                lassign $load x y
+                set l [expr {$axis eq "x" ? $x : $y}]
+                set f [expr {$axis eq "x" ? $y : $x}]
+                if {!(($d < $low && $l > $high) || ($d > $high && $l < $low))} {
+                    set across 0
+                    break
+                }
+                set min_e [expr {min($min_e, $f)}]
+                set max_e [expr {max($max_e, $f)}]
+                set cost_low [expr {$cost_low + abs($f - $side_low)}]
+                set cost_high [expr {$cost_high + abs($f - $side_high)}]
+            }
+            # the straight path must pass over the bank, not beside it
+            if {!$across || $max_e <= $side_low || $min_e >= $side_high} {
+                continue
+            }
+            set middle [expr {($low + $high) / 2}]
+            set edge [expr {$cost_low <= $cost_high ? $side_low - $offset : $side_high + $offset}]
+            if {$axis eq "x"} {
+                return [nearest_on_rows $middle $edge]
+            }
+            return [nearest_on_rows $edge $middle]
+        }
+    }
+    return ""
 }
+set detour_buffer sky130_fd_sc_hd__buf_8
 
 # The resizer cannot buffer a net that an SRAM read pin drives, so such a net gets a buffer at the
 # pin, which then carries the wire and the loads.
@@ -365,6 +497,7 @@ set read_buffer sky130_fd_sc_hd__buf_4
 set dbu [$block getDbUnitsPerMicron]
 set read_buffers 0
 set split_nets 0
+set detours 0
 dict for {name net} $miss_nets {
     set max_length [piece_length $net]
     if {$max_length > 0} {
@@ -381,11 +514,17 @@ dict for {name net} $miss_nets {
             -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]
         rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] $max_length $slew_margin $cap_margin
         incr read_buffers
+    } elseif {[set point [detour_point $net]] ne ""} {
+        set buffer [insert_buffer -net $net -buffer_cell $detour_buffer -buffer_name eco_detour \
+            -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]]
+        rsz::repair_net_cmd $net 0 $slew_margin $cap_margin
+        rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] 0 $slew_margin $cap_margin
+        incr detours
     } else {
         rsz::repair_net_cmd $net $max_length $slew_margin $cap_margin
     }
 }
-puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $split_nets with a longest wire"
+puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $detours round a bank, $split_nets with a longest wire"
 
 # hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -485,7 +624,7 @@ foreach name [dict keys $changed] {
     }
 }
 puts "eco: [dict size $changed] nets changed, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -resistance_aware
+global_route -end_incremental -congestion_report_file $report_dir/${prefix}_congestion.rpt -resistance_aware
 
 # Detailed routing, fill and the final views, in sessions of their own. A net whose pin has no
 # access point loses its wire as well, and the routing starts again.
@@ -493,7 +632,7 @@ set attempts 4
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
     file delete $eco_dir/no_access.txt $eco_dir/route.txt
     write_db $eco_dir/edited.odb
-    openroad_session $build_dir/logs/7_eco_route_$attempt.log ECO_ROUTE=1
+    openroad_session $build_dir/logs/7_${prefix}_route_$attempt.log ECO_ROUTE=1
     if {![file exists $eco_dir/no_access.txt]} {
         break
     }
@@ -520,13 +659,13 @@ puts $report "[exec cat $eco_dir/route.txt]\n"
 
 # timing after the edits, on the final database's own parasitics
 foreach corner $analysis_corners {
-    openroad_session $build_dir/logs/7_eco_final_extract_$corner.log ECO_CORNER=$corner ECO_INPUT=final
+    openroad_session $build_dir/logs/7_${prefix}_${eco_output}_extract_$corner.log ECO_CORNER=$corner ECO_INPUT=$eco_output
 }
-set input final
+set input $eco_output
 set after [concat [mode_rows func after] [mode_rows shift after]]
-puts $report "after, on final.odb\n[format_rows $after]"
+puts $report "after, on $eco_output.odb\n[format_rows $after]"
 close $report
-puts [exec cat $report_dir/eco.txt]
+puts [exec cat $report_dir/$prefix.txt]
 
 # Slack is judged by the sign-off command, which reads the final views. A miss left here is
 # written to the report and the log, and the stage still writes the views, so that the sign-off
@@ -540,11 +679,11 @@ foreach row $after {
         lappend unmet "hold [format %.3f [lindex $row 5]] ns in [lindex $row 0] mode at [lindex $row 1]"
     }
 }
-set report [open $report_dir/eco.txt a]
+set report [open $report_dir/$prefix.txt a]
 if {[llength $unmet] > 0} {
     puts $report "eco: slack NOT MET after the edits: [join $unmet {; }]"
     puts "eco: slack NOT MET after the edits: [join $unmet {; }]"
 } else {
-    puts $report "eco: setup and hold met at every corner in both modes on the final database"
+    puts $report "eco: setup and hold met at every corner in both modes on $eco_output.odb"
 }
 close $report

@@ -6,35 +6,7 @@
 # that is more than $window from the mean onto a buffer of its own, hung on the tap of the ungated
 # core_clk tree whose arrival, with the buffer's delay, comes closest to the mean. A dedicated port
 # buffer whose registers all miss is moved to a new tap instead. It needs flow/scan.tcl (clock_source,
-# net_driver, plain_name) and the functional constraints with the tree built.
-
-proc port_registers {corner} {
-    set insts {}
-    foreach port [get_ports -filter "direction == input" {hub_* scan_in*}] {
-        foreach end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1 -scenes $corner] {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $end endpoint]]]
-            if {[$inst findITerm CLK] ne "NULL"} {
-                lappend insts $inst
-            }
-        }
-    }
-    foreach port [get_ports -filter "direction == output" {hub_* dac_* scan_out*}] {
-        foreach end [find_timing_paths -to $port -path_delay max -group_path_count 100 -endpoint_path_count 100 \
-            -unique_paths_to_endpoint -scenes $corner] {
-            set pin [get_property $end startpoint]
-            if {[get_property $pin is_register_clock]} {
-                lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            }
-        }
-    }
-    set result {}
-    foreach inst [lsort -unique $insts] {
-        if {[clock_source [$inst findITerm CLK] 0] eq "core_clk"} {
-            lappend result $inst
-        }
-    }
-    return $result
-}
+# net_driver, plain_name), flow/clocks.tcl (port_registers) and the functional constraints with the tree built.
 
 proc clock_pin_arrival {iterm} {
     return [get_property [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]] arrival_max_rise]
@@ -123,7 +95,7 @@ proc retime_port_clocks {corner window buffer_master report} {
             lappend tap_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    set mean [mean_clock_arrival core_clk $corner]
+    set mean [derated_mean_arrival core_clk]
     set late {}
     set count 0
     foreach inst [port_registers $corner] {
