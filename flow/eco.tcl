@@ -429,7 +429,40 @@ row_geometry
 # repeated nets between 440 and 570 um apart, each across a bank, had 835 to 1,471 um of routed wire
 # and made 40 of the 57 signal pins over the slew limit at ss_100C_1v60. A net whose driver lies on
 # one side of a bank and all its loads on the far side gets a buffer halfway round the bank, 20 um
-# from the edge on the side nearer its pins, and the resizer then sizes the two halves.
+# from the edge on the side nearer its pins that is not a channel to another bank, and the resizer
+# then sizes the two halves.
+# whether the side of a bank that a detour would take faces another bank or the core's edge within
+# 100 um: in the first run with detours, buffers laid in the 65 um channel between the frame-bank
+# rows left their nets with 1.4 to 1.5 mm of routed wire for pins 250 to 300 um apart.
+proc narrow_side {macro axis side} {
+    lassign $macro x0 y0 x1 y1
+    set reach [ord::microns_to_dbu 100]
+    # the strip between a bank and the core's edge counts as a channel as well
+    set core [[ord::get_db_block] getCoreArea]
+    if {$axis eq "x" && (($side eq "low" && $y0 - [$core yMin] < $reach) || ($side eq "high" && [$core yMax] - $y1 < $reach))} {
+        return 1
+    }
+    if {$axis eq "y" && (($side eq "low" && $x0 - [$core xMin] < $reach) || ($side eq "high" && [$core xMax] - $x1 < $reach))} {
+        return 1
+    }
+    foreach other $::macro_boxes {
+        if {$other eq $macro} {
+            continue
+        }
+        lassign $other ox0 oy0 ox1 oy1
+        if {$axis eq "x"} {
+            # the detour runs below (low) or above (high) the bank
+            if {$ox0 < $x1 && $ox1 > $x0 && (($side eq "low" && $oy1 <= $y0 && $oy1 > $y0 - $reach) ||
+                    ($side eq "high" && $oy0 >= $y1 && $oy0 < $y1 + $reach))} {
+                return 1
+            }
+        } elseif {$oy0 < $y1 && $oy1 > $y0 && (($side eq "low" && $ox1 <= $x0 && $ox1 > $x0 - $reach) ||
+                ($side eq "high" && $ox0 >= $x1 && $ox0 < $x1 + $reach))} {
+            return 1
+        }
+    }
+    return 0
+}
 proc detour_point {net} {
     set db_net [sta::sta_to_db_net $net]
     set driver [net_driver $db_net]
@@ -480,11 +513,19 @@ proc detour_point {net} {
                 continue
             }
             set middle [expr {($low + $high) / 2}]
-            set edge [expr {$cost_low <= $cost_high ? $side_low - $offset : $side_high + $offset}]
-            if {$axis eq "x"} {
-                return [nearest_on_rows $middle $edge]
+            # the open sides, nearer first; a side that faces another bank within 100 um is a channel
+            set sides [expr {$cost_low <= $cost_high ? {low high} : {high low}}]
+            foreach side $sides {
+                set edge [expr {$side eq "low" ? $side_low - $offset : $side_high + $offset}]
+                if {[narrow_side $macro $axis $side]} {
+                    continue
+                }
+                if {$axis eq "x"} {
+                    return [nearest_on_rows $middle $edge]
+                }
+                return [nearest_on_rows $edge $middle]
             }
-            return [nearest_on_rows $edge $middle]
+            return ""
         }
     }
     return ""
