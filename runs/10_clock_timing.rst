@@ -66,3 +66,96 @@ The stage log of commit fc05c0a:
    cts: 0 clock nets given 0 repeaters for slew, 0 that feed bank or port buffers left
 
 The same stage at 4 and at 8 threads gave the same log lines and the same reports (cts_timing.txt, bank_clocks.txt, cts_skew.rpt); the two databases differ by checksum.
+
+The two-round ECO stage on release run 1.1's filled database
+------------------------------------------------------------
+
+A trial of the two-round ECO stage on a copy of release run 1.1's ``6_fill.odb`` (6 threads, so its figures are not those of a pinned run). The stage was that of commit fc05c0a less the timer's refresh after the port-clock step, which came later. Its first routing session routed clean and then could not write its database (``Error: eco.tcl, 105 filesystem error: status: File name too long``): the path was built from the variable ``output``, which the route session also uses for the router's captured log. The round's name is now ``eco_output``. The rerun's first round (``eco1.txt``):
+
+.. code-block:: text
+
+   eco: 98 port registers given a new clock tap
+   eco: 10 SRAM read nets over 0.8 of their limit added to the repair
+   eco: 94 signal nets with electrical misses repaired, 15 at SRAM read pins, 47 round a bank, 21 with a longest wire
+
+   before, on 6_fill.odb, 6 threads
+   mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+   func   ss_100C_1v60       0.372     0.000      0     0.226     0.000      0    339      5      0
+   func   tt_025C_1v80       2.927     0.000      0     0.017     0.000      0     82      5      0
+   func   ff_n40C_1v95       3.808     0.000      0    -0.025    -0.041      3     15      5      0
+
+   after, on eco1.odb
+   func   ss_100C_1v60       0.261     0.000      0     0.295     0.000      0     74      0      0
+   func   tt_025C_1v80       3.152     0.000      0     0.083     0.000      0     26      0      0
+   func   ff_n40C_1v95       3.986     0.000      0     0.021     0.000      0      0      0      0
+
+The capacitance misses went to none. At ``tt_025C_1v80``, slew misses rose to 26, mostly two nets of eleven antenna diodes each and the inputs of two detour buffers. Those buffers lay at (834, 554) and (828, 538) um, in the 65 um channel between the frame-bank rows, and their input nets had 1,483 and 1,449 um of routed wire for pins 250 x 131 and 263 x 198 um apart (a probe of ``eco1.odb``). Commit 19fb997 therefore lays no detour buffer on a side of a bank that faces another bank or the core's edge within 100 um. On release run 1.1's nets, that moved the frame-bank detours to the open side above ``u_fbuf/u_fbuf_a0`` or below ``u_fbuf/u_fbuf_b0``, and left the queue-bank nets, whose sides are all channels, to the resizer. The trial was stopped in its second round, to free the cores for run G.
+
+Run F: commit fc05c0a from the tree stage
+-----------------------------------------
+
+Release run 1.1's build folder up to placement (the same inputs by content), then ``make eco`` at fc05c0a. The tree stage is as in the table above. Global route: -0.441 ns setup before its repair and -0.047 ns after, hold +0.012 ns at ff, 17 gcells over capacity after the main iterations and 0 at the end (release run 1.1: -0.055 ns, -0.006 ns, 37 and 0). Detailed route: 0 router and 0 antenna violations. ECO stage (func mode; the shift rows differ only in setup):
+
+.. code-block:: text
+
+   before, on 6_fill.odb, 8 threads
+   mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+   func   ss_100C_1v60       0.569     0.000      0     0.164     0.000      0    294      5      1
+   func   tt_025C_1v80       3.194     0.000      0     0.026     0.000      0     54      5      1
+   func   ff_n40C_1v95       4.032     0.000      0    -0.003    -0.003      1      5      5      1
+
+   eco: 19 port registers given a new clock tap
+   eco: 95 signal nets with electrical misses repaired, 15 at SRAM read pins, 50 round a bank, 20 with a longest wire
+
+   after, on eco1.odb
+   func   ss_100C_1v60       0.089     0.000      0     0.421     0.000      0     53      0      0
+   func   tt_025C_1v80       3.192     0.000      0     0.175     0.000      0      4      0      0
+   func   ff_n40C_1v95       4.030     0.000      0     0.069     0.000      0      0      0      0
+
+   eco: 5 port registers given a new clock tap
+   eco: 15 signal nets with electrical misses repaired, 0 at SRAM read pins, 2 round a bank, 0 with a longest wire
+
+   after, on final.odb
+   func   ss_100C_1v60       0.091     0.000      0     0.421     0.000      0     48      0      0
+   func   tt_025C_1v80       3.193     0.000      0     0.188     0.000      0      3      0      0
+   func   ff_n40C_1v95       4.031     0.000      0     0.100     0.000      0      0      0      0
+
+Before the ECO stage the port registers were already within 0.45 ns of the flow's derated mean (``eco1_port_clocks.txt``: four clock nets with registers over 0.3 ns, at most 5.446 ns against 4.995 ns). The first round cost 0.48 ns of setup slack, on the recovery path from ``u_core_reset/stage2_reg`` through the repaired reset nets. A whole sign-off run (``make signoff`` in the same folder) passed 28 checks, with DRC and LVS clean, setup and hold met and port skew met. It failed slew (48 pins at ss, 3 at tt), the record against release 1.1's figures, and the capacitance and port-skew rows of signoff/pending, under which nothing failed any more.
+
+Release run 1.2
+---------------
+
+Run G: run F's build folder up to the filled database (the same inputs by content at 19fb997), then ``make signoff`` at commit 19fb997, whose ECO stage keeps detour buffers out of the channels. ECO stage:
+
+.. code-block:: text
+
+   eco: 19 port registers given a new clock tap
+   eco: 10 SRAM read nets over 0.8 of their limit added to the repair
+   eco: 95 signal nets with electrical misses repaired, 15 at SRAM read pins, 20 round a bank, 20 with a longest wire
+
+   after, on eco1.odb
+   mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+   func   ss_100C_1v60       0.010     0.000      0     0.444     0.000      0     28      0      0
+   func   tt_025C_1v80       3.201     0.000      0     0.169     0.000      0      2      0      0
+   func   ff_n40C_1v95       4.037     0.000      0     0.068     0.000      0      0      0      0
+
+   eco: 0 port registers given a new clock tap
+   eco: 1 SRAM read nets over 0.8 of their limit added to the repair
+   eco: 13 signal nets with electrical misses repaired, 1 at SRAM read pins, 0 round a bank, 0 with a longest wire
+
+   after, on final.odb
+   func   ss_100C_1v60       0.116     0.000      0     0.444     0.000      0     20      0      0
+   func   tt_025C_1v80       3.203     0.000      0     0.186     0.000      0      2      0      0
+   func   ff_n40C_1v95       4.038     0.000      0     0.100     0.000      0      0      0      0
+
+   eco: setup and hold met at every corner in both modes on final.odb
+
+The stage took 1,935 s for both rounds. The hand-off check passed (runs/10_handoff_check.txt). The whole sign-off (runs/10_release_signoff_excerpt.txt) passed 28 checks, among them DRC, LVS, routing, antenna, IR drop (0.055%), power (135.4 mW), rtl, equiv, gatesim, mutants and the slack check (setup +0.113 ns at ``ss_100C_1v60``, hold +0.100 ns at ``ff_n40C_1v95``). In the clocks check, port skew was met at every corner (``core_clk`` 0.282 ns at ss, 0.173 ns at tt, 0.110 ns at ff, worst ``u_sequencer/cmd_modcod_in[3]_reg``), as was clock-pin slew at tt (115.1 ps). The run ended in SIGNOFF FAIL on three checks. Electrical failed on slew: 20 pins at ss and 2 at tt, none at ff, no clock pin; capacitance was met at every corner (worst 21.9 fF). Clocks and electrical also failed on the port-skew and capacitance rows of signoff/pending, under which nothing failed, and record failed on release 1.1's figures (excepted endpoints 6,204 against 6,202). The pending rows were then rewritten from this run at commit 2b7a6ce, and runs/signoff.csv was recorded by ``signoff run --record`` on the same database at that commit: that whole run ended in SIGNOFF OPEN, with 29 checks passed and electrical open under the slew row. ``make -k checks check-faults`` then ran on the same database: the floorplan, scan shift, four-state and clock checks passed, and each failed on its planted fault. The measured results (runs/measured_results.rst) were taken again on the RTL of 19fb997 and on this run's netlist: 12 cycles and an offset of 3 cycles at worst, as before.
+
+The 20 slew pins are on signal nets routed through the 60 to 65 um channels, where the ECO stage finds no open side for a detour:
+
+- two reset nets of ``u_fbuf`` in the channel between the frame-bank rows: ``net12069`` to ``port0_position_e0[2..3]_reg/RESET_B``, up to 0.817 ns (0.562 ns at tt), and ``net12075`` to ``port0_couple[0]_reg/RESET_B``, 0.709 ns, with 1,637 and 1,633 um of routed wire for pins about 430 x 70 um apart;
+- two write-data nets of queue bank 0 that cross ``u_queue/u_queue2`` at x 282 and 292 um (``write_buffer_q0_152`` with 11 antenna diodes, and ``write_buffer_q0_146`` with one; 14 pins, up to 0.558 ns);
+- three repeaters in the frame-bank channel (``wire16462``, ``wire16435``, ``wire16424``, up to 0.551 ns).
+
+The ECO stage's second round repaired these nets and left them as they were: with no detour and no longest wire for a net across a bank, the resizer only resizes their drivers.

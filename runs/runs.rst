@@ -177,3 +177,30 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC and LVS clean in sign-off
      - 450,080
      - 09_word_strips.rst, 09_release_signoff_excerpt.txt
+   * - ECO stage of ``fc05c0a`` less one line, on release run 1.1's filled database (6 threads)
+     - ECO stage, first round; second round stopped
+     - +0.372 (extracted, before ECO), +0.261 (after the first round)
+     - 0
+     - -0.025 ff before, +0.021 ff after the first round
+     - not read
+     - 0 router, 0 antenna
+     - not read
+     - 10_clock_timing.rst
+   * - ``fc05c0a``, run F (release run 1.1's placement; tree stage on fresh figures, two-round ECO stage)
+     - ``make signoff`` in the same folder: ECO stage, hand-off, sign-off
+     - -0.075 (tree), -0.047 (global route), +0.569 (extracted, before ECO), +0.091 (final database), +0.089 (sign-off)
+     - 0 (sign-off)
+     - +0.012 ff (global route), +0.100 ff (sign-off); port skew met in sign-off
+     - 0 (17)
+     - 0 router, 0 antenna; DRC and LVS clean in sign-off
+     - 449,821
+     - 10_clock_timing.rst
+   * - ``19fb997``, release run 1.2 (run G: run F's filled database, ECO stage without detours in the channels)
+     - ``make signoff``: ECO stage, hand-off, sign-off; then the own checks
+     - +0.569 (extracted, before ECO), +0.116 (ECO stage, final database), +0.113 (sign-off)
+     - 0 (sign-off)
+     - +0.100 ff (sign-off); met at every corner
+     - 0 (17, in run F)
+     - 0 router, 0 antenna; DRC and LVS clean in sign-off
+     - 449,571
+     - 10_clock_timing.rst, 10_release_signoff_excerpt.txt
