@@ -92,7 +92,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state and clock checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit d905921 with an empty HOME and an empty build folder in 728 s (5 passed, 0 failed); the commits after it change only the records, the documents and signoff/pending.
+`make ci` (through `.ci/run`) passed in a clean clone of commit 42bc806 with an empty HOME and an empty build folder in 1,069 s (5 passed, 0 failed), while a flow run shared the machine; the commit after it changes only this line.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
