@@ -47,11 +47,6 @@ set site unithd
 set row_height 2.72
 set site_width 0.46
 set macro_channel 60.0
-# The channel between the two rows of frame-buffer banks holds both rows' couple-select strips at the
-# read pins and the write-data buffers. At 60 um its through nets detoured to three or four times
-# their length (the reset nets of u_fbuf: 1,637 um routed for pins about 430 x 70 um apart in release
-# run 1.2) and carried its last slew misses.
-set buffer_row_channel 130.0
 set macro_halo 5.0
 # SRAM top edges 0.8 um above a multiple of 6.9 um, the offset that routed cleanly around these macros
 set macro_grid 6.9

@@ -159,3 +159,32 @@ The 20 slew pins are on signal nets routed through the 60 to 65 um channels, whe
 - three repeaters in the frame-bank channel (``wire16462``, ``wire16435``, ``wire16424``, up to 0.551 ns).
 
 The ECO stage's second round repaired these nets and left them as they were: with no detour and no longest wire for a net across a bank, the resizer only resizes their drivers.
+
+After the release: run H, frame-bank rows 130 um apart
+------------------------------------------------------
+
+Commit 8f6495f moved the two rows of frame-buffer banks 130 um apart (60 um before), for the channel that carries release run 1.2's last slew misses; the rest of the floorplan and the die stayed as they were (``u_fbuf/u_fbuf_b0`` from y 86.3 um, ``u_fbuf/u_fbuf_a0`` from y 617.6 um, a channel of 133.8 um between them). Run H was ``make signoff`` at that commit in an empty build folder, 8 threads. Flow reports (func mode; setup at ``ss_100C_1v60``, hold at ``ff_n40C_1v95``, ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release run 1.2 (runs F and G)
+     - Run H
+   * - placement: setup WNS, hold WNS
+     - -0.252, +0.024
+     - -0.171, +0.025
+   * - clock tree: setup WNS / TNS, hold WNS
+     - -0.075 / -0.149, +0.077
+     - -0.172 / -0.364, +0.099
+   * - global route before its repair: setup WNS / TNS, hold WNS
+     - -0.441 / -4.97, +0.014
+     - -4.765 / -70.2, -0.043
+   * - global route after its repair
+     - -0.047 / -0.187, +0.012
+     - -1.715 / -27.4, -0.043
+   * - gcells over capacity after the main iterations, and at the end
+     - 17, 0
+     - 8, 0
+
+Global placement put the encoder elsewhere: ``u_encoder`` spread over x 399 to 1810 um and y 622 to 1332 um, above the frame-bank group, where in release run 1.1's placement it lay over x 1004 to 2030 um and y 29 to 561 um in the south-east (``3_gpl.log``, "after global placement"). The worst global-route paths ran from the interpolator's output sums to ``u_output/sample_i[*]_reg``. Before the repair ``place12653`` (``buf_2``) drove 0.56 pF at 4.23 ns of slew on the worst of them (``u_interpolator/sum_i[10]_reg`` to ``u_output/sample_i[10]_reg``, -4.765 ns), and after the repair a ``nand2_1`` drove 0.09 pF at 1.38 ns of slew (``u_interpolator/sum_ramp[0]_reg`` to the same register, -1.715 ns). The run was stopped in its global route stage, before detailed routing, since its setup was far from met. The change was reverted; why the wider channel moved the encoder and lengthened the output stage's nets has not been found.

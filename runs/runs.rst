@@ -204,3 +204,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC and LVS clean in sign-off
      - 449,571
      - 10_clock_timing.rst, 10_release_signoff_excerpt.txt
+   * - ``8f6495f``, run H (frame-bank rows 130 um apart; empty build folder), reverted
+     - global route; stopped before detailed routing
+     - -0.171 (place), -0.172 (tree), -4.765 (global route, before repair), -1.715 (after repair)
+     - -27.4 (global route, after repair)
+     - -0.043 ff (global route)
+     - 0 (8)
+     - not run
+     - not read
+     - 10_clock_timing.rst

@@ -12,7 +12,7 @@ Release 1.2 is tagged `v1.2`; the flow of its run is commit 19fb997, and the lat
 
 Release run 1.2 is run G of runs/10_clock_timing.rst. Its build folder held, up to the filled database, the outputs of run F, and those up to placement were release run 1.1's; each of those stages' inputs is the same by content at commit 19fb997, so `make signoff` in the checkout of 19fb997 kept them and ran the ECO stage, the hand-off and the sign-off. Run F had run the clock tree stage and everything after it at commit fc05c0a, whose flow up to the filled database is that of 19fb997. Release run 1.1 had built synthesis to placement from an empty build folder in a clean checkout of 79eb27e (runs/09_word_strips.rst). No run of this release started from an empty folder. The figures below are release run 1.2's, recorded in runs/signoff.csv by `signoff run --record` on the same database at commit 2b7a6ce, whose pending rows were written from the run; that whole run ended in SIGNOFF OPEN (29 passed; open: electrical; runs/10_release_signoff_excerpt.txt), which does not sign the block off.
 
-After the tag, commit 8f6495f moves the two rows of frame-buffer banks 130 um apart (60 um before), for the channel that carries the last slew misses. Its only run so far is run H of runs/10_clock_timing.rst, from an empty build folder; no figure in this README comes from it.
+After the tag, commit 8f6495f moved the two rows of frame-buffer banks 130 um apart (60 um before), for the channel that carries the last slew misses. Its run, run H of runs/10_clock_timing.rst, from an empty build folder, reached -1.715 ns of setup slack after the global route stage's repair (release run 1.2: -0.047 ns) and was stopped before detailed routing; the change was then reverted, so the flow on main is again that of release run 1.2. No figure in this README comes from run H.
 
 Release 1.1 (commit 3ed68d7, tag `v1.1`) is described in runs/09_word_strips.rst, and release 1.0 (tag `v1.0`) in runs/08_east_arm.rst.
 
