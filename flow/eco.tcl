@@ -409,12 +409,28 @@ proc piece_length {net} {
     # The resizer lays its buffers on the straight path, so a net whose pins lie on both sides of a
     # bank got buffers on either edge of it, with weak drivers for the wire around it: in the first
     # run with this step, slew misses at tt_025C_1v80 rose from 27 to 112. Such nets keep the
-    # resizer's own repair.
-    set margin [ord::microns_to_dbu 10]
-    foreach macro $::macro_boxes {
-        lassign $macro x0 y0 x1 y1
-        if {[$box xMin] < $x1 - $margin && [$box xMax] > $x0 + $margin && [$box yMin] < $y1 - $margin && [$box yMax] > $y0 + $margin} {
-            return 0
+    # resizer's own repair. The test was first whether the pins' box overlapped a bank, which also
+    # kept out nets that run along a channel beside a bank: in release run 1.2 the reset nets of
+    # u_fbuf in the channel between the frame-bank rows (pins about 430 x 70 um apart, 19 um into
+    # the box of u_fbuf/u_fbuf_b0) kept 0.82 ns of slew through both rounds. Now only a net with a
+    # driver and a load on opposite sides of a bank, across its width or its height, is kept out.
+    set db_net [sta::sta_to_db_net $net]
+    set driver [net_driver $db_net]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found dx dy
+        foreach iterm [$db_net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found lx ly
+            foreach macro $::macro_boxes {
+                lassign $macro x0 y0 x1 y1
+                set across_x [expr {(($dx < $x0 && $lx > $x1) || ($dx > $x1 && $lx < $x0)) && min($dy, $ly) < $y1 && max($dy, $ly) > $y0}]
+                set across_y [expr {(($dy < $y0 && $ly > $y1) || ($dy > $y1 && $ly < $y0)) && min($dx, $lx) < $x1 && max($dx, $lx) > $x0}]
+                if {$across_x || $across_y} {
+                    return 0
+                }
+            }
         }
     }
     # the resizer takes the length in metres
