@@ -189,8 +189,8 @@ Commit 8f6495f moved the two rows of frame-buffer banks 130 um apart (60 um befo
 
 Global placement put the encoder elsewhere: ``u_encoder`` spread over x 399 to 1810 um and y 622 to 1332 um, above the frame-bank group, where in release run 1.1's placement it lay over x 1004 to 2030 um and y 29 to 561 um in the south-east (``3_gpl.log``, "after global placement"). The worst global-route paths ran from the interpolator's output sums to ``u_output/sample_i[*]_reg``. Before the repair ``place12653`` (``buf_2``) drove 0.56 pF at 4.23 ns of slew on the worst of them (``u_interpolator/sum_i[10]_reg`` to ``u_output/sample_i[10]_reg``, -4.765 ns), and after the repair a ``nand2_1`` drove 0.09 pF at 1.38 ns of slew (``u_interpolator/sum_ramp[0]_reg`` to the same register, -1.715 ns). The run was stopped in its global route stage, before detailed routing, since its setup was far from met. The change was reverted; why the wider channel moved the encoder and lengthened the output stage's nets has not been found.
 
-Release run 1.3: run I, a longest wire along the channels
----------------------------------------------------------
+Release run 1.3
+---------------
 
 Release run 1.2's remaining misses lay on nets that the ECO stage kept from a longest wire because their pins' box overlapped a bank's by more than 10 um, although their pins did not lie on opposite sides of it: the reset nets ``net12069`` and ``net12075`` of ``u_fbuf`` run along the channel between the frame-bank rows and reach 19 um into the box of ``u_fbuf/u_fbuf_b0``. Commit 5e63c4d keeps from a longest wire only a net with a driver and a load on opposite sides of a bank, across its width or its height. A probe of release run 1.2's final database with the new test: the two reset nets and the three repeaters' nets in the frame-bank channel are no longer kept out; the two write-data nets of queue bank 0 still are.
 
@@ -224,4 +224,4 @@ The stage took 1,778 s. The three pins left are on two nets:
 - ``net13853`` (``place13852/A`` and ``ANTENNA_1241/DIODE``, 0.738 ns): 753 x 30 um between its pins along the frame-bank channel, 1,789 um routed. Its pins' span reaches 3 um into the height of ``u_fbuf/u_fbuf_a0``, so the new test still finds a driver and a load on opposite sides of that bank.
 - ``net15341`` (``wire15350/A``, 0.54 ns): from below to above ``u_queue/u_queue0`` at x 365 to 387 um, 794 um routed for 438 um. Both sides of that bank are 60 um strips, to the core's edge and to ``u_queue/u_queue1``, so it gets no detour either.
 
-The hand-off check passed (runs/10_handoff_check.txt, rewritten from this run). The whole sign-off (runs/10_release_signoff_excerpt.txt, rewritten from this run) passed 29 checks, clocks among them. Setup was +0.069 ns at ``ss_100C_1v60`` and hold +0.100 ns at ``ff_n40C_1v95``. ``core_clk`` port skew was 0.287 ns at ss, 0.174 ns at tt and 0.111 ns at ff, and clock-pin slew 115.1 ps at tt. IR drop was 0.055% and power 135.4 mW, with DRC and LVS clean. Electrical was open under the slew row, with 3 pins at ss and none at tt or ff, and record failed on release 1.2's figures (excepted endpoints 6,208 against 6,204). Mutants passed with 29 of 30 caught. The survivor, 19 (``u_encoder.late_parity`` never reset), had been proved equivalent by the same check in release run 1.2's sign-off, on the same RTL (``mutants/proofs/spread19.log``: "Property proved", 9.03 s). Here the check's own proof ended undecided after 12 s, and the mutant counts as survived; no test of the project's was added for it.
+The hand-off check passed (runs/10_handoff_check.txt, rewritten from this run). The whole sign-off (runs/10_release_signoff_excerpt.txt, rewritten from this run) passed 29 checks, clocks among them. Setup was +0.069 ns at ``ss_100C_1v60`` and hold +0.100 ns at ``ff_n40C_1v95``. ``core_clk`` port skew was 0.287 ns at ss, 0.174 ns at tt and 0.111 ns at ff, and clock-pin slew 115.1 ps at tt. IR drop was 0.055% and power 135.4 mW, with DRC and LVS clean. Electrical was open under the slew row, with 3 pins at ss and none at tt or ff, and record failed on release 1.2's figures (excepted endpoints 6,208 against 6,204). Mutants passed with 29 of 30 caught. The survivor, 19 (``u_encoder.late_parity`` never reset), had been proved equivalent by the same check in release run 1.2's sign-off, on the same RTL (``mutants/proofs/spread19.log``: "Property proved", 9.03 s). Here the check's own proof ended undecided after 12 s, and the mutant counts as survived; no test of the project's was added for it. The pending row was then rewritten from this run at commit 9b55fe4, and runs/signoff.csv was recorded by ``signoff run --record`` on the same database at that commit: that whole run ended in SIGNOFF OPEN, with 29 checks passed and electrical open under the slew row, and its mutants check proved mutant 19 equivalent again (30 of 30 caught). ``make -k checks check-faults`` then ran on the same database: the four checks passed, and each failed on its planted fault. The measured results were taken again on the RTL of 5e63c4d and on this run's netlist: 12 cycles and an offset of 3 cycles at worst. CI (``.ci/run`` in a clean clone of 9b55fe4 with an empty HOME) passed, 5 of 5, in 875 s.

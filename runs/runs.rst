@@ -213,3 +213,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - not read
      - 10_clock_timing.rst
+   * - ``5e63c4d``, release run 1.3 (run I: run F's filled database, a longest wire for every net not across a bank)
+     - ``make eco`` and ``make signoff``: ECO stage, hand-off, sign-off; then the own checks
+     - +0.569 (extracted, before ECO), +0.072 (ECO stage, final database), +0.069 (sign-off)
+     - 0 (sign-off)
+     - +0.100 ff (sign-off); met at every corner
+     - 0 (17, in run F)
+     - 0 router, 0 antenna; DRC and LVS clean in sign-off
+     - 449,754
+     - 10_clock_timing.rst, 10_release_signoff_excerpt.txt
