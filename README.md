@@ -10,7 +10,7 @@ The picture is the final database of release run 1.3 (below); the congestion map
 
 Release 1.3 is tagged `v1.3`; the flow of its run is commit 5e63c4d, and the later commits up to the tag change only signoff/pending, the records, the documents, the generated tables, the pictures and this README. It is not signed off: the whole sign-off of its run ends in SIGNOFF FAIL, only on the record of release 1.2's figures, with the one miss of the block, slew, open under its row in signoff/pending. Against release 1.2 it cuts the slew misses from 20 to 3 at ss_100C_1v60 and from 2 to none at tt_025C_1v80, and keeps port skew (0.287 ns), capacitance, setup (+0.069 ns), hold (+0.100 ns), DRC, LVS, clock-pin slew and IR drop met. Against release 1.1 it also meets port skew (1.04 ns in 1.1) and the capacitance limit (two read pins over in 1.1). Its one change to the flow of release 1.2 is in the ECO stage: a net is kept from a longest wire only if a driver and a load lie on opposite sides of a bank, where before any net whose pins' box overlapped a bank was.
 
-Release run 1.3 is run I of runs/10_clock_timing.rst. Its build folder held, up to the filled database, the outputs of run F, and those up to placement were release run 1.1's. Each of those stages' inputs is the same by content at commit 5e63c4d, so `make eco` and `make signoff` in the checkout of 5e63c4d kept them and ran the ECO stage, the hand-off and the sign-off. Run F had run the clock tree stage and everything after it up to the filled database at commit fc05c0a, whose flow up to there is that of 5e63c4d. Release run 1.1 had built synthesis to placement from an empty build folder in a clean checkout of 79eb27e (runs/09_word_strips.rst). No run of this release started from an empty folder. The figures below are release run 1.3's, recorded in runs/signoff.csv by `signoff run --record` on the same database at commit 9b55fe4, whose pending row was written from the run (runs/10_release_signoff_excerpt.txt); that does not sign the block off.
+Release run 1.3 is run I of runs/10_clock_timing.rst. Its build folder held, up to the filled database, the outputs of run F, and those up to placement were release run 1.1's. Each of those stages' inputs is the same by content at commit 5e63c4d, so `make eco` and `make signoff` in the checkout of 5e63c4d kept them and ran the ECO stage, the hand-off and the sign-off. Run F had run the clock tree stage and everything after it up to the filled database at commit fc05c0a, whose flow up to there is that of 5e63c4d. Release run 1.1 had built synthesis to placement from an empty build folder in a clean checkout of 79eb27e (runs/09_word_strips.rst). No run of this release started from an empty folder. The figures below are release run 1.3's, recorded in runs/signoff.csv by `signoff run --record` on the same database at commit 9b55fe4, whose pending row was written from the run; that whole run ended in SIGNOFF OPEN (29 passed; open: electrical; runs/10_release_signoff_excerpt.txt), which does not sign the block off.
 
 Release 1.2 (tag `v1.2`, flow of commit 19fb997) is release run 1.2 of runs/10_clock_timing.rst: 20 slew misses at ss_100C_1v60 and 2 at tt_025C_1v80, setup +0.113 ns, and the rest met as here. Release 1.1 (tag `v1.1`) is described in runs/09_word_strips.rst, and release 1.0 (tag `v1.0`) in runs/08_east_arm.rst. Between releases 1.2 and 1.3, commit 8f6495f moved the two rows of frame-buffer banks 130 um apart; its run, run H, from an empty build folder, reached -1.715 ns of setup slack after the global route stage's repair (release run 1.2: -0.047 ns) and was stopped before detailed routing, and the change was reverted.
 
