@@ -390,6 +390,42 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $near_read SRAM read nets over $read_share of their limit added to the repair"
 
+# Whether a net has a driver and a load on opposite sides of a bank, across its width or its height.
+# The test was first whether the pins' box overlapped a bank, which also kept out nets that run along
+# a channel beside a bank: in release run 1.2 the reset nets of u_fbuf in the channel between the
+# frame-bank rows (pins about 430 x 70 um apart, 19 um into the box of u_fbuf/u_fbuf_b0) kept 0.82 ns
+# of slew through both rounds. A span that reaches less than $bank_overlap into a bank's side does
+# not count either: in release run 1.3, net13853 (the write data of u_fbuf/u_fbuf_a0, 753 x 30 um
+# along that channel, its pins' span 3 um into the height of u_fbuf/u_fbuf_a0) was kept out by that
+# overlap alone and left 0.738 ns of slew at ss_100C_1v60.
+set bank_overlap 10.0
+proc across_bank {net} {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [net_driver $db_net]
+    if {$driver eq "NULL"} {
+        return 0
+    }
+    set margin [ord::microns_to_dbu $::bank_overlap]
+    lassign [$driver getAvgXY] found dx dy
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found lx ly
+        foreach macro $::macro_boxes {
+            lassign $macro x0 y0 x1 y1
+            set across_x [expr {(($dx < $x0 && $lx > $x1) || ($dx > $x1 && $lx < $x0)) &&
+                min($dy, $ly) < $y1 - $margin && max($dy, $ly) > $y0 + $margin}]
+            set across_y [expr {(($dy < $y0 && $ly > $y1) || ($dy > $y1 && $ly < $y0)) &&
+                min($dx, $lx) < $x1 - $margin && max($dx, $lx) > $x0 + $margin}]
+            if {$across_x || $across_y} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # The resizer times the wires it plans by their length, so on its own it only resized the drivers of
 # routed nets that detour: in the channel between the frame-bank rows, nets of 150 to 450 um carried
 # 0.27 to 0.33 pF and reached 1.15 ns of slew. Each such net therefore gets a longest wire between
@@ -409,29 +445,9 @@ proc piece_length {net} {
     # The resizer lays its buffers on the straight path, so a net whose pins lie on both sides of a
     # bank got buffers on either edge of it, with weak drivers for the wire around it: in the first
     # run with this step, slew misses at tt_025C_1v80 rose from 27 to 112. Such nets keep the
-    # resizer's own repair. The test was first whether the pins' box overlapped a bank, which also
-    # kept out nets that run along a channel beside a bank: in release run 1.2 the reset nets of
-    # u_fbuf in the channel between the frame-bank rows (pins about 430 x 70 um apart, 19 um into
-    # the box of u_fbuf/u_fbuf_b0) kept 0.82 ns of slew through both rounds. Now only a net with a
-    # driver and a load on opposite sides of a bank, across its width or its height, is kept out.
-    set db_net [sta::sta_to_db_net $net]
-    set driver [net_driver $db_net]
-    if {$driver ne "NULL"} {
-        lassign [$driver getAvgXY] found dx dy
-        foreach iterm [$db_net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] found lx ly
-            foreach macro $::macro_boxes {
-                lassign $macro x0 y0 x1 y1
-                set across_x [expr {(($dx < $x0 && $lx > $x1) || ($dx > $x1 && $lx < $x0)) && min($dy, $ly) < $y1 && max($dy, $ly) > $y0}]
-                set across_y [expr {(($dy < $y0 && $ly > $y1) || ($dy > $y1 && $ly < $y0)) && min($dx, $lx) < $x1 && max($dx, $lx) > $x0}]
-                if {$across_x || $across_y} {
-                    return 0
-                }
-            }
-        }
+    # resizer's own repair (across_bank).
+    if {[across_bank $net]} {
+        return 0
     }
     # the resizer takes the length in metres
     return [expr {max(40.0, 0.9 * $span / $pieces) * 1e-6}]
@@ -525,7 +541,8 @@ proc detour_point {net} {
                 set cost_high [expr {$cost_high + abs($f - $side_high)}]
             }
             # the straight path must pass over the bank, not beside it
-            if {!$across || $max_e <= $side_low || $min_e >= $side_high} {
+            set margin [ord::microns_to_dbu $::bank_overlap]
+            if {!$across || $max_e <= $side_low + $margin || $min_e >= $side_high - $margin} {
                 continue
             }
             set middle [expr {($low + $high) / 2}]
@@ -547,6 +564,37 @@ proc detour_point {net} {
     return ""
 }
 set detour_buffer sky130_fd_sc_hd__buf_8
+
+# A net across a bank with no open side for a detour is left to the resizer, which sizes its driver
+# for the straight path and not for the routed wire round the bank: in release run 1.3, net15341
+# (from u_queue/bank_word[0][26]_reg above u_queue/u_queue0 to the read multiplexer below it, between
+# the 60 um strips to the core's edge and to u_queue/u_queue1) kept a buf_6 driver for 153 fF and
+# 794 um routed, and 0.535 ns of slew at ss_100C_1v60. Such a net gets the strongest driver of its
+# kind: a buffer or an inverter is swapped for its size 16, and any other driver gets a size-16
+# buffer beside it. The proc returns the net that then carries the wire.
+set strong_buffer sky130_fd_sc_hd__buf_16
+set strong_drivers 0
+proc strengthen_driver {net} {
+    set driver [net_driver [sta::sta_to_db_net $net]]
+    if {$driver eq "NULL"} {
+        return $net
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(sky130_fd_sc_hd__(?:buf|clkbuf|inv|clkinv))_[0-9]+$} $master -> kind]} {
+        if {$master ne "${kind}_16"} {
+            replace_cell [get_cells [plain_name $inst]] ${kind}_16
+            incr ::strong_drivers
+        }
+        return $net
+    }
+    lassign [$driver getAvgXY] found x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffer [insert_buffer -net $net -buffer_cell $::strong_buffer -buffer_name eco_strong \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+    incr ::strong_drivers
+    return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
 
 # The resizer cannot buffer a net that an SRAM read pin drives, so such a net gets a buffer at the
 # pin, which then carries the wire and the loads.
@@ -578,10 +626,13 @@ dict for {name net} $miss_nets {
         rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] 0 $slew_margin $cap_margin
         incr detours
     } else {
+        if {[across_bank $net]} {
+            set net [strengthen_driver $net]
+        }
         rsz::repair_net_cmd $net $max_length $slew_margin $cap_margin
     }
 }
-puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $detours round a bank, $split_nets with a longest wire"
+puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $detours round a bank, $split_nets with a longest wire, $strong_drivers given the strongest driver"
 
 # hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
