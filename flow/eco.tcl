@@ -645,7 +645,12 @@ unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Buffer removal is left out: on the L database the incremental router then stopped with GRT-0703
 # (no segment at the pin position of a removed buffer's net).
-repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
+# Setup is repaired to a wider margin than the flow's: in release run 1.3 the first round's repairs of
+# the reset nets took the recovery path from u_core_reset/stage2_reg from +0.569 to +0.066 ns at
+# ss_100C_1v60, above the flow's 0.05 ns, so no setup repair ran, and the block was signed off at
+# +0.069 ns.
+set eco_setup_margin 0.3
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -verbose
 
 # Only new and resized cells may move. Every other placed cell is locked for the legalization, and
 # the moving cells keep a free site on either side, so that none abuts a tie cell or blocks the pins
