@@ -65,7 +65,7 @@ finish: route
 
 # ECO on the filled database, in two rounds (eco1.odb, then final.odb, final.def and final.v), and the GDS from them
 eco: finish
-	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl flow/port_clocks.tcl flow/clocks.tcl flow/rows.tcl flow/scan.tcl flow/npc.tcl \
+	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl flow/port_clocks.tcl flow/clocks.tcl flow/rows.tcl flow/scan.tcl flow/npc.tcl flow/routed.tcl \
 	    tools/npc_edges.py tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
 	    sh -c 'mkdir -p $(BUILD_DIR)/eco && \
 	        $(PYTHON_EXE) tools/npc_edges.py $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \

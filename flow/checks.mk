@@ -6,12 +6,12 @@ CHECK_PYTHON ?= python3
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 3
 SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: checks check-floorplan check-scan check-fourstate check-clocks \
-    check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree
+.PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed \
+    check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted
 
-checks: check-floorplan check-scan check-fourstate check-clocks
+checks: check-floorplan check-scan check-fourstate check-clocks check-routed
 
-check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree
+check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted
 
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
@@ -33,6 +33,12 @@ check-clocks:
 	@CLOCK_DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) tools/clock_report.tcl > $(CHECKS_DIR)/clocks.log 2>&1; \
 	    status=$$?; grep -v STA-1140 $(CHECKS_DIR)/clocks.log > $(CHECKS_DIR)/clocks.txt; \
 	    cat $(CHECKS_DIR)/clocks.txt; exit $$status
+
+check-routed:
+	@mkdir -p $(CHECKS_DIR)
+	@ROUTED_DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) tools/check_routed.tcl > $(CHECKS_DIR)/routed.log 2>&1; \
+	    status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CHECKS_DIR)/routed.log \
+	    > $(CHECKS_DIR)/routed.txt; cat $(CHECKS_DIR)/routed.txt; exit $$status
 
 # Each fault target passes only when its check fails on the planted fault, on the row that the fault targets.
 fault-512x32:
@@ -72,3 +78,15 @@ fault-no-tree:
 	@cat $(CHECKS_DIR)/faults/clocks_no_tree.txt
 	@grep -q '^clock_report: core_clk has no tree' $(CHECKS_DIR)/faults/clocks_no_tree.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/clocks_no_tree.txt)" = "CLOCKS FAIL"
+
+# The planted fault removes the wire of one routed signal net.
+fault-unrouted:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if ROUTED_DATABASE=$(CHECK_DATABASE) ROUTED_FAULT=1 $(CHECK_OPENROAD) tools/check_routed.tcl \
+	    > $(CHECKS_DIR)/faults/routed_unrouted.log 2>&1; then tail -5 $(CHECKS_DIR)/faults/routed_unrouted.log; \
+	    echo "fault-unrouted: the routing check passed a net without a wire"; exit 1; fi
+	@grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CHECKS_DIR)/faults/routed_unrouted.log \
+	    > $(CHECKS_DIR)/faults/routed_unrouted.txt
+	@cat $(CHECKS_DIR)/faults/routed_unrouted.txt
+	@grep -q '^unrouted .* FAIL$$' $(CHECKS_DIR)/faults/routed_unrouted.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/routed_unrouted.txt)" = "ROUTED FAIL"

@@ -81,12 +81,15 @@ if {[info exists ::env(ECO_ROUTE)]} {
     check_placement -verbose
     set violations [detailed_route_num_drvs]
     set antennas [ant::antenna_violation_count]
+    # the router reports no opens, so nets left without a wire are counted here (flow/routed.tcl)
+    source flow/routed.tcl
+    set unrouted [unrouted_nets [ord::get_db_block]]
     set file [open $eco_dir/route.txt w]
-    puts $file "router violations: $violations\nantenna violations: $antennas"
+    puts $file "router violations: $violations\nantenna violations: $antennas\nnets without a wire: [llength $unrouted]"
     close $file
-    if {$violations > 0 || $antennas > 0} {
+    if {$violations > 0 || $antennas > 0 || [llength $unrouted] > 0} {
         write_db $eco_dir/unclean.odb
-        error "eco: $violations router and $antennas antenna violations, written to $eco_dir/unclean.odb"
+        error "eco: $violations router and $antennas antenna violations, [llength $unrouted] nets without a wire ([lrange $unrouted 0 9]), written to $eco_dir/unclean.odb"
     }
 
     # fill, and the final views after the last round
@@ -293,6 +296,16 @@ remove_fillers
 set terms_before [net_terms $block]
 set places_before [placement $block]
 
+# The incremental global route starts ahead of every edit, the port-clock step's too: it routes only
+# nets made or changed after its start, and in run J (runs/11_empty_folder.rst) the net of a buffer
+# that the port-clock step added before it got no guide and was left without a wire.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+# long nets on the upper layers, as in the global route stage
+global_route -start_incremental -resistance_aware
+
 # Port registers that the routed tree clocks away from the mean get a tap closer to it
 # (flow/port_clocks.tcl), ahead of the repairs, which then time their paths with the new clocks.
 # This runs on the extracted parasitics before the placement estimates are made: a reconnection
@@ -303,13 +316,6 @@ source flow/port_clocks.tcl
 set retimed_ports [retime_port_clocks $slow_corner 0.3 $cts_root_buffer $report_dir/${prefix}_port_clocks.txt]
 puts [exec cat $report_dir/${prefix}_port_clocks.txt]
 puts "eco: $retimed_ports port registers given a new clock tap"
-
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-# long nets on the upper layers, as in the global route stage
-global_route -start_incremental -resistance_aware
 
 # The extracted parasitics are read again over placement estimates. Nets that the repairs make
 # then get estimates of their own, where on the extracted parasitics alone they had none (EST-0027),
