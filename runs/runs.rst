@@ -222,3 +222,21 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC and LVS clean in sign-off
      - 449,754
      - 10_clock_timing.rst, 10_release_signoff_excerpt.txt
+   * - ``081fba6`` then ``1f3fefd``, run J (empty build folder; ECO stage with the strongest driver and a 0.3 ns setup margin)
+     - ``make finish``, then ``make signoff``: ECO stage, hand-off, sign-off (SIGNOFF FAIL: one net without a wire)
+     - -0.047 (place), +0.055 (tree), -0.181 (global route), +0.373 (extracted, before ECO), +0.287 (final database)
+     - -0.851 (global route)
+     - +0.100 ff (final database)
+     - not kept
+     - 0 router, 1 antenna before ECO; routing, LVS and parasitics failed on ``clknet_eco_port_0`` in sign-off
+     - 450,740 (sign-off)
+     - 11_empty_folder.rst (database lost)
+   * - ``158cadc``, release run 1.4 (run K: empty build folder, clean checkout)
+     - ``make signoff``: every stage, ECO stage, hand-off, sign-off (SIGNOFF PASS, 31 passed), own checks and planted faults
+     - -0.252 (place), -0.075 (tree), -0.047 (global route), +0.569 (extracted, before ECO), +0.076 (ECO stage, final database), +0.073 (sign-off)
+     - -0.187 (global route), 0 (sign-off)
+     - +0.012 ff (global route), +0.071 ff (sign-off); met at every corner
+     - 0
+     - 0 router, 0 antenna; DRC and LVS clean in sign-off
+     - 449,844 (sign-off)
+     - 11_empty_folder.rst, 11_release_signoff_excerpt.txt

@@ -1,0 +1,123 @@
+Release runs from an empty build folder
+=======================================
+
+Runs of 2026-12-23 on the current RTL, each in a clean checkout with its build folder linked to an empty cache folder, at the pinned 8 threads.
+
+Run J: commit 081fba6, then the ECO stage of 1f3fefd
+----------------------------------------------------
+
+``make finish`` at commit 081fba6 (the flow of release 1.3) from an empty build folder took 28 s for synthesis, 237 s for global placement, 213 s for placement, 166 s for the clock tree, 259 s for global route, 993 s for detailed route and 6 s for fill. Setup at placement was -0.047 ns (release run 1.1: -0.252 ns), +0.055 ns after the tree stage's repair, -0.181 ns at global route after its repair (TNS -0.851 ns); detailed routing ended with 0 router violations and 1 antenna violation before the ECO stage.
+
+Global placement did not repeat release run 1.1's: with the same stage inputs by content (the same input stamps and the same ``2_pdn.odb``), run J's ``3_gpl.odb`` had a half-perimeter wire length of 1,504,508,030 against 1,515,697,197, and its scan chains were stitched in another order. Release run 1.1 ran on another machine of the same kind. This is listed in the README as a weakness; the repeat on one machine is tested by run K below.
+
+Commits 762e221 and 1f3fefd changed the ECO stage before its run (flow/eco.tcl):
+
+- a pin span that reaches under 10 um into a bank's side is not counted as across the bank, so such a net (``net13853`` in release run 1.3) gets a longest wire;
+- a net across a bank with no open side for a detour (``net15341`` in release run 1.3) gets the strongest driver of its kind, or a ``buf_16`` inserted at its driver;
+- setup is repaired to a margin of 0.3 ns, since the first round's reset-net repairs had left the recovery path at +0.066 ns in release run 1.3.
+
+``make signoff`` at 1f3fefd in the same folder ran the ECO stage, the hand-off and the sign-off. ECO stage, read from its logs during the run (ss_100C_1v60 unless stated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - setup WNS (ns)
+     - slew misses
+     - capacitance / fanout misses
+   * - ``6_fill.odb``, before the stage
+     - +0.373
+     - 144
+     - 5 / 2
+   * - ``eco1.odb``, after round 1
+     - +0.302
+     - 8 (ss), 4 (tt)
+     - 0 / 0
+   * - ``final.odb``, after round 2
+     - +0.287
+     - 0 at every corner
+     - 0 / 0
+
+Round 1 gave one port register a new tap and repaired 74 nets (15 read pins, 10 round a bank, 29 with a longest wire, 19 with the strongest driver), with 184 new or resized cells; round 2 repaired 5 nets. Hold at the final database was +0.100 ns at ff_n40C_1v95.
+
+The whole sign-off ended in SIGNOFF FAIL with 26 checks passed. Setup +0.287 ns, hold +0.100 ns, power 133.3 mW, DRC, mutants and rtl passed. It failed:
+
+- routing, lvs and parasitics, all on one net: ``clknet_eco_port_0``, the tap net that the ECO stage's port-clock step had made, had no wire (routing: an open net; lvs: the net in two pieces; parasitics: the net not extracted);
+- electrical, only because the slew row in signoff/pending had nothing under it any more;
+- record, on release 1.3's figures (excepted endpoints 6,236 against 6,208).
+
+Cause: the port-clock step ran before ``global_route -start_incremental``, so the incremental global route never saw the new net, gave it no guide, and detailed routing left it without a wire. The stage's own report did not count unrouted nets.
+
+Fix (commit 158cadc): the incremental global route starts before the port-clock step; flow/routed.tcl counts the nets that have pins on two or more instances or ports and no wire after detailed routing, the stage writes ``nets without a wire: N`` to its route report and stops if N is above zero; tools/check_routed.tcl (``make check-routed``, in ``make checks``) reports them on the final database, and its planted fault (``make fault-unrouted``) removes one net's wire. The pending slew row was removed. The check read run J's first ``final.odb`` as FAIL (``clknet_eco_port_0``) before the fix.
+
+The machine that held run J's build folder was replaced before its records landed, so its database, reports and logs are lost. The figures above are those read from its logs while it ran; none of them is a release figure.
+
+ECO test on release run 1.3's database
+--------------------------------------
+
+The ECO stage of 1f3fefd on a copy of release run 1.3's ``6_fill.odb``, at 4 threads (so not a pinned run and not a release), while run J used the other cores. After round 1, setup was +0.001 ns with 15 slew misses at ss_100C_1v60 (30 nets given the strongest driver); after round 2, setup +0.255 ns and 12 slew pins over the limit at ss, all on one net: ``write_buffer_q0_152/A`` and 11 antenna diodes, at 0.52 to 0.53 ns, whose diodes the router's antenna repair had added after the stage's electrical repair. This is listed in the README as a weakness. In both this test and run J, ``repair_timing -setup`` reported no setup violation on the reset recovery path while it sat under the 0.3 ns margin (+0.001 ns), and the hold buffer on ``u_core_reset/stage2_reg``'s output (a ``dlygate4sd3_1``, 1.13 ns at tt) was the same. This test's folder was lost with run J's.
+
+Run K: commit 158cadc
+---------------------
+
+Release run 1.4. ``make signoff`` in a clean checkout of commit 158cadc, with its build folder linked to an empty cache folder, on a new machine of the same kind, alone on the machine up to the sign-off command. Stage times: synthesis 26 s, floorplan 2 s, power grid 6 s, global placement 196 s, placement 174 s, clock tree 154 s, global route 240 s, detailed route 1,023 s, fill 5 s, ECO stage 1,029 s, hand-off 140 s; the sign-off command took about 14 minutes, most of it DRC (853 s).
+
+Global placement repeated release run 1.1's: the same half-perimeter wire length at the same iteration (``Iter: 388, overflow: 0.194, ... HPWL: 1515697197``), and every later stage up to detailed routing repeated run F's figures. Run J, which had shared the machine with the ECO test above for part of its run, had not; the cause is not known.
+
+Flow figures (ss_100C_1v60 setup, ff_n40C_1v95 hold, func constraints, estimated parasitics before routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+   * - placement
+     - -0.252
+     - -0.252
+     - +0.024
+   * - clock tree, after its repair
+     - -0.075
+     - -0.149
+     - +0.077
+   * - global route, before its repair
+     - -0.441
+     - -4.966
+     - +0.014
+   * - global route, after its repair
+     - -0.047
+     - -0.187
+     - +0.012
+
+Global route ended with no overflow (``grt_overflow: 1 congestion tables, total overflow 0 in the last``). Detailed routing: 0 router and 0 antenna violations.
+
+ECO stage (``reports/eco1.txt`` and ``reports/eco.txt``, func mode; shift differs only in setup):
+
+.. code-block:: text
+
+   before, on 6_fill.odb, 8 threads
+   mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+   func   ss_100C_1v60       0.569     0.000      0     0.164     0.000      0    294      5      1
+   func   tt_025C_1v80       3.194     0.000      0     0.026     0.000      0     54      5      1
+   func   ff_n40C_1v95       4.032     0.000      0    -0.003    -0.003      1      5      5      1
+
+   router violations: 0
+   antenna violations: 0
+   nets without a wire: 0
+
+   after, on eco1.odb
+   func   ss_100C_1v60       0.076     0.000      0     0.442     0.000      0      0      0      0
+   func   tt_025C_1v80       3.200     0.000      0     0.178     0.000      0      0      0      0
+   func   ff_n40C_1v95       4.035     0.000      0     0.071     0.000      0      0      0      0
+
+   eco: 19 port registers given a new clock tap
+   eco: 10 SRAM read nets over 0.8 of their limit added to the repair
+   eco: 95 signal nets with electrical misses repaired, 15 at SRAM read pins, 19 round a bank, 31 with a longest wire, 30 given the strongest driver
+   eco: 212 new or resized cells, 50028 locked
+
+The second round found nothing to fix (``eco: nothing to fix, database unchanged``) and wrote the final views from ``eco1.odb``. Two reset nets lost their wires, one in each of the first two routing attempts, for a pin without an access point (``u_registers/coefficients[24]_reg/RESET_B``, then ``coefficients[192]_reg/RESET_B``), and the third attempt routed clean.
+
+The first round took the worst setup path, ``u_queue/read_class_word[1]_reg`` to ``u_queue/read_data[11]_reg``, from +0.569 to +0.076 ns, while ``repair_timing -setup`` in that round, at its 0.3 ns margin, reported ``No setup violations found`` on the placement estimates. The reset recovery path, the worst after the stage in runs F, G and I, was at +2.90 ns.
+
+The hand-off check passed (runs/11_handoff_check.txt). The whole sign-off ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels`` (runs/11_release_signoff_excerpt.txt), with record passing against release 1.3's figures, each within its tolerance. Its figures: setup +0.073 ns (func, ss_100C_1v60, the queue read path above), hold +0.071 ns (ff_n40C_1v95, ``u_sequencer/search_snapshot[0]_reg`` to ``search_value[0]_reg``), no slew, capacitance or fanout miss at any corner (worst slew 0.493 ns at ``u_fbuf/u_fbuf_a1/u_macro/addr1[7]``, worst capacitance 22.09 fF at ``u_fbuf/u_fbuf_a1/u_macro/dout0[25]``, both at ss), port skew of core_clk 0.309 ns at ss, clock-pin slew 115.1 ps at tt, IR drop 0.055%, power 135.4 mW, cell area 449,844 um2, wire 2,324,927 um, DRC and LVS clean. ``make -k checks check-faults``, run by ``make signoff`` after the sign-off command, passed the floorplan, scan shift, four-state, clock and routed-net checks, and each of them failed on its planted fault.
