@@ -121,3 +121,12 @@ The second round found nothing to fix (``eco: nothing to fix, database unchanged
 The first round took the worst setup path, ``u_queue/read_class_word[1]_reg`` to ``u_queue/read_data[11]_reg``, from +0.569 to +0.076 ns, while ``repair_timing -setup`` in that round, at its 0.3 ns margin, reported ``No setup violations found`` on the placement estimates. The reset recovery path, the worst after the stage in runs F, G and I, was at +2.90 ns.
 
 The hand-off check passed (runs/11_handoff_check.txt). The whole sign-off ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels`` (runs/11_release_signoff_excerpt.txt), with record passing against release 1.3's figures, each within its tolerance. Its figures: setup +0.073 ns (func, ss_100C_1v60, the queue read path above), hold +0.071 ns (ff_n40C_1v95, ``u_sequencer/search_snapshot[0]_reg`` to ``search_value[0]_reg``), no slew, capacitance or fanout miss at any corner (worst slew 0.493 ns at ``u_fbuf/u_fbuf_a1/u_macro/addr1[7]``, worst capacitance 22.09 fF at ``u_fbuf/u_fbuf_a1/u_macro/dout0[25]``, both at ss), port skew of core_clk 0.309 ns at ss, clock-pin slew 115.1 ps at tt, IR drop 0.055%, power 135.4 mW, cell area 449,844 um2, wire 2,324,927 um, DRC and LVS clean. ``make -k checks check-faults``, run by ``make signoff`` after the sign-off command, passed the floorplan, scan shift, four-state, clock and routed-net checks, and each of them failed on its planted fault.
+
+After the release run
+---------------------
+
+Hold before the ECO stage. ``tools/hold_gap.tcl`` reads every endpoint within 0.3 ns of hold slack, once as the global route stage's repair sees it (``5_grt.odb`` on placement parasitics with the router's wire load, the constraints read first, as in flow/global_route.tcl) and once on ``6_fill.odb`` with the parasitics that the ECO stage extracted from it, each corner in a session of its own, in the checkout of release run 1.4. Read with the constraints before the extracted parasitics, as the global route stage reads them, ``6_fill.odb`` met hold at every corner (worst +0.039 ns at ff_n40C_1v95). Read with the constraints after them, as the ECO stage and sign-off read them, it missed by 0.004 ns at ff_n40C_1v95 on one endpoint, ``u_encoder/tx_natural[10]_reg/SCD`` from ``scan_in[1]`` (tt_025C_1v80: +0.026 ns; ss_100C_1v60: +0.166 ns), which matches the ECO stage's own reading of -0.003 ns. The constraints set each port budget from the mean clock arrival when they are read (``at_mean_arrival``), so the budgets move with the parasitics loaded at that moment.
+
+At ff_n40C_1v95, over the 4,490 endpoints within 0.3 ns in both readings, the repair's estimate was above the extracted slack by 0.010 ns at the median, 0.046 ns at the 99th percentile and 0.159 ns at most. The largest gaps were all on the first register behind an input port: the scan inputs of ``u_sequencer/hub_cmd_ack_reg/SCD`` (0.159 ns) and ``u_builder/frame_number[7]_reg/SCD`` (0.158 ns), the hub command inputs of ``u_sequencer/cmd_modcod_in[*]_reg/D`` (0.092 to 0.096 ns), and the scan input of ``u_encoder/tx_natural[10]_reg/SCD`` (0.092 ns: estimated +0.088 ns, extracted -0.004 ns). With the constraints read after the estimate, the two largest fell to 0.121 ns and that of ``tx_natural[10]`` to 0.055 ns, and the 99th percentile stayed at 0.046 ns (``python3 tools/hold_gap.py`` on the two readings; it stops on an unparsed line, seen on a file of one bad line). The rest of the gap on those nets fits their routing: they run from pins on the die's edge and are laid on met3 and met4 by the resistance-aware router, while the repair estimates every signal wire with met2's resistance (8.929e-04 ohm/um against 1.567e-04), so the routed data arrives earlier than estimated. The repair's margin at global route is 0.05 ns, against 0.1 ns in the tree stage and the ECO stage.
+
+Repeats. The ECO stage's first round, run again at 8 threads on a copy of run K's ``6_fill.odb`` (at commit 76728ca, whose first round is that of 158cadc), moved the same 19 port registers but chose another tap for ``clkbuf_port_18`` (``clknet_port_8``, 141 um, against ``clknet_chain_port_8_2``, 263 um) and took the four clock nets in another order, then found 70 hold endpoints against 68 and changed 373 nets against 369. ``port_registers`` (flow/clocks.tcl) returns the registers from ``lsort -unique`` over database objects, whose names hold memory addresses, and ``retime_port_clocks`` hands out its taps in that order, each tap taking at most three new loads. Global placement lays the 32 word registers of each queue bank into its strip in the same kind of order (flow/global_place.tcl), which fits run J's different placement from the same inputs.

@@ -8,7 +8,7 @@ The picture is the final database of release run 1.4 (below); the congestion map
 
 ## Release 1.4
 
-Release 1.4 is tagged `v1.4`; the flow and RTL of its run are those of commit 158cadc, and the later commits up to the tag change only the records, the documents, the generated tables, the pictures, runs/signoff.csv and this README. Its run, release run 1.4 (run K of runs/11_empty_folder.rst), was `make signoff` in a clean checkout of 158cadc with its build folder linked to an empty cache folder: every stage from synthesis to the ECO stage, the hand-off and its check (HANDOFF PASS, runs/11_handoff_check.txt), the whole sign-off, and the project's own checks with their planted faults. The sign-off ended in `SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels` (runs/11_release_signoff_excerpt.txt). The floorplan, scan shift, four-state, clock and routed-net checks then passed on its database, and each failed on its planted fault. runs/signoff.csv is recorded from it by `signoff run --record` on the same database.
+Release 1.4 is tagged `v1.4`; the flow and RTL of its run are those of commit 158cadc, and the later commits up to the tag change only the records, the documents, the generated tables, the pictures, runs/signoff.csv, this README and a measuring script, tools/hold_gap.tcl with tools/hold_gap.py, which no stage runs. Its run, release run 1.4 (run K of runs/11_empty_folder.rst), was `make signoff` in a clean checkout of 158cadc with its build folder linked to an empty cache folder: every stage from synthesis to the ECO stage, the hand-off and its check (HANDOFF PASS, runs/11_handoff_check.txt), the whole sign-off, and the project's own checks with their planted faults. The sign-off ended in `SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels` (runs/11_release_signoff_excerpt.txt). The floorplan, scan shift, four-state, clock and routed-net checks then passed on its database, and each failed on its planted fault. runs/signoff.csv was then recorded from it by `signoff run --record` on the same database at commit 80b5bc6, whose whole run ended in `SIGNOFF PASS barnstaple_rtx: 30 passed; not applicable: frozen, rebuilt, levels, record` (record writes the figures and compares none).
 
 Against release 1.3 it closes the last open item, slew: no slew, capacitance or fanout miss at any corner in either mode, where release 1.3 had 3 slew misses at ss_100C_1v60. The ECO stage of commit 158cadc gives a net across a bank with no open side the strongest driver of its kind, treats a pin span of under 10 um into a bank's side as not across it, repairs setup to a 0.3 ns margin, starts its incremental global route ahead of its port-clock step, and stops on any net left without a wire after detailed routing. Run J (runs/11_empty_folder.rst), the first run of this flow from an empty build folder, had ended in SIGNOFF FAIL on one such net, the port-clock step's new tap net, which was the cause of the last of those changes.
 
@@ -53,7 +53,8 @@ Known weaknesses that no check flags:
 
 - Margins are small: setup +0.073 ns at ss_100C_1v60 and hold +0.071 ns at ff_n40C_1v95 in release run 1.4. The ECO stage's first round took the worst setup path, `u_queue/read_class_word[1]_reg` to `u_queue/read_data[11]_reg`, from +0.569 to +0.076 ns, while `repair_timing -setup` in that round reported no violation at its 0.3 ns margin on the placement estimates; the stage repairs hold to 0.1 ns, and the routed result came out at +0.071 ns. In runs F, G and I the worst path after the stage was the reset recovery path from `u_core_reset/stage2_reg` (+0.066 to +0.116 ns); in release run 1.4 that path has +2.90 ns.
 - The ECO stage does not repair what the antenna diodes of its last round's routing add. Release run 1.4 needed one round, and the second found nothing to fix. A test of the same stage on release run 1.3's filled database, at 4 threads, needed both rounds and ended with 12 pins over the slew limit at ss_100C_1v60, all on the input net of `write_buffer_q0_152` and its 11 diodes (runs/11_empty_folder.rst). A rebuild that needs both rounds can end that way.
-- Global placement did not always repeat at the pinned eight threads: run J, from the same inputs by content, gave a different placement from release runs 1.1 and 1.4, which gave the same (runs/11_empty_folder.rst). The clock tree stage did not repeat exactly in release 1.0's runs either. A rebuild can therefore give other final figures, and the ECO stage's outcome depends on them.
+- The flow does not repeat exactly at its pinned eight threads, because some of its own steps take objects in the order of their memory addresses (`lsort -unique` over database objects, runs/11_empty_folder.rst, section After the release run): the queue word registers are laid into their strips in that order in global placement, and the port registers are retimed in that order in the ECO stage. Run J, from the same inputs by content, gave a different global placement from release runs 1.1 and 1.4, which gave the same; and the ECO stage of a later commit, run again on release run 1.4's filled database, chose another tap for one port buffer in its first round (373 nets changed against 369). The clock tree stage did not repeat exactly in release 1.0's runs either. A rebuild can therefore give other final figures.
+- The routed database before the ECO stage misses hold by 0.004 ns at ff_n40C_1v95 on one scan input path (`scan_in[1]` to `u_encoder/tx_natural[10]_reg/SCD`), read one corner at a time with the port budgets taken from the extracted parasitics; the ECO stage's hold repair closes it. The global route stage's repair saw that path at +0.088 ns: it reads the constraints, and so sets the port budgets from the mean clock arrival, before any parasitics are estimated, and the long scan input nets are routed on met3 and met4 but estimated with met2's resistance (runs/11_empty_folder.rst, section After the release run).
 - Run J's database, reports and logs were lost with its machine before its records landed; its record gives the figures read from its logs during the run.
 - The mutants check left mutant 19 (`u_encoder.late_parity` never reset) undecided after 12 s in release run 1.3's sign-off, where it counted as a survivor, and proved it equivalent in release runs 1.2 and 1.4; its verdict can depend on the machine's speed. No test of the project's was added for it, since it was proved to change nothing.
 - Up to release 1.1 the clock tree stage chose its repeaters and the taps of its bank and port buffers on stale timer figures (runs/10_clock_timing.rst); it now tells the timer of its database edits with `sta::network_changed_non_sdc`, an internal OpenSTA call, and runs its repairs in a session of their own because `repair_design` failed after that call.
