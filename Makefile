@@ -63,7 +63,8 @@ finish: route
 	$(STAGE) $(BUILD_DIR)/finish.stamp $(BUILD_DIR)/6_fill.odb flow/finish.tcl $(TIMING_INPUTS) $(BUILD_DIR)/5_route.odb -- \
 	    $(OPENROAD_RUN) -log $(LOGS)/6_finish.log flow/finish.tcl
 
-# ECO on the filled database, in two rounds (eco1.odb, then final.odb, final.def and final.v), and the GDS from them
+# ECO on the filled database, in up to three rounds (eco1.odb, eco2.odb, then final.odb, final.def and
+# final.v; a round with nothing to fix copies its input), and the GDS from them
 eco: finish
 	$(STAGE) $(BUILD_DIR)/eco.stamp $(BUILD_DIR)/final.gds flow/eco.tcl flow/port_clocks.tcl flow/clocks.tcl flow/rows.tcl flow/scan.tcl flow/npc.tcl flow/routed.tcl \
 	    tools/npc_edges.py tools/gds.py $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/6_fill.odb -- \
@@ -73,7 +74,8 @@ eco: finish
 	        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        ECO_CORNER=$$corner $(OPENROAD_RUN) -log $(LOGS)/7_eco_extract_$$corner.log flow/eco.tcl || exit 1; done && \
 	        OPENROAD=$(OPENROAD) ECO_OUTPUT=eco1 $(OPENROAD_RUN) -log $(LOGS)/7_eco1.log flow/eco.tcl && \
-	        OPENROAD=$(OPENROAD) ECO_INPUT=eco1 $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
+	        OPENROAD=$(OPENROAD) ECO_INPUT=eco1 ECO_OUTPUT=eco2 $(OPENROAD_RUN) -log $(LOGS)/7_eco2.log flow/eco.tcl && \
+	        OPENROAD=$(OPENROAD) ECO_INPUT=eco2 $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
 	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/7_gds.log 2>&1'
 
 handoff: eco

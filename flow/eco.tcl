@@ -4,12 +4,16 @@ set threads [thread_count]
 set eco_dir $build_dir/eco
 file mkdir $eco_dir $report_dir $build_dir/logs
 set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_fill"}]
-# The stage runs in two rounds: the first writes eco1.odb, and the second edits that into final.odb
-# with the final views. In release run 1.1 the one round left two SRAM read pins over their
-# capacitance limit and 57 signal pins over the slew limit at ss_100C_1v60, some of them on nets
-# that met before the stage and were lengthened by the rerouting around its edits, which only a
-# repair on the routed result can see. A round's reports and logs carry its output's name (eco for
-# final.odb, eco1 for the first round).
+# The stage runs in up to three rounds: the first writes eco1.odb, the second eco2.odb, and the third
+# edits that into final.odb with the final views. In release run 1.1 the one round left two SRAM read
+# pins over their capacitance limit and 57 signal pins over the slew limit at ss_100C_1v60, some of
+# them on nets that met before the stage and were lengthened by the rerouting around its edits, which
+# only a repair on the routed result can see. The third round is there for the antenna diodes that a
+# round's router adds after its electrical repair: in a test of two rounds on release run 1.3's
+# database, the second round's diodes (11 on the input net of write_buffer_q0_152) left 12 pins over
+# the slew limit at ss_100C_1v60 on final.odb. A round that finds nothing to fix copies its input and
+# says so. A round's reports and logs carry its output's name (eco for final.odb, eco1 and eco2 for
+# the first two rounds).
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
 set prefix [expr {$eco_output eq "final" ? "eco" : $eco_output}]
 
@@ -246,7 +250,7 @@ if {[misses $before] == 0} {
     } else {
         write_db $build_dir/$eco_output.odb
         foreach corner $analysis_corners {
-            file copy -force $eco_dir/${input}_$corner.spef $eco_dir/${output}_$corner.spef
+            file copy -force $eco_dir/${input}_$corner.spef $eco_dir/${eco_output}_$corner.spef
         }
     }
     exit
@@ -790,7 +794,9 @@ puts [exec cat $report_dir/$prefix.txt]
 # written to the report and the log, and the stage still writes the views, so that the sign-off
 # run shows every check on the database, not only the ones ahead of this stage.
 set unmet {}
+set electrical 0
 foreach row $after {
+    incr electrical [expr {[lindex $row 8] + [lindex $row 9] + [lindex $row 10]}]
     if {[lindex $row 2] < 0} {
         lappend unmet "setup [format %.3f [lindex $row 2]] ns in [lindex $row 0] mode at [lindex $row 1]"
     }
@@ -804,5 +810,11 @@ if {[llength $unmet] > 0} {
     puts "eco: slack NOT MET after the edits: [join $unmet {; }]"
 } else {
     puts $report "eco: setup and hold met at every corner in both modes on $eco_output.odb"
+}
+if {$electrical > 0} {
+    puts $report "eco: $electrical slew, capacitance or fanout misses left on $eco_output.odb (counted per mode and corner)"
+    puts "eco: $electrical slew, capacitance or fanout misses left on $eco_output.odb (counted per mode and corner)"
+} else {
+    puts $report "eco: no slew, capacitance or fanout miss at any corner in either mode on $eco_output.odb"
 }
 close $report
