@@ -18,7 +18,12 @@ proc bank_registers {name port} {
             }
         }
     }
-    return [lsort -unique $clocks]
+    # in name order, as in port_registers below
+    set by_name {}
+    foreach pin $clocks {
+        dict set by_name [get_full_name $pin] $pin
+    }
+    return [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
 }
 proc bank_target {name port} {
     set times {}
@@ -90,8 +95,15 @@ proc port_registers {corner} {
             }
         }
     }
+    # in name order: the objects' own strings hold memory addresses, whose order changed between runs,
+    # and the ECO stage hands out its clock taps in this order (a repeat on release run 1.4's database
+    # chose another tap)
+    set by_name {}
+    foreach inst $insts {
+        dict set by_name [$inst getName] $inst
+    }
     set result {}
-    foreach inst [lsort -unique $insts] {
+    foreach inst [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}] {
         if {[clock_source [$inst findITerm CLK] 0] eq "core_clk"} {
             lappend result $inst
         }

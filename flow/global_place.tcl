@@ -123,7 +123,13 @@ foreach bank {0 1 2 3} {
             lappend cells [sta::sta_to_db_inst [get_cells -of_objects $load]]
         }
     }
-    set cells [lsort -unique $cells]
+    # in name order: the objects' own strings hold memory addresses, whose order changed between runs
+    # (run J's placement differed from release run 1.1's, from the same inputs)
+    set by_name {}
+    foreach cell $cells {
+        dict set by_name [$cell getName] $cell
+    }
+    set cells [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
     if {[llength $cells] != 32} {
         error "place: [llength $cells] cells on the read pins of queue bank $bank, 32 word registers expected"
     }
