@@ -18,12 +18,7 @@ proc bank_registers {name port} {
             }
         }
     }
-    # in name order, as in port_registers below
-    set by_name {}
-    foreach pin $clocks {
-        dict set by_name [get_full_name $pin] $pin
-    }
-    return [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}]
+    return [lsort -unique $clocks]
 }
 proc bank_target {name port} {
     set times {}
@@ -95,15 +90,8 @@ proc port_registers {corner} {
             }
         }
     }
-    # in name order: the objects' own strings hold memory addresses, whose order changed between runs,
-    # and the ECO stage hands out its clock taps in this order (a repeat on release run 1.4's database
-    # chose another tap)
-    set by_name {}
-    foreach inst $insts {
-        dict set by_name [$inst getName] $inst
-    }
     set result {}
-    foreach inst [lmap name [lsort -dictionary [dict keys $by_name]] {dict get $by_name $name}] {
+    foreach inst [lsort -unique $insts] {
         if {[clock_source [$inst findITerm CLK] 0] eq "core_clk"} {
             lappend result $inst
         }

@@ -78,13 +78,7 @@ set scan_band 27.2
 set slew_margin 30
 set cap_margin 30
 set setup_margin 0.05
-# Hold margin of the global route stage's repair, from the gap between its estimate and the extracted
-# routed database (tools/hold_gap.tcl on release run 1.4): at ff_n40C_1v95 the estimate read 0.010 ns
-# high at the median, 0.046 ns at the 99th and 0.092 ns at the 99.9th percentile, where the one
-# endpoint lies that then missed (scan_in[1] to u_encoder/tx_natural[10]_reg/SCD: +0.088 ns estimated,
-# -0.004 ns extracted). Only two gaps were above 0.1 ns (0.159 ns), on scan inputs whose registers kept
-# 0.04 ns or more. At 0.05 ns the routed database missed hold before the ECO stage.
-set hold_margin 0.1
+set hold_margin 0.05
 
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

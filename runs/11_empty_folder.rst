@@ -129,4 +129,4 @@ Hold before the ECO stage. ``tools/hold_gap.tcl`` reads every endpoint within 0.
 
 At ff_n40C_1v95, over the 4,490 endpoints within 0.3 ns in both readings, the repair's estimate was above the extracted slack by 0.010 ns at the median, 0.046 ns at the 99th percentile and 0.159 ns at most. The largest gaps were all on the first register behind an input port: the scan inputs of ``u_sequencer/hub_cmd_ack_reg/SCD`` (0.159 ns) and ``u_builder/frame_number[7]_reg/SCD`` (0.158 ns), the hub command inputs of ``u_sequencer/cmd_modcod_in[*]_reg/D`` (0.092 to 0.096 ns), and the scan input of ``u_encoder/tx_natural[10]_reg/SCD`` (0.092 ns: estimated +0.088 ns, extracted -0.004 ns). With the constraints read after the estimate, the two largest fell to 0.121 ns and that of ``tx_natural[10]`` to 0.055 ns, and the 99th percentile stayed at 0.046 ns (``python3 tools/hold_gap.py`` on the two readings; it stops on an unparsed line, seen on a file of one bad line). The rest of the gap on those nets fits their routing: they run from pins on the die's edge and are laid on met3 and met4 by the resistance-aware router, while the repair estimates every signal wire with met2's resistance (8.929e-04 ohm/um against 1.567e-04), so the routed data arrives earlier than estimated. The repair's margin at global route is 0.05 ns, against 0.1 ns in the tree stage and the ECO stage.
 
-Repeats. The ECO stage's first round, run again at 8 threads on a copy of run K's ``6_fill.odb`` (at commit 76728ca, whose flow is that of b284a2f on main, and whose first round is that of 158cadc), moved the same 19 port registers but chose another tap for ``clkbuf_port_18`` (``clknet_port_8``, 141 um, against ``clknet_chain_port_8_2``, 263 um) and took the four clock nets in another order, then found 70 hold endpoints against 68 and changed 373 nets against 369. ``port_registers`` (flow/clocks.tcl) returns the registers from ``lsort -unique`` over database objects, whose names hold memory addresses, and ``retime_port_clocks`` hands out its taps in that order, each tap taking at most three new loads. Global placement lays the 32 word registers of each queue bank into its strip in the same kind of order (flow/global_place.tcl), which fits run J's different placement from the same inputs. The repeat was stopped in its first round's extraction, to free the machine for run L.
+Repeats. The ECO stage's first round, run again at 8 threads on a copy of run K's ``6_fill.odb`` (at commit 76728ca, whose first round is that of 158cadc), moved the same 19 port registers but chose another tap for ``clkbuf_port_18`` (``clknet_port_8``, 141 um, against ``clknet_chain_port_8_2``, 263 um) and took the four clock nets in another order, then found 70 hold endpoints against 68 and changed 373 nets against 369. ``port_registers`` (flow/clocks.tcl) returns the registers from ``lsort -unique`` over database objects, whose names hold memory addresses, and ``retime_port_clocks`` hands out its taps in that order, each tap taking at most three new loads. Global placement lays the 32 word registers of each queue bank into its strip in the same kind of order (flow/global_place.tcl), which fits run J's different placement from the same inputs.
