@@ -129,4 +129,20 @@ Hold before the ECO stage. ``tools/hold_gap.tcl`` reads every endpoint within 0.
 
 At ff_n40C_1v95, over the 4,490 endpoints within 0.3 ns in both readings, the repair's estimate was above the extracted slack by 0.010 ns at the median, 0.046 ns at the 99th percentile and 0.159 ns at most. The largest gaps were all on the first register behind an input port: the scan inputs of ``u_sequencer/hub_cmd_ack_reg/SCD`` (0.159 ns) and ``u_builder/frame_number[7]_reg/SCD`` (0.158 ns), the hub command inputs of ``u_sequencer/cmd_modcod_in[*]_reg/D`` (0.092 to 0.096 ns), and the scan input of ``u_encoder/tx_natural[10]_reg/SCD`` (0.092 ns: estimated +0.088 ns, extracted -0.004 ns). With the constraints read after the estimate, the two largest fell to 0.121 ns and that of ``tx_natural[10]`` to 0.055 ns, and the 99th percentile stayed at 0.046 ns (``python3 tools/hold_gap.py`` on the two readings; it stops on an unparsed line, seen on a file of one bad line). The rest of the gap on those nets fits their routing: they run from pins on the die's edge and are laid on met3 and met4 by the resistance-aware router, while the repair estimates every signal wire with met2's resistance (8.929e-04 ohm/um against 1.567e-04), so the routed data arrives earlier than estimated. The repair's margin at global route is 0.05 ns, against 0.1 ns in the tree stage and the ECO stage.
 
-Repeats. The ECO stage's first round, run again at 8 threads on a copy of run K's ``6_fill.odb`` (at commit 76728ca, whose first round is that of 158cadc), moved the same 19 port registers but chose another tap for ``clkbuf_port_18`` (``clknet_port_8``, 141 um, against ``clknet_chain_port_8_2``, 263 um) and took the four clock nets in another order, then found 70 hold endpoints against 68 and changed 373 nets against 369. ``port_registers`` (flow/clocks.tcl) returns the registers from ``lsort -unique`` over database objects, whose names hold memory addresses, and ``retime_port_clocks`` hands out its taps in that order, each tap taking at most three new loads. Global placement lays the 32 word registers of each queue bank into its strip in the same kind of order (flow/global_place.tcl), which fits run J's different placement from the same inputs.
+Repeats. The ECO stage's first round, run again at 8 threads on a copy of run K's ``6_fill.odb`` (at commit 76728ca, whose flow is that of b284a2f on main, and whose first round is that of 158cadc), moved the same 19 port registers but chose another tap for ``clkbuf_port_18`` (``clknet_port_8``, 141 um, against ``clknet_chain_port_8_2``, 263 um) and took the four clock nets in another order, then found 70 hold endpoints against 68 and changed 373 nets against 369. ``port_registers`` (flow/clocks.tcl) returns the registers from ``lsort -unique`` over database objects, whose names hold memory addresses, and ``retime_port_clocks`` hands out its taps in that order, each tap taking at most three new loads. Global placement lays the 32 word registers of each queue bank into its strip in the same kind of order (flow/global_place.tcl), which fits run J's different placement from the same inputs. The repeat was stopped in its first round's extraction, to free the machine for run L.
+
+Runs L and M: a repeatable order
+--------------------------------
+
+Both from an empty build folder in a clean checkout, at 8 threads, by ``make signoff``; both stopped at global route, before detailed routing.
+
+Run L, commit e27d8a7: the word registers of each queue bank laid into their strip in name order, the port registers taken in name order (flow/clocks.tcl), bank clock pins likewise, and the global route stage's hold margin at 0.1 ns from the gap above. Global placement ended at a half-perimeter wire length close to run K's (``Iter: 389, overflow: 0.192, ... HPWL: 1511886176``), but setup was -2.585 ns after placement and -3.118 ns after the tree (run K: -0.252 and -0.075 ns), on paths from ``u_encoder/tx_natural[*]_reg`` to ``u_fbuf/port1_position[13]_reg`` and ``port1_address[*]_reg`` that ran through chains of a dozen wire repeaters; at global route ``grt: worst slack -2.454 ns routed, -3.118 ns estimated``, and the repair stayed at -3.462 ns on its own estimate. Stopped in the global route stage's repair.
+
+Run M, commit e77939f: as run L, but each bank's strip filled column by column in the order of the registers' read pins along the bank's edge, so that each register sits at its own pin. Global placement: ``HPWL: 1496332433`` at iteration 388. Setup -0.182 ns after placement (TNS -0.480 ns), -0.816 ns after the tree (TNS -2.457 ns), -0.730 ns at global route before its repair and -0.729 ns after it (TNS -9.138 ns), hold +0.013 ns at ff_n40C_1v95; no overflow at the end (35 gcells over capacity after the main iterations). The worst paths were the same family, from ``u_encoder/prepass_natural[1]_reg`` and ``tx_natural[*]_reg`` to ``u_fbuf/port1_address[24]_reg`` and ``port1_position[15]_reg``; the repair reported ``RSZ-0062 Unable to repair all setup violations``. In run K the same family was +0.34 ns after placement and -0.08 ns after the tree, and the global route repair met it. Stopped after global route, since timing was not nearly met.
+
+Both orders moved global placement away from run K's, and the paths from the encoder to frame-buffer port 1 then lost 0.4 to 0.6 ns more to the tree than in run K. Commit 4010020 takes the flow before the ECO stage back to that of release 1.4, so the address order, the name order of the port registers and the 0.05 ns hold margin stand as before, with their weaknesses listed in the README.
+
+Three ECO rounds on release run 1.4's database
+----------------------------------------------
+
+The second and third rounds of commit b284a2f, run by hand with the Makefile's commands (``ECO_INPUT=eco1 ECO_OUTPUT=eco2``, then ``ECO_INPUT=eco2``, 8 threads) on a copy of run K's build folder with its ``eco1.odb`` and its parasitics. Both rounds wrote ``eco: nothing to fix, database unchanged``; the second copied its input's parasitics to ``eco2_*.spef``, and the third wrote the final views. ``final.def`` was byte for byte the same as run K's (``cmp``). The first round was not run again here, since it does not repeat (above).

@@ -240,3 +240,21 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna; DRC and LVS clean in sign-off
      - 449,844 (sign-off)
      - 11_empty_folder.rst, 11_release_signoff_excerpt.txt
+   * - ``e27d8a7``, run L (empty build folder; strips and port registers in name order, hold margin 0.1 ns at global route), reverted
+     - global route, stopped in its repair
+     - -2.585 (place), -3.118 (tree), -2.454 (global route, before repair), -3.462 (repair's own estimate when stopped)
+     - -2.705 (place), -9.530 (global route, before repair)
+     - +0.085 ff (tree)
+     - not read
+     - not run
+     - not read
+     - 11_empty_folder.rst
+   * - ``e77939f``, run M (empty build folder; strips filled in read-pin order), reverted
+     - global route; stopped before detailed routing
+     - -0.182 (place), -0.816 (tree), -0.730 (global route, before repair), -0.729 (after repair)
+     - -0.480 (place), -9.138 (global route, after repair)
+     - +0.013 ff (global route)
+     - 0 (35)
+     - not run
+     - not read
+     - 11_empty_folder.rst
