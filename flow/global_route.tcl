@@ -64,7 +64,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $repair_margin -max_passes $repair_passes -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes -verbose
+# Hold is repaired here to 0.1 ns, not to the flow's 0.05 ns, from the gap between this repair's
+# estimate and the extracted routed database (tools/hold_gap.tcl on release run 1.4): at ff_n40C_1v95
+# the estimate read 0.010 ns high at the median, 0.046 ns at the 99th and 0.092 ns at the 99.9th
+# percentile, where the one endpoint lies that then missed before the ECO stage (scan_in[1] to
+# u_encoder/tx_natural[10]_reg/SCD: +0.088 ns estimated, -0.004 ns extracted). Only two gaps were above
+# 0.1 ns (0.159 ns), on scan inputs whose registers kept 0.04 ns or more. The margin is set here, not in
+# flow/settings.tcl, which every stage reads.
+set grt_hold_margin 0.1
+repair_timing -hold -hold_margin $grt_hold_margin -max_passes $repair_passes -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
