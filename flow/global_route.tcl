@@ -86,8 +86,27 @@ report_stage grt
 bank_clocks $report_dir/bank_clocks_grt.txt
 write_guides $build_dir/5_grt.guide
 
-# antennas, with the margin the macro inputs need
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# antennas, with the margin the macro inputs need. The router's incremental pass inside the repair
+# stopped once on a clock net with the tree's non-default rule ([ERROR GRT-0183] Net
+# u_registers/u_working_gate/gated_clk: heap underflow during 3D maze routing, run N). Such a net
+# loses its rule, as the sign-off command's notes on closing advise for GRT-0183, and the repair runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 3 || ![regexp {GRT-0183\] Net (\S+): heap underflow} $output -> name]} {
+        error $message
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+        error "grt: GRT-0183 on $name, which has no non-default rule to take off"
+    }
+    $net setNonDefaultRule NULL
+    puts "grt: non-default rule taken off $name after GRT-0183, antenna repair again"
+}
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antenna.rpt
 
