@@ -89,7 +89,9 @@ write_guides $build_dir/5_grt.guide
 # antennas, with the margin the macro inputs need. The router's incremental pass inside the repair
 # stopped once on a clock net with the tree's non-default rule ([ERROR GRT-0183] Net
 # u_registers/u_working_gate/gated_clk: heap underflow during 3D maze routing, run N). Such a net
-# loses its rule, as the sign-off command's notes on closing advise for GRT-0183, and the repair runs again, at most three times.
+# loses its rule, as the sign-off command's notes on closing advise for GRT-0183. The error drops the
+# router's routes (GRT-0045 on a second repair at once), so the block is routed again, timed and its
+# guides written again before the repair's next try, at most three tries.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]
@@ -105,7 +107,15 @@ for {set attempt 1} {1} {incr attempt} {
         error "grt: GRT-0183 on $name, which has no non-default rule to take off"
     }
     $net setNonDefaultRule NULL
-    puts "grt: non-default rule taken off $name after GRT-0183, antenna repair again"
+    puts "grt: non-default rule taken off $name after GRT-0183, routed again for the antenna repair"
+    file delete $report_dir/congestion_antenna.rpt
+    global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_antenna.rpt -allow_congestion \
+        -resistance_aware
+    check_overflow $report_dir/congestion_antenna.rpt
+    estimate_parasitics -global_routing
+    report_stage grt
+    bank_clocks $report_dir/bank_clocks_grt.txt
+    write_guides $build_dir/5_grt.guide
 }
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antenna.rpt
