@@ -64,15 +64,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $repair_margin -max_passes $repair_passes -verbose
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
-# Hold is repaired here to 0.1 ns, not to the flow's 0.05 ns, from the gap between this repair's
-# estimate and the extracted routed database (tools/hold_gap.tcl on release run 1.4): at ff_n40C_1v95
-# the estimate read 0.010 ns high at the median, 0.046 ns at the 99th and 0.092 ns at the 99.9th
-# percentile, where the one endpoint lies that then missed before the ECO stage (scan_in[1] to
-# u_encoder/tx_natural[10]_reg/SCD: +0.088 ns estimated, -0.004 ns extracted). Only two gaps were above
-# 0.1 ns (0.159 ns), on scan inputs whose registers kept 0.04 ns or more. The margin is set here, not in
-# flow/settings.tcl, which every stage reads.
-set grt_hold_margin 0.1
-repair_timing -hold -hold_margin $grt_hold_margin -max_passes $repair_passes -verbose
+repair_timing -hold -hold_margin $hold_margin -max_passes $repair_passes -verbose
 unset_path_exceptions -from [get_ports {scan_en test_mode}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
@@ -86,37 +78,8 @@ report_stage grt
 bank_clocks $report_dir/bank_clocks_grt.txt
 write_guides $build_dir/5_grt.guide
 
-# antennas, with the margin the macro inputs need. The router's incremental pass inside the repair
-# stopped once on a clock net with the tree's non-default rule ([ERROR GRT-0183] Net
-# u_registers/u_working_gate/gated_clk: heap underflow during 3D maze routing, run N). Such a net
-# loses its rule, as the sign-off command's notes on closing advise for GRT-0183. The error drops the
-# router's routes (GRT-0045 on a second repair at once), so the block is routed again, timed and its
-# guides written again before the repair's next try, at most three tries.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= 3 || ![regexp {GRT-0183\] Net (\S+): heap underflow} $output -> name]} {
-        error $message
-    }
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
-        error "grt: GRT-0183 on $name, which has no non-default rule to take off"
-    }
-    $net setNonDefaultRule NULL
-    puts "grt: non-default rule taken off $name after GRT-0183, routed again for the antenna repair"
-    file delete $report_dir/congestion_antenna.rpt
-    global_route -congestion_iterations 100 -congestion_report_file $report_dir/congestion_antenna.rpt -allow_congestion \
-        -resistance_aware
-    check_overflow $report_dir/congestion_antenna.rpt
-    estimate_parasitics -global_routing
-    report_stage grt
-    bank_clocks $report_dir/bank_clocks_grt.txt
-    write_guides $build_dir/5_grt.guide
-}
+# antennas, with the margin the macro inputs need
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antenna.rpt
 
