@@ -146,3 +146,16 @@ Three ECO rounds on release run 1.4's database
 ----------------------------------------------
 
 The second and third rounds of commit b284a2f, run by hand with the Makefile's commands (``ECO_INPUT=eco1 ECO_OUTPUT=eco2``, then ``ECO_INPUT=eco2``, 8 threads) on a copy of run K's build folder with its ``eco1.odb`` and its parasitics. Both rounds wrote ``eco: nothing to fix, database unchanged``; the second copied its input's parasitics to ``eco2_*.spef``, and the third wrote the final views. ``final.def`` was byte for byte the same as run K's (``cmp``). The first round was not run again here, since it does not repeat (above).
+
+Run N: hold repaired to 0.1 ns at global route
+----------------------------------------------
+
+Commit 42e89c4 set the global route stage's hold margin to 0.1 ns, from the gap above (99.9th percentile 0.092 ns at ff_n40C_1v95), in flow/global_route.tcl so that the stages before it kept release run 1.4's outputs by content: ``make signoff`` in a copy of run K's build folder kept synthesis to the clock tree and ran from global route, at 8 threads. The repair found 22 hold endpoints and inserted 18 hold buffers (run K: 3 and 3); setup after it was -0.047 ns as in run K, hold +0.014 ns at ff on the global route estimate. The antenna repair then stopped the stage:
+
+.. code-block:: text
+
+   [INFO GRT-0015] Inserted 16 diodes.
+   [ERROR GRT-0183] Net u_registers\/u_working_gate\/gated_clk: heap underflow during 3D maze routing.
+   Error: global_route.tcl, 90 GRT-0183
+
+The net carries one of the clock tree's non-default rules (201 nets of ``4_cts.odb`` have one). Commit 03516c4 took the rule off a net that stops the repair so and ran the repair again in the same session: ``[ERROR GRT-0045] Run global_route before repair_antennas.`` Commit a803f6e then routed the block again in the same session before the next try, which aborted in the router (``Signal 6``, ``grt::FastRouteCore::mazeRouteMSMDOrder3D``). Commit b960cd4 took the global route stage back to release 1.4's, with its 0.05 ns margin, and the hold miss before the ECO stage stays listed in the README. Not tried, for lack of time in the session: taking the tree's non-default rules off every clock net before the first global route, which changes the routing of all 201 nets.

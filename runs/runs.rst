@@ -258,3 +258,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - not read
      - 11_empty_folder.rst
+   * - ``42e89c4`` to ``a803f6e``, run N (release run 1.4's folder up to the tree; hold margin 0.1 ns at global route), reverted
+     - global route: stopped by GRT-0183 in the antenna repair, then GRT-0045 and an abort in two retries
+     - -0.441 (global route, before repair), -0.047 (after repair)
+     - -0.187 (after repair)
+     - +0.014 ff (global route, 18 hold buffers)
+     - 0 (17)
+     - not run
+     - not read
+     - 11_empty_folder.rst

@@ -18,7 +18,7 @@ Release 1.3 (tag `v1.3`, flow of commit 5e63c4d) is run I of runs/10_clock_timin
 
 The flow at the head of main is that of release 1.4 with one change, in the ECO stage (commit b284a2f): up to three rounds in place of two, so that antenna diodes that the second round's router adds after its electrical repair get a repair of their own. A round with nothing to fix copies its input and says so. Run by hand on a copy of release run 1.4's build folder from its first round's output (`eco1.odb`), the second and third rounds of b284a2f found nothing to fix, and `final.def` came out byte for byte the same as release run 1.4's (runs/11_empty_folder.rst). No whole run of the flow has used it.
 
-Two runs tried to make global placement repeatable by laying the queue word registers into their strips in an order that does not depend on memory addresses (runs/11_empty_folder.rst, section Runs L and M): in name order, setup was -3.118 ns after the tree; in the order of their read pins, -0.729 ns after the global route stage's repair, against -0.047 ns in release run 1.4. Both were stopped at global route, and the flow went back to release 1.4's order (commit 4010020).
+Two runs tried to make global placement repeatable by laying the queue word registers into their strips in an order that does not depend on memory addresses (runs/11_empty_folder.rst, section Runs L and M): in name order, setup was -3.118 ns after the tree; in the order of their read pins, -0.729 ns after the global route stage's repair, against -0.047 ns in release run 1.4. Both were stopped at global route, and the flow went back to release 1.4's order (commit 4010020). Run N, a hold margin of 0.1 ns at global route on release run 1.4's tree, stopped in the router's antenna repair (GRT-0183), and that change went back too (commit b960cd4).
 
 ## RTL freeze
 
@@ -60,7 +60,7 @@ Known weaknesses that no check flags:
 - Margins are small: setup +0.073 ns at ss_100C_1v60 and hold +0.071 ns at ff_n40C_1v95 in release run 1.4. The ECO stage's first round took the worst setup path, `u_queue/read_class_word[1]_reg` to `u_queue/read_data[11]_reg`, from +0.569 to +0.076 ns, while `repair_timing -setup` in that round reported no violation at its 0.3 ns margin on the placement estimates; the stage repairs hold to 0.1 ns, and the routed result came out at +0.071 ns. In runs F, G and I the worst path after the stage was the reset recovery path from `u_core_reset/stage2_reg` (+0.066 to +0.116 ns); in release run 1.4 that path has +2.90 ns.
 - The ECO stage does not repair what the antenna diodes of its last round's routing add. Release run 1.4 needed one round, and the second found nothing to fix. A test of the stage of release 1.4 on release run 1.3's filled database, at 4 threads, needed both rounds and ended with 12 pins over the slew limit at ss_100C_1v60, all on the input net of `write_buffer_q0_152` and its 11 diodes (runs/11_empty_folder.rst). Since b284a2f a third round repairs what the second leaves; the third round's own diodes are still not repaired.
 - The flow does not repeat exactly at its pinned eight threads, because some of its own steps take objects in the order of their memory addresses (`lsort -unique` over database objects, runs/11_empty_folder.rst, section After the release run): the queue word registers are laid into their strips in that order in global placement, and the port registers are retimed in that order in the clock tree and ECO stages. Run J, from the same inputs by content, gave a different global placement from release runs 1.1 and 1.4, which gave the same; and the ECO stage's first round, run again on release run 1.4's filled database, chose another tap for one port buffer (373 nets changed against 369). Two orders that do not depend on addresses were tried and moved setup after the global route stage to -3 and -0.73 ns (runs L and M); the paths from `u_encoder` to `u_fbuf` port 1 are the ones that then fail, so the placement of release run 1.4 is a favourable one rather than a robust one. The clock tree stage did not repeat exactly in release 1.0's runs either. A rebuild can therefore give other final figures, and may not close timing.
-- The routed database before the ECO stage misses hold by 0.004 ns at ff_n40C_1v95 on one scan input path (`scan_in[1]` to `u_encoder/tx_natural[10]_reg/SCD`), read one corner at a time with the port budgets taken from the extracted parasitics; the ECO stage's hold repair closes it. The global route stage's repair saw that path at +0.088 ns: it reads the constraints, and so sets the port budgets from the mean clock arrival, before any parasitics are estimated, and the long scan input nets are routed on met3 and met4 but estimated with met2's resistance (runs/11_empty_folder.rst, section After the release run).
+- The routed database before the ECO stage misses hold by 0.004 ns at ff_n40C_1v95 on one scan input path (`scan_in[1]` to `u_encoder/tx_natural[10]_reg/SCD`), read one corner at a time with the port budgets taken from the extracted parasitics; the ECO stage's hold repair closes it. The global route stage's repair saw that path at +0.088 ns: it reads the constraints, and so sets the port budgets from the mean clock arrival, before any parasitics are estimated, and the long scan input nets are routed on met3 and met4 but estimated with met2's resistance (runs/11_empty_folder.rst, section After the release run). A hold margin of 0.1 ns at global route, set from that gap, made the router stop in the antenna repair with GRT-0183 on a clock net with a non-default rule, and two retries in the same session failed (run N); the margin stays at 0.05 ns.
 - Run J's database, reports and logs were lost with its machine before its records landed; its record gives the figures read from its logs during the run.
 - The mutants check left mutant 19 (`u_encoder.late_parity` never reset) undecided after 12 s in release run 1.3's sign-off, where it counted as a survivor, and proved it equivalent in release runs 1.2 and 1.4; its verdict can depend on the machine's speed. No test of the project's was added for it, since it was proved to change nothing.
 - Up to release 1.1 the clock tree stage chose its repeaters and the taps of its bank and port buffers on stale timer figures (runs/10_clock_timing.rst); it now tells the timer of its database edits with `sta::network_changed_non_sdc`, an internal OpenSTA call, and runs its repairs in a session of their own because `repair_design` failed after that call.
@@ -99,7 +99,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock and routed-net checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit 9b55fe4 with an empty HOME and an empty build folder in 875 s (5 passed, 0 failed), while a sign-off run shared the machine; the commits after it change only the records, the documents, the generated tables, the pictures and this README.
+`make ci` (through `.ci/run`) passed in a clean clone of commit 4010020 with an empty HOME and an empty build folder in 711 s (5 passed, 0 failed), while other runs shared the machine; the commits after it change only the records, this README, and the global route stage, which commit b960cd4 returns to the same content.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
