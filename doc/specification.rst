@@ -518,3 +518,10 @@ Signals route on met1 to met4, clock nets on met3 and met4, and long nets are la
 ``core_clk`` enters at the inner corner and feeds the register tree and the sixteen macro clock pins, balanced with the registers that capture their data. ``axis_clk`` and ``ring_clk`` have small local trees. A clock wire that misses the slew limit at the tree's estimate gets repeaters about every 600 um along its path. The tree is complete before the bank clock pins and the registers on port paths are timed: each of these gets a clock buffer of its own, hung on the branch whose arrival brings it nearest its target, through a chain of repeaters at most 500 um apart where that branch is more than 250 um away. A register on a port path is one on a path from a ``hub_`` or scan input or to a ``hub_``, ``dac_`` or scan output, and its target is the mean clock arrival of the ``core_clk`` registers. No repeater is added above a timed buffer afterwards.
 
 Sign-off corners are ``ss_100C_1v60`` with maximum RC for setup and hold, ``ff_n40C_1v95`` with minimum RC for hold, and ``tt_025C_1v80`` for power, with 5% on-chip variation on cells and nets and 10% on the typical-only SRAM views.
+
+Implementation gates
+--------------------
+
+Detailed routing takes about 17 minutes and the ECO stage as long again, so the global route stage decides whether they run. It stops the build when any global routing cell is left over capacity, when the worst setup slack at ``ss_100C_1v60`` after its repair is below -0.1 ns, or when its repair leaves a setup miss that is worse than the routed estimate it started from. The stage writes its database and its timing reports before it stops.
+
+The bound follows from the ECO stage, which is a trim of at most 0.3 ns of setup (its repair margin) after routing. In release run 1.4 the worst path went from -0.047 ns at global route to +0.569 ns on the extracted routed database, and the stage's hold repair then took 0.49 ns of that slack. A global route result at -0.1 ns therefore leaves the ECO stage its trim with the flow's 0.05 ns setup margin, and a result further short means that a path class needs a change at placement or in the RTL, not at the end of the flow.

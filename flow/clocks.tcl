@@ -18,7 +18,8 @@ proc bank_registers {name port} {
             }
         }
     }
-    return [lsort -unique $clocks]
+    # by name, since the handles' strings hold memory addresses
+    return [get_pins [lsort -unique -dictionary [lmap clock $clocks {get_full_name $clock}]]]
 }
 proc bank_target {name port} {
     set times {}
@@ -90,8 +91,13 @@ proc port_registers {corner} {
             }
         }
     }
+    set by_name {}
+    foreach inst $insts {
+        dict set by_name [$inst getName] $inst
+    }
     set result {}
-    foreach inst [lsort -unique $insts] {
+    foreach name [lsort -dictionary [dict keys $by_name]] {
+        set inst [dict get $by_name $name]
         if {[clock_source [$inst findITerm CLK] 0] eq "core_clk"} {
             lappend result $inst
         }

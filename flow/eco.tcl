@@ -317,7 +317,7 @@ global_route -start_incremental -resistance_aware
 source flow/scan.tcl
 source flow/clocks.tcl
 source flow/port_clocks.tcl
-set retimed_ports [retime_port_clocks $slow_corner 0.3 $cts_root_buffer $report_dir/${prefix}_port_clocks.txt]
+set retimed_ports [retime_port_clocks $slow_corner 0.3 $cts_root_buffer $report_dir/${prefix}_port_clocks.txt $prefix]
 puts [exec cat $report_dir/${prefix}_port_clocks.txt]
 puts "eco: $retimed_ports port registers given a new clock tap"
 

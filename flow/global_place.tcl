@@ -117,13 +117,18 @@ foreach bank {0 1 2 3} {
     set macro [sta::sta_to_db_inst [get_cells u_queue/u_queue$bank/u_macro]]
     set box [$macro getBBox]
     set pins [get_pins u_queue/u_queue$bank/u_macro/dout1*]
-    set cells {}
+    # Each register sits above or below its own read pin: the registers are taken in the order of
+    # their pins along the bank's edge, and the strip is filled column by column. The handles' own
+    # strings hold memory addresses, whose order changed from run to run.
+    set keyed {}
     foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
         foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
-            lappend cells [sta::sta_to_db_inst [get_cells -of_objects $load]]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+            lappend keyed [list $pin_x [$inst getName] $inst]
         }
     }
-    set cells [lsort -unique $cells]
+    set cells [lmap entry [lsort -integer -index 0 [lsort -dictionary -index 1 $keyed]] {lindex $entry 2}]
     if {[llength $cells] != 32} {
         error "place: [llength $cells] cells on the read pins of queue bank $bank, 32 word registers expected"
     }
@@ -162,8 +167,8 @@ foreach bank {0 1 2 3} {
     set columns 11
     set index 0
     foreach inst $cells {
-        set column [expr {$index % $columns}]
-        set row [expr {$index / $columns}]
+        set column [expr {$index / 3}]
+        set row [expr {$index % 3}]
         $inst setLocation [expr {round($x0 + ($x1 - $x0) * ($column + 0.5) / $columns)}] \
             [expr {round($y0 + ($y1 - $y0) * ($row + 0.5) / 3)}]
         $inst setPlacementStatus FIRM

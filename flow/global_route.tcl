@@ -77,6 +77,7 @@ estimate_parasitics -global_routing
 report_stage grt
 bank_clocks $report_dir/bank_clocks_grt.txt
 write_guides $build_dir/5_grt.guide
+set repaired_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_corner] max]]
 
 # antennas, with the margin the macro inputs need
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
@@ -84,3 +85,30 @@ check_placement -verbose
 check_antennas -report_file $report_dir/grt_antenna.rpt
 
 write_db $build_dir/5_grt.odb
+
+# gate ahead of detailed routing
+# Detailed routing starts only where the repair left setup within the bound of the specification's
+# implementation checks and did not make it worse than the routed estimate it started from. A miss
+# stops the build after the database and this report are written, so that the paths can be read.
+set setup_bound -0.1
+set gate [open $report_dir/grt_gate.txt w]
+puts $gate [format "setup WNS at %s before the repair %.3f ns, after it %.3f ns, bound %.3f ns" \
+    $slow_corner $routed_wns $repaired_wns $setup_bound]
+set stops {}
+if {$repaired_wns < $setup_bound} {
+    lappend stops [format "setup %.3f ns after the repair is below the bound of %.3f ns" $repaired_wns $setup_bound]
+}
+if {$repaired_wns < $routed_wns && $repaired_wns < 0} {
+    lappend stops [format "the repair made setup worse, from %.3f to %.3f ns" $routed_wns $repaired_wns]
+}
+foreach stop $stops {
+    puts $gate "grt gate: $stop"
+}
+if {[llength $stops] == 0} {
+    puts $gate "grt gate: passed"
+}
+close $gate
+puts [exec cat $report_dir/grt_gate.txt]
+if {[llength $stops] > 0} {
+    error "grt gate: [join $stops {; }], see $report_dir/grt_setup.rpt"
+}

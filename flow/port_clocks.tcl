@@ -84,7 +84,7 @@ proc nearest_tap {taps x y target delay} {
     return $best
 }
 
-proc retime_port_clocks {corner window buffer_master report} {
+proc retime_port_clocks {corner window buffer_master report tag} {
     global tap_uses tap_macro_boxes
     array unset tap_uses
     set block [ord::get_db_block]
@@ -168,10 +168,15 @@ proc retime_port_clocks {corner window buffer_master report} {
                 continue
             }
             lassign $best cost tap tap_arrival distance
-            set buffer [odb::dbInst_create $block $master clkbuf_eco_port_$index]
+            # Each round names its buffers after itself: in a second round the first round's names
+            # were taken, and dbInst_create returned NULL.
+            set buffer [odb::dbInst_create $block $master clkbuf_${tag}_port_$index]
+            set new_net [odb::dbNet_create $block clknet_${tag}_port_$index]
+            if {$buffer eq "NULL" || $new_net eq "NULL"} {
+                error "port clocks: clkbuf_${tag}_port_$index or clknet_${tag}_port_$index could not be made"
+            }
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
-            set new_net [odb::dbNet_create $block clknet_eco_port_$index]
             $new_net setSigType CLOCK
             [$buffer findITerm A] connect $tap
             [$buffer findITerm X] connect $new_net
