@@ -108,3 +108,4 @@ include flow/checks.mk
 -include tb/bench.mk
 -include formal/formal.mk
 -include flow/handoff.mk
+include flow/repeat.mk

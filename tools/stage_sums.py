@@ -1,0 +1,307 @@
+#!/usr/bin/env python3
+"""Checksums of every stage of a build folder, to show that two runs of the flow agree.
+
+    tools/stage_sums.py write BUILD_DIR TABLE [--scratch DIR] [--jobs N] [--timeout SECONDS] [--keep]
+    tools/stage_sums.py compare REFERENCE CURRENT
+    tools/stage_sums.py fault BUILD_DIR TABLE FAULT_TABLE [--stage STAGE] [--scratch DIR]
+
+compare exits with 1 when the tables differ and with 2 when a table cannot be used.
+"""
+import argparse
+import concurrent.futures
+import hashlib
+import os
+import re
+import subprocess
+import sys
+
+STAGES = [
+    ("synth", None),
+    ("2_floorplan", "2_floorplan.odb"),
+    ("2_pdn", "2_pdn.odb"),
+    ("3_gpl", "3_gpl.odb"),
+    ("3_place", "3_place.odb"),
+    ("4_cts", "4_cts.odb"),
+    ("5_grt", "5_grt.odb"),
+    ("5_route", "5_route.odb"),
+    ("6_fill", "6_fill.odb"),
+    ("eco1", "eco1.odb"),
+    ("eco2", "eco2.odb"),
+    ("final", "final.odb"),
+]
+ORDER = [stage for stage, _ in STAGES]
+OPTIONAL = {"eco1", "eco2"}
+FILES = {
+    "synth": [("verilog-file", "synth.v")],
+    "final": [("def-file", "final.def"), ("verilog-file", "final.v"), ("gds-file", "final.gds")],
+}
+MD5 = re.compile(r"^[0-9a-f]{32}$")
+DIFFERENT, UNUSABLE = 1, 2
+
+
+def fail(message):
+    print(f"stage_sums: {message}", file=sys.stderr)
+    sys.exit(UNUSABLE)
+
+
+def file_sum(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def gds_sum(path):
+    # The library and every structure carry the time of writing, so those dates are zeroed before the sum.
+    with open(path, "rb") as source:
+        data = bytearray(source.read())
+    offset, ended = 0, False
+    while offset < len(data):
+        length = int.from_bytes(data[offset:offset + 2], "big")
+        kind = data[offset + 2] if offset + 2 < len(data) else None
+        if length < 4 or offset + length > len(data):
+            fail(f"{path}: broken GDS record at byte {offset}")
+        if kind in (0x01, 0x05):
+            if length != 28:
+                fail(f"{path}: date record of {length} bytes at byte {offset}")
+            data[offset + 4:offset + 28] = bytes(24)
+        offset += length
+        if kind == 0x04:
+            ended = True
+            break
+    if not ended or any(data[offset:]):
+        fail(f"{path}: no ENDLIB record or data after it")
+    return hashlib.md5(data).hexdigest()
+
+
+def complete(path, last):
+    with open(path, "rb") as source:
+        source.seek(max(0, os.path.getsize(path) - 256))
+        lines = source.read().decode(errors="replace").split()
+    return " ".join(lines[-len(last.split()):]) == last
+
+
+def database_sums(stage, database, scratch, timeout, move=False, keep=False):
+    environment = dict(os.environ, SUMS_DATABASE=database, SUMS_STAGE=stage, SUMS_DIR=scratch)
+    if move:
+        environment["SUMS_MOVE"] = "1"
+    command = [os.environ.get("OPENROAD", "openroad"), "-no_init", "-no_splash", "-exit", "-threads", "1",
+               "tools/stage_sums.tcl"]
+    log = os.path.join(scratch, stage + (".fault" if move else "") + ".log")
+    try:
+        with open(log, "w") as output:
+            status = subprocess.run(command, env=environment, stdout=output, stderr=subprocess.STDOUT,
+                                    timeout=timeout).returncode
+    except subprocess.TimeoutExpired:
+        return stage, None, f"openroad timed out after {timeout} s, see {log}"
+    except OSError as error:
+        return stage, None, f"openroad did not start: {error}"
+    sums, notes = {}, []
+    with open(log) as output:
+        for line in output:
+            fields = line.split()
+            if fields[:1] == ["sums:"] and len(fields) == 4 and fields[1] == stage:
+                sums[fields[2]] = fields[3]
+            elif line.startswith("stage_sums: moved"):
+                notes.append(line.split(":", 1)[1].strip())
+    if status != 0:
+        return stage, None, f"openroad exited with {status}, see {log}"
+    if set(sums) != {"def", "verilog"} or not all(MD5.match(value) for value in sums.values()):
+        return stage, None, f"no def and verilog sums in {log}"
+    def_file, verilog_file = os.path.join(scratch, stage + ".def"), os.path.join(scratch, stage + ".v")
+    if not complete(def_file, "END DESIGN") or not complete(verilog_file, "endmodule"):
+        return stage, None, f"{def_file} or {verilog_file} is cut short"
+    if not keep:
+        os.remove(def_file)
+        os.remove(verilog_file)
+    return stage, (sums, notes), None
+
+
+def header(command):
+    try:
+        commit = subprocess.run(["git", "describe", "--always", "--dirty"], capture_output=True,
+                                text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        commit = "unknown"
+    return [f"# generated by {command}, do not edit",
+            f"# commit {commit}",
+            "# stage view md5, with final.gds summed after its BGNLIB and BGNSTR dates are zeroed"]
+
+
+def write(arguments):
+    build = arguments.build_dir
+    scratch = arguments.scratch or os.path.join(build, "stage_sums")
+    os.makedirs(scratch, exist_ok=True)
+
+    # which databases are there
+    jobs, absent = [], set()
+    for stage, database in STAGES:
+        if database is None:
+            continue
+        path = os.path.join(build, database)
+        if os.path.isfile(path):
+            jobs.append((stage, path))
+        elif stage in OPTIONAL:
+            absent.add(stage)
+        else:
+            fail(f"no {path}")
+    for stage in FILES:
+        for _, name in FILES[stage]:
+            if not os.path.isfile(os.path.join(build, name)):
+                fail(f"no {os.path.join(build, name)}")
+
+    # databases in parallel, files meanwhile
+    results, errors = {}, []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        futures = [pool.submit(database_sums, stage, path, scratch, arguments.timeout, keep=arguments.keep)
+                   for stage, path in jobs]
+        files = {}
+        for stage in FILES:
+            for view, name in FILES[stage]:
+                path = os.path.join(build, name)
+                files[(stage, view)] = gds_sum(path) if name.endswith(".gds") else file_sum(path)
+        for future in concurrent.futures.as_completed(futures):
+            stage, sums, error = future.result()
+            if error:
+                errors.append(f"{stage}: {error}")
+            else:
+                results[stage] = sums[0]
+    if errors:
+        for error in sorted(errors):
+            print(f"stage_sums: {error}", file=sys.stderr)
+        sys.exit(UNUSABLE)
+
+    # table in flow order
+    lines = header(arguments.command)
+    for stage in ORDER:
+        if stage in absent:
+            lines.append(f"{stage} database absent")
+            continue
+        for view in ("def", "verilog"):
+            if stage in results:
+                lines.append(f"{stage} {view} {results[stage][view]}")
+        for view, _ in FILES.get(stage, []):
+            lines.append(f"{stage} {view} {files[(stage, view)]}")
+    with open(arguments.table, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    count = sum(1 for line in lines if not line.startswith("#") and not line.endswith(" absent"))
+    print(f"stage_sums: {count} sums of {len(ORDER) - len(absent)} stages in {arguments.table}"
+          + "".join(f", {stage} absent" for stage in sorted(absent)))
+
+
+def load(path):
+    if not os.path.isfile(path):
+        fail(f"no table {path}")
+    stages = {}
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 3 or fields[0] not in ORDER:
+                fail(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            stage, view, value = fields
+            if not (MD5.match(value) or (stage in OPTIONAL and view == "database" and value == "absent")):
+                fail(f"{path}:{number}: unparsed line: {line.rstrip()}")
+            if view in stages.setdefault(stage, {}):
+                fail(f"{path}:{number}: second {stage} {view}")
+            stages[stage][view] = value
+    if not stages:
+        fail(f"no sums in {path}")
+    expected = {stage: {"def", "verilog"} | {view for view, _ in FILES.get(stage, [])} for stage in ORDER}
+    expected["synth"] = {"verilog-file"}
+    for stage in ORDER:
+        views = set(stages.get(stage, {}))
+        if stage in OPTIONAL and views == {"database"}:
+            continue
+        if views != expected[stage]:
+            absent = " or database absent" if stage in OPTIONAL else ""
+            fail(f"{path}: stage {stage} has views {' '.join(sorted(views)) or 'none'}, "
+                 f"expected {' '.join(sorted(expected[stage]))}{absent}")
+    return stages
+
+
+def compare(arguments):
+    reference, current = load(arguments.reference), load(arguments.current)
+    differences = []
+    for stage in ORDER:
+        for view in sorted(set(reference[stage]) | set(current[stage])):
+            before, after = reference[stage].get(view, "-"), current[stage].get(view, "-")
+            if before != after:
+                differences.append((stage, view, before, after))
+    if not differences:
+        print(f"stage_sums: {arguments.current} matches {arguments.reference} at every stage")
+        return 0
+    print(f"first difference: {differences[0][0]}")
+    print(f"{'stage':<12} {'view':<13} {'reference':<33} current")
+    for stage, view, before, after in differences:
+        print(f"{stage:<12} {view:<13} {before:<33} {after}")
+    print(f"stage_sums: {len(differences)} differing sums")
+    return DIFFERENT
+
+
+def fault(arguments):
+    databases = dict(STAGES)
+    if not databases.get(arguments.stage):
+        fail(f"{arguments.stage} is not a database stage")
+    database = os.path.join(arguments.build_dir, databases[arguments.stage])
+    if not os.path.isfile(database):
+        fail(f"no {database}")
+    scratch = arguments.scratch or os.path.join(arguments.build_dir, "stage_sums")
+    os.makedirs(scratch, exist_ok=True)
+    load(arguments.table)
+    stage, sums, error = database_sums(arguments.stage, database, scratch, arguments.timeout, move=True)
+    if error:
+        fail(f"{stage}: {error}")
+    sums, notes = sums
+    if not notes:
+        fail(f"{stage}: no cell was moved")
+    lines = header(arguments.command)
+    lines.append(f"# planted fault: in {stage}, {notes[0]}")
+    with open(arguments.table) as source:
+        for line in source:
+            fields = line.split()
+            if line.startswith("#"):
+                continue
+            if fields[0] == stage and fields[1] in sums:
+                fields[2] = sums[fields[1]]
+            lines.append(" ".join(fields))
+    with open(arguments.fault_table, "w") as table:
+        table.write("\n".join(lines) + "\n")
+    print(f"stage_sums: {stage} with {notes[0]} in {arguments.fault_table}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="action", required=True)
+    writer = commands.add_parser("write")
+    writer.add_argument("build_dir")
+    writer.add_argument("table")
+    writer.add_argument("--jobs", type=int, default=4)
+    writer.add_argument("--keep", action="store_true", help="keep the written DEF and Verilog files")
+    comparer = commands.add_parser("compare")
+    comparer.add_argument("reference")
+    comparer.add_argument("current")
+    planter = commands.add_parser("fault")
+    planter.add_argument("build_dir")
+    planter.add_argument("table")
+    planter.add_argument("fault_table")
+    planter.add_argument("--stage", default="3_place")
+    for command in (writer, planter):
+        command.add_argument("--scratch")
+        command.add_argument("--timeout", type=int, default=3600)
+        command.add_argument("--command", default="tools/stage_sums.py " + command.prog.split()[-1])
+    arguments = parser.parse_args()
+    if getattr(arguments, "jobs", 1) < 1:
+        fail("--jobs must be at least 1")
+    if arguments.action == "write":
+        write(arguments)
+    elif arguments.action == "compare":
+        sys.exit(compare(arguments))
+    else:
+        fault(arguments)
+
+
+if __name__ == "__main__":
+    main()
