@@ -51,6 +51,8 @@ A queue never has to hold a whole packet. The frame builder draws a packet's wor
 
 Port 0 of a queue bank is written by the ingress and port 1 is read by the frame builder. The builder reads only words whose write has completed in an earlier cycle, and the ingress never writes a word that is still unread, so a port-1 read never addresses the word that port 0 writes in the same cycle.
 
+The banks are placed far apart, so a port-1 read returns through registers beside each bank. The bank's word is registered at its read pins, and in the next cycle it is gated by a select flop of its own, decoded from the read's class. The builder receives the OR of the four gated words.
+
 Frame format
 ------------
 
@@ -155,6 +157,8 @@ Encoder 1 takes couple ``j`` at step ``j``. Encoder 2 takes couple ``pi(j)`` at 
 ``pi(j) = (77 * j + Q(j mod 4)) mod 8192`` with ``Q = (1, 4121, 13, 4133)``.
 
 All four values of Q are 1 modulo 4 and 77 is odd, so pi is a permutation of the 8,192 couples. The reference model checks this exhaustively.
+
+The encoder keeps ``77 * j`` and ``j`` of every read in registers and computes ``pi(j)`` for the next read, so the interleaved address also comes from a register. The frame buffer's bank decode therefore starts at a flop, with no adder in front of it.
 
 The circulation pre-pass encodes the whole frame from the zero state in both encoders at one couple per cycle (port 0 natural order, port 1 interleaved order), then stores the two circulation states in the frame's descriptor. It takes 8,192 cycles plus the read pipeline. Transmission encodes again from the circulation states, and both encoders end every frame in their start states.
 
@@ -295,6 +299,8 @@ A data symbol's reads are issued at fixed offsets from its first read, whatever 
 
    * - Edge
      - Register stage
+   * - E-1
+     - encoder registers the first couple's natural and interleaved addresses
    * - E0
      - bank samples the first couple's addresses, port 0 natural and port 1 interleaved (second couple at E1, third at E2)
    * - E1

@@ -57,12 +57,14 @@ module rtx_queue (
     // read return
     // The group is too wide for the falling-edge data to cross it in half a period, so each
     // bank's word is registered beside its read pins and the class select takes the next cycle.
+    // Each word is gated by a select flop of its own beside it, so only the OR of the four
+    // gated words crosses the die. Exactly one select is set from the first edge on.
     reg        read_valid_bank;
     reg [1:0]  read_class_bank;
     reg        read_valid_word;
-    reg [1:0]  read_class_word;
     wire [31:0] bank_rdata [0:3];
     wire [31:0] bank_word [0:3];
+    wire [31:0] bank_gated [0:3];
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -78,8 +80,7 @@ module rtx_queue (
 
     always @(posedge core_clk) begin
         read_class_bank <= read_class;
-        read_class_word <= read_class_bank;
-        read_data <= bank_word[read_class_word];
+        read_data <= bank_gated[0] | bank_gated[1] | bank_gated[2] | bank_gated[3];
     end
 
     genvar bank_index;
@@ -87,6 +88,7 @@ module rtx_queue (
         for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin : g_bank_word
             wire       word_clk;
             reg [31:0] word;
+            reg        select;
 
             rtx_clock_gate u_word_gate (
                 .clk       (core_clk),
@@ -99,7 +101,12 @@ module rtx_queue (
                 word <= bank_rdata[bank_index];
             end
 
+            always @(posedge core_clk) begin
+                select <= read_class_bank == bank_index;
+            end
+
             assign bank_word[bank_index] = word;
+            assign bank_gated[bank_index] = word & {32{select}};
         end
     endgenerate
 

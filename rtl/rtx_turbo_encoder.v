@@ -17,11 +17,11 @@ module rtx_turbo_encoder (
     output wire        tx_read,
     output wire        tx_buffer,
     output wire [12:0] tx_natural,
-    output wire [12:0] tx_interleaved,
+    output reg  [12:0] tx_interleaved,
     output wire        prepass_read,
     output wire        prepass_read_buffer,
     output wire [12:0] prepass_natural,
-    output wire [12:0] prepass_interleaved,
+    output reg  [12:0] prepass_interleaved,
     input  wire [1:0]  tx_natural_couple,
     input  wire [1:0]  tx_interleaved_couple,
     input  wire [1:0]  prepass_natural_couple,
@@ -259,21 +259,29 @@ module rtx_turbo_encoder (
     reg [12:0] read_product;
     reg [1:0]  read_left;
 
+    // the interleaved address is registered and loaded with the sum for the next product and
+    // couple, so the frame buffer's bank decode starts at a flop and not behind a 13-bit adder
+    wire [12:0] load_interleaved = control_product + interleaver_offset(control_couple[1:0]);
+    wire [12:0] step_interleaved = read_product + (STEP + interleaver_offset(read_couple[1:0] + 2'd1));
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             issue_late <= 1'b0;
             read_couple <= 14'b0;
             read_product <= 13'b0;
+            tx_interleaved <= 13'd1;
             read_left <= 2'b0;
         end else begin
             issue_late <= symbol_issue;
             if (issue_late && control_data) begin
                 read_couple <= control_couple;
                 read_product <= control_product;
+                tx_interleaved <= load_interleaved;
                 read_left <= control_touch;
             end else if (read_left != 2'd0) begin
                 read_couple <= read_couple + 14'd1;
                 read_product <= read_product + STEP;
+                tx_interleaved <= step_interleaved;
                 read_left <= read_left - 2'd1;
             end
         end
@@ -282,7 +290,6 @@ module rtx_turbo_encoder (
     assign tx_read = (read_left != 2'd0) && !read_couple[13];
     assign tx_buffer = walk_buffer;
     assign tx_natural = read_couple[12:0];
-    assign tx_interleaved = read_product + interleaver_offset(read_couple[1:0]);
 
     // couples of a symbol, oldest first at E5
     reg [1:0] natural_e3;
@@ -371,9 +378,10 @@ module rtx_turbo_encoder (
     reg [3:0]  prepass_encoder1;
     reg [3:0]  prepass_encoder2;
 
-    wire [3:0] prepass_step1 = encoder_next(prepass_encoder1, prepass_natural_couple);
-    wire [3:0] prepass_step2 = encoder_next(prepass_encoder2, prepass_parity[3] ?
-                               {prepass_interleaved_couple[0], prepass_interleaved_couple[1]} : prepass_interleaved_couple);
+    wire [12:0] prepass_step_interleaved = prepass_product + (STEP + interleaver_offset(prepass_couple[1:0] + 2'd1));
+    wire [3:0]  prepass_step1 = encoder_next(prepass_encoder1, prepass_natural_couple);
+    wire [3:0]  prepass_step2 = encoder_next(prepass_encoder2, prepass_parity[3] ?
+                                {prepass_interleaved_couple[0], prepass_interleaved_couple[1]} : prepass_interleaved_couple);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -381,6 +389,7 @@ module rtx_turbo_encoder (
             prepass_frame <= 1'b0;
             prepass_couple <= 13'b0;
             prepass_product <= 13'b0;
+            prepass_interleaved <= 13'd1;
             prepass_valid <= 4'b0;
             prepass_parity <= 4'b0;
             prepass_last <= 4'b0;
@@ -390,10 +399,12 @@ module rtx_turbo_encoder (
                 prepass_frame <= prepass_buffer;
                 prepass_couple <= 13'b0;
                 prepass_product <= 13'b0;
+                prepass_interleaved <= 13'd1;
             end else if (prepass_active) begin
                 prepass_active <= (prepass_couple != 13'h1fff);
                 prepass_couple <= prepass_couple + 13'd1;
                 prepass_product <= prepass_product + STEP;
+                prepass_interleaved <= prepass_step_interleaved;
             end
             prepass_valid <= {prepass_valid[2:0], prepass_active};
             prepass_parity <= {prepass_parity[2:0], prepass_couple[0]};
@@ -427,6 +438,5 @@ module rtx_turbo_encoder (
     assign prepass_read = prepass_active;
     assign prepass_read_buffer = prepass_frame;
     assign prepass_natural = prepass_couple;
-    assign prepass_interleaved = prepass_product + interleaver_offset(prepass_couple[1:0]);
 
 endmodule
