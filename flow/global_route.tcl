@@ -9,6 +9,19 @@ source flow/clocks.tcl
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $placement_padding -right $placement_padding
 
+# The tree's non-default rules come off its clock nets ahead of the first route. With them, the
+# antenna repair's rerouting stopped with GRT-0183 (heap underflow in 3D maze routing) on a gated
+# clock net of u_registers in run N and in both runs of the first repeatable flow, and taking the
+# rule off one net after the error left the router without its routes (GRT-0045).
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "grt: non-default rule taken off $ndr_nets nets"
+
 # The lower layers lose part of their capacity, which keeps the detailed router clear of the crowded pin layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {
@@ -79,17 +92,10 @@ bank_clocks $report_dir/bank_clocks_grt.txt
 write_guides $build_dir/5_grt.guide
 set repaired_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_corner] max]]
 
-# antennas, with the margin the macro inputs need
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-check_antennas -report_file $report_dir/grt_antenna.rpt
-
-write_db $build_dir/5_grt.odb
-
 # gate ahead of detailed routing
 # Detailed routing starts only where the repair left setup within the bound of the specification's
-# implementation checks and did not make it worse than the routed estimate it started from. A miss
-# stops the build after the database and this report are written, so that the paths can be read.
+# implementation gates and did not deepen a miss that the routed estimate showed. A miss stops the
+# build ahead of the antenna repair, with the database and this report written for reading.
 set setup_bound -0.1
 set gate [open $report_dir/grt_gate.txt w]
 puts $gate [format "setup WNS at %s before the repair %.3f ns, after it %.3f ns, bound %.3f ns" \
@@ -110,5 +116,13 @@ if {[llength $stops] == 0} {
 close $gate
 puts [exec cat $report_dir/grt_gate.txt]
 if {[llength $stops] > 0} {
+    write_db $build_dir/5_grt.odb
     error "grt gate: [join $stops {; }], see $report_dir/grt_setup.rpt"
 }
+
+# antennas, with the margin the macro inputs need
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+check_antennas -report_file $report_dir/grt_antenna.rpt
+
+write_db $build_dir/5_grt.odb
