@@ -316,11 +316,11 @@ A data symbol's reads are issued at fixed offsets from its first read, whatever 
    * - E7, E8
      - products
    * - E9, E10
-     - adder trees
+     - adder trees, and the ramp gain at E10
    * - E11
-     - ramp gain, rounding and saturation
+     - gain product and rounding
    * - E12
-     - sample register driving ``dac_i``, ``dac_q`` and ``dac_valid``
+     - saturation and the sample register driving ``dac_i``, ``dac_q`` and ``dac_valid``
 
 The banks give read data after the falling edge of the cycle that follows E0, so the couple select gets half a period. The E1 registers must be placed at the bank's read pins.
 

@@ -59,3 +59,38 @@ $(foreach unit,$(RETIME_UNITS),$(eval $(call retime_targets,$(unit))))
 prove-retime: $(foreach unit,$(RETIME_UNITS),prove-retime-$(unit))
 
 prove-retime-fault: $(foreach unit,$(RETIME_UNITS),prove-retime-$(unit)-fault)
+
+# the output stage, with the gain registered in the interpolator and the saturation ahead of the port register
+RETIME_OUTPUT_FAULT = s/half_gain = 6'd32;/half_gain = 6'd33;/
+RETIME_OUTPUT_READ = read_slang --top output_path_reference --top output_path formal/retime_output.v \
+    $(1)/rtx_interpolator_reference.v $(1)/rtx_output_reference.v rtl/rtx_interpolator.v rtl/rtx_output.v \
+    rtl/rtx_clock_gate.v formal/retime_cells.v
+
+.PHONY: prove-retime-output prove-retime-output-fault
+
+define retime_output_reference
+	@mkdir -p $(RETIME_SOURCE)/fault
+	@for file in rtx_interpolator rtx_output; do \
+	    git show $(RETIME_REFERENCE):rtl/$$file.v | sed -e "s/^module $$file /module $${file}_reference /" \
+	        > $(RETIME_SOURCE)/$${file}_reference.v || exit 1; \
+	    cp $(RETIME_SOURCE)/$${file}_reference.v $(RETIME_SOURCE)/fault/$${file}_reference.v; done
+	@sed -e "$(RETIME_OUTPUT_FAULT)" $(RETIME_SOURCE)/rtx_output_reference.v > $(RETIME_SOURCE)/fault/rtx_output_reference.v
+	@! cmp -s $(RETIME_SOURCE)/rtx_output_reference.v $(RETIME_SOURCE)/fault/rtx_output_reference.v
+endef
+
+# equiv_status -assert fails on any pair left unproven
+prove-retime-output:
+	$(call retime_output_reference)
+	@yosys -q -l $(FORMAL_DIR)/retime_output_proof.log -p '$(call RETIME_OUTPUT_READ,$(RETIME_SOURCE)); script formal/retime_output.ys' \
+	    > /dev/null 2>&1; status=$$?; \
+	    grep -E 'Of those|successfully|ERROR' $(FORMAL_DIR)/retime_output_proof.log; test $$status -eq 0
+
+prove-retime-output-fault:
+	$(call retime_output_reference)
+	@yosys -q -l $(FORMAL_DIR)/retime_output_fault.log -p '$(call RETIME_OUTPUT_READ,$(RETIME_SOURCE)/fault); script formal/retime_output.ys' \
+	    > /dev/null 2>&1; status=$$?; \
+	    grep -E 'Of those|successfully|ERROR' $(FORMAL_DIR)/retime_output_fault.log; test $$status -ne 0 && \
+	    grep -q 'unproven \$$equiv cells in .equiv_status -assert' $(FORMAL_DIR)/retime_output_fault.log
+
+prove-retime: prove-retime-output
+prove-retime-fault: prove-retime-output-fault

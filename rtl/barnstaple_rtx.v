@@ -328,7 +328,7 @@ module barnstaple_rtx #(
     wire [24:0] sum_q;
     wire [1:0]  sum_phase;
     wire [1:0]  sum_kind;
-    wire [2:0]  sum_ramp;
+    wire [5:0]  sum_half_gain;
     wire        sum_frame_start;
     wire [4:0]  sum_modcod;
 
@@ -350,7 +350,7 @@ module barnstaple_rtx #(
         .sum_q              (sum_q),
         .sum_phase          (sum_phase),
         .sum_kind           (sum_kind),
-        .sum_ramp           (sum_ramp),
+        .sum_half_gain      (sum_half_gain),
         .sum_frame_start    (sum_frame_start),
         .sum_modcod         (sum_modcod)
     );
@@ -363,7 +363,7 @@ module barnstaple_rtx #(
         .sum_q            (sum_q),
         .sum_phase        (sum_phase),
         .sum_kind         (sum_kind),
-        .sum_ramp         (sum_ramp),
+        .sum_half_gain    (sum_half_gain),
         .sum_frame_start  (sum_frame_start),
         .sum_modcod       (sum_modcod),
         .dac_i            (dac_i),

@@ -16,12 +16,15 @@ module rtx_interpolator #(
     output reg  [24:0]                   sum_q,
     output reg  [1:0]                    sum_phase,
     output reg  [1:0]                    sum_kind,
-    output reg  [2:0]                    sum_ramp,
+    output reg  [5:0]                    sum_half_gain,
     output reg                           sum_frame_start,
     output reg  [4:0]                    sum_modcod
 );
 
     localparam TAPS = TAPS_PER_BRANCH;
+    localparam KIND_ON = 2'd1;
+    localparam KIND_RAMP_UP = 2'd2;
+    localparam KIND_RAMP_DOWN = 2'd3;
     localparam GROUPS = (TAPS + 3) / 4;
 
     // delay line and newest tag, e6
@@ -67,6 +70,26 @@ module rtx_interpolator #(
     reg [12:0] tag_e8;
     reg [12:0] tag_e9;
 
+    // ramp gain
+    // every gain is even, so half of it is applied and rounding moves from bit 15 to bit 14
+    // off symbols get a gain of 0, which clears their samples without a separate mux
+    wire [1:0] tag_kind = tag_e9[10:9];
+    wire [4:0] ramp_step = {tag_e9[8:6], tag_e9[12:11]};
+    reg  [5:0] half_gain;
+
+    always @(*) begin
+        case (tag_kind)
+            KIND_ON:
+                half_gain = 6'd32;
+            KIND_RAMP_UP:
+                half_gain = {1'b0, ramp_step} + 6'd1;
+            KIND_RAMP_DOWN:
+                half_gain = {1'b0, ~ramp_step};
+            default:
+                half_gain = 6'd0;
+        endcase
+    end
+
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             tag_e7 <= 13'd0;
@@ -74,7 +97,7 @@ module rtx_interpolator #(
             tag_e9 <= 13'd0;
             sum_phase <= 2'd0;
             sum_kind <= 2'd0;
-            sum_ramp <= 3'd0;
+            sum_half_gain <= 6'd0;
             sum_frame_start <= 1'b0;
             sum_modcod <= 5'd0;
         end else begin
@@ -82,8 +105,8 @@ module rtx_interpolator #(
             tag_e8 <= tag_e7;
             tag_e9 <= tag_e8;
             sum_phase <= tag_e9[12:11];
-            sum_kind <= tag_e9[10:9];
-            sum_ramp <= tag_e9[8:6];
+            sum_kind <= tag_kind;
+            sum_half_gain <= half_gain;
             sum_frame_start <= tag_e9[5];
             sum_modcod <= tag_e9[4:0];
         end

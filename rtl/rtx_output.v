@@ -5,7 +5,7 @@ module rtx_output (
     input  wire [24:0] sum_q,
     input  wire [1:0]  sum_phase,
     input  wire [1:0]  sum_kind,
-    input  wire [2:0]  sum_ramp,
+    input  wire [5:0]  sum_half_gain,
     input  wire        sum_frame_start,
     input  wire [4:0]  sum_modcod,
     output reg  [11:0] dac_i,
@@ -17,28 +17,6 @@ module rtx_output (
 );
 
     localparam KIND_OFF = 2'd0;
-    localparam KIND_ON = 2'd1;
-    localparam KIND_RAMP_UP = 2'd2;
-    localparam KIND_RAMP_DOWN = 2'd3;
-
-    // ramp gain
-    // every gain is even, so half of it is applied and rounding moves from bit 15 to bit 14
-    // off symbols get a gain of 0, which clears their samples without a separate mux
-    wire [4:0] ramp_step = {sum_ramp, sum_phase};
-    reg  [5:0] half_gain;
-
-    always @(*) begin
-        case (sum_kind)
-            KIND_ON:
-                half_gain = 6'd32;
-            KIND_RAMP_UP:
-                half_gain = {1'b0, ramp_step} + 6'd1;
-            KIND_RAMP_DOWN:
-                half_gain = {1'b0, ~ramp_step};
-            default:
-                half_gain = 6'd0;
-        endcase
-    end
 
     // rounding and saturation
     wire signed [16:0] rounded_i;
@@ -46,8 +24,8 @@ module rtx_output (
     wire [13:0]        unused_fraction_i;
     wire [13:0]        unused_fraction_q;
 
-    assign {rounded_i, unused_fraction_i} = $signed(sum_i) * $signed({1'b0, half_gain}) + 31'sd8192;
-    assign {rounded_q, unused_fraction_q} = $signed(sum_q) * $signed({1'b0, half_gain}) + 31'sd8192;
+    assign {rounded_i, unused_fraction_i} = $signed(sum_i) * $signed({1'b0, sum_half_gain}) + 31'sd8192;
+    assign {rounded_q, unused_fraction_q} = $signed(sum_q) * $signed({1'b0, sum_half_gain}) + 31'sd8192;
 
     function [11:0] saturated;
         input signed [16:0] value;
@@ -62,22 +40,24 @@ module rtx_output (
     endfunction
 
     // e11
-    reg [11:0] sample_i;
-    reg [11:0] sample_q;
-    reg        sample_valid;
-    reg        sample_frame_start;
-    reg [4:0]  sample_modcod;
+    // The sample is registered rounded, and saturated ahead of the port register, so that the
+    // multiply and the saturation each get a cycle of their own.
+    reg signed [16:0] sample_i;
+    reg signed [16:0] sample_q;
+    reg               sample_valid;
+    reg               sample_frame_start;
+    reg        [4:0]  sample_modcod;
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-            sample_i <= 12'd0;
-            sample_q <= 12'd0;
+            sample_i <= 17'sd0;
+            sample_q <= 17'sd0;
             sample_valid <= 1'b0;
             sample_frame_start <= 1'b0;
             sample_modcod <= 5'd0;
         end else begin
-            sample_i <= saturated(rounded_i);
-            sample_q <= saturated(rounded_q);
+            sample_i <= rounded_i;
+            sample_q <= rounded_q;
             sample_valid <= sum_kind != KIND_OFF;
             sample_frame_start <= sum_frame_start && sum_phase == 2'd0;
             sample_modcod <= sum_modcod;
@@ -85,6 +65,9 @@ module rtx_output (
     end
 
     // e12 port registers
+    wire [11:0] saturated_i = saturated(sample_i);
+    wire [11:0] saturated_q = saturated(sample_q);
+
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
             dac_i <= 12'd0;
@@ -93,8 +76,8 @@ module rtx_output (
             hub_frame_start <= 1'b0;
             hub_frame_modcod <= 5'd0;
         end else begin
-            dac_i <= sample_i;
-            dac_q <= sample_q;
+            dac_i <= saturated_i;
+            dac_q <= saturated_q;
             dac_valid <= sample_valid;
             hub_frame_start <= sample_frame_start;
             if (sample_frame_start)
