@@ -85,6 +85,21 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
     -resistance_aware
 check_overflow $report_dir/congestion_repair.rpt
 
+# The repair on placement estimates can leave a miss that the routed estimate did not have: in run D,
+# wires that its electrical repair buffered took u_queue to u_sequencer from +0.111 to -0.035 ns. Such
+# misses are repaired once more on the global route's own parasitics, as few as they are.
+estimate_parasitics -global_routing
+set touched_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_corner] max]]
+puts [format "grt: worst slack %.3f ns routed after the repair" $touched_wns]
+if {$touched_wns < $setup_margin} {
+    global_route -start_incremental -resistance_aware
+    repair_timing -setup -setup_margin $setup_margin -max_passes $repair_passes -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_touch.rpt -allow_congestion \
+        -resistance_aware
+    check_overflow $report_dir/congestion_touch.rpt
+}
+
 # Timing in functional mode. The antenna repair drops the router's own routes, so this comes first.
 estimate_parasitics -global_routing
 report_stage grt
