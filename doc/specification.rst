@@ -517,7 +517,7 @@ The outline is an L, with a notch at the northeast corner about a third of the w
    * - south edge
      - ``hub_`` pins toward the east, ``ring_`` and scan pins toward the west
 
-Macros keep 60 um channels between them and to the logic, sit on the routing grid, and carry soft placement blockages in the channels. The two frame-buffer rows are 120 um apart, because their channel holds the read strips of both rows and the upper row's write buffers, and at 65 um its read nets detoured and slowed the falling-edge reads. The interpolator's region gets a lower placement density.
+Macros keep 60 um channels between them and to the logic, sit on the routing grid, and carry soft placement blockages in the channels. The interpolator's region gets a lower placement density.
 
 Signals route on met1 to met4, clock nets on met3 and met4, and long nets are laid on the upper layers by resistance-aware layer assignment. The power grid uses met1 rails, met4 vertical straps and met5 horizontal straps, with met5 straps across every macro joined to its met4 supply pins, and the block's supply pins on met5. Static IR drop must stay within 3% of the supply on each rail, with each SRAM drawing 8 mW, at the workload's activity. The block is fed from the chip's grid over its met5 supply pins, which are the met5 straps along their whole length, and the IR analysis takes those pins as its feed points. The drop inside the chip's own grid down to met5 comes on top of the block's figure and must be budgeted at the chip level.
 

@@ -117,10 +117,10 @@ make_tracks met4 -x_offset 0.46 -x_pitch 0.92 -y_offset 0.46 -y_pitch 0.92
 make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
 # macro groups
-proc place_group {insts left top row_channel} {
+proc place_group {insts left top} {
     set column_x [list $left [snap_up [expr {$left + $::macro_width + $::macro_channel}] $::site_width]]
     set upper_top [expr {[snap_down [expr {$top - $::macro_top_offset}] $::macro_grid] + $::macro_top_offset}]
-    set lower_top [expr {[snap_down [expr {$upper_top - $::macro_height - $row_channel - $::macro_top_offset}] $::macro_grid] + $::macro_top_offset}]
+    set lower_top [expr {[snap_down [expr {$upper_top - $::macro_height - $::macro_channel - $::macro_top_offset}] $::macro_grid] + $::macro_top_offset}]
     set row_y [list [expr {$upper_top - $::macro_height}] [expr {$lower_top - $::macro_height}]]
     set index 0
     foreach inst $insts {
@@ -156,11 +156,10 @@ if {[llength $queue_banks] != 4 || [llength $buffer_banks] != 4} {
 # the frame-buffer group in the middle of the south arm, both 60 um clear of the core edge.
 set group_width [expr {2 * $macro_width + $macro_channel}]
 set queue_left [snap_up [expr {$core_x0 + $macro_channel}] $site_width]
-set queue_box [place_group $queue_banks $queue_left [expr {$core_y1 - $macro_channel}] $macro_channel]
+set queue_box [place_group $queue_banks $queue_left [expr {$core_y1 - $macro_channel}]]
 set buffer_left [snap_down [expr {$core_x0 + ($core_width - $group_width) / 2}] $site_width]
-# The upper frame-buffer row is raised by the extra channel, so the lower row keeps its place.
-set buffer_top [expr {$core_y0 + $core_height / 4 + $group_height / 2 - $macro_channel + $frame_channel_extra}]
-set buffer_box [place_group $buffer_banks $buffer_left $buffer_top [expr {$macro_channel + $frame_channel_extra}]]
+set buffer_top [expr {$core_y0 + $core_height / 4 + $group_height / 2 - $macro_channel}]
+set buffer_box [place_group $buffer_banks $buffer_left $buffer_top]
 if {[lindex $queue_box 2] + $macro_channel > $notch_x || [lindex $queue_box 1] - $macro_channel < $notch_y} {
     error "floorplan: queue group $queue_box leaves the west arm's north half"
 }

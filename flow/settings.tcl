@@ -47,11 +47,6 @@ set site unithd
 set row_height 2.72
 set site_width 0.46
 set macro_channel 60.0
-# The channel between the frame-buffer rows holds the port 1 read strips of the lower row, the port 0
-# read strips and write buffers of the upper row, and the traffic between them. At 65 um its read nets
-# detoured: in run C, u_fbuf/u_fbuf_b0/u_macro/dout1[21] carried 0.37 pF to loads 130 um away, and the
-# falling-edge read missed by 0.864 ns before the ECO stage. Eight steps of the macro grid more give 120 um.
-set frame_channel_extra 55.2
 set macro_halo 5.0
 # SRAM top edges 0.8 um above a multiple of 6.9 um, the offset that routed cleanly around these macros
 set macro_grid 6.9
