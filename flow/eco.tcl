@@ -606,6 +606,47 @@ proc strengthen_driver {net} {
     return [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 
+# A net that still misses after an earlier round is cut halfway between its driver and its farthest
+# load by a buffer, and the driver gets the strongest of its kind: in run C the second and third rounds
+# left wire15012/A and write_buffer_q0_152/A at 0.53 and 0.54 ns of slew at ss_100C_1v60, on nets of
+# 558 and 614 um that a buf_16 drove and that the resizer did not cut. No buffer is put on a bank.
+proc halfway_point {net} {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [net_driver $db_net]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set far_x $dx
+    set far_y $dy
+    foreach iterm [$db_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $dx) + abs($y - $dy) > abs($far_x - $dx) + abs($far_y - $dy)} {
+                set far_x $x
+                set far_y $y
+            }
+        }
+    }
+    if {abs($far_x - $dx) + abs($far_y - $dy) < [ord::microns_to_dbu 200]} {
+        return ""
+    }
+    set point [nearest_on_rows [expr {($dx + $far_x) / 2}] [expr {($dy + $far_y) / 2}]]
+    if {$point eq ""} {
+        return ""
+    }
+    lassign $point x y
+    set halo [ord::microns_to_dbu $::macro_halo]
+    foreach macro $::macro_boxes {
+        lassign $macro x0 y0 x1 y1
+        if {$x > $x0 - $halo && $x < $x1 + $halo && $y > $y0 - $halo && $y < $y1 + $halo} {
+            return ""
+        }
+    }
+    return $point
+}
+set halfway 0
+
 # The resizer cannot buffer a net that an SRAM read pin drives, so such a net gets a buffer at the
 # pin, which then carries the wire and the loads.
 set read_buffer sky130_fd_sc_hd__buf_4
@@ -635,6 +676,13 @@ dict for {name net} $miss_nets {
         rsz::repair_net_cmd $net 0 $slew_margin $cap_margin
         rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] 0 $slew_margin $cap_margin
         incr detours
+    } elseif {$input ne "6_fill" && [set point [halfway_point $net]] ne ""} {
+        set buffer [insert_buffer -net $net -buffer_cell $detour_buffer -buffer_name eco_halfway \
+            -location [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]]
+        set net [strengthen_driver $net]
+        rsz::repair_net_cmd $net 0 $slew_margin $cap_margin
+        rsz::repair_net_cmd [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] 0 $slew_margin $cap_margin
+        incr halfway
     } else {
         if {[across_bank $net]} {
             set net [strengthen_driver $net]
@@ -642,7 +690,7 @@ dict for {name net} $miss_nets {
         rsz::repair_net_cmd $net $max_length $slew_margin $cap_margin
     }
 }
-puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $detours round a bank, $split_nets with a longest wire, $strong_drivers given the strongest driver"
+puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $detours round a bank, $halfway cut halfway, $split_nets with a longest wire, $strong_drivers given the strongest driver"
 
 # hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
