@@ -94,3 +94,43 @@ prove-retime-output-fault:
 
 prove-retime: prove-retime-output
 prove-retime-fault: prove-retime-output-fault
+
+# the surviving mutant of tx_interleaved, stepped also while no read is left, against the RTL
+MUTANT_SOURCE = $(abspath $(FORMAL_DIR))/mutant
+MUTANT_WORK = $(FORMAL_DIR)/mutant_interleaved
+MUTANT_BLOCK = /end else if (read_left != 2'd0) begin/,/read_left <= read_left - 2'd1;/
+MUTANT_EDIT = $(MUTANT_BLOCK)s/^\( *\)\(read_couple\|read_product\|read_left\) <=/\1if (read_left != 2'd0) \2 <=/; \
+    $(MUTANT_BLOCK)s/end else if (read_left != 2'd0) begin/end else begin/
+MUTANT_FAULT = s/read_product + (STEP + interleaver_offset(read_couple/read_product + (STEP + 13'd1 + interleaver_offset(read_couple/
+
+.PHONY: prove-mutant-interleaved prove-mutant-interleaved-fault
+
+# the copy must differ from the RTL with exactly three guarded steps, and the fault from the copy
+define mutant_copy
+	@mkdir -p $(MUTANT_SOURCE)/fault
+	@sed -e 's/^module rtx_turbo_encoder /module rtx_turbo_encoder_mutant /' -e "$(MUTANT_EDIT)" \
+	    rtl/rtx_turbo_encoder.v > $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v
+	@sed -e "$(MUTANT_FAULT)" $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v > $(MUTANT_SOURCE)/fault/rtx_turbo_encoder_mutant.v
+	@! cmp -s rtl/rtx_turbo_encoder.v $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v
+	@! cmp -s $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v $(MUTANT_SOURCE)/fault/rtx_turbo_encoder_mutant.v
+	@test $$(grep -c "if (read_left != 2'd0) read_" $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v) -eq 3
+	@test $$(grep -c "^module rtx_turbo_encoder_mutant " $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v) -eq 1
+	@! grep -q "end else if (read_left" $(MUTANT_SOURCE)/rtx_turbo_encoder_mutant.v
+endef
+
+# a proof passes on exit 0 and PASS in its status file, a fault target only on FAIL there
+define mutant_run
+	@MUTANT_SOURCE=$(MUTANT_SOURCE) $(SBY) -f -d $(MUTANT_WORK)_$(1) formal/mutant_interleaved.sby $(1) \
+	    > $(MUTANT_WORK)_$(1).log 2>&1; status=$$?; \
+	    grep -E 'summary|DONE' $(MUTANT_WORK)_$(1).log || tail -5 $(MUTANT_WORK)_$(1).log; \
+	    $(if $(filter proof,$(1)),test $$status -eq 0 && grep -q '^PASS' $(MUTANT_WORK)_$(1)/status, \
+	        test $$status -ne 0 && grep -q '^FAIL' $(MUTANT_WORK)_$(1)/status)
+endef
+
+prove-mutant-interleaved:
+	$(call mutant_copy)
+	$(call mutant_run,proof)
+
+prove-mutant-interleaved-fault:
+	$(call mutant_copy)
+	$(call mutant_run,fault)
