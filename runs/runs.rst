@@ -267,3 +267,48 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - not read
      - 11_empty_folder.rst
+   * - ``8f02325``, runs A and B side by side (order by name and place, not by address)
+     - global route: both stopped by GRT-0183 in the antenna repair; identical DEF and netlist up to the tree
+     - -0.182 (place), -0.816 (tree), -0.730 (global route, before repair), -0.729 (after repair)
+     - -0.480 (place)
+     - +0.013 ff (global route)
+     - 0 (35)
+     - not run
+     - not read
+     - 12_repeatable.rst
+   * - ``0c97e45``, run C (encoder and queue retimed, the tree's non-default rules off at global route)
+     - whole sign-off: SIGNOFF FAIL on two slew pins and on the record of release 1.4's figures
+     - +1.371 (place), +0.003 (tree), -0.593 / -0.096 (global route before / after repair), -0.864 (before the ECO stage), +0.555 (final)
+     - 0 (final)
+     - +0.100 ff (final)
+     - 0
+     - 0 router, 0 antenna
+     - not read
+     - 12_repeatable.rst
+   * - ``bcc86fd``, run D (output stage retimed)
+     - global route: stopped by the gate (the repair deepened a miss)
+     - +2.327 (place), -0.039 (tree), +0.111 / -0.035 (global route before / after repair)
+     - 0 (global route, before repair)
+     - +0.040 ff (global route)
+     - 0
+     - not run
+     - not read
+     - 12_repeatable.rst
+   * - ``28422ec``, run E (second repair on the global route's parasitics)
+     - ECO stage, stopped by hand after its first round
+     - +2.327 (place), -0.039 (tree), +0.111 / +0.070 (global route), +0.591 (before the ECO stage)
+     - 0 (global route, after repair)
+     - +0.064 ff (before the ECO stage)
+     - 0
+     - 0 router, 4 antenna after detailed routing
+     - not read
+     - 12_repeatable.rst
+   * - ``0611be0``, run G (frame-buffer rows 120 um apart), reverted
+     - detailed route, stopped by hand
+     - +0.613 (place), -0.065 (tree), -0.878 / -0.059 (global route before / after repair)
+     - -0.121 (global route, after repair)
+     - +0.036 ff (global route)
+     - 0
+     - not run
+     - not read
+     - 12_repeatable.rst
