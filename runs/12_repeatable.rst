@@ -168,3 +168,52 @@ Worst slack of each path class on the routed and extracted database before the E
      - +0.569
      - +1.317
      - +2.150
+
+Runs H and I: commit 13dde7d
+----------------------------
+
+``make signoff`` in two clean checkouts of 13dde7d, each with its build folder linked to an empty cache folder, started together and run side by side at the pinned 8 threads. Stage times of run H: synthesis 40 s, global placement 375 s, placement 289 s, tree 185 s, global route 346 s, detailed route 1,158 s, fill 7 s, ECO stage 1,627 s (three rounds), hand-off 176 s.
+
+Both runs wrote the same DEF and netlist at every stage, from the synthesized netlist to ``final.def``, ``final.v`` and the final GDS (``make stage-sums``; runs/stage_sums.txt is run H's table, and run I's compares equal at all 26 sums). Their stages up to global route also match run E's, from commit 28422ec, whose flow and RTL up to that stage are the same by content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database (ss_100C_1v60 setup, ff_n40C_1v95 hold)
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Slew / capacitance misses at ss
+   * - placement
+     - +2.327
+     - +0.045
+     - not read
+   * - tree, after its repair
+     - -0.039
+     - +0.085
+     - not read
+   * - global route, routed estimate before the repair
+     - +0.111
+     - +0.040
+     - not read
+   * - global route, after both repairs (gate passed)
+     - +0.070
+     - +0.040
+     - not read
+   * - ``6_fill.odb``, extracted, before the ECO stage
+     - +0.591
+     - +0.064 (tt +0.152)
+     - 228 / 10
+   * - ``eco1.odb``
+     - +0.407
+     - +0.100
+     - 2 / 0
+   * - ``eco2.odb`` (one net cut halfway, one SRAM read pin buffered)
+     - +0.416
+     - +0.100
+     - 0 / 0
+   * - ``final.odb`` (third round: nothing to fix)
+     - +0.416
+     - +0.100
+     - 0 / 0
+
+The routed database met setup and hold at every corner in both modes before the ECO stage, so hold closes without the stage's help. The stage moved setup by 0.18 ns and repaired the electrical misses that routing left, most of them on nets with antenna diodes. Detailed routing left 4 antenna violations. The first ECO round found 14 after its own rerouting, inserted 48 diodes and ended with none.
