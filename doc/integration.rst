@@ -3,7 +3,7 @@ Barnstaple-RTX integration notes
 
 Barnstaple-RTX is delivered as one hardened block, ``barnstaple_rtx``, for sky130hd. Its die is an L, with the notch at the northeast corner left to the chip for the DAC interface and its reference. ``make handoff`` builds the views that chip integration needs from the database after the ECO stage into ``build/barnstaple_rtx/handoff/``, and checks them with ``tools/check_handoff.py``.
 
-The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present every generated table comes from the final database of release run 1.4, after its ECO stage, with its hand-off views and its sign-off run's instance power (run record "Release runs from an empty build folder", section Run K).
+The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present every generated table comes from the final database of release run 1.5, after its ECO stage, with its hand-off views and the instance power of its recording sign-off run (run record "Repeatable flow and robust closure", section Runs H and I).
 
 Hand-off views
 --------------
@@ -85,7 +85,7 @@ Port budgets in the constraints count from the mean clock arrival at the block's
 
 .. include:: generated/clocks.rst
 
-In release run 1.4 every port register of every clock meets the port-skew bound: sign-off read at most 0.309 ns from the mean for the 103 ``core_clk`` port registers at ``ss_100C_1v60`` (0.186 ns at ``tt_025C_1v80``, 0.118 ns at ``ff_n40C_1v95``; worst ``u_sequencer/cmd_modcod_in[3]_reg``), 0.151 ns for ``axis_clk`` and 0.238 ns for ``ring_clk``, against 0.5, 0.6 and 1.5 ns. Release 1.1 had missed the bound on nine hub output registers.
+In release run 1.5 every port register of every clock meets the port-skew bound: sign-off read at most 0.248 ns from the mean for the 102 ``core_clk`` port registers at ``ss_100C_1v60`` (0.158 ns at ``tt_025C_1v80``, 0.112 ns at ``ff_n40C_1v95``; worst ``u_sequencer/hub_mode[1]_reg``), 0.174 ns for ``axis_clk`` and 0.271 ns for ``ring_clk``, against 0.5, 0.6 and 1.5 ns. Release 1.1 had missed the bound on nine hub output registers.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Power
 
 .. include:: generated/supplies.rst
 
-Sign-off fed the block over its met5 supply pins and read a worst static drop of 0.055% (0.99 mV, on ``VGND``; 0.97 mV on ``VPWR``) at the workload's activity, 135.4 mW at ``tt_025C_1v80`` with each SRAM drawing 8 mW (release run 1.4, run record "Release runs from an empty build folder", section Run K). That figure leaves out the chip's own grid down to met5, which must be budgeted at the chip level.
+Sign-off fed the block over its met5 supply pins and read a worst static drop of 0.055% (0.99 mV, on ``VGND``; 0.97 mV on ``VPWR``) at the workload's activity, 132.7 mW at ``tt_025C_1v80`` with each SRAM drawing 8 mW (release run 1.5, run record "Repeatable flow and robust closure", section Runs H and I). That figure leaves out the chip's own grid down to met5, which must be budgeted at the chip level.
 
 A chip whose grid reaches the block only at its boundary sees a larger drop inside the block. ``tools/ir_boundary.tcl`` runs ``analyze_power_grid`` on the routed database with the sign-off run's instance power and the 8 mW of each SRAM, once with the default feed over the supply pins and once with voltage sources (``-vsrc``) only at both ends of every met5 strap, where the straps meet the L's west, east and notch edges. No source lies inside the outline. Resistances are the technology LEF's. The same method fed over the supply pins reads somewhat below the sign-off figure, so the boundary-fed figure is best read against that row.
 
