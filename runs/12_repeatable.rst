@@ -217,3 +217,38 @@ Both runs wrote the same DEF and netlist at every stage, from the synthesized ne
      - 0 / 0
 
 The routed database met setup and hold at every corner in both modes before the ECO stage, so hold closes without the stage's help. The stage moved setup by 0.18 ns and repaired the electrical misses that routing left, most of them on nets with antenna diodes. Detailed routing left 4 antenna violations. The first ECO round found 14 after its own rerouting, inserted 48 diodes and ended with none.
+
+Sign-off of runs H and I
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first ``make signoff`` of each run was stopped by hand during its sign-off command, because runs/signoff.csv still held release 1.4's figures and the record check compares a run's figures with it (run C's sign-off failed that check on setup, power, wire length and excepted endpoints). ``signoff run --record`` on run H's database, from a checkout of cde1de4, ended in ``SIGNOFF PASS barnstaple_rtx: 30 passed; not applicable: frozen, rebuilt, levels, record`` and wrote runs/signoff.csv, committed as 0cce93c. Both checkouts were then moved to 0cce93c, whose stage inputs are those of 13dde7d by content, and ``make signoff`` ran again in each: every stage was kept by its stamps, both sign-offs ended in ``SIGNOFF PASS barnstaple_rtx: 30 passed; not applicable: lock, frozen, rebuilt, levels``, and the floorplan, scan shift, four-state, clock and routed-net checks passed, each failing on its planted fault. ``signoff run --release`` on run H's database from a checkout of 0cce93c ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels`` (runs/12_release_signoff_excerpt.txt), and the hand-off check passed (runs/12_handoff_check.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (run H)
+     - Release run 1.4 (K)
+     - Release run 1.5 (H)
+   * - setup, ss_100C_1v60
+     - +0.073 ns
+     - +0.415 ns (``u_queue/g_class[3].head_valid_reg`` to ``u_sequencer/build_grant_reg``)
+   * - hold, ff_n40C_1v95
+     - +0.071 ns
+     - +0.100 ns
+   * - worst slew, ss_100C_1v60
+     - 0.493 ns
+     - 0.488 ns (``u_queue/u_queue1/u_macro/addr1[5]``)
+   * - core_clk port skew, ss_100C_1v60
+     - 0.309 ns
+     - 0.248 ns
+   * - clock-pin slew, tt_025C_1v80
+     - 115.1 ps
+     - 113.7 ps
+   * - power, tt_025C_1v80
+     - 135.4 mW
+     - 132.7 mW
+   * - cells after synthesis
+     - 38,301
+     - 39,309
+
+The measure runs on the RTL of 13dde7d and on run H's routed netlist gave a worst latency of 12 cycles and a worst preamble offset of 3 (runs/measured_results.rst). ``make ci`` through ``.ci/run`` passed in a clean clone of 0cce93c with an empty HOME (5 passed, 0 failed).

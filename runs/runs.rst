@@ -312,3 +312,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - not read
      - 12_repeatable.rst
+   * - ``13dde7d``, runs H and I side by side (release run 1.5 is H)
+     - whole sign-off of each, the same DEF and netlist at every stage
+     - +2.327 (place), -0.039 (tree), +0.111 / +0.070 (global route), +0.591 (before the ECO stage), +0.415 (sign-off)
+     - 0 (sign-off)
+     - +0.100 ff (sign-off), +0.064 ff before the ECO stage
+     - 0
+     - 0 router, 0 antenna, 0 drc markers
+     - 445,720
+     - 12_repeatable.rst
