@@ -20,7 +20,7 @@ Release 1.4 was signed off in one run, and a clean checkout did not rebuild it. 
 
 - Repeatable flow. The queue word registers are laid into their strips in the order of their read pins, and the port and bank registers of the tree and ECO stages are taken in name order, where all three had followed their database handles, whose strings hold memory addresses (8f02325). Every other loop over database objects in flow/ follows the database's own order or sorts by name or place. `make stage-sums` writes the DEF and netlist checksums of every stage database, `make repeat-check` compares them with runs/stage_sums.txt and names the first stage that differs, and `make repeat-fault` shows the compare failing on a database with one cell moved by a site. Runs H and I, from empty build folders on the same commit, matched at every stage, and runs A and B of 8f02325 had matched up to the tree.
 - Closure that does not depend on one placement. Three path classes had logic that no placement could save, and are retimed within the fixed 12-cycle latency: the encoder's interleaved addresses come from registers (e798c8d), each queue bank's read word is gated by its own select flop and the four are ORed (e798c8d), and the output stage's ramp gain is registered beside the sums and its saturation moved ahead of the E12 port register (bcc86fd). `make prove-retime` proves each changed unit equal to the RTL of 10ce581 in every cycle, and `make prove-retime-fault` sees each proof fail on a planted fault. The fourth class, the falling-edge frame-buffer read, stays with the 65 um channel: run C missed it by 0.864 ns before the ECO stage after a detour of its read net, the ECO stage's read-pin buffers recovered it, and a 120 um channel (run G) moved the sequencer's paths to -0.878 ns at global route and was taken back (d945783). On release run 1.5's routed database before the ECO stage every one of these classes has at least 1.49 ns, against 0.57 to 1.74 ns in release run 1.4 (runs/12_repeatable.rst), and the worst path is now `u_queue/g_class[3].head_valid_reg` to `u_sequencer/build_grant_reg`.
-- The global route stage gates detailed routing. It stops the build, with its database and `grt_gate.txt`, when setup after its repair is below -0.1 ns or when its repair deepened a miss (the bound is derived in doc/specification.rst, section Implementation gates). A miss that the repair on placement estimates leaves is repaired once more on the global route's own parasitics (28422ec): in run D the first repair took +0.111 ns to -0.035 ns and the gate stopped the build, and in run E the second repair gave +0.070 ns. The tree's non-default rules come off ahead of the first route, since the antenna repair stopped with GRT-0183 on a gated clock net with them in runs N, A and B (0c97e45).
+- The global route stage gates detailed routing. It stops the build, with its database and `grt_gate.txt`, when setup after its repair is below -0.1 ns or when its repair deepened a miss (the bound is derived in the specification, section Implementation gates). A miss that the repair on placement estimates leaves is repaired once more on the global route's own parasitics (28422ec): in run D the first repair took +0.111 ns to -0.035 ns and the gate stopped the build, and in run E the second repair gave +0.070 ns. The tree's non-default rules come off ahead of the first route, since the antenna repair stopped with GRT-0183 on a gated clock net with them in runs N, A and B (0c97e45).
 - The ECO stage. Its port-clock buffers are named after their round, which fixes the stop of the rebuild's second round, and a net that still misses after an earlier round is cut halfway and given the strongest driver (13dde7d). In release run 1.5 the routed database met setup (+0.591 ns) and hold (+0.064 ns at ff_n40C_1v95) at every corner before the stage, which moved setup by 0.18 ns, cleared 228 slew and 10 capacitance misses in two rounds, and found nothing to fix in its third.
 
 ## RTL freeze
