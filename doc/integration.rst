@@ -3,7 +3,7 @@ Barnstaple-RTX integration notes
 
 Barnstaple-RTX is delivered as one hardened block, ``barnstaple_rtx``, for sky130hd. Its die is an L, with the notch at the northeast corner left to the chip for the DAC interface and its reference. ``make handoff`` builds the views that chip integration needs from the database after the ECO stage into ``build/barnstaple_rtx/handoff/``, and checks them with ``tools/check_handoff.py``.
 
-The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present every generated table comes from the final database of release run 1.5, after its ECO stage, with its hand-off views and the instance power of its recording sign-off run (run record "Repeatable flow and robust closure", section Runs H and I).
+The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present every generated table comes from the final database of release run 1.5, after its ECO stage, with its hand-off views and the instance power of its sign-off run (run record "Repeatable flow and robust closure", section Runs H and I).
 
 Hand-off views
 --------------
