@@ -43,7 +43,7 @@ gpl: pdn
 	    $(OPENROAD_RUN) -log $(LOGS)/3_gpl.log flow/global_place.tcl
 
 place: gpl
-	$(STAGE) $(BUILD_DIR)/place.stamp $(BUILD_DIR)/3_place.odb flow/place.tcl $(TIMING_INPUTS) $(BUILD_DIR)/3_gpl.odb -- \
+	$(STAGE) $(BUILD_DIR)/place.stamp $(BUILD_DIR)/3_place.odb flow/place.tcl flow/spares.tcl $(TIMING_INPUTS) $(BUILD_DIR)/3_gpl.odb -- \
 	    $(OPENROAD_RUN) -log $(LOGS)/3_place.log flow/place.tcl
 
 cts: place
@@ -80,11 +80,14 @@ eco: finish
 
 handoff: eco
 	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl tools/handoff_lef.py tools/check_handoff.py \
-	    $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds -- \
+	    tools/spare_check.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds -- \
 	    sh -c 'rm -rf $(BUILD_DIR)/handoff && \
 	        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	        HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/8_handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; done && \
 	        HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/8_handoff_shift.log flow/handoff.tcl > /dev/null && \
+	        { SPARE_DATABASE=$(BUILD_DIR)/final.odb SPARE_MAP=$(BUILD_DIR)/handoff/spare_map.csv \
+	            $(OPENROAD) -no_init -no_splash -exit -threads 3 tools/spare_check.tcl > $(LOGS)/8_handoff_spares.txt 2>&1 || \
+	            { cat $(LOGS)/8_handoff_spares.txt; exit 1; }; } && \
 	        cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds && \
 	        python3 tools/handoff_lef.py $(BUILD_DIR)/reports/handoff_abstract.lef $(BUILD_DIR)/reports/handoff_outline.txt \
 	            $(BUILD_DIR)/handoff/$(DESIGN).lef && \

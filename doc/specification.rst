@@ -525,6 +525,259 @@ Signals route on met1 to met4, clock nets on met3 and met4, and long nets are la
 
 Sign-off corners are ``ss_100C_1v60`` with maximum RC for setup and hold, ``ff_n40C_1v95`` with minimum RC for hold, and ``tt_025C_1v80`` for power, with 5% on-chip variation on cells and nets and 10% on the typical-only SRAM views.
 
+Spare cells
+-----------
+
+A later change made in metal only must use cells that are already in the layout. Groups of spare cells are therefore placed over the rows of the whole L before the first legalization. A group contains 16 cells in two neighbouring rows, with one free site between cells, and takes 146.4 um2. Cell names below are those of ``sky130_fd_sc_hd`` without the library prefix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a group
+     - Row
+     - Stands for (count in the synthesized netlist)
+   * - ``tie``
+     - ``conb_1``
+     - 1
+     - a
+     - tie for the group's inputs
+   * - ``dfrtp``
+     - ``dfrtp_1``
+     - 1
+     - a
+     - ``dfrtp_1`` (2,785), ``dfxtp_1`` (1,990)
+   * - ``sdfrtp``
+     - ``sdfrtp_1``
+     - 1
+     - a
+     - ``sdfrtp_1``, the scan twin of ``dfrtp_1``
+   * - ``mux2``
+     - ``mux2_2``
+     - 1
+     - a
+     - ``mux2_1`` (13)
+   * - ``nand2``
+     - ``nand2_2``
+     - 3
+     - b
+     - ``nand2_1`` (12,603)
+   * - ``nor2``
+     - ``nor2_2``
+     - 2
+     - b
+     - ``nor2_1`` (4,734)
+   * - ``a21oi``
+     - ``a21oi_2``
+     - 1
+     - b
+     - ``a21oi_1`` (1,232)
+   * - ``o21ai``
+     - ``o21ai_2``
+     - 1
+     - b
+     - ``o21ai_0`` (1,362)
+   * - ``inv2``
+     - ``inv_2``
+     - 2
+     - b
+     - ``inv_1`` (4,106)
+   * - ``inv4``
+     - ``inv_4``
+     - 1
+     - b
+     - driver of a long ECO net
+   * - ``buf2``
+     - ``buf_2``
+     - 1
+     - b
+     - repeater
+   * - ``buf4``
+     - ``buf_4``
+     - 1
+     - b
+     - driver of a long ECO net
+
+The gates are those that the synthesized netlist uses most, in roughly its proportions. The netlist's own gates have strength 1 or 0, and the spares are one strength up (2), because an ECO net runs farther than a net of the placed netlist. Inverters and buffers come in strengths 2 and 4. The netlist's registers are mostly ``dfrtp_1`` (asynchronous reset), which scan insertion replaces by its twin ``sdfrtp_1``, and ``dfxtp_1``, for which a ``dfrtp_1`` with its reset held high serves. Enables map to a mux ahead of a plain flop, so a change that adds an enable needs the ``mux2_2`` as well.
+
+Every input of a spare is tied through the group's own ``conb_1``, ``RESET_B`` high and every other input low (``CLK``, ``D``, ``SCD`` and ``SCE`` included). Every output is left open.
+
+The groups stand first on a staggered lattice of 140 um pitch (``spare_pitch``). The lattice takes every second point of a square grid, so no point of the plane is farther than the pitch from a lattice point. A lattice point on a bank or its halo places no group. A group is then added wherever a row point, sampled every 10 um along the middle of each row, is still farther than the distance of 150 um (``spare_distance``) from every group centre. Every row point then lies within 150 um (Manhattan) of a group centre, and every cell centre within 155 um. The place stage stops if a row point is left farther.
+
+Each group belongs to the region of its centre, ``west`` (west of the notch's west edge) or ``east``, and is numbered within the region in order of placement. Its cells are named ``spare_REGION_N_KIND_I``, its tie cell ``spare_REGION_N_tie``, and its tie nets ``spare_REGION_N_hi`` and ``spare_REGION_N_lo``. Spares are FIRM (FIXED in the DEF) and dont_touch, so no legalization, repair or resize changes them. The flops are marked dont_touch from the clock tree stage on, because a dont_touch flop stops the tree builder. Spares are on no scan chain, and the ECO stage never moves them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Cells
+     - Area (um2)
+   * - west
+     - 97
+     - 1,552
+     - 14,200
+   * - east
+     - 31
+     - 496
+     - 4,538
+   * - total
+     - 128
+     - 2,048
+     - 18,738
+
+The counts are those of the current trial placement, from the place stage's report line (``spares: ... groups``). The release run record gives the final counts. The spares take about 4.2% of the placed standard-cell area of about 445,700 um2.
+
+The distance binds, and the area follows from it. At 150 um the rows of the L with the banks' channels need about 130 groups, about twice the 2% of standard-cell area that a sparser set would take, because every channel between the bank rows and every bank edge needs groups of its own.
+
+Distance
+~~~~~~~~
+
+The distance follows from the transition of an ECO net at ``ss_100C_1v60``. The constraints limit every transition to 0.5 ns, and the flow's repairs aim 30% below the limit (``slew_margin``), at 0.35 ns, which is the target for an ECO net as well. An ECO net is taken as a wire of 1.3 times the Manhattan distance from the spare to its loads, at 0.22 fF/um (the wire load of the flow's repairs, above every layer's figure in the flow's RC table), with three input pins at the far end (``nand2_1`` A, ``nor2_1`` A and ``dfrtp_1`` D, 6.7 fF together). The spare's inputs switch at the target transition. The wire's resistance adds an Elmore delay of 12 ps at 250 um and is left out.
+
+The table gives the rising output transition, which is the slower edge of every spare, and the longest distance within the target in steps of 5 um. ``tools/spare_budget.tcl`` made these figures with OpenSTA from the slow corner's Liberty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - 100 um (ns)
+     - 150 um (ns)
+     - 200 um (ns)
+     - 250 um (ns)
+     - Reach at 0.35 ns (um)
+   * - ``nor2_2``
+     - 0.641
+     - 0.877
+     - 1.114
+     - 1.351
+     - 35
+   * - ``a21oi_2``
+     - 0.710
+     - 0.968
+     - 1.227
+     - 1.485
+     - 25
+   * - ``o21ai_2``
+     - 0.690
+     - 0.932
+     - 1.174
+     - 1.416
+     - 25
+   * - ``nand2_2``
+     - 0.323
+     - 0.427
+     - 0.535
+     - 0.649
+     - 110
+   * - ``mux2_2``
+     - 0.314
+     - 0.421
+     - 0.529
+     - 0.642
+     - 115
+   * - ``inv_2``
+     - 0.286
+     - 0.377
+     - 0.470
+     - 0.570
+     - 135
+   * - ``buf_2``
+     - 0.285
+     - 0.390
+     - 0.496
+     - 0.603
+     - 130
+   * - ``inv_4``
+     - 0.193
+     - 0.245
+     - 0.297
+     - 0.349
+     - 250
+   * - ``buf_4``
+     - 0.175
+     - 0.234
+     - 0.292
+     - 0.351
+     - 245
+   * - ``dfrtp_1``
+     - 0.494
+     - 0.681
+     - 0.871
+     - 1.061
+     - 60
+   * - ``sdfrtp_1``
+     - 0.476
+     - 0.656
+     - 0.837
+     - 1.019
+     - 60
+
+Only the strength-4 drivers reach the distance within the target. ``buf_4`` and ``inv_4`` reach about 245 um, so at 150 um they allow a wire of about twice the Manhattan distance (245 x 1.3 / 150 = 2.1). ``nand2_2``, ``mux2_2``, ``inv_2`` and ``buf_2`` reach 110 to 135 um and keep the 0.5 ns limit at 150 um. ``nor2_2``, ``a21oi_2`` and ``o21ai_2`` reach only 25 to 35 um and exceed the limit from 100 um on, and a spare flop reaches 60 um. An ECO net longer than its driver's reach is therefore driven through the group's ``buf_4`` or ``inv_4``, which stands beside the driver. The distance of 150 um is the reach of these two cells with room for a detour of up to twice the Manhattan distance. The same holds for the wire that brings a spare its inputs, whose driver is usually a netlist cell of strength 1 or 0, so a long input wire is buffered by a spare too.
+
+Use in a change
+~~~~~~~~~~~~~~~
+
+A spare gate is used by disconnecting its inputs from the tie net, connecting them to the new nets, and connecting its output to its loads. A spare flop takes its clock from the nearest leaf net of its clock's tree (the output net of a clock buffer within the distance), and its reset from the reset net of the unit whose registers it joins, both in place of the tie. ``SCD`` and ``SCE`` stay tied, so the flop stays off the scan chains. The new register's scan coverage is then lost, and the change must list it.
+
+The tree is not rebuilt. The leaf net gets one more sink, a clock pin of 1.77 fF (``dfrtp_1`` CLK at ``ss_100C_1v60``, rising), with the wire to it, and every other branch of the tree is unchanged. The pin alone moves the leaf's arrival by a few ps, but the wire moves it much further. The same script gives the shift at ``ss_100C_1v60`` for a leaf of 20 sinks (``cts_cluster_size``) and 120 um of wire on met3, with 0.15 ns at the leaf buffer's input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf buffer
+     - Pin only (ps)
+     - Pin and 50 um (ps)
+     - Pin and 150 um (ps)
+   * - ``clkbuf_4``
+     - 5.7
+     - 51.0
+     - 140.1
+   * - ``clkbuf_8``
+     - 2.4
+     - 25.4
+     - 77.3
+   * - ``clkbuf_16``
+     - 1.4
+     - 12.7
+     - 35.2
+
+The leaf net that passes nearest the spare flop is therefore used, and the change is timed with every sink of that leaf moved. The sign-off's frozen check with ``base_layers`` judges such a change. Its ``clock_tree`` item sees the added sink, and its ``except`` list names ``spare_*``.
+
+Clock routing rules
+-------------------
+
+A non-default rule, ``clock_trunk``, doubles the minimum spacing on every routing layer at the default width. The global route stage assigns it to the trunk of every clock, which is every clock net that drives a clock buffer, inverter or clock gate (from the root to the level above the leaf nets), and to every leaf net whose pin bounding box exceeds 200 um of half-perimeter (``clock_rule_length``). The other leaf nets keep the default rule. The rule stays on its nets through detailed routing and the ECO stage.
+
+A coupling hit on a trunk net shifts the arrival of every sink below it, where one on a leaf net moves a single cluster. Leaf nets are short, because the tree clusters its sinks within 60 um (``cts_cluster_diameter``), so a leaf net over 200 um is an exception that runs past signal wires as a trunk does.
+
+The tree builder's own non-default rules are removed before the first route, because with them the antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing) on gated clock nets of ``u_registers``. ``clock_trunk`` is assigned afterwards, to the trunks and the long leaf nets only. The number of nets under the rule is given in the global route stage's report ``clock_rules.txt`` and in the release run record.
+
+Ring port registers
+-------------------
+
+The pin plan puts the ``ring_`` pins on the west part of the south edge (see Floorplan), while the ring node and the register block lie in the east arm, about 1.4 mm away. The node's port registers are held above their own pins during global placement, so the ports' wires are short and the node's internal paths, on the 50 ns ``ring_clk``, take that distance. The legalizer and every later stage may move them again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Register of ``u_ring``
+     - Registers
+   * - ``ring_in_data[7:0]``
+     - ``stage1_data``
+     - 8
+   * - ``ring_in_frame``
+     - ``stage1_frame``
+     - 1
+   * - ``ring_out_data[7:0]``
+     - ``ring_out_data``
+     - 8
+   * - ``ring_out_frame``
+     - ``ring_out_frame``
+     - 1
+
 Implementation gates
 --------------------
 

@@ -6,12 +6,14 @@ CHECK_PYTHON ?= python3
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 3
 SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
-.PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed \
-    check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted
+.PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed check-spares \
+    check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
+    fault-spare-tie fault-spare-group
 
-checks: check-floorplan check-scan check-fourstate check-clocks check-routed
+checks: check-floorplan check-scan check-fourstate check-clocks check-routed check-spares
 
-check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted
+check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
+    fault-spare-tie fault-spare-group
 
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
@@ -39,6 +41,11 @@ check-routed:
 	@ROUTED_DATABASE=$(CHECK_DATABASE) $(CHECK_OPENROAD) tools/check_routed.tcl > $(CHECKS_DIR)/routed.log 2>&1; \
 	    status=$$?; grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' $(CHECKS_DIR)/routed.log \
 	    > $(CHECKS_DIR)/routed.txt; cat $(CHECKS_DIR)/routed.txt; exit $$status
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	@SPARE_DATABASE=$(CHECK_DATABASE) SPARE_MAP=$(CHECKS_DIR)/spare_map.csv $(CHECK_OPENROAD) tools/spare_check.tcl \
+	    > $(CHECKS_DIR)/spares.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.txt; exit $$status
 
 # Each fault target passes only when its check fails on the planted fault, on the row that the fault targets.
 fault-512x32:
@@ -90,3 +97,23 @@ fault-unrouted:
 	@cat $(CHECKS_DIR)/faults/routed_unrouted.txt
 	@grep -q '^unrouted .* FAIL$$' $(CHECKS_DIR)/faults/routed_unrouted.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/routed_unrouted.txt)" = "ROUTED FAIL"
+
+# The spare check plants its faults in memory: an open input of spare_west_0, and spare_east_0
+# deleted, which shows as a gap in the east groups' numbers.
+fault-spare-tie:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_FAULT=tie $(CHECK_OPENROAD) tools/spare_check.tcl \
+	    > $(CHECKS_DIR)/faults/spares_tie.txt 2>&1; then cat $(CHECKS_DIR)/faults/spares_tie.txt; \
+	    echo "fault-spare-tie: the spare check passed an open spare input"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/spares_tie.txt
+	@grep -q '^ties  *FAIL .*spare_west_0_nand2_0/A on no net' $(CHECKS_DIR)/faults/spares_tie.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_tie.txt)" = "SPARES FAIL"
+
+fault-spare-group:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_FAULT=group $(CHECK_OPENROAD) tools/spare_check.tcl \
+	    > $(CHECKS_DIR)/faults/spares_group.txt 2>&1; then cat $(CHECKS_DIR)/faults/spares_group.txt; \
+	    echo "fault-spare-group: the spare check passed a missing group"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/spares_group.txt
+	@grep -q '^groups  *FAIL .*spare_east_0 missing' $(CHECKS_DIR)/faults/spares_group.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_group.txt)" = "SPARES FAIL"

@@ -14,6 +14,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $placement_padding 
 set block [ord::get_db_block]
 row_geometry
 
+# The spare flops join the other spare cells out of the repairs now that the tree is built
+# (flow/spares.tcl; a dont_touch flop stops the tree builder).
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+puts "cts: $spare_flops spare flops marked dont_touch"
+
 # constraints with the tree complete, so port budgets count from the registers' mean arrival
 read_sdc $constraints_dir/$design.func.sdc
 

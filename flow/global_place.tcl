@@ -104,6 +104,48 @@ foreach name $coefficient_cells {
 }
 puts "place: [llength $held] working coefficient registers held in ($coefficient_box) um for global placement"
 
+# The ring node lies in the east arm, beside the register block, but its pins are on the west part of
+# the south edge (architecture, pin plan). Its port registers, the first stage of every ring input and
+# the register of every ring output, are held above their own pins for global placement, so that the
+# ports' wires are short and the node's internal paths (a 50 ns clock) take the distance. The legalizer
+# and every later stage may move them again.
+set ring_held 0
+foreach {port register} {ring_in_data stage1_data ring_in_frame stage1_frame ring_out_data ring_out_data ring_out_frame ring_out_frame} {
+    set names {}
+    foreach term [$block getBTerms] {
+        if {[$term getName] eq $port || [string match "$port\\\[*" [$term getName]]} {
+            lappend names [$term getName]
+        }
+    }
+    foreach bterm [lsort -dictionary $names] {
+        set bit [expr {[regexp {\[(\d+)\]$} $bterm -> index] ? "\[$index\]" : ""}]
+        set cell [get_cells -quiet "u_ring/$register${bit}_reg"]
+        if {[llength $cell] != 1} {
+            error "place: no port register u_ring/$register${bit}_reg for $bterm"
+        }
+        set inst [sta::sta_to_db_inst $cell]
+        set term [$block findBTerm $bterm]
+        set on_port 0
+        foreach iterm [[$term getNet] getITerms] {
+            if {[$iterm getInst] eq $inst} {
+                set on_port 1
+            }
+        }
+        if {!$on_port} {
+            error "place: u_ring/$register${bit}_reg is not on the net of port $bterm"
+        }
+        set box [$term getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[[$block getCoreArea] yMin] + [um 8]}]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr ring_held
+    }
+}
+if {$ring_held != 18} {
+    error "place: $ring_held ring port registers found, 18 expected"
+}
+puts "place: $ring_held ring port registers held above their pins for global placement"
+
 # Each queue bank is read on the falling edge, and its word register (the queue's read return)
 # takes the data at the next rising edge, half a period later. Placed freely, the 128 word
 # registers were scattered over the die: in the release run those of bank 0 lay up to 2 mm from

@@ -22,6 +22,53 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rule taken off $ndr_nets nets"
 
+# Each clock's trunk gets a rule of its own, at twice the spacing on every routing layer and the
+# default width (specification, section "Clock routing rules"): every clock net that drives a clock
+# buffer, inverter or gate, from the root to the level above the leaf nets, and every leaf net
+# whose bounding box exceeds the stated half-perimeter. Leaf nets keep the default rule. The rule
+# stays on the nets through detailed routing and the ECO stage.
+create_ndr -name clock_trunk -spacing "*2" -width "*1"
+set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
+set trunk_report [open $report_dir/clock_rules.txt w]
+puts $trunk_report [format "%-70s %-6s %8s %6s" net kind hpwl_um loads]
+set trunk_nets 0
+set long_leaves 0
+foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [sta::find_all_clk_nets]] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set kind leaf
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] && ![$master isBlock]} {
+            set kind trunk
+        } elseif {[string match *dlclkp* [$master getName]]} {
+            set kind trunk
+        }
+    }
+    set box [$net getTermBBox]
+    set hpwl [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$kind eq "leaf" && $hpwl > $clock_rule_length} {
+        set kind long
+    }
+    if {$kind ne "leaf"} {
+        $net setNonDefaultRule $trunk_rule
+        puts $trunk_report [format "%-70s %-6s %8.1f %6d" [$net getName] $kind $hpwl $loads]
+        if {$kind eq "trunk"} {
+            incr trunk_nets
+        } else {
+            incr long_leaves
+        }
+    }
+}
+close $trunk_report
+puts "grt: clock_trunk rule on $trunk_nets trunk nets and $long_leaves leaf nets longer than $clock_rule_length um"
+
 # The lower layers lose part of their capacity, which keeps the detailed router clear of the crowded pin layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 foreach {layer adjustment} $layer_adjustment {

@@ -9,7 +9,7 @@ GENERATED_DOC = doc/generated
 
 .PHONY: integration-tables handoff-fault
 
-# generated parts of the integration notes and the bank map
+# generated parts of the integration notes, the bank map and the spare map
 integration-tables:
 	python3 tools/pin_table.py --database $(INTEGRATION_PIN_DATABASE) --out $(GENERATED_DOC)
 	@mkdir -p $(INTEGRATION_IR_DIR)
@@ -18,6 +18,11 @@ integration-tables:
 	    { tail -20 $(INTEGRATION_IR_DIR)/ir_boundary.log; exit 1; }
 	python3 tools/handoff_tables.py --reports $(INTEGRATION_REPORTS) --handoff $(INTEGRATION_HANDOFF) \
 	    --scan $(INTEGRATION_SCAN) --ir $(INTEGRATION_IR_DIR)/ir_boundary.txt --out $(GENERATED_DOC)
+	SPARE_DATABASE=$(INTEGRATION_DATABASE) SPARE_MAP=$(INTEGRATION_HANDOFF)/spare_map.csv \
+	    $(OPENROAD) -no_init -no_splash -exit -threads 3 tools/spare_check.tcl > $(INTEGRATION_REPORTS)/spare_check.txt 2>&1 || \
+	    { tail -20 $(INTEGRATION_REPORTS)/spare_check.txt; exit 1; }
+	python3 tools/spare_table.py --database $(INTEGRATION_DATABASE) --map $(INTEGRATION_HANDOFF)/spare_map.csv \
+	    --out $(GENERATED_DOC)/spares.rst
 
 # Passes only when the hand-off check fails on the abstract as the tool wrote it, whose obstructions cover the notch.
 handoff-fault:

@@ -1,5 +1,5 @@
 # Abutting cell pairs that break the kit's npc.2 rule, from the table of tools/npc_edges.py
-# (sourced before this file). npc_pairs returns the right-hand cell of each such pair.
+# (sourced before this file). npc_pairs returns the right-hand cell of each such pair, or the left-hand one where the right-hand cell is fixed.
 proc npc_pairs {} {
     global npc_left npc_right npc_bad npc_unknown
     set block [ord::get_db_block]
@@ -30,7 +30,8 @@ proc npc_pairs {} {
                 continue
             }
             if {[info exists npc_bad($npc_right($left_key),$npc_left($right_key))]} {
-                lappend found $right
+                # a fixed cell (a spare or a tap) stays, and its neighbour moves
+                lappend found [expr {[$right getPlacementStatus] eq "FIRM" ? $left : $right}]
             }
         }
     }

@@ -20,6 +20,9 @@ repair_tie_fanout -separation 5 [lindex $tie_cell 0]/[lindex $tie_cell 2]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# spare cells, fixed before the first legalization
+source flow/spares.tcl
+
 # legal placement, then setup at both corners in functional mode
 detailed_placement
 estimate_parasitics -placement

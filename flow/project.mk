@@ -34,7 +34,10 @@ ci-early: place
 ci-floorplan: place
 	python3 tools/check_floorplan.py --layout $(BUILD_DIR)/3_place.odb
 
-# the whole sign-off from a clean checkout: every stage to GDS and hand-off, the command, and the own scripts
+# the whole sign-off from a clean checkout: every stage to GDS and hand-off, the command, and the own
+# scripts, which run also when the command fails; the target then fails
 signoff: handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) -k checks check-faults
+	@signoff_status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN) || signoff_status=$$?; \
+	checks_status=0; $(MAKE) -k checks check-faults || checks_status=$$?; \
+	echo "signoff: sign-off command exit $$signoff_status, own checks and planted faults exit $$checks_status"; \
+	test $$signoff_status -eq 0 && test $$checks_status -eq 0

@@ -80,6 +80,29 @@ set cap_margin 30
 set setup_margin 0.05
 set hold_margin 0.05
 
+# spare cells (specification, section "Spare cells"): kind, cell, count in a group, row of the group
+set spare_mix {
+    tie    sky130_fd_sc_hd__conb_1   1 a
+    dfrtp  sky130_fd_sc_hd__dfrtp_1  1 a
+    sdfrtp sky130_fd_sc_hd__sdfrtp_1 1 a
+    mux2   sky130_fd_sc_hd__mux2_2   1 a
+    nand2  sky130_fd_sc_hd__nand2_2  3 b
+    nor2   sky130_fd_sc_hd__nor2_2   2 b
+    a21oi  sky130_fd_sc_hd__a21oi_2  1 b
+    o21ai  sky130_fd_sc_hd__o21ai_2  1 b
+    inv2   sky130_fd_sc_hd__inv_2    2 b
+    inv4   sky130_fd_sc_hd__inv_4    1 b
+    buf2   sky130_fd_sc_hd__buf_2    1 b
+    buf4   sky130_fd_sc_hd__buf_4    1 b
+}
+# lattice pitch and the distance from any row point to the nearest group, in um
+set spare_pitch 140.0
+set spare_distance 150.0
+set spare_margin 0.0
+# no spare closer than this to a bank's sides and to its upper and lower edges (um), whose pin
+# gcells have one or two free tracks
+set spare_macro_clearance {8.0 15.0}
+
 # clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
@@ -91,6 +114,8 @@ set cts_hold_margin 0.1
 set min_routing_layer met1
 set max_routing_layer met4
 set min_clock_layer met3
+# a clock leaf net longer than this half-perimeter (um) gets the trunk's rule (specification, section "Clock routing rules")
+set clock_rule_length 200.0
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5

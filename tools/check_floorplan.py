@@ -826,7 +826,10 @@ def check_scan(table, design, macros):
                 return None
         return None
 
-    flops = [name for name, master in masters.items() if re.search(r"__s?e?df", master)]
+    # spare flops are on no chain
+    every_flop = [name for name, master in masters.items() if re.search(r"__s?e?df", master)]
+    spares = [name for name in every_flop if name.startswith("spare_")]
+    flops = [name for name in every_flop if not name.startswith("spare_")]
     scan_flops = {name for name in flops if re.search(r"__s", masters[name])}
     chains = []
     on_chain = set()
@@ -892,7 +895,8 @@ def check_scan(table, design, macros):
         problems.append(f"chains by clock {counts}")
     lengths = [length for port, length, clocks in chains]
     table.add("scan chains", not problems, "; ".join(problems[:3]) if problems else
-              f"8 chains of {min(lengths)} to {max(lengths)} flops, {len(scan_flops)} scan flops, by clock {counts}")
+              f"8 chains of {min(lengths)} to {max(lengths)} flops, {len(scan_flops)} scan flops, by clock {counts}, "
+              f"{len(spares)} spare flops left out")
 
 
 def main():

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -304,9 +305,11 @@ def check_parasitics(table, handoff):
 # netlist and constraints
 
 def check_netlist(table, body, ports):
-    cells = re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+\S+\s*\(", body, re.M)
-    scan = [cell for cell in cells if re.match(r"sky130_fd_sc_hd__sdf", cell)]
-    plain = [cell for cell in cells if re.match(r"sky130_fd_sc_hd__(df|edf|dfx|dfr|dfs)", cell)]
+    cells = re.findall(r"^\s*(sky130_fd_sc_hd__\w+)\s+\\?(\S+)\s*\(", body, re.M)
+    # spare flops are on no chain
+    spares = [cell for cell, name in cells if name.startswith("spare_") and re.match(r"sky130_fd_sc_hd__s?df", cell)]
+    scan = [cell for cell, name in cells if re.match(r"sky130_fd_sc_hd__sdf", cell) and not name.startswith("spare_")]
+    plain = [cell for cell, name in cells if re.match(r"sky130_fd_sc_hd__(df|edf|dfx|dfr|dfs)", cell) and not name.startswith("spare_")]
     macros = len(re.findall(r"^\s*sky130_sram_1kbyte_1rw1r_32x256_8\s+\S+\s*\(", body, re.M))
     scan_ports = [name for name in ports if re.match(r"scan_(in|out)\[\d\]$", name)]
     problems = []
@@ -317,7 +320,64 @@ def check_netlist(table, body, ports):
     if macros != 8:
         problems.append(f"{macros} SRAM instances, 8 expected")
     table.add("netlist", not problems, "; ".join(problems) if problems else
-              f"{len(cells)} cells, {len(scan)} scan flip-flops and none without, 16 scan ports, {macros} SRAMs")
+              f"{len(cells)} cells, {len(scan)} scan flip-flops and none without, {len(spares)} spare flip-flops left out, "
+              f"16 scan ports, {macros} SRAMs")
+
+
+# spare map
+
+def read_csv(path, header):
+    read(path)
+    with open(path, newline="") as handle:
+        rows = list(csv.reader(handle))
+    if not rows or rows[0] != header:
+        raise Failure(f"{path}: header is not {','.join(header)}")
+    if any(len(row) != len(header) for row in rows[1:]):
+        raise Failure(f"{path}: a row without {len(header)} fields")
+    return rows[1:]
+
+
+def check_spares(table, handoff, body, box, notch):
+    groups = read_csv(os.path.join(handoff, "spare_map.csv"), ["group", "region", "x_um", "y_um", "cells", "area_um2"])
+    cells = read_csv(os.path.join(handoff, "spare_map_cells.csv"), ["instance", "group", "kind", "master", "x_um", "y_um", "orient"])
+    problems = []
+    sizes = {}
+    regions = {"west": 0, "east": 0}
+
+    def outside(x, y):
+        return not (box[0] <= x <= box[2] and box[1] <= y <= box[3]) or (x > notch[0] and y > notch[1])
+
+    for name, region, x, y, count, area in groups:
+        if outside(float(x), float(y)) or float(area) <= 0:
+            problems.append(f"group {name} centred off the L or without area")
+        if not re.fullmatch(r"spare_(west|east)_\d+", name) or not name.startswith(f"spare_{region}_"):
+            problems.append(f"group {name} in region {region}")
+            continue
+        if name in sizes:
+            problems.append(f"group {name} listed twice")
+        sizes[name] = int(count)
+        regions[region] += 1
+    empty = [region for region, count in regions.items() if count == 0]
+    if empty:
+        problems.append(f"no {' or '.join(empty)} group")
+    listed = {}
+    for instance, group, kind, master, x, y, orient in cells:
+        if outside(float(x), float(y)):
+            problems.append(f"{instance} off the L")
+        listed[group] = listed.get(group, 0) + 1
+        if not instance.startswith(group + "_"):
+            problems.append(f"{instance} listed under {group}")
+    counted = [group for group in set(sizes) | set(listed) if sizes.get(group) != listed.get(group)]
+    if counted:
+        problems.append(f"cell counts differ from the cell list in {len(counted)} of the groups ({sorted(counted)[0]})")
+    instances = {name for name in re.findall(r"^\s*\w+\s+\\?(spare_\S+)\s*\(", body, re.M)}
+    mapped = {row[0] for row in cells}
+    if instances != mapped:
+        extra = sorted(instances - mapped) + sorted(mapped - instances)
+        problems.append(f"{len(instances ^ mapped)} spare cells in only one of the netlist and the map ({extra[0]})")
+    table.add("spare map", not problems, "; ".join(problems[:3]) if problems else
+              f"{len(sizes)} groups (west {regions['west']}, east {regions['east']}) of {len(cells)} cells, "
+              "the same spare cells as the netlist")
 
 
 def check_constraints(table, handoff, netlist_body):
@@ -447,6 +507,7 @@ def main():
         check_constraints(table, options.handoff, body)
         check_reading(table, options.handoff, lef_path, options.macro_lef, options.macro_lib)
         check_layout(table, options.handoff, options.gds)
+        check_spares(table, options.handoff, body, box, notch)
     except (Failure, OSError, ValueError, KeyError, IndexError, subprocess.TimeoutExpired) as error:
         table.add("run", False, str(error) if isinstance(error, Failure) else f"{type(error).__name__}: {error}")
     table.show()

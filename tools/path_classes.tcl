@@ -22,6 +22,7 @@ set classes {
     "encoder to frame-buffer port 1" {u_fbuf/port1_address*_reg/D u_fbuf/port1_position*_reg/D u_fbuf/port1_select*_reg/D}
     "output stage" {u_output/sample_*_reg/D}
     "queue read" {u_queue/read_data*_reg/D}
+    "queue to sequencer build start" {u_sequencer/build_grant_reg/D u_sequencer/next_build_reg/D u_sequencer/building_reg/D u_sequencer/desc_*_reg/D}
 }
 set out [open $::env(CLASS_OUT) w]
 puts $out "$::env(CLASS_DB), $parasitics, $slow_corner"

@@ -13,7 +13,7 @@ CHAIN_CLOCK = ["core_clk"] * 6 + ["axis_clk", "ring_clk"]
 CLOCKS = ["core_clk", "axis_clk", "ring_clk"]
 INACTIVE_HIGH = {"core_rst_n", "axis_rst_n", "ring_rst_n", "scan_en", "test_mode"}
 PHYSICAL_CELLS = r"sky130_fd_sc_hd__(tapvpwrvgnd|fill|decap|diode)_\d+|sky130_ef_sc_hd__decap_\d+"
-SCAN_FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__s\w*df\w+)\s+\S", re.M)
+SCAN_FLOP = re.compile(r"^\s*sky130_fd_sc_hd__s\w*df\w+\s+\\?(\S+)", re.M)
 PERIOD = 50
 
 
@@ -77,7 +77,9 @@ def read_ports(netlist):
             raise Failure(f"{netlist}: no port {name}")
     if ports["scan_in"][1] != len(CHAIN_CLOCK) or ports["scan_out"][1] != len(CHAIN_CLOCK):
         raise Failure(f"{netlist}: scan_in and scan_out are not {len(CHAIN_CLOCK)} bits wide")
-    return ports, len(SCAN_FLOP.findall(module.group(1))), module.group(1).count(MACRO + " ")
+    # spare flops are on no chain
+    flops = [name for name in SCAN_FLOP.findall(module.group(1)) if not name.startswith("spare_")]
+    return ports, len(flops), module.group(1).count(MACRO + " ")
 
 
 def write_bench(path, ports, phases, seed):
