@@ -52,7 +52,7 @@ cts: place
 	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/4_cts.log flow/cts.tcl && $(OPENROAD_RUN) -log $(LOGS)/4_cts_repair.log flow/cts_repair.tcl'
 
 grt: cts
-	$(STAGE) $(BUILD_DIR)/grt.stamp $(BUILD_DIR)/5_grt.odb flow/global_route.tcl tools/grt_overflow.sh flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/4_cts.odb -- \
+	$(STAGE) $(BUILD_DIR)/grt.stamp $(BUILD_DIR)/5_grt.odb flow/global_route.tcl flow/path_classes.tcl tools/grt_overflow.sh flow/clocks.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/4_cts.odb -- \
 	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/5_grt.log flow/global_route.tcl && tools/grt_overflow.sh $(LOGS)/5_grt.log'
 
 route: grt

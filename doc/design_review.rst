@@ -82,3 +82,50 @@ The plan was reviewed against the requirements in two rounds before the RTL was 
      - medium
      - Staging writes are refused while a commit is pending. The pending bit is readable in ``COEF_COMMIT`` and ``STATUS``, and writing 2 cancels the commit.
      - ``coef``: staging write while pending, cancel, and pending bit
+
+The rows below come from the review of the sections on spare cells, clock routing rules and ring port registers before the runs of release 1.6, with one reviewer. Each case was worked on the placed, clock-tree and global-route databases of the first trial run, with 128 spare groups, read without change, and with OpenSTA on the slow corner's Liberty where a transition or a delay is given. No flow stage was run. The review proposed a change to the section or the flow for each case, and none had been made when it ended. The fix column now gives what was changed after the review. The section on ring port registers gave no failing case. After the tree its 18 registers lay 0.39 to 0.45 ns before the mean ``ring_clk`` arrival at ``ss_100C_1v60``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - The antenna repair stopped with GRT-0183 on ``u_registers/u_working_gate/gated_clk`` in run N and on ``u_registers/gen_staging[7].staging_clk`` in runs A and B, and with the tree's rules kept on ``clknet_0_u_registers/gen_staging[9].staging_clk``. Each of these nets drives a clock buffer, so the global route stage gives ``clock_trunk`` to all three again, with 115 more nets of ``u_registers`` and 861 nets in all, against the 202 that carried the tree builder's rules. The trial's antenna repair passed, but the router dropped the rule on four nets under congestion (GRT-0273).
+     - high
+     - The rule stays on the gated trunks, because the requirements ask for it on every clock's trunk and the trial's antenna repair passed with it on those nets. A GRT-0183 stop ends the build at the antenna repair, so it cannot pass unseen, and the run record gives its lines. The section says so, and that the router can drop the rule from a net under congestion (GRT-0273), which the stage's log reports.
+     - the global route stage's ``clock_rules.txt`` and log, and the release run record
+   * - DR-16
+     - ``clknet_leaf_1_core_clk_regs`` drives four registers and ``clkload63``, a dummy load of the tree builder whose output is open. The stage counts any load that is neither a register nor a macro as a clock buffer, so this leaf net gets ``clock_trunk``. 381 of the 857 nets that ``clock_rules.txt`` reports as trunks are leaf nets of this kind, although the section keeps leaf nets at the default rule.
+     - medium
+     - Made in the global route stage. A load makes a net a trunk only if one of its outputs drives a net, which leaves out the tree builder's dummy loads (``clkload*``). The section says that they do not count.
+     - ``clock_rules.txt`` of the release run
+   * - DR-17
+     - The rule is missing from nets that the section names. In the trial the router disabled it during the antenna repair on ``clknet_3_5_0_ring_clk_regs``, ``clknet_far_1``, ``clknet_4_8_0_core_clk_regs`` and ``clknet_5_20_0_core_clk_regs`` (GRT-0273), which ``clock_rules.txt`` still counts. The ECO stage's port-clock step later hangs new clock buffers on leaf taps up to 150 um away and on branch taps up to 1,000 um away (61 registers on taps up to 859 um away on run E's database), and gives no rule to the nets that it changes or makes.
+     - low
+     - Stated as an exception in the section. Nets that the ECO stage's port-clock step creates or changes carry no rule, and a net from which the router dropped the rule keeps the default.
+     - open (no check counts the nets under the rule on the final database, apart from the count in the run record)
+   * - DR-18
+     - A spare flop of ``spare_east_14`` that joins free-running ``core_clk`` registers takes the nearest leaf, ``clknet_leaf_34_u_registers/u_working_gate/gated_clk`` at 20 um, and is then clocked only when a coefficient set is committed, while an ungated leaf lies 24 um away. The nearest ``core_clk`` leaf is gated for 37 of the 128 groups. For 61 groups no ungated ``core_clk`` leaf buffer lies within 150 um. The nearest to ``spare_west_0`` is 428 um away, and 430 um of new wire shifts a ``clkbuf_16`` leaf by 105 ps and a ``clkbuf_8`` leaf by 219 ps at ``ss_100C_1v60``, more than the ECO stage's hold margin of 0.1 ns.
+     - medium
+     - Made in the section. The flop takes the nearest leaf of the same clock and clock gate as the registers it joins (an ungated leaf for ungated registers), even beyond the distance. The change is timed with that leaf's sinks moved, with hold checked at every corner. The group's ``buf_4`` must not drive a new leaf, because the groups contain no clock buffer.
+     - the sign-off's ``equiv`` check on the changed RTL, which proves clock gates as enables, sees a flop on the wrong gate. The arrival shift is open.
+   * - DR-19
+     - A change takes a signal from a netlist ``nand2_1`` into a spare group 150 um away. With the section's wire model (1.3 times the distance at 0.22 fF/um) and a ``buf_4`` input at the far end, the transition is 0.728 ns at ``ss_100C_1v60`` (``nor2_1`` 1.318 ns, ``inv_1`` 0.568 ns). The group's ``buf_4`` stands at the far end of that wire and cannot shorten it. At the 0.5 ns limit ``nand2_1`` reaches 95 um and ``nor2_1`` 45 um, and 43% of the ``nand2_1`` and 87% of the ``nor2_1`` cells lie farther than that from every spare ``buf_4``.
+     - medium
+     - Made in the section, which drops the claim that a long input wire is buffered by a spare. It gives the reach of the netlist's common drivers at 0.35 ns (``nand2_1`` 60 um, ``nor2_1`` 25 um, ``inv_1`` 80 um, ``dfrtp_1`` 75 um) and allows a net to be tapped only within its driver's reach of the spare, or through a spare buffer within that reach of the driver. A change beyond that reach is not made in metal.
+     - open
+   * - DR-20
+     - Every spare and its tie nets are dont_touch, and the database refuses the first step of the recipe (``ODB-0370 Attempt to disconnect term A of dont_touch instance spare_west_0_nand2_0``, and ODB-0369 on the connect). The section does not say to lift it. Once it is lifted, the ECO stage's repairs can resize or buffer the used spare, and its routing session repairs antennas with diodes (53 diodes on 221 changed nets in its first run). Either change adds or alters a cell, which the frozen check with ``base_layers`` rejects.
+     - medium
+     - Made in the section. A change is made by a script of its own on the final database, not by the ECO stage. It clears dont_touch on the spares that it uses and their tie nets, connects them, sets dont_touch again, runs no other repair, routes the changed nets and repairs antennas with ``repair_antennas -jumper_only``, so no cell is added.
+     - open (the change script is not written yet). The sign-off's frozen check with ``base_layers`` will judge its result.
+   * - DR-21
+     - ``tools/spare_check.tcl`` takes every ``spare_*`` cell for an unused one. With ``spare_west_0_nand2_0`` in use (inputs and output on new nets, dont_touch set again) its ``ties`` and ``outputs`` items fail and the check ends with SPARES FAIL, as on the planted fault ``fault-spare-tie``. The hand-off and ``make check-spares`` then stop on a database that carries a legal change.
+     - low
+     - None in this release. The section states that the check takes no list of used spares yet, so a change must give it one.
+     - open (``make check-spares`` shows the fault)

@@ -603,7 +603,7 @@ The gates are those that the synthesized netlist uses most, in roughly its propo
 
 Every input of a spare is tied through the group's own ``conb_1``, ``RESET_B`` high and every other input low (``CLK``, ``D``, ``SCD`` and ``SCE`` included). Every output is left open.
 
-The groups stand first on a staggered lattice of 140 um pitch (``spare_pitch``). The lattice takes every second point of a square grid, so no point of the plane is farther than the pitch from a lattice point. A lattice point on a bank or its halo places no group. A group is then added wherever a row point, sampled every 10 um along the middle of each row, is still farther than the distance of 150 um (``spare_distance``) from every group centre. Every row point then lies within 150 um (Manhattan) of a group centre, and every cell centre within 155 um. The place stage stops if a row point is left farther.
+The groups stand first on a staggered lattice of 140 um pitch (``spare_pitch``). The lattice takes every second point of a square grid, so no point of the plane is farther than the pitch from a lattice point. A lattice point on a bank or its halo places no group, and no group stands within 8 um of a bank's sides or within 15 um of its upper and lower edges (``spare_macro_clearance``). The gcells at the banks' read pins keep only one or two free tracks, and when a first trial placed groups beside those pins, its global route overflowed by 11 in their gcells. A group is then added wherever a row point, sampled every 10 um along the middle of each row, is still farther than the distance of 150 um (``spare_distance``) from every group centre. Every row point then lies within 150 um (Manhattan) of a group centre, and every cell centre within 155 um. The place stage stops if a row point is left farther.
 
 Each group belongs to the region of its centre, ``west`` (west of the notch's west edge) or ``east``, and is numbered within the region in order of placement. Its cells are named ``spare_REGION_N_KIND_I``, its tie cell ``spare_REGION_N_tie``, and its tie nets ``spare_REGION_N_hi`` and ``spare_REGION_N_lo``. Spares are FIRM (FIXED in the DEF) and dont_touch, so no legalization, repair or resize changes them. The flops are marked dont_touch from the clock tree stage on, because a dont_touch flop stops the tree builder. Spares are on no scan chain, and the ECO stage never moves them.
 
@@ -615,19 +615,19 @@ Each group belongs to the region of its centre, ``west`` (west of the notch's we
      - Cells
      - Area (um2)
    * - west
-     - 97
-     - 1,552
-     - 14,200
+     - 94
+     - 1,504
+     - 13,761
    * - east
      - 31
      - 496
      - 4,538
    * - total
-     - 128
-     - 2,048
-     - 18,738
+     - 125
+     - 2,000
+     - 18,299
 
-The counts are those of the current trial placement, from the place stage's report line (``spares: ... groups``). The release run record gives the final counts. The spares take about 4.2% of the placed standard-cell area of about 445,700 um2.
+The counts are those of the current trial placement, from the place stage's report line (``spares: ... groups``), and the release run record gives the final counts. In the first trial, with 128 groups (18,738 um2), the spares took about 4.2% of the standard-cell area after the clock tree (about 445,700 um2) and about 4.9% of the placed area before the tree (380,131 um2).
 
 The distance binds, and the area follows from it. At 150 um the rows of the L with the banks' channels need about 130 groups, about twice the 2% of standard-cell area that a sparser set would take, because every channel between the bank rows and every bank edge needs groups of its own.
 
@@ -714,12 +714,16 @@ The table gives the rising output transition, which is the slower edge of every 
      - 1.019
      - 60
 
-Only the strength-4 drivers reach the distance within the target. ``buf_4`` and ``inv_4`` reach about 245 um, so at 150 um they allow a wire of about twice the Manhattan distance (245 x 1.3 / 150 = 2.1). ``nand2_2``, ``mux2_2``, ``inv_2`` and ``buf_2`` reach 110 to 135 um and keep the 0.5 ns limit at 150 um. ``nor2_2``, ``a21oi_2`` and ``o21ai_2`` reach only 25 to 35 um and exceed the limit from 100 um on, and a spare flop reaches 60 um. An ECO net longer than its driver's reach is therefore driven through the group's ``buf_4`` or ``inv_4``, which stands beside the driver. The distance of 150 um is the reach of these two cells with room for a detour of up to twice the Manhattan distance. The same holds for the wire that brings a spare its inputs, whose driver is usually a netlist cell of strength 1 or 0, so a long input wire is buffered by a spare too.
+Only the strength-4 drivers reach the distance within the target. ``buf_4`` and ``inv_4`` reach about 245 um, so at 150 um they allow a wire of about twice the Manhattan distance (245 x 1.3 / 150 = 2.1). ``nand2_2``, ``mux2_2``, ``inv_2`` and ``buf_2`` reach 110 to 135 um and keep the 0.5 ns limit at 150 um. ``nor2_2``, ``a21oi_2`` and ``o21ai_2`` reach only 25 to 35 um and exceed the limit from 100 um on, and a spare flop reaches 60 um. An ECO net longer than its driver's reach is therefore driven through the group's ``buf_4`` or ``inv_4``, which stands beside the driver. The distance of 150 um is the reach of these two cells with room for a detour of up to twice the Manhattan distance.
+
+The wire that brings a spare its input is driven by the netlist cell on that net, usually of strength 1 or 0, whose reach is much shorter. With the same wire model and a ``buf_4`` input at the far end, the common drivers reach ``nor2_1`` 25 um, ``nand2_1`` 60 um, ``dfrtp_1`` 75 um and ``inv_1`` 80 um at the target (OpenSTA at ``ss_100C_1v60``, Barnstaple-RTX design review, DR-19). A spare buffer shortens such a wire only where it stands within the driver's reach, which a group within the distance of the driver does not ensure. A net is therefore tapped for a spare only within its driver's reach of that spare, or through a spare buffer that stands within that reach of the driver, and a change that needs a longer input wire is not made in metal.
 
 Use in a change
 ~~~~~~~~~~~~~~~
 
-A spare gate is used by disconnecting its inputs from the tie net, connecting them to the new nets, and connecting its output to its loads. A spare flop takes its clock from the nearest leaf net of its clock's tree (the output net of a clock buffer within the distance), and its reset from the reset net of the unit whose registers it joins, both in place of the tie. ``SCD`` and ``SCE`` stay tied, so the flop stays off the scan chains. The new register's scan coverage is then lost, and the change must list it.
+A spare gate is used by disconnecting its inputs from the tie net, connecting them to the new nets, and connecting its output to its loads. A spare flop takes its reset from the reset net of the unit whose registers it joins, in place of the tie. Its clock comes from a leaf net of the same clock and the same clock gate as those registers (an ungated leaf if they are ungated), and of these from the nearest, even where it lies beyond the distance. ``SCD`` and ``SCE`` stay tied, so the flop stays off the scan chains. The new register's scan coverage is then lost, and the change must list it.
+
+The nearest leaf of any kind is often the wrong one. On the first trial's clock tree the nearest ``core_clk`` leaf was gated for 37 of the 128 groups, and 61 groups had no ungated ``core_clk`` leaf buffer within 150 um, the farthest 1,149 um away. The group's ``buf_4`` must not drive a new leaf for the flop, because it is no clock buffer and the groups contain none.
 
 The tree is not rebuilt. The leaf net gets one more sink, a clock pin of 1.77 fF (``dfrtp_1`` CLK at ``ss_100C_1v60``, rising), with the wire to it, and every other branch of the tree is unchanged. The pin alone moves the leaf's arrival by a few ps, but the wire moves it much further. The same script gives the shift at ``ss_100C_1v60`` for a leaf of 20 sinks (``cts_cluster_size``) and 120 um of wire on met3, with 0.15 ns at the leaf buffer's input:
 
@@ -743,16 +747,22 @@ The tree is not rebuilt. The leaf net gets one more sink, a clock pin of 1.77 fF
      - 12.7
      - 35.2
 
-The leaf net that passes nearest the spare flop is therefore used, and the change is timed with every sink of that leaf moved. The sign-off's frozen check with ``base_layers`` judges such a change. Its ``clock_tree`` item sees the added sink, and its ``except`` list names ``spare_*``.
+A far leaf moves much further, by 105 ps for a ``clkbuf_16`` leaf and 219 ps for a ``clkbuf_8`` leaf with 430 um of new wire (Barnstaple-RTX design review, DR-18), which exceeds the ECO stage's hold margin of 0.1 ns. The change is therefore timed with every sink of its leaf moved, and hold is checked at every corner.
+
+A change is made by a script of its own on the final database, not by the ECO stage, whose repairs resize and buffer cells and whose antenna repair adds diodes. The script clears dont_touch on the spares that it uses and on their group's tie nets, connects the spares and sets dont_touch on them again. It runs no repair or legalization, routes the changed nets and repairs their antennas with jumpers only (``repair_antennas -jumper_only``), so no cell is added. The sign-off's frozen check with ``base_layers`` then judges the result. Its ``clock_tree`` item sees the added sink of a spare flop, and its ``except`` list names ``spare_*``.
+
+The spare check takes no list of used spares yet. It treats every ``spare_*`` cell as unused and fails on a spare in use, and the hand-off stops with it, so a change must give the check a list of the spares that it uses.
 
 Clock routing rules
 -------------------
 
-A non-default rule, ``clock_trunk``, doubles the minimum spacing on every routing layer at the default width. The global route stage assigns it to the trunk of every clock, which is every clock net that drives a clock buffer, inverter or clock gate (from the root to the level above the leaf nets), and to every leaf net whose pin bounding box exceeds 200 um of half-perimeter (``clock_rule_length``). The other leaf nets keep the default rule. The rule stays on its nets through detailed routing and the ECO stage.
+A non-default rule, ``clock_trunk``, doubles the minimum spacing on every routing layer at the default width. The global route stage assigns it to the trunk of every clock, which is every clock net that drives a clock buffer, inverter or clock gate (the tree builder's dummy loads, whose outputs are open, do not count), from the root to the level above the leaf nets. It also assigns it to every leaf net whose pin bounding box exceeds 200 um of half-perimeter (``clock_rule_length``). The other leaf nets keep the default rule.
+
+The rule stays on these nets through detailed routing and the ECO stage, with two exceptions. The router can drop it from a net under congestion, and that net keeps the default spacing. The stage's log names each such net in a GRT-0273 warning, while ``clock_rules.txt``, written before the route, still lists it. Nets that the ECO stage's port-clock step creates or changes carry no rule.
 
 A coupling hit on a trunk net shifts the arrival of every sink below it, where one on a leaf net moves a single cluster. Leaf nets are short, because the tree clusters its sinks within 60 um (``cts_cluster_diameter``), so a leaf net over 200 um is an exception that runs past signal wires as a trunk does.
 
-The tree builder's own non-default rules are removed before the first route, because with them the antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing) on gated clock nets of ``u_registers``. ``clock_trunk`` is assigned afterwards, to the trunks and the long leaf nets only. The number of nets under the rule is given in the global route stage's report ``clock_rules.txt`` and in the release run record.
+The tree builder's own non-default rules are removed before the first route, because with them the antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing) on gated clock nets of ``u_registers``. ``clock_trunk`` is assigned afterwards, to the trunks and the long leaf nets only. It stays on the gated trunks, those of ``u_registers`` included, because the requirements ask for the rule on every clock's trunk, and the first trial's antenna repair passed with the rule on those nets. Should the error recur, the build stops at the antenna repair, so it cannot pass unnoticed, and the run record quotes its lines. The global route stage lists the nets under the rule in its report ``clock_rules.txt``, and the release run record gives their number.
 
 Ring port registers
 -------------------

@@ -6,6 +6,7 @@ read_sdc $constraints_dir/$design.func.sdc
 source flow/rc.tcl
 source flow/report.tcl
 source flow/clocks.tcl
+source flow/path_classes.tcl
 set_dont_use $dont_use
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $placement_padding -right $placement_padding
 
@@ -44,7 +45,18 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
             continue
         }
         incr loads
-        set master [[$iterm getInst] getMaster]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        # the tree builder's dummy loads (clkload*) drive nothing and leave a leaf a leaf
+        set drives 0
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set drives 1
+            }
+        }
+        if {!$drives && ![$master isSequential] && ![$master isBlock]} {
+            continue
+        }
         if {![$master isSequential] && ![$master isBlock]} {
             set kind trunk
         } elseif {[string match *dlclkp* [$master getName]]} {
@@ -98,6 +110,7 @@ check_overflow $report_dir/congestion.rpt
 # timing on routed parasitics ahead of repair
 estimate_parasitics -global_routing
 report_stage grt_routed
+report_path_classes $report_dir/grt_routed_classes.txt "global route estimate before the repair, $slow_corner" $slow_corner
 bank_clocks $report_dir/bank_clocks_grt.txt
 set routed_wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow_corner] max]]
 

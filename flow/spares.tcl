@@ -1,26 +1,11 @@
-# Spare cells for a later metal-only change (specification, section "Spare cells").
-#
-# Sourced by flow/place.tcl after the first electrical repair and before the first legalization, with
-# the block, the site rows and their taps in place. Groups of spare cells stand on a staggered lattice
-# over every row segment of the L, channels between the bank rows and the inner corner included, and
-# more groups are added where a part of the rows is still farther from every group than the
-# specification's distance, so that every logic cell that the legalizer puts in a row has a group
-# within that distance. Each group's cells lie in two neighbouring rows, a free site apart, at places
-# found by a query of the rows and the fixed cells in them; they are FIRM (FIXED in the DEF), so that no later
-# legalization moves them. Every input is tied, through the group's own tie cell, and every output is
-# left open. Names follow spare_REGION_N_KIND, with REGION west (west of the notch's west edge) or
-# east, and N counted within the region in the order of placement. The tie nets are
-# spare_REGION_N_hi and spare_REGION_N_lo.
-#
-# Every spare cell but the flops, and both tie nets, are marked dont_touch here, which keeps them out
-# of the repairs and resizes. The flops are marked after the clock tree (flow/cts_repair.tcl), since a
-# dont_touch flop stops the tree builder.
+# Sourced by flow/place.tcl before the first legalization. The flops are left without dont_touch
+# until flow/cts_repair.tcl, because a dont_touch flop stops the tree builder.
 
 proc spare_um {value} {
     return [expr {round($value * $::dbu)}]
 }
 
-# row segments: y, x0, x1 (dbu), orientation, row
+# row segments: y, x0, x1, orientation, name
 proc spare_rows {block} {
     set rows {}
     foreach row [$block getRows] {
@@ -30,7 +15,7 @@ proc spare_rows {block} {
     return [lsort -integer -index 1 [lsort -integer -index 0 [lsort -dictionary -index 4 $rows]]]
 }
 
-# occupied intervals of each row height, from every cell that the legalizer will not move
+# sites that the legalizer will not free
 proc spare_occupied {block} {
     set occupied [dict create]
     foreach inst [$block getInsts] {
@@ -39,7 +24,7 @@ proc spare_occupied {block} {
         }
         set box [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            # read and write pins line the banks' edges, with their strips of registers beside them
+            # keep the banks' pin gcells free
             lassign $::spare_macro_clearance clearance_x clearance_y
             set clearance_x [spare_um $clearance_x]
             set clearance_y [spare_um $clearance_y]
@@ -69,7 +54,6 @@ proc spare_free {y x0 x1} {
     return 1
 }
 
-# the row segment that holds the point, or {}
 proc spare_segment_at {x y} {
     return [spare_segment_in_row [expr {($y / $::spare_row_dbu) * $::spare_row_dbu}] $x]
 }
@@ -87,8 +71,7 @@ proc spare_segment_in_row {y x} {
     return {}
 }
 
-# Lays a list of masters into a row segment from x on, a free site before and after each cell, and
-# returns {x master} places or {} when the segment ends first. Taken places are not yet marked.
+# cells laid from x on, a free site on each side, or {} where the segment ends first
 proc spare_lay {segment x masters} {
     lassign $segment y x0 x1
     set site $::spare_site_dbu
@@ -96,7 +79,6 @@ proc spare_lay {segment x masters} {
         set x $x0
     }
     set x [expr {$x0 + (($x - $x0) / $site) * $site}]
-    # a group may spread over taps to half its width again, not further
     set end [expr {min($x1, $x + $::spare_group_width * 3 / 2)}]
     set places {}
     foreach master $masters {
@@ -116,7 +98,7 @@ proc spare_lay {segment x masters} {
     return $places
 }
 
-# Finds the two rows for a group at (x, y) and returns {segment places segment places}, or {}.
+# two neighbouring rows for a group at (x, y)
 proc spare_find {x y} {
     # a place that once failed fails again, since the taken sites only grow
     if {[info exists ::spare_failed($x,$y)]} {
@@ -140,8 +122,7 @@ proc spare_find_at {x y} {
         if {$second eq {}} {
             continue
         }
-        # starts from the middle of the group, then further left and right by four sites at a time,
-        # within both segments
+        # middle first, then outwards
         set half [expr {$::spare_group_width / 2}]
         set low [expr {max([lindex $first 1], [lindex $second 1])}]
         set high [expr {min([lindex $first 2], [lindex $second 2]) - $::spare_group_width}]
@@ -164,8 +145,7 @@ proc spare_find_at {x y} {
     return {}
 }
 
-# the nearest place for a group around (x, y), within radius um: offsets on a 10 um grid in order of
-# their Manhattan length, each tried at its row
+# nearest place within a radius, on a 10 um grid
 proc spare_find_near {x y radius} {
     set step [spare_um 10]
     set reach [expr {int($radius / 10)}]
@@ -199,7 +179,7 @@ proc spare_connect {inst pin net} {
     $iterm connect $net
 }
 
-# creates the group's cells and tie nets at the found places
+# cells and tie nets of one group
 proc spare_group {found} {
     lassign $found first first_places second second_places
     set all [concat $first_places $second_places]
@@ -260,7 +240,7 @@ set dbu [$block getDbUnitsPerMicron]
 set spare_row_dbu [spare_um $row_height]
 set spare_site_dbu [spare_um $site_width]
 
-# group masters, by kind, from flow/settings.tcl
+# group masters
 set spare_kind [dict create]
 set spare_row_a {}
 set spare_row_b {}
@@ -300,12 +280,9 @@ set spare_groups {}
 set spare_count [dict create west 0 east 0]
 set spare_pitch_dbu [spare_um $spare_pitch]
 set spare_limit_dbu [spare_um $spare_distance]
-# a cell's origin may lie up to its own width from the row point that stands for it
 set spare_margin_dbu [spare_um $spare_margin]
 
-# Coverage is kept on row points: every 10 um along each row (on one grid for the whole block), at the
-# row's middle. covered(K,ROW) is set once a group lies within the distance less the margin,
-# reached(K,ROW) once one lies within the distance.
+# coverage of row points, every 10 um along the middle of each row
 proc spare_mark {gx gy} {
     set step [spare_um 10]
     set first_row [expr {max(0, ($gy - $::spare_limit_dbu) / $::spare_row_dbu - 1)}]
@@ -347,12 +324,10 @@ array set spare_covered {}
 array set spare_failed {}
 array set spare_reached {}
 
-# 1. A staggered lattice: every second point of a square grid of the pitch, half a pitch in from the
-#    core's south-west corner, so that no point of an unbounded plane is farther than the pitch from a
-#    lattice point (Manhattan distance). Each point takes the nearest place for a group within a reach
-#    of 30 um, which steps over taps and row ends. A point on a bank or its halo takes none; the rows
-#    around the banks and along the core's edges are covered in the second step. A point whose place
-#    lies within half the pitch of a group already placed adds none.
+# staggered lattice
+# Every second point of a square grid, so that no point of open rows is farther than the pitch from
+# a group. Points on a bank place nothing; the rows around the banks and along the core's edges are
+# filled in the next step.
 set lattice 0
 set spare_lattice_reach 30.0
 set x0 [expr {[$core xMin] + $spare_pitch_dbu / 2}]
@@ -377,10 +352,9 @@ for {set j 0} {$y0 + $j * $spare_pitch_dbu < [$core yMax]} {incr j} {
     }
 }
 
-# 2. A group more wherever a row point is still farther than the distance from every group, taken
-#    from the south-west on. The group goes to the middle of the uncovered row points within the
-#    distance of that point, which lie mostly in one channel or along one bank edge, or, where that
-#    place would not reach the point, to the point itself.
+# groups for the row points left uncovered
+# A new group goes to the middle of the uncovered points around the first one, which mostly lie in
+# one channel or along one bank edge, and to the point itself where that middle would not reach it.
 proc spare_uncovered_middle {k row} {
     set reach [expr {$::spare_limit_dbu / [spare_um 10]}]
     set rows [expr {$::spare_limit_dbu / $::spare_row_dbu}]
@@ -439,7 +413,6 @@ foreach segment $spare_segments {
         }
         if {$found eq {}} {
             lappend unplaced [list $x $py]
-            # the point is not tried again
             set spare_covered($k,$row) 1
             continue
         }
@@ -448,7 +421,7 @@ foreach segment $spare_segments {
     }
 }
 
-# every row point within the distance, or the stage stops
+# coverage check
 set far 0
 foreach segment $spare_segments {
     lassign $segment y sx0 sx1
