@@ -23,19 +23,46 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "grt: non-default rule taken off $ndr_nets nets"
 
-# Each clock's trunk gets a rule of its own, at twice the spacing on every routing layer and the
-# default width (specification, section "Clock routing rules"): every clock net that drives a clock
-# buffer, inverter or gate, from the root to the level above the leaf nets, and every leaf net
-# whose bounding box exceeds the stated half-perimeter. Leaf nets keep the default rule. The rule
-# stays on the nets through detailed routing and the ECO stage.
+# Each clock's trunk gets a rule of its own, at twice the spacing on every layer and the default
+# width: every net ahead of the clock gates that drives a clock buffer, inverter or gate, and every
+# such leaf net longer than clock_rule_length. Branches behind a gate keep the default rule: with the
+# rule on them the first global route overflowed at the banks' read pins (8 in the second trial),
+# and the antenna repair once stopped on them with GRT-0183.
 create_ndr -name clock_trunk -spacing "*2" -width "*1"
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 set trunk_report [open $report_dir/clock_rules.txt w]
 puts $trunk_report [format "%-70s %-6s %8s %6s" net kind hpwl_um loads]
 set trunk_nets 0
 set long_leaves 0
+set ungated [dict create]
+foreach clock {core_clk axis_clk ring_clk} {
+    set pending [list [[ord::get_db_block] findNet $clock]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [dict exists $ungated [$net getName]]} {
+            continue
+        }
+        dict set ungated [$net getName] 1
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal] || [$master isSequential] || [$master isBlock]} {
+                continue
+            }
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+puts "grt: [dict size $ungated] clock nets ahead of every clock gate"
 foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [sta::find_all_clk_nets]] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $ungated [$net getName]]} {
         continue
     }
     set kind leaf

@@ -443,6 +443,9 @@ if {$far > 0} {
     error "spares: $far row points lie farther than $spare_distance um from every spare group"
 }
 
+# supplies first, since global_connect skips dont_touch cells
+global_connect
+
 # out of the repairs and resizes
 set spare_flops {}
 foreach group $spare_groups {
