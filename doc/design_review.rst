@@ -97,8 +97,8 @@ The rows below come from the review of the sections on spare cells, clock routin
    * - DR-15
      - The antenna repair stopped with GRT-0183 on ``u_registers/u_working_gate/gated_clk`` in run N and on ``u_registers/gen_staging[7].staging_clk`` in runs A and B, and with the tree's rules kept on ``clknet_0_u_registers/gen_staging[9].staging_clk``. Each of these nets drives a clock buffer, so the global route stage gives ``clock_trunk`` to all three again, with 115 more nets of ``u_registers`` and 861 nets in all, against the 202 that carried the tree builder's rules. The trial's antenna repair passed, but the router dropped the rule on four nets under congestion (GRT-0273).
      - high
-     - The rule stays on the gated trunks, because the requirements ask for it on every clock's trunk and the trial's antenna repair passed with it on those nets. A GRT-0183 stop ends the build at the antenna repair, so it cannot pass unseen, and the run record gives its lines. The section says so, and that the router can drop the rule from a net under congestion (GRT-0273), which the stage's log reports.
-     - the global route stage's ``clock_rules.txt`` and log, and the release run record
+     - The rule first stayed on the gated trunks. With it there the trial's first global route overflowed by 8 at the banks' read-pin gcells, so the rule now covers only the nets ahead of the clock gates (267 trunk nets in the trial, none of ``u_registers``' gated nets), which routed with no overflow. The section gives the trials, and that the router can drop the rule from a net under congestion (GRT-0273), which the stage's log reports.
+     - the global route stage's ``clock_rules.txt``, log and overflow check, and the release run record
    * - DR-16
      - ``clknet_leaf_1_core_clk_regs`` drives four registers and ``clkload63``, a dummy load of the tree builder whose output is open. The stage counts any load that is neither a register nor a macro as a clock buffer, so this leaf net gets ``clock_trunk``. 381 of the 857 nets that ``clock_rules.txt`` reports as trunks are leaf nets of this kind, although the section keeps leaf nets at the default rule.
      - medium

@@ -756,13 +756,13 @@ The spare check takes no list of used spares yet. It treats every ``spare_*`` ce
 Clock routing rules
 -------------------
 
-A non-default rule, ``clock_trunk``, doubles the minimum spacing on every routing layer at the default width. The global route stage assigns it to the trunk of every clock, which is every clock net that drives a clock buffer, inverter or clock gate (the tree builder's dummy loads, whose outputs are open, do not count), from the root to the level above the leaf nets. It also assigns it to every leaf net whose pin bounding box exceeds 200 um of half-perimeter (``clock_rule_length``). The other leaf nets keep the default rule.
-
-The rule stays on these nets through detailed routing and the ECO stage, with two exceptions. The router can drop it from a net under congestion, and that net keeps the default spacing. The stage's log names each such net in a GRT-0273 warning, while ``clock_rules.txt``, written before the route, still lists it. Nets that the ECO stage's port-clock step creates or changes carry no rule.
+A non-default rule, ``clock_trunk``, doubles the minimum spacing on every routing layer at the default width. The global route stage assigns it to the trunk of every clock ahead of the clock gates, which is every net reached from a clock port through buffers and inverters that drives a clock buffer, inverter or clock gate (the tree builder's dummy loads, whose outputs are open, do not count), from the root to the level above the leaf nets. It also assigns it to every such leaf net whose pin bounding box exceeds 200 um of half-perimeter (``clock_rule_length``). The branches behind the clock gates and the other leaf nets keep the default rule.
 
 A coupling hit on a trunk net shifts the arrival of every sink below it, where one on a leaf net moves a single cluster. Leaf nets are short, because the tree clusters its sinks within 60 um (``cts_cluster_diameter``), so a leaf net over 200 um is an exception that runs past signal wires as a trunk does.
 
-The tree builder's own non-default rules are removed before the first route, because with them the antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing) on gated clock nets of ``u_registers``. ``clock_trunk`` is assigned afterwards, to the trunks and the long leaf nets only. It stays on the gated trunks, those of ``u_registers`` included, because the requirements ask for the rule on every clock's trunk, and the first trial's antenna repair passed with the rule on those nets. Should the error recur, the build stops at the antenna repair, so it cannot pass unnoticed, and the run record quotes its lines. The global route stage lists the nets under the rule in its report ``clock_rules.txt``, and the release run record gives their number.
+The branches behind the clock gates are left out because the rule on them did not route. With the rule on every trunk, gated ones included (479 trunk nets and 9 long leaf nets, all of the long leaves behind a gate), the first global route of the trial ended with an overflow of 8 at the banks' read-pin gcells, and the same with the rule on met3 to met5 only. On the 267 trunk nets ahead of the gates it ended with no overflow, as it did with no rule at all. The tree builder's own non-default rules are also removed before the first route, because with them the antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing) on gated clock nets of ``u_registers``, which now carry no rule. A gated branch spans one clock gate's registers, so a coupling hit there moves those registers alone.
+
+The rule stays on these nets through detailed routing and the ECO stage, with two exceptions. The router can drop it from a net under congestion, and that net keeps the default spacing. The stage's log names each such net in a GRT-0273 warning, while ``clock_rules.txt``, written before the route, still lists it. Nets that the ECO stage's port-clock step creates or changes carry no rule. The global route stage lists the nets under the rule in its report ``clock_rules.txt``, and the release run record gives their number as counted on the final database.
 
 Ring port registers
 -------------------
