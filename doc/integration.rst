@@ -72,6 +72,8 @@ The ``dac_`` pins stand on the two inner edges of the notch, next to its inner c
    * - south, west part
      - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
 
+The ring node's port registers (``stage1_data``, ``stage1_frame``, ``ring_out_data`` and ``ring_out_frame`` of ``u_ring``) stand beside their own pins, 23.1 to 26.5 um away in release run 1.6, while the rest of the node lies in the east arm. The chip can therefore time the ring ports against a short wire inside the block.
+
 Each pin's edge and position, as the centre of its shape, is given below (generated).
 
 .. include:: generated/pins.rst
@@ -85,7 +87,7 @@ Port budgets in the constraints count from the mean clock arrival at the block's
 
 .. include:: generated/clocks.rst
 
-In release run 1.5 every port register of every clock meets the port-skew bound: sign-off read at most 0.248 ns from the mean for the 102 ``core_clk`` port registers at ``ss_100C_1v60`` (0.158 ns at ``tt_025C_1v80``, 0.112 ns at ``ff_n40C_1v95``; worst ``u_sequencer/hub_mode[1]_reg``), 0.174 ns for ``axis_clk`` and 0.271 ns for ``ring_clk``, against 0.5, 0.6 and 1.5 ns. Release 1.1 had missed the bound on nine hub output registers.
+In release run 1.6 every port register of every clock meets the port-skew bound: sign-off read at most 0.269 ns from the mean for the 103 ``core_clk`` port registers at ``ss_100C_1v60`` (0.159 ns at ``tt_025C_1v80``, 0.100 ns at ``ff_n40C_1v95``; worst ``u_fbuf/port1_address[23]_reg``), 0.144 ns for ``axis_clk`` and 0.422 ns for ``ring_clk``, against 0.5, 0.6 and 1.5 ns. Release 1.1 had missed the bound on nine hub output registers.
 
 Resets
 ------

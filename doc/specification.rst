@@ -627,7 +627,7 @@ Each group belongs to the region of its centre, ``west`` (west of the notch's we
      - 2,000
      - 18,299
 
-The counts are those of the current trial placement, from the place stage's report line (``spares: ... groups``), and the release run record gives the final counts. In the first trial, with 128 groups (18,738 um2), the spares took about 4.2% of the standard-cell area after the clock tree (about 445,700 um2) and about 4.9% of the placed area before the tree (380,131 um2).
+The counts are those of the place stage's report line (``spares: ... groups``) in release run 1.6, whose final database holds the same 125 groups. There the spares take 4.05% of the standard-cell area (452,229 um2 without spares, fill, taps and decaps), as ``make check-spares`` reports.
 
 The distance binds, and the area follows from it. At 150 um the rows of the L with the banks' channels need about 130 groups, about twice the 2% of standard-cell area that a sparser set would take, because every channel between the bank rows and every bank edge needs groups of its own.
 

@@ -321,3 +321,48 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna, 0 drc markers
      - 445,720
      - 12_repeatable.rst
+   * - working tree ahead of ``1f30ddb``, trial T1 (spares beside the bank pins, rule on 857 clock nets)
+     - global route, stopped by its overflow check
+     - -2.579 / +0.050 (global route before / after repair)
+     - not read
+     - not read
+     - 11
+     - not run
+     - not read
+     - 13_spares.rst
+   * - ``0372acd``, trials T2 and T4 (rule on every trunk, then on met3 to met5 only)
+     - global route, stopped by its overflow check
+     - -0.443 / +0.096 (global route before / after repair), both
+     - not read
+     - not read
+     - 8, both
+     - not run
+     - not read
+     - 13_spares.rst
+   * - ``1f30ddb`` without the rule, trial T3
+     - global route
+     - -0.259 / +0.136 (global route before / after repair)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - 13_spares.rst
+   * - ``0372acd`` with the rule ahead of the clock gates, trial T5
+     - global route, stopped by hand in the antenna repair
+     - -0.271 / +0.152 (global route before / after repair)
+     - not read
+     - +0.009 ff (global route)
+     - 0
+     - not run
+     - not read
+     - 13_spares.rst
+   * - ``a73d969``, runs H and I side by side (release run 1.6 is H)
+     - whole sign-off of each, the same DEF and netlist at every stage
+     - +2.293 (place), +0.045 (tree), -0.271 / +0.152 (global route), -0.001 (before the ECO stage), +0.651 (sign-off)
+     - 0 (sign-off)
+     - +0.099 ff (sign-off), +0.051 ff before the ECO stage
+     - 0
+     - 0 router, 0 antenna, 0 drc markers
+     - 470,528
+     - 13_spares.rst
