@@ -113,3 +113,9 @@ By kind, the final database holds 125 each of ``conb_1``, ``dfrtp_1``, ``sdfrtp_
      - 2,289,110
 
 The sign-off's routing check notes that nets with a non-default rule were held to the LEF's spacing, not to the rule's, so the doubled spacing of the trunks is the router's own and is not judged by any check.
+
+With that file, ``make signoff`` ran in both clones at commit 8bae5ae, kept every stage by its content stamps, and ended in ``SIGNOFF PASS barnstaple_rtx: 30 passed; not applicable: lock, frozen, rebuilt, levels`` in both (the clones have no lock to compare, and the lock check passed in the recording and release runs). The floorplan, scan shift, four-state, clock, routed-net and spare-cell checks then passed on each database, each failed on its planted fault (the spare check on both of its own), and the target ended with ``signoff: sign-off command exit 0, own checks and planted faults exit 0``. ``make repeat-check`` in run I's clone found its database equal to runs/stage_sums.txt at every stage. ``signoff run --release -j 5`` on run H's database, from the main checkout at 8bae5ae, ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels`` (runs/13_release_signoff_excerpt.txt), and the hand-off check passed (runs/13_handoff_check.txt).
+
+``make measure-rtl`` and ``make measure-netlist`` on run H's routed netlist (md5 ``2cb8b2b21e568f0951dc8a2c1fbecde9``) gave a worst latency of 12 cycles and a worst preamble offset of 3 cycles on both, as before (runs/measured_results.rst; the RTL is that of 13dde7d, unchanged since, and was read from the working tree).
+
+Not done: no change was made at the cause of the queue to sequencer build start class, no check measures the doubled spacing of the ruled nets on the final layout, and no change has yet been made on the spares.
