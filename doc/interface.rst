@@ -74,7 +74,7 @@ DAC interface (``core_clk``)
      - Description
    * - ``dac_i[11:0]``
      - out
-     - in-phase sample, two's complement, -2,047 to +2,047
+     - in-phase sample, -2,047 to +2,047, in the format that ``DAC_FORMAT`` selects
    * - ``dac_q[11:0]``
      - out
      - quadrature sample, likewise
@@ -208,7 +208,7 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
    * - 0x00
      - ``ID``
      - read
-     - 0xB7A1
+     - 0xB7A2
      - block identifier
    * - 0x01
      - ``CONFIG``
@@ -250,6 +250,11 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - read
      - 0
      - packet ends written into frames, aborted ones included, modulo 65,536
+   * - 0x09
+     - ``DAC_FORMAT``
+     - read, write
+     - 0
+     - bit 0 sample format of ``dac_i`` and ``dac_q``: 0 two's complement, 1 offset binary
    * - 0x40 + n
      - ``COEF(n)``
      - read, write
@@ -257,6 +262,15 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - bits 11 to 0 staging coefficient ``h(n)``, n = 0 to 4T - 1, read back sign-extended
 
 The reset superframe length is 0x80000 symbols. A write of ``SF_LENGTH_LOW`` or ``SF_LENGTH_HIGH`` takes effect at the next superframe start. It is refused when the length that it forms with the other register is below the minimum, which is derived in the Barnstaple-RTX specification (Symbol grid and superframe). To change the length, write ``SF_LENGTH_HIGH`` first when the new length is 65,536 or more and ``SF_LENGTH_LOW`` first otherwise, so the intermediate length is never below the minimum. An access to an address that is not listed, a write to a read-only register, and a write to ``COEF(n)`` while a commit is pending are also refused.
+
+Sample format
+-------------
+
+After a core reset the samples on ``dac_i`` and ``dac_q`` are in two's complement. Setting bit 0 of ``DAC_FORMAT`` selects offset binary, in which bit 11 of each sample is inverted, so zero is driven as 0x800, -2,047 as 0x001 and +2,047 as 0xFFF. Outside the carrier window the ports carry zero in the selected format. ``dac_valid`` and the hub outputs are the same in both formats.
+
+A write of ``DAC_FORMAT`` is carried out, like every register write, on the core clock edge at which the core takes the write's commit (Barnstaple-RTX specification, section Register ring), and the register reads the new value from that edge on. The commit toggle is sent with byte 5 and passes a two-stage synchronizer, so the commit edge is the third core clock edge that samples the changed toggle, and a toggle that changes close to a core clock edge can be taken one edge later. The port register follows one cycle later. The sample that it takes on the commit edge is still in the old format, and every sample that it takes from the next edge on is in the new one, so each sample is wholly in one format. A write while the carrier is on switches the format between two consecutive samples, with no gap in ``dac_valid`` and no other change to the samples or the schedule. A write of the format already in use changes nothing.
+
+A core reset returns ``DAC_FORMAT`` to 0 with every other register, and the port registers drive 0x000 while the reset is asserted. A ring reset leaves the format unchanged unless it cuts short a write whose byte 5 had already left the node, which is then carried out.
 
 Requests that meet
 ------------------
@@ -274,6 +288,8 @@ Requests that meet
      - refused, the staging set is unchanged
    * - ring write of ``SF_LENGTH_LOW`` or ``SF_LENGTH_HIGH`` that forms a superframe length below the minimum with the other register
      - refused, both registers and the superframe length in use are unchanged
+   * - ring write of ``DAC_FORMAT`` while the carrier is on
+     - the format changes between two consecutive samples, from the sample taken on the edge after the commit
    * - commit request while the carrier is off and the delay line is clear
      - the copy is made at the next symbol time
    * - commit cancel after the copy was made

@@ -46,6 +46,38 @@ SAMPLE_LIMIT = 2047
 BUILD_NOTICE = 2200
 LAUNCH_NOTICE = 12
 
+BLOCK_ID = 0xB7A2
+SAMPLE_BITS = 12
+SIGN_BIT = 1 << (SAMPLE_BITS - 1)
+TWOS_COMPLEMENT = 0
+OFFSET_BINARY = 1
+
+ID = 0x00
+CONFIG = 0x01
+CONT_MODCOD = 0x02
+SF_LENGTH_LOW = 0x03
+SF_LENGTH_HIGH = 0x04
+STATUS = 0x05
+COEF_COMMIT = 0x06
+FRAME_COUNT = 0x07
+PACKET_COUNT = 0x08
+DAC_FORMAT = 0x09
+COEF_BASE = 0x40
+
+# address: name, writable bits, reset value
+REGISTERS = {
+    ID: ("ID", 0x0000, BLOCK_ID),
+    CONFIG: ("CONFIG", 0x0000, None),
+    CONT_MODCOD: ("CONT_MODCOD", 0x001F, 0),
+    SF_LENGTH_LOW: ("SF_LENGTH_LOW", 0xFFFF, 0),
+    SF_LENGTH_HIGH: ("SF_LENGTH_HIGH", 0x000F, 8),
+    STATUS: ("STATUS", 0x0000, 0),
+    COEF_COMMIT: ("COEF_COMMIT", 0x0003, 0),
+    FRAME_COUNT: ("FRAME_COUNT", 0x0000, 0),
+    PACKET_COUNT: ("PACKET_COUNT", 0x0000, 0),
+    DAC_FORMAT: ("DAC_FORMAT", 0x0001, TWOS_COMPLEMENT),
+}
+
 
 class FrameError(ValueError):
     pass
@@ -456,6 +488,86 @@ def saturated_start(taps):
 
 def reference_sample_index(taps):
     return PHASES * RAMP_SYMBOLS + 2 * taps
+
+
+# sample format at the port
+
+def port_code(value, sample_format=TWOS_COMPLEMENT):
+    code = twos_complement(value, SAMPLE_BITS)
+    return code ^ SIGN_BIT if sample_format == OFFSET_BINARY else code
+
+
+def port_sample(code, sample_format=TWOS_COMPLEMENT):
+    if sample_format == OFFSET_BINARY:
+        code ^= SIGN_BIT
+    return code - (1 << SAMPLE_BITS) if code & SIGN_BIT else code
+
+
+def port_codes(samples, sample_format=TWOS_COMPLEMENT):
+    return [(port_code(i, sample_format), port_code(q, sample_format)) for i, q in samples]
+
+
+# registers
+
+def minimum_superframe(taps):
+    return 25020 + -(-taps // 2)
+
+
+def register_listed(address, taps):
+    return address in REGISTERS or COEF_BASE <= address < COEF_BASE + PHASES * taps
+
+
+# register values as the ring reads them, with the interface's refusals of writes and unlisted addresses
+class RegisterFile:
+    def __init__(self, taps):
+        self.taps = taps
+        self.reset()
+
+    def reset(self):
+        self.values = {address: reset for address, (name, mask, reset) in REGISTERS.items()}
+        self.values[CONFIG] = self.taps
+        self.staging = [0] * (PHASES * self.taps)
+        self.commit_pending = False
+
+    @property
+    def sample_format(self):
+        return self.values[DAC_FORMAT] & 1
+
+    def read(self, address):
+        if not register_listed(address, self.taps):
+            return None
+        if address >= COEF_BASE:
+            value = self.staging[address - COEF_BASE]
+            return value | 0xF000 if value & 0x800 else value
+        if address == COEF_COMMIT:
+            return int(self.commit_pending)
+        return self.values[address]
+
+    # returns True when the write is carried out, False when it is refused
+    def write(self, address, data):
+        data &= 0xFFFF
+        if not register_listed(address, self.taps):
+            return False
+        if address >= COEF_BASE:
+            if self.commit_pending:
+                return False
+            self.staging[address - COEF_BASE] = data & 0xFFF
+            return True
+        name, mask, reset = REGISTERS[address]
+        if not mask:
+            return False
+        if address == SF_LENGTH_LOW and ((self.values[SF_LENGTH_HIGH] << 16) | data) < minimum_superframe(self.taps):
+            return False
+        if address == SF_LENGTH_HIGH and (((data & 0xF) << 16) | self.values[SF_LENGTH_LOW]) < minimum_superframe(self.taps):
+            return False
+        if address == COEF_COMMIT:
+            if data & 2:
+                self.commit_pending = False
+            elif data & 1:
+                self.commit_pending = True
+            return True
+        self.values[address] = data & mask
+        return True
 
 
 def twos_complement(value, width):

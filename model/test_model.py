@@ -522,6 +522,69 @@ def test_case_formats():
                 assert all(set(text) <= set("0123456789abcdef") for text in fields), (name, line)
 
 
+# registers and sample format
+
+def test_register_map():
+    assert model.BLOCK_ID == 0xB7A2
+    registers = model.RegisterFile(6)
+    assert registers.read(model.ID) == 0xB7A2 and registers.read(model.CONFIG) == 6
+    assert registers.read(model.SF_LENGTH_HIGH) == 8 and registers.read(model.DAC_FORMAT) == 0
+    listed = [address for address in range(256) if model.register_listed(address, 6)]
+    assert listed == list(range(0x0A)) + list(range(0x40, 0x58))
+    for address in (0x0A, 0x3F, 0x58, 0x80, 0xFF):
+        assert registers.read(address) is None and not registers.write(address, 0x1234)
+    for address in (model.ID, model.CONFIG, model.STATUS, model.FRAME_COUNT, model.PACKET_COUNT):
+        before = registers.read(address)
+        assert not registers.write(address, 0x1234) and registers.read(address) == before
+
+
+def test_dac_format_register():
+    registers = model.RegisterFile(8)
+    assert registers.sample_format == model.TWOS_COMPLEMENT
+    assert registers.write(model.DAC_FORMAT, 0xFFFF) and registers.read(model.DAC_FORMAT) == 0x0001
+    assert registers.sample_format == model.OFFSET_BINARY
+    assert registers.write(model.DAC_FORMAT, 0xFFFE) and registers.read(model.DAC_FORMAT) == 0x0000
+    assert registers.write(model.DAC_FORMAT, 0x0001) and registers.read(model.DAC_FORMAT) == 0x0001
+
+    # a core reset returns every register, the format included, to its reset value
+    registers.write(model.CONT_MODCOD, 0x13)
+    registers.reset()
+    assert registers.read(model.DAC_FORMAT) == 0 and registers.read(model.CONT_MODCOD) == 0
+
+    # a pending commit refuses staging writes and leaves the format writable
+    registers.write(model.COEF_COMMIT, 1)
+    assert not registers.write(model.COEF_BASE, 0x123)
+    assert registers.write(model.DAC_FORMAT, 1) and registers.sample_format == model.OFFSET_BINARY
+
+
+def test_sample_codes():
+    assert model.port_code(0, model.OFFSET_BINARY) == 0x800
+    assert model.port_code(-2047, model.OFFSET_BINARY) == 0x001
+    assert model.port_code(2047, model.OFFSET_BINARY) == 0xFFF
+    assert model.port_code(0) == 0x000 and model.port_code(-2047) == 0x801 and model.port_code(2047) == 0x7FF
+    for value in range(-model.SAMPLE_LIMIT, model.SAMPLE_LIMIT + 1):
+        plain = model.port_code(value)
+        offset = model.port_code(value, model.OFFSET_BINARY)
+        assert offset == plain ^ 0x800
+        assert model.port_sample(plain) == model.port_sample(offset, model.OFFSET_BINARY) == value
+
+        # offset binary keeps the order of the values
+        assert offset == value + 2048
+
+
+def test_offset_binary_carrier():
+    coefs = model.coefficients(6)
+    samples = model.carrier_samples(coefs, [model.PLAIN_SYMBOL] * 20)
+    plain = model.port_codes(samples)
+    offset = model.port_codes(samples, model.OFFSET_BINARY)
+    assert all(a ^ 0x800 == b for pair_a, pair_b in zip(plain, offset) for a, b in zip(pair_a, pair_b))
+    assert offset[-1] == (0x800, 0x800)
+    clipped = model.port_codes(model.carrier_samples(model.saturating_coefficients(6), [(-280, 75), (280, -75)] * 40),
+                               model.OFFSET_BINARY)
+    codes = {code for pair in clipped for code in pair}
+    assert 0xFFF in codes and 0x001 in codes and 0x000 not in codes
+
+
 def run_all():
     tests = [(name, value) for name, value in globals().items() if name.startswith("test_") and callable(value)]
     failed = 0

@@ -268,6 +268,7 @@ module barnstaple_rtx #(
     wire [4:0]  cont_modcod;
     wire [19:0] sf_length;
     wire        commit_pending;
+    wire        dac_format;
     wire        commit_now;
     wire [1:0]  status_mode;
     wire        status_carrier_on;
@@ -366,6 +367,7 @@ module barnstaple_rtx #(
         .sum_half_gain    (sum_half_gain),
         .sum_frame_start  (sum_frame_start),
         .sum_modcod       (sum_modcod),
+        .dac_format       (dac_format),
         .dac_i            (dac_i),
         .dac_q            (dac_q),
         .dac_valid        (dac_valid),
@@ -423,6 +425,7 @@ module barnstaple_rtx #(
         .cont_modcod           (cont_modcod),
         .sf_length             (sf_length),
         .commit_pending        (commit_pending),
+        .dac_format            (dac_format),
         .commit_now            (commit_now),
         .status_mode           (status_mode),
         .status_carrier_on     (status_carrier_on),

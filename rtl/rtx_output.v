@@ -8,6 +8,7 @@ module rtx_output (
     input  wire [5:0]  sum_half_gain,
     input  wire        sum_frame_start,
     input  wire [4:0]  sum_modcod,
+    input  wire        dac_format,
     output reg  [11:0] dac_i,
     output reg  [11:0] dac_q,
     output reg         dac_valid,
@@ -65,8 +66,11 @@ module rtx_output (
     end
 
     // e12 port registers
+    // Offset binary (DAC_FORMAT bit 0 set) inverts the sign bit ahead of the port register, so that
+    // each sample leaves the port wholly in one format.
     wire [11:0] saturated_i = saturated(sample_i);
     wire [11:0] saturated_q = saturated(sample_q);
+    wire [11:0] format_mask = {dac_format, 11'd0};
 
     always @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -76,8 +80,8 @@ module rtx_output (
             hub_frame_start <= 1'b0;
             hub_frame_modcod <= 5'd0;
         end else begin
-            dac_i <= saturated_i;
-            dac_q <= saturated_q;
+            dac_i <= saturated_i ^ format_mask;
+            dac_q <= saturated_q ^ format_mask;
             dac_valid <= sample_valid;
             hub_frame_start <= sample_frame_start;
             if (sample_frame_start)

@@ -17,6 +17,7 @@ module rtx_registers #(
     output reg  [4:0]                    cont_modcod,
     output wire [19:0]                   sf_length,
     output reg                           commit_pending,
+    output reg                           dac_format,
     input  wire                          commit_now,
     input  wire [1:0]                    status_mode,
     input  wire                          status_carrier_on,
@@ -43,6 +44,7 @@ module rtx_registers #(
     localparam ADDRESS_COEF_COMMIT = 8'h06;
     localparam ADDRESS_FRAME_COUNT = 8'h07;
     localparam ADDRESS_PACKET_COUNT = 8'h08;
+    localparam ADDRESS_DAC_FORMAT = 8'h09;
 
     // handshake reset
     // a ring reset clears the handshake state as well as a core reset does, so a stale toggle never reads as a new access
@@ -119,7 +121,7 @@ module rtx_registers #(
         writable = 1'b0;
         case (access_address)
             ADDRESS_ID:
-                read_value = 16'hB7A1;
+                read_value = 16'hB7A2;
             ADDRESS_CONFIG:
                 read_value = {12'd0, TAPS_PER_BRANCH[3:0]};
             ADDRESS_CONT_MODCOD: begin
@@ -144,6 +146,10 @@ module rtx_registers #(
                 read_value = frame_count;
             ADDRESS_PACKET_COUNT:
                 read_value = packet_count;
+            ADDRESS_DAC_FORMAT: begin
+                read_value = {15'd0, dac_format};
+                writable = 1'b1;
+            end
             default: begin
                 read_value = {{4{staging_value[11]}}, staging_value};
                 known = coefficient_hit;
@@ -209,6 +215,7 @@ module rtx_registers #(
             sf_length_low <= 16'd0;
             sf_length_high <= 4'd8;
             commit_pending <= 1'b0;
+            dac_format <= 1'b0;
         end else begin
             if (write_now && access_address == ADDRESS_CONT_MODCOD)
                 cont_modcod <= access_data[4:0];
@@ -216,6 +223,8 @@ module rtx_registers #(
                 sf_length_low <= access_data;
             if (write_now && access_address == ADDRESS_SF_LENGTH_HIGH)
                 sf_length_high <= access_data[3:0];
+            if (write_now && access_address == ADDRESS_DAC_FORMAT)
+                dac_format <= access_data[0];
             if (commit_copy)
                 commit_pending <= 1'b0;
             else if (write_now && access_address == ADDRESS_COEF_COMMIT && access_data[1])

@@ -221,6 +221,13 @@ module barnstaple_rtx_tb;
   // core resets
   longint reset_begin [$];
 
+  // sample format at the port, from the first sample that the port register takes in it
+  longint format_from [$];
+  bit format_offset [$];
+  bit format_offset_now = 0;
+  bit obs_offset [MAX_CYCLES];
+  bit samples_decoded = 0;
+
   // packets
   bit [31:0] pool [$];
   int packet_offset [$];
@@ -246,7 +253,9 @@ module barnstaple_rtx_tb;
   int modcod_frames [32];
   int modcod_offset [32];
   longint saturated [4];
+  longint saturated_offset [4] = '{default: 0};
   bit expect_saturation = 0;
+  bit expect_offset_limits = 0;
   bit require_every_modcod = 0;
   bit measuring = 0;
 
@@ -623,12 +632,8 @@ module barnstaple_rtx_tb;
     end
   end
 
-  // status byte and read data of one packet; lost when no packet comes back
-  task automatic ring_access(input bit write, input bit [7:0] address, input bit [15:0] data, input bit [7:0] hop,
-                             output bit [15:0] read_data, output bit [7:0] status, output bit lost, input bit raw = 0);
-    bit [7:0] bytes [8];
-    longint first;
-    longint found;
+  function automatic void ring_bytes(bit write, bit [7:0] address, bit [15:0] data, bit [7:0] hop,
+                                     output bit [7:0] bytes [8]);
     bytes[0] = hop;
     bytes[1] = write ? 8'h80 : 8'h00;
     bytes[2] = address;
@@ -637,6 +642,10 @@ module barnstaple_rtx_tb;
     bytes[5] = 8'hA5;
     bytes[6] = 8'h3C;
     bytes[7] = 8'hC0;
+  endfunction
+
+  // byte 0 is taken by the node on edge first + 1, and byte n of its reply leaves on edge first + 6 + n
+  task automatic ring_send(input bit [7:0] bytes [8], output longint first);
     // A task resumes ahead of the clocked logic of the same edge in this simulator, so stimulus
     // is moved just past the edge to have the block sample it at the next one.
     @(posedge ring_clk);
@@ -650,6 +659,16 @@ module barnstaple_rtx_tb;
     end
     ring_in_data <= 0;
     ring_in_frame <= 0;
+  endtask
+
+  // status byte and read data of one packet; lost when no packet comes back
+  task automatic ring_access(input bit write, input bit [7:0] address, input bit [15:0] data, input bit [7:0] hop,
+                             output bit [15:0] read_data, output bit [7:0] status, output bit lost, input bit raw = 0);
+    bit [7:0] bytes [8];
+    longint first;
+    longint found;
+    ring_bytes(write, address, data, hop, bytes);
+    ring_send(bytes, first);
     repeat (12) @(posedge ring_clk);
     found = -1;
     for (longint r = first + 1; r < first + 18; r++)
@@ -897,6 +916,48 @@ module barnstaple_rtx_tb;
     coef_event_cycle.push_back(rtx_tb_probe::cycle);
     coef_event_kind.push_back(3);
     coef_event_set.push_back(-1);
+    // the port registers are cleared with the reset, so the sample the bench takes next is already 0x000
+    format_change(rtx_tb_probe::cycle - 1, 0);
+  endfunction
+
+  function automatic void format_change(longint first_sample, bit offset_binary);
+    int n;
+    n = format_from.size();
+    while (n > 0 && format_from[n - 1] > first_sample)
+      n--;
+    format_from.insert(n, first_sample);
+    format_offset.insert(n, offset_binary);
+    format_offset_now = offset_binary;
+  endfunction
+
+  // port codes to sample values, each in the format in force when the port register took it
+  function automatic void decode_samples();
+    int next;
+    bit offset_binary;
+    if (samples_decoded)
+      return;
+    samples_decoded = 1;
+    next = 0;
+    offset_binary = 0;
+    for (longint c = 0; c <= last_observed; c++) begin
+      while (next < format_from.size() && format_from[next] <= c) begin
+        offset_binary = format_offset[next];
+        next++;
+      end
+      obs_offset[c] = offset_binary;
+      obs_i[c] = shortint'(port_sample(obs_i[c][11:0], offset_binary));
+      obs_q[c] = shortint'(port_sample(obs_q[c][11:0], offset_binary));
+    end
+  endfunction
+
+  function automatic string format_note(longint c, int vi, int vq);
+    bit offset_binary;
+    offset_binary = obs_offset[c];
+    if (port_sample(port_code(obs_i[c], offset_binary), !offset_binary) == vi &&
+        port_sample(port_code(obs_q[c], offset_binary), !offset_binary) == vq)
+      return offset_binary ? " (offset binary expected, the port sample is in two's complement)"
+                           : " (two's complement expected, the port sample is in offset binary)";
+    return offset_binary ? " (offset binary)" : "";
   endfunction
 
   task automatic axis_reset(int length);
@@ -1096,6 +1157,7 @@ module barnstaple_rtx_tb;
     longint previous_end;
     int mismatches;
     int zero_errors;
+    decode_samples();
     c = judge_from;
     previous_end = -100000;
     mismatches = 0;
@@ -1103,7 +1165,8 @@ module barnstaple_rtx_tb;
     while (c <= last_observed) begin
       if (!obs_valid[c]) begin
         if ((obs_i[c] != 0 || obs_q[c] != 0) && zero_errors < 5) begin
-          fail($sformatf("cycle %0d: dac_i/dac_q %0d/%0d while dac_valid is low", c, obs_i[c], obs_q[c]));
+          fail($sformatf("cycle %0d: dac_i/dac_q %0d/%0d while dac_valid is low%s", c, obs_i[c], obs_q[c],
+                         format_note(c, 0, 0)));
           zero_errors++;
         end
         c++;
@@ -1308,8 +1371,8 @@ module barnstaple_rtx_tb;
         if (vi != obs_i[cycle_of] || vq != obs_q[cycle_of]) begin
           mismatches++;
           if (shown < 6) begin
-            fail($sformatf("cycle %0d, carrier at %0d, symbol %0d phase %0d: expected %0d/%0d, port %0d/%0d",
-                           cycle_of, s, k, p, vi, vq, obs_i[cycle_of], obs_q[cycle_of]));
+            fail($sformatf("cycle %0d, carrier at %0d, symbol %0d phase %0d: expected %0d/%0d, port %0d/%0d%s",
+                           cycle_of, s, k, p, vi, vq, obs_i[cycle_of], obs_q[cycle_of], format_note(cycle_of, vi, vq)));
             shown++;
           end
         end
@@ -1337,6 +1400,16 @@ module barnstaple_rtx_tb;
           saturated[2]++;
         if (obs_q[cycle_of] == -2047)
           saturated[3]++;
+        if (obs_offset[cycle_of]) begin
+          if (obs_i[cycle_of] == 2047)
+            saturated_offset[0]++;
+          if (obs_i[cycle_of] == -2047)
+            saturated_offset[1]++;
+          if (obs_q[cycle_of] == 2047)
+            saturated_offset[2]++;
+          if (obs_q[cycle_of] == -2047)
+            saturated_offset[3]++;
+        end
       end
   endtask
 
@@ -1521,6 +1594,12 @@ module barnstaple_rtx_tb;
       if (saturated[0] == 0 || saturated[1] == 0 || saturated[2] == 0 || saturated[3] == 0)
         fail("the clipped coefficient set did not drive both outputs to both limits");
     end
+    if (expect_offset_limits) begin
+      note($sformatf("offset binary samples at the limits: I %0d at 0xFFF and %0d at 0x001, Q %0d and %0d",
+                     saturated_offset[0], saturated_offset[1], saturated_offset[2], saturated_offset[3]));
+      if (saturated_offset[0] == 0 || saturated_offset[1] == 0 || saturated_offset[2] == 0 || saturated_offset[3] == 0)
+        fail("no offset binary sample at both limits on both outputs");
+    end
     note($sformatf("%0d frames built, %0d sent, %0d emptied by a core reset, %0d packets delivered, %0d closed by abort, %0d data symbols timed, %0d queue bank accesses",
                    built_total, start_cycle.size(), frames_lost, delivered_count, aborted_count, latency_symbols,
                    rtx_tb_probe::queue_accesses));
@@ -1551,7 +1630,7 @@ module barnstaple_rtx_tb;
     ring_rst_n = 1;
     judge_from = rtx_tb_probe::cycle + 2;
     wait_cycles(40);
-    ring_check(8'h00, 16'hB7A1, "ID");
+    ring_check(8'h00, BLOCK_ID, "ID");
     ring_read(8'h01, value);
     taps = value;
     if (taps < 6 || taps > 12) begin
@@ -2139,6 +2218,7 @@ module barnstaple_rtx_tb;
     ring_check(8'h06, 16'h0000, "COEF_COMMIT reset");
     ring_check(8'h07, 16'h0000, "FRAME_COUNT reset");
     ring_check(8'h08, 16'h0000, "PACKET_COUNT reset");
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT reset");
     for (int n = 0; n < 4 * taps; n++)
       ring_check(8'h40 + n[7:0], 16'h0000, "COEF reset");
     // writable fields
@@ -2158,22 +2238,24 @@ module barnstaple_rtx_tb;
       ring_check(8'h40 + n[7:0], {{4{pattern[11]}}, pattern[11:0]}, "COEF sign extension");
     end
     // refused accesses
-    ring_read(8'h09, value, 1);
+    ring_read(8'h0A, value, 1);
     ring_read(8'h3F, value, 1);
     ring_read(8'h40 + 4 * taps[7:0], value, 1);
     ring_read(8'h80, value, 1);
     ring_read(8'hFF, value, 1);
-    ring_write(8'h09, 16'h1234, 1);
+    ring_write(8'h0A, 16'h0001, 1);
+    ring_write(8'h3F, 16'h0001, 1);
     ring_write(8'h00, 16'h1234, 1);
     ring_write(8'h01, 16'h0003, 1);
     ring_write(8'h05, 16'h00FF, 1);
     ring_write(8'h07, 16'h1111, 1);
     ring_write(8'h08, 16'h2222, 1);
-    ring_check(8'h00, 16'hB7A1, "ID after a refused write");
+    ring_check(8'h00, BLOCK_ID, "ID after a refused write");
     ring_check(8'h01, 16'(taps), "CONFIG after a refused write");
     ring_check(8'h05, 16'h0000, "STATUS after a refused write");
     ring_check(8'h07, 16'h0000, "FRAME_COUNT after a refused write");
     ring_check(8'h08, 16'h0000, "PACKET_COUNT after a refused write");
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after refused writes to its neighbours");
     // commit with the carrier off, then a cancel with no effect
     load_and_commit(coef_file);
     ring_write(8'h06, 16'h0002);
@@ -2196,9 +2278,10 @@ module barnstaple_rtx_tb;
     core_rst_n = 1;
     wait_cycles(20);
     ring_check(8'h02, 16'h0000, "CONT_MODCOD after core reset");
-    ring_check(8'h00, 16'hB7A1, "ID after core reset");
+    ring_check(8'h00, BLOCK_ID, "ID after core reset");
     for (int n = 0; n < 4 * taps; n++)
       ring_check(8'h40 + n[7:0], 16'h0000, "COEF after core reset");
+    format_checks();
 
     // stream reset with the synchronizers bypassed by test_mode
     // Only test_mode is raised, because scan_en would open every clock gate and load state
@@ -2247,7 +2330,7 @@ module barnstaple_rtx_tb;
     core_period = period;
     wait_cycles(4);
     ring_write(8'h02, 16'(modcod));
-    ring_check(8'h00, 16'hB7A1, {"ID ", what});
+    ring_check(8'h00, BLOCK_ID, {"ID ", what});
     ring_check(8'h02, 16'(modcod), {"CONT_MODCOD ", what});
     ring_write(8'h40, coefficient);
     ring_check(8'h01, 16'(taps), {"CONFIG ", what});
@@ -2263,6 +2346,267 @@ module barnstaple_rtx_tb;
     ring_check(8'h02, 16'(modcod), {"CONT_MODCOD written ", what});
     ring_check(8'h40, {{4{coefficient[11]}}, coefficient[11:0]}, {"COEF(0) written ", what});
     ring_check(8'h03, low, {"SF_LENGTH_LOW written ", what});
+  endtask
+
+  // DAC_FORMAT
+
+  // the ring edge with this number, at the point where the block has not yet sampled it
+  task automatic wait_ring_edge(longint edge_number);
+    do
+      @(posedge ring_clk);
+    while (ring_cycle < edge_number);
+  endtask
+
+  // A commit toggle sent on the ring edge just passed crosses the two-stage synchronizer on the next two
+  // core clock edges, and the write is carried out on the third.
+  task automatic commit_edge(output longint commit_at);
+    #0.01;
+    repeat (3) @(posedge core_clk);
+    commit_at = rtx_tb_probe::cycle;
+  endtask
+
+  // commit edge of the next packet that the node answers, -1 when none comes out
+  task automatic reply_commit_edge(output longint commit_at);
+    bit seen;
+    commit_at = -1;
+    seen = 0;
+    for (int n = 0; n < 24 && !seen; n++) begin
+      @(posedge ring_clk);
+      #0.1;
+      seen = ring_out_frame;
+    end
+    if (!seen)
+      return;
+    repeat (5) @(posedge ring_clk);
+    commit_edge(commit_at);
+  endtask
+
+  // the port register takes the old format on the commit edge and the new one from the next edge on
+  function automatic void format_written(longint commit_at, bit offset_binary, string what);
+    if (commit_at < 0) begin
+      fail($sformatf("%s: no reply to time the commit by", what));
+      return;
+    end
+    note($sformatf("%s carried out on edge %0d", what, commit_at));
+    format_change(commit_at + 1, offset_binary);
+  endfunction
+
+  task automatic format_write(bit [15:0] data, bit expect_refused = 0);
+    longint commit_at;
+    fork
+      ring_write(8'h09, data, expect_refused);
+      reply_commit_edge(commit_at);
+    join
+    if (!expect_refused)
+      format_written(commit_at, data[0], $sformatf("DAC_FORMAT write of %h", data));
+  endtask
+
+  task automatic format_check(string what);
+    ring_check(8'h09, {15'd0, format_offset_now}, {"DAC_FORMAT ", what});
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  // A ring reset is asserted half a ring cycle after the node has sent the given byte of the write's reply.
+  // The node's reset synchronizer lets it take bytes again from the third edge after the release, and the
+  // format is read back in the first packet that can reach it.
+  task automatic format_write_cut(bit [15:0] data, int byte_sent);
+    bit [7:0] bytes [8];
+    longint first;
+    longint commit_at;
+    ring_bytes(1, 8'h09, data, 0, bytes);
+    ring_send(bytes, first);
+    wait_ring_edge(first + 6 + byte_sent);
+    fork
+      commit_edge(commit_at);
+      ring_reset_pulse();
+    join
+    if (!ring_seen_frame[first + 6])
+      fail($sformatf("DAC_FORMAT write cut at byte %0d: its reply did not start", byte_sent));
+    if (byte_sent >= 5)
+      format_written(commit_at, data[0], "DAC_FORMAT write cut after byte 5");
+    @(posedge ring_clk);
+    format_check($sformatf("after a ring reset at byte %0d of its write", byte_sent));
+  endtask
+
+  task automatic format_checks();
+    longint aim;
+    longint frame_start;
+    longint first;
+    longint first_next;
+    longint commit_at;
+    bit [7:0] read_bytes [8];
+    bit [7:0] write_bytes [8];
+    bit [15:0] value;
+    bit [7:0] status;
+    bit lost;
+    int started;
+    int rest;
+    real normal;
+
+    // read-back with the carrier off, where the zero sample shows the format from the edge after each commit
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT before its first write");
+    format_write(16'hFFFF);
+    ring_check(8'h09, 16'h0001, "DAC_FORMAT after a write of FFFF");
+    format_write(16'hFFFE);
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after a write of FFFE");
+    ring_check(8'h00, BLOCK_ID, "ID after DAC_FORMAT writes");
+
+    // a continuous carrier with the clipped set, in offset binary from its ramp up, switched to two's
+    // complement and back within its frame, and ended by a burst command that finds no frame
+    for (int n = 0; n < 8; n++)
+      plan_write(n, 0, 0, 0);
+    expect_saturation = 1;
+    expect_offset_limits = 1;
+    load_and_commit(saturating_file);
+    format_write(16'h0001);
+    format_write(16'h0001);
+    source_interleave = 0;
+    queue_frame_data(0);
+    wait_source_idle(4000);
+    started = start_cycle.size();
+    expect_next_frames(1, 5'h14);
+    start_continuous(5'h14, aim);
+    wait_started(started + 1, 20000);
+    if (start_cycle.size() > started) begin
+      frame_start = start_cycle[started];
+      wait_edge(frame_start + 4000);
+      format_write(16'h0000);
+      wait_edge(frame_start + 8000);
+      format_write(16'h0000);
+      wait_edge(frame_start + 12000);
+      format_write(16'h0001);
+      rest = rest_of_frame();
+      command(2, 5'h14, rest, 40, 1, -1, aim);
+      wait_carrier(0, 20000);
+    end
+    wait_cycles(400);
+    format_check("after the carrier");
+
+    // ring resets during a write of two's complement, before and after byte 5 has left
+    format_write_cut(16'h0000, 4);
+    format_write_cut(16'h0000, 5);
+
+    // writes after a ring reset alone: byte 0 on the second edge after the release may be lost, never
+    // wrong, and byte 0 on the third edge is taken
+    ring_reset_pulse();
+    fork
+      ring_access(1, 8'h09, 16'h0001, 0, value, status, lost, 1);
+      reply_commit_edge(commit_at);
+    join
+    if (!lost && status == 8'h01)
+      format_written(commit_at, 1, "DAC_FORMAT write on the second ring edge after a ring reset");
+    else if (!lost && !(status == 8'h02 && value == 0))
+      fail($sformatf("DAC_FORMAT write on the second ring edge after a ring reset: status %h data %h", status, value));
+    else
+      note($sformatf("DAC_FORMAT write on the second ring edge after a ring reset %s", lost ? "lost" : "refused"));
+    format_check("after a write on the second ring edge after a ring reset");
+    ring_reset_pulse();
+    @(posedge ring_clk);
+    format_write({15'd0, !format_offset_now});
+    format_check("written on the third ring edge after a ring reset");
+
+    // core reset alone with offset binary selected, and a write refused while it is asserted
+    if (!format_offset_now)
+      format_write(16'h0001);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    reset_begin.push_back(rtx_tb_probe::cycle);
+    core_reset_marks();
+    format_write(16'h0001, 1);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_cycles(20);
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after a core reset in offset binary");
+
+    // a write whose byte 0 reaches the node on the first ring edge after a core reset
+    format_write(16'h0001);
+    @(negedge core_clk);
+    core_rst_n = 0;
+    reset_begin.push_back(rtx_tb_probe::cycle);
+    core_reset_marks();
+    wait_cycles(8);
+    fork
+      format_write(16'h0001);
+      begin
+        @(posedge ring_clk);
+        @(negedge core_clk);
+        core_rst_n = 1;
+      end
+    join
+    ring_check(8'h09, 16'h0001, "DAC_FORMAT written on the first ring edge after a core reset");
+
+    // a stream reset leaves the format, and a write on the first ring edge after it is taken
+    @(negedge axis_clk);
+    axis_rst_n = 0;
+    repeat (6) @(negedge axis_clk);
+    fork
+      format_write(16'h0000);
+      begin
+        @(posedge ring_clk);
+        @(negedge axis_clk);
+        axis_rst_n = 1;
+      end
+    join
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT written on the first ring edge after a stream reset");
+
+    // a write refused for an acknowledge that returns after byte 5 has left, with the core clock slowed
+    normal = core_period;
+    @(negedge core_clk);
+    core_period = slow_period;
+    wait_cycles(4);
+    format_write(16'h0001, 1);
+    repeat (40) @(posedge ring_clk);
+    @(negedge core_clk);
+    core_period = normal;
+    wait_cycles(20);
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after a write refused for a late acknowledge");
+
+    // a write that reaches the node while the acknowledge of a read ahead of it is outstanding
+    // The core clock stops for 500 ns from the fourth ring edge, so the read is answered after its byte 5
+    // and after the write's request point. A core at full speed again would answer the write in time if
+    // the node passed it on.
+    ring_bytes(0, 8'h00, 16'h0000, 0, read_bytes);
+    ring_bytes(1, 8'h09, 16'h0001, 0, write_bytes);
+    fork
+      begin
+        ring_send(read_bytes, first);
+        ring_send(write_bytes, first_next);
+      end
+      begin
+        @(posedge ring_clk);
+        repeat (4) @(posedge ring_clk);
+        #0.1;
+        core_period = 1000.0;
+        #7;
+        core_period = normal;
+      end
+    join
+    wait_ring_edge(first_next + 15);
+    if (!ring_seen_frame[first + 6] || ring_seen_data[first + 13] != 8'h02 || ring_seen_data[first + 11] != 0 ||
+        ring_seen_data[first + 12] != 0)
+      fail($sformatf("read of ID answered after its byte 5: status %h, a refusal was expected", ring_seen_data[first + 13]));
+    if (!ring_seen_frame[first_next + 6] || ring_seen_data[first_next + 13] != 8'h02 ||
+        ring_seen_data[first_next + 11] != 0 || ring_seen_data[first_next + 12] != 0)
+      fail($sformatf("DAC_FORMAT write behind an outstanding acknowledge: status %h, a refusal was expected",
+                     ring_seen_data[first_next + 13]));
+    wait_cycles(20);
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after a write refused behind an outstanding acknowledge");
+
+    // offset binary for the rest of the run
+    format_write(16'h0001);
+    format_check("at the end of the format checks");
+  endtask
+
+  task automatic test_format();
+    bring_up(0);
+    format_checks();
+    finish_run();
   endtask
 
   task automatic test_notice();
@@ -2777,7 +3121,7 @@ module barnstaple_rtx_tb;
                      rtx_tb_probe::unknown_banks));
     case (test_name)
       "workload", "modcod", "burst", "flush", "coef", "resets", "packets",
-      "registers", "notice", "superframe", "measure", "longpacket", "ring_slow":
+      "registers", "format", "notice", "superframe", "measure", "longpacket", "ring_slow":
         ready = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -2834,6 +3178,12 @@ module barnstaple_rtx_tb;
     wait (ready);
     if (test_name == "registers")
       test_registers();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "format")
+      test_format();
   end
 
   initial begin

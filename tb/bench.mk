@@ -1,6 +1,6 @@
 TB_BUILD ?= build/tb
 VERILATOR ?= verilator
-NETLIST ?= $(BUILD_DIR)/final.v
+NETLIST ?= $(LAYOUT_DIR)/final.v
 TB_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 TB_SOURCES = tb/rtx_tb_probe.sv tb/rtx_tb_model.sv tb/sram_model.v tb/barnstaple_rtx_tb.sv
 TB_RUNS = python3 tb/bench_runs.py run
@@ -23,7 +23,7 @@ TB_RTL_BINARY = $(TB_BUILD)/rtl/$(TB_TAG)/Vbarnstaple_rtx_tb
 TB_NETLIST_BINARY = $(TB_BUILD)/netlist/obj/Vbarnstaple_rtx_tb
 
 .PHONY: bench-build bench-long bench-ring-slow bench-superframe-shortest bench-sign-off-runs measure-rtl measure-netlist \
-    measured-results measure-fault
+    measured-results measure-fault bench-netlist-format netlist-identity
 
 $(TB_BUILD)/source/%/rtl/barnstaple_rtx.v:
 	@mkdir -p $(TB_BUILD)/source/$*
@@ -58,8 +58,15 @@ measure-rtl: $(TB_RTL_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/rtl/$(TB_TAG) --measure --source "$(TB_SOURCE)" \
 	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
 
+# the netlist binary is built again when NETLIST names another file or the file changes
+$(TB_BUILD)/netlist/netlist.id: netlist-identity
+	@mkdir -p $(dir $@)
+	@test -f $(NETLIST) || { echo "no netlist $(NETLIST)"; exit 1; }
+	@echo "$(abspath $(NETLIST)) $$(md5sum < $(NETLIST) | cut -c1-32)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # the routed netlist with the kit's cell models, zero delay, and the bench's SRAM model
-$(TB_BUILD)/netlist/logic.v: $(NETLIST)
+$(TB_BUILD)/netlist/logic.v: $(NETLIST) $(TB_BUILD)/netlist/netlist.id
 	@mkdir -p $(dir $@)
 	grep -v -E '^ *sky130_(fd|ef)_sc_hd__(fill|tapvpwrvgnd|decap|diode)_[0-9]+ +[^ ]+ +\(.*\);$$' $< > $@
 	@echo "$(NETLIST) $$(md5sum < $< | cut -c1-32) $$(date -u -r $< '+%Y-%m-%d %H:%M UTC')" > $(TB_BUILD)/netlist/source.txt
@@ -80,6 +87,12 @@ measure-netlist: $(TB_NETLIST_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/measure/netlist --measure \
 	    --source "$$netlist, md5 $$md5, written $$written$(if $(NETLIST_SOURCE),; $(NETLIST_SOURCE))" \
 	    $(foreach phase,$(TB_PHASES),"+test=measure +phase=$(phase)")
+
+# the DAC format and register runs on a netlist, NETLIST=<file> for another one than the flow's
+# Both check the format through the ports and register reads only, so the format flip-flop may be any cell.
+bench-netlist-format: $(TB_NETLIST_BINARY)
+	@cat $(TB_BUILD)/netlist/source.txt
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/netlist_format "+test=format" "+test=registers"
 
 measured-results:
 	python3 tb/bench_runs.py table --rtl $(TB_BUILD)/measure/rtl/$(TB_TAG)/measured.txt \

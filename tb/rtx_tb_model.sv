@@ -19,6 +19,8 @@ package rtx_tb_model;
   shortint symbol_q [MAX_SYMBOLS];
   int symbol_length;
 
+  localparam bit [15:0] BLOCK_ID = 16'hB7A2;
+
   localparam bit [31:0] PREAMBLE_HIGH = 32'h1ACFFC1D;
   localparam bit [31:0] PREAMBLE_LOW = 32'h5A3C96E1;
 
@@ -299,6 +301,19 @@ package rtx_tb_model;
     if (v < -2047)
       v = -2047;
     return int'(v);
+  endfunction
+
+  // port code of a sample and back, offset binary inverting bit 11
+  function automatic bit [11:0] port_code(int value, bit offset_binary);
+    bit [11:0] code;
+    code = value[11:0];
+    return offset_binary ? code ^ 12'h800 : code;
+  endfunction
+
+  function automatic int port_sample(bit [11:0] code, bit offset_binary);
+    bit [11:0] value;
+    value = offset_binary ? code ^ 12'h800 : code;
+    return int'($signed(value));
   endfunction
 
 endpackage
