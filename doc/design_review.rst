@@ -113,19 +113,71 @@ The rows below come from the review of the sections on spare cells, clock routin
      - A spare flop of ``spare_east_14`` that joins free-running ``core_clk`` registers takes the nearest leaf, ``clknet_leaf_34_u_registers/u_working_gate/gated_clk`` at 20 um, and is then clocked only when a coefficient set is committed, while an ungated leaf lies 24 um away. The nearest ``core_clk`` leaf is gated for 37 of the 128 groups. For 61 groups no ungated ``core_clk`` leaf buffer lies within 150 um. The nearest to ``spare_west_0`` is 428 um away, and 430 um of new wire shifts a ``clkbuf_16`` leaf by 105 ps and a ``clkbuf_8`` leaf by 219 ps at ``ss_100C_1v60``, more than the ECO stage's hold margin of 0.1 ns.
      - medium
      - Made in the section. The flop takes the nearest leaf of the same clock and clock gate as the registers it joins (an ungated leaf for ungated registers), even beyond the distance. The change is timed with that leaf's sinks moved, with hold checked at every corner. The group's ``buf_4`` must not drive a new leaf, because the groups contain no clock buffer.
-     - the sign-off's ``equiv`` check on the changed RTL, which proves clock gates as enables, sees a flop on the wrong gate. The arrival shift is open.
+     - the sign-off's ``equiv`` check on the changed RTL, which proves clock gates as enables, sees a flop on the wrong gate. In release 1.7 the ``DAC_FORMAT`` register takes the nearest ungated ``core_clk`` leaf (``clknet_sink_21516427``, 11 um from its ``clkbuf_8``), and the sign-off's ``slack`` and ``clocks`` checks time the change with that leaf's sinks moved (runs/14_metal_change.rst).
    * - DR-19
      - A change takes a signal from a netlist ``nand2_1`` into a spare group 150 um away. With the section's wire model (1.3 times the distance at 0.22 fF/um) and a ``buf_4`` input at the far end, the transition is 0.728 ns at ``ss_100C_1v60`` (``nor2_1`` 1.318 ns, ``inv_1`` 0.568 ns). The group's ``buf_4`` stands at the far end of that wire and cannot shorten it. At the 0.5 ns limit ``nand2_1`` reaches 95 um and ``nor2_1`` 45 um, and 43% of the ``nand2_1`` and 87% of the ``nor2_1`` cells lie farther than that from every spare ``buf_4``.
      - medium
      - Made in the section, which drops the claim that a long input wire is buffered by a spare. It gives the reach of the netlist's common drivers at 0.35 ns (``nand2_1`` 60 um, ``nor2_1`` 25 um, ``inv_1`` 80 um, ``dfrtp_1`` 75 um) and allows a net to be tapped only within its driver's reach of the spare, or through a spare buffer within that reach of the driver. A change beyond that reach is not made in metal.
-     - open
+     - open. The release 1.7 change taps nets 90 to 190 um from their drivers because the register block lies 110 to 160 um from the nearest groups (DR-25), and is judged by the sign-off's transition check instead.
    * - DR-20
      - Every spare and its tie nets are dont_touch, and the database refuses the first step of the recipe (``ODB-0370 Attempt to disconnect term A of dont_touch instance spare_west_0_nand2_0``, and ODB-0369 on the connect). The section does not say to lift it. Once it is lifted, the ECO stage's repairs can resize or buffer the used spare, and its routing session repairs antennas with diodes (53 diodes on 221 changed nets in its first run). Either change adds or alters a cell, which the frozen check with ``base_layers`` rejects.
      - medium
      - Made in the section. A change is made by a script of its own on the final database, not by the ECO stage. It clears dont_touch on the spares that it uses and their tie nets, connects them, sets dont_touch again, runs no other repair, routes the changed nets and repairs antennas with ``repair_antennas -jumper_only``, so no cell is added.
-     - open (the change script is not written yet). The sign-off's frozen check with ``base_layers`` will judge its result.
+     - ``flow/change.tcl`` in release 1.7, judged by the sign-off's ``frozen`` check with ``base_layers`` (no cell added, removed, resized or moved, met4 and above unchanged).
    * - DR-21
      - ``tools/spare_check.tcl`` takes every ``spare_*`` cell for an unused one. With ``spare_west_0_nand2_0`` in use (inputs and output on new nets, dont_touch set again) its ``ties`` and ``outputs`` items fail and the check ends with SPARES FAIL, as on the planted fault ``fault-spare-tie``. The hand-off and ``make check-spares`` then stop on a database that carries a legal change.
      - low
-     - None in this release. The section states that the check takes no list of used spares yet, so a change must give it one.
-     - open (``make check-spares`` shows the fault)
+     - Made in release 1.7. ``tools/spare_check.tcl`` takes the change's list of used spares (``SPARE_USED``), checks that each is a spare with every input on a driven net, and judges the others as before.
+     - ``make check-spares`` on the changed database, and the planted faults ``fault-spare-unlisted`` (a used spare left off the list) and ``fault-spare-tie`` (an unused spare with an open input)
+
+The rows below come from the review of the release 1.7 change (``DAC_FORMAT`` and ``ID``) before its layout work, with one reviewer. The RTL, the interface and the specification were read against the change request, and the change script's table was checked by simulating its gates over the base netlist's cones with the cell library's functions at every address, both write values, both commit-pending values and both formats (1,167,360 comparisons, no mismatch). A full run of the script as it then stood was also made. The fix column gives what was changed after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - The change's detailed route on release 1.6's final database does not converge. The router stops on a pin without access point that the change does not touch (``u_sequencer/plan_start_in[11]_reg/RESET_B``), and after that net is routed again it holds 771 markers and then diverges to 4,219 by iteration 35.
+     - high
+     - The router finds 1,045 markers on the unchanged final database as well, none of which the sign-off's rule decks report. The script now keeps guides only on the changed nets and on nets within 10 um of a used group, caps the route at 10 iterations, and counts only markers that touch a changed net or a spare. The pin without access point is handled as in the ECO stage, and its net (``net12416``) is listed.
+     - ``reports/route.txt`` of the change (0 markers on changed nets, no net without a wire), and the sign-off's ``drc`` and ``lvs`` checks
+   * - DR-23
+     - Three tapped nets (``_28153_``, ``_28124_``, ``net9379``) have met4 wires in the base. Routed again whole on met1 to met3, they change the met4 and via3 masks, which the frozen check keeps.
+     - high
+     - The decode now taps ``place11742``, ``u_registers/_154_`` and the address registers, and bit 0 is switched through a mux on the last gate's other input, so that no tap has met4 wires. The script stops on a changed net with wires above met3.
+     - the sign-off's ``frozen`` check, items ``layer/met4`` and ``layer/via3``
+   * - DR-24
+     - ``make prove-retime-output`` stops in elaboration, because the reference output stage has no ``dac_format`` port.
+     - high
+     - The reference instance keeps its ports, and the current one has its format tied to two's complement. The proof then covers the retiming, and the format path is covered by the bench and by ``equiv`` and ``rtl``.
+     - ``make prove-retime-output`` and its fault target
+   * - DR-25
+     - Loads beyond their driver's reach in the script's own table: a weak gate driving ``dac_q[11]`` at 48 um, ``nand2_2`` outputs at 128 and 173 um, repeater hops of 277 to 345 um against 245 um, and taps 105 to 190 um from their base drivers.
+     - medium
+     - A weak gate drives only its own group, with a ``buf_2`` behind the sign-bit XNOR and behind the bit-0 zero term. The repeater hop is 300 um, because neighbouring groups stand 260 to 340 um apart. The section states that the change is judged on the extracted net against the 0.5 ns limit.
+     - the sign-off's ``electrical`` check at ``ss_100C_1v60`` (runs/14_metal_change.rst gives the attempts)
+   * - DR-26
+     - The specification says spares are on no scan chain and a spare flop keeps its scan pins tied, while the script stitches the format register into chain 3 and the check of used spares exists.
+     - medium
+     - Made in the section Use in a change and in the spare check's row (DR-21). The chain table of the changed layout is written by the script.
+     - ``make check-scan`` on the changed layout (chain 3 with 725 flip-flops)
+   * - DR-27
+     - No test writes ``DAC_FORMAT`` while a coefficient commit is pending, which is the term that the layout forces at 0x09, and no test reads the decode's neighbours.
+     - medium
+     - Added to the format checks: a write with a commit pending, and refused accesses of 0x0B, 0x0D, 0x19 and 0x89 with ``COEF(9)`` still accepted.
+     - ``+test=format`` and ``+test=registers`` on the RTL and on the changed netlist
+   * - DR-28
+     - The frozen check's exception list named the repeaters that the script picks itself.
+     - low
+     - The list names only the format register, the one cell whose change the check reports (a new clock-tree sink). A list that names a cell without a change fails the check's ``listed`` item.
+     - the sign-off's ``frozen`` check
+   * - DR-29
+     - ``make change`` times nothing, although the section asks for the change to be timed with the leaf's sinks moved and hold checked at every corner.
+     - low
+     - Left to the sign-off, which times both modes at every corner on the extracted changed layout.
+     - the sign-off's ``slack``, ``corners`` and ``electrical`` checks

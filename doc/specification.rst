@@ -283,7 +283,7 @@ for I and Q alike, with the signed 12-bit coefficients ``h(0)`` to ``h(4T - 1)``
 
 ``v = saturate((y * g + 2^14) >> 15)``
 
-with an arithmetic shift and saturation to -2,047 and +2,047. The gain ``g`` is 64 while the carrier is on. For the sample at phase ``p`` of ramp symbol ``r`` (0 to 7) it is ``2 * (4r + p + 1)`` during the ramp up and ``62 - 2 * (4r + p)`` during the ramp down. ``dac_valid`` is high from the first sample of the first ramp-up symbol to the last sample of the last ramp-down symbol. Outside that window ``dac_i``, ``dac_q`` and ``dac_valid`` are 0.
+with an arithmetic shift and saturation to -2,047 and +2,047. The gain ``g`` is 64 while the carrier is on. For the sample at phase ``p`` of ramp symbol ``r`` (0 to 7) it is ``2 * (4r + p + 1)`` during the ramp up and ``62 - 2 * (4r + p)`` during the ramp down. ``dac_valid`` is high from the first sample of the first ramp-up symbol to the last sample of the last ramp-down symbol. Outside that window ``dac_valid`` is 0 and ``dac_i`` and ``dac_q`` carry zero, which is 0x000 in two's complement and 0x800 in offset binary. The sample format is selected by ``DAC_FORMAT`` and applied ahead of the port register, which inverts bit 11 of both samples in offset binary (Barnstaple-RTX interface, section Sample format).
 
 The coefficient set for a root-raised-cosine pulse of roll-off 0.20 with its peak at ``h(2T)`` is produced by the reference model. Coefficient ``h(n)`` is ``round(1900 * p((n - 2T) / 4) / p(0))`` in 12-bit two's complement, where ``p`` is the root-raised-cosine impulse response with time in symbol periods. After a core reset both coefficient sets are zero, so the coefficients must be loaded and committed before the first carrier starts.
 
@@ -320,7 +320,7 @@ A data symbol's reads are issued at fixed offsets from its first read, whatever 
    * - E11
      - gain product and rounding
    * - E12
-     - saturation and the sample register driving ``dac_i``, ``dac_q`` and ``dac_valid``
+     - saturation, sample format and the sample register driving ``dac_i``, ``dac_q`` and ``dac_valid``
 
 The banks give read data after the falling edge of the cycle that follows E0, so the couple select gets half a period. The E1 registers must be placed at the bank's read pins.
 
@@ -605,7 +605,7 @@ Every input of a spare is tied through the group's own ``conb_1``, ``RESET_B`` h
 
 The groups stand first on a staggered lattice of 140 um pitch (``spare_pitch``). The lattice takes every second point of a square grid, so no point of the plane is farther than the pitch from a lattice point. A lattice point on a bank or its halo places no group, and no group stands within 8 um of a bank's sides or within 15 um of its upper and lower edges (``spare_macro_clearance``). The gcells at the banks' read pins keep only one or two free tracks, and when a first trial placed groups beside those pins, its global route overflowed by 11 in their gcells. A group is then added wherever a row point, sampled every 10 um along the middle of each row, is still farther than the distance of 150 um (``spare_distance``) from every group centre. Every row point then lies within 150 um (Manhattan) of a group centre, and every cell centre within 155 um. The place stage stops if a row point is left farther.
 
-Each group belongs to the region of its centre, ``west`` (west of the notch's west edge) or ``east``, and is numbered within the region in order of placement. Its cells are named ``spare_REGION_N_KIND_I``, its tie cell ``spare_REGION_N_tie``, and its tie nets ``spare_REGION_N_hi`` and ``spare_REGION_N_lo``. Spares are FIRM (FIXED in the DEF) and dont_touch, so no legalization, repair or resize changes them. The flops are marked dont_touch from the clock tree stage on, because a dont_touch flop stops the tree builder. Spares are on no scan chain, and the ECO stage never moves them.
+Each group belongs to the region of its centre, ``west`` (west of the notch's west edge) or ``east``, and is numbered within the region in order of placement. Its cells are named ``spare_REGION_N_KIND_I``, its tie cell ``spare_REGION_N_tie``, and its tie nets ``spare_REGION_N_hi`` and ``spare_REGION_N_lo``. Spares are FIRM (FIXED in the DEF) and dont_touch, so no legalization, repair or resize changes them. The flops are marked dont_touch from the clock tree stage on, because a dont_touch flop stops the tree builder. Unused spares are on no scan chain, and the ECO stage never moves a spare.
 
 .. list-table::
    :header-rows: 1
@@ -716,12 +716,16 @@ The table gives the rising output transition, which is the slower edge of every 
 
 Only the strength-4 drivers reach the distance within the target. ``buf_4`` and ``inv_4`` reach about 245 um, so at 150 um they allow a wire of about twice the Manhattan distance (245 x 1.3 / 150 = 2.1). ``nand2_2``, ``mux2_2``, ``inv_2`` and ``buf_2`` reach 110 to 135 um and keep the 0.5 ns limit at 150 um. ``nor2_2``, ``a21oi_2`` and ``o21ai_2`` reach only 25 to 35 um and exceed the limit from 100 um on, and a spare flop reaches 60 um. An ECO net longer than its driver's reach is therefore driven through the group's ``buf_4`` or ``inv_4``, which stands beside the driver. The distance of 150 um is the reach of these two cells with room for a detour of up to twice the Manhattan distance.
 
-The wire that brings a spare its input is driven by the netlist cell on that net, usually of strength 1 or 0, whose reach is much shorter. With the same wire model and a ``buf_4`` input at the far end, the common drivers reach ``nor2_1`` 25 um, ``nand2_1`` 60 um, ``dfrtp_1`` 75 um and ``inv_1`` 80 um at the target (OpenSTA at ``ss_100C_1v60``, Barnstaple-RTX design review, DR-19). A spare buffer shortens such a wire only where it stands within the driver's reach, which a group within the distance of the driver does not ensure. A net is therefore tapped for a spare only within its driver's reach of that spare, or through a spare buffer that stands within that reach of the driver, and a change that needs a longer input wire is not made in metal.
+The wire that brings a spare its input is driven by the netlist cell on that net, usually of strength 1 or 0, whose reach is much shorter. With the same wire model and a ``buf_4`` input at the far end, the common drivers reach ``nor2_1`` 25 um, ``nand2_1`` 60 um, ``dfrtp_1`` 75 um and ``inv_1`` 80 um at the target (OpenSTA at ``ss_100C_1v60``, Barnstaple-RTX design review, DR-19). A spare buffer shortens such a wire only where it stands within the driver's reach, which a group within the distance of the driver does not ensure. A net is therefore tapped for a spare within its driver's reach of that spare where a group allows it, or through a spare buffer that stands within that reach of the driver. The register block lies 110 to 160 um from the nearest groups, so the release 1.7 change taps nets 90 to 190 um from their drivers. Such a change is made only where its extracted nets meet the 0.5 ns limit at ``ss_100C_1v60``, which the sign-off checks, and the run record gives the transitions.
 
 Use in a change
 ~~~~~~~~~~~~~~~
 
-A spare gate is used by disconnecting its inputs from the tie net, connecting them to the new nets, and connecting its output to its loads. A spare flop takes its reset from the reset net of the unit whose registers it joins, in place of the tie. Its clock comes from a leaf net of the same clock and the same clock gate as those registers (an ungated leaf if they are ungated), and of these from the nearest, even where it lies beyond the distance. ``SCD`` and ``SCE`` stay tied, so the flop stays off the scan chains. The new register's scan coverage is then lost, and the change must list it.
+A change is made by a script of its own (``flow/change.tcl``) on the final database of the release it changes, not by the ECO stage, whose repairs resize and buffer cells and whose antenna repair adds diodes. The script finds the nets and pins that the change touches from the registers whose next state changes, through the gates that the netlist has in front of them. It takes spares from the groups nearest to those registers, clears dont_touch on the spares that it uses and on their group's tie nets, connects them, and sets dont_touch on them again. It adds, removes, moves and resizes no cell. The changed nets lose their wires and are routed again on met1 to met3 alone, and antennas are repaired by jumpers only (``repair_antennas -jumper_only``). The masks of met4 and above are then those of the release. The script writes the list of the spares that it uses, which the spare check and the hand-off take (``spares_used.txt``), and the list of the changed nets.
+
+A spare gate is used by disconnecting its inputs from the tie net, connecting them to the new nets, and connecting its output to its loads. A weak gate (``nor2_2``, ``a21oi_2``, ``o21ai_2``) or a spare flop drives only cells of its own group, and a signal between groups leaves through the group's ``buf_4`` or ``inv_4``. A long net runs through the ``buf_4`` of further groups, each within a hop of 300 um of the last. The hop exceeds the ``buf_4`` reach of 245 um at the 0.35 ns target because neighbouring groups of the staggered lattice stand 260 to 340 um apart, and the transition is then judged on the extracted net against the 0.5 ns limit.
+
+A spare flop takes its reset from a reset net of the registers that it joins, in place of the tie. Its clock comes from a leaf net of the same clock and the same clock gate as those registers (an ungated leaf if they are ungated), and of these from the nearest, even where it lies beyond the distance. The flop joins a scan chain of its clock in metal. It takes the scan input and scan enable of the nearest register on its leaf (the successor), and its output becomes the successor's scan input, so the chain grows by one. The script writes the changed chain table, which the scan shift check follows.
 
 The nearest leaf of any kind is often the wrong one. On the first trial's clock tree the nearest ``core_clk`` leaf was gated for 37 of the 128 groups, and 61 groups had no ungated ``core_clk`` leaf buffer within 150 um, the farthest 1,149 um away. The group's ``buf_4`` must not drive a new leaf for the flop, because it is no clock buffer and the groups contain none.
 
@@ -749,9 +753,7 @@ The tree is not rebuilt. The leaf net gets one more sink, a clock pin of 1.77 fF
 
 A far leaf moves much further, by 105 ps for a ``clkbuf_16`` leaf and 219 ps for a ``clkbuf_8`` leaf with 430 um of new wire (Barnstaple-RTX design review, DR-18), which exceeds the ECO stage's hold margin of 0.1 ns. The change is therefore timed with every sink of its leaf moved, and hold is checked at every corner.
 
-A change is made by a script of its own on the final database, not by the ECO stage, whose repairs resize and buffer cells and whose antenna repair adds diodes. The script clears dont_touch on the spares that it uses and on their group's tie nets, connects the spares and sets dont_touch on them again. It runs no repair or legalization, routes the changed nets and repairs their antennas with jumpers only (``repair_antennas -jumper_only``), so no cell is added. The sign-off's frozen check with ``base_layers`` then judges the result. Its ``clock_tree`` item sees the added sink of a spare flop, and its ``except`` list names ``spare_*``.
-
-The spare check takes no list of used spares yet. It treats every ``spare_*`` cell as unused and fails on a spare in use, and the hand-off stops with it, so a change must give the check a list of the spares that it uses.
+The sign-off's frozen check with ``base_layers`` judges the result against the release's final database. Its ``clock_tree`` item sees the added sink of the spare flop, and its ``except`` list names the spares that the change uses. The spare check takes the list of used spares and judges the rest as before.
 
 Clock routing rules
 -------------------

@@ -1,19 +1,20 @@
-CHECK_DATABASE ?= $(BUILD_DIR)/final.odb
-CHECK_NETLIST ?= $(BUILD_DIR)/synth.v
+CHECK_DATABASE ?= $(LAYOUT_DIR)/final.odb
+CHECK_NETLIST ?= $(LAYOUT_DIR)/synth.v
 CHECK_PRE_TREE_DATABASE ?= $(BUILD_DIR)/3_place.odb
 CHECKS_DIR ?= build/checks
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 3
+SPARE_USED ?= $(LAYOUT_DIR)/spares_used.txt
 SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed check-spares \
     check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
-    fault-spare-tie fault-spare-group
+    fault-spare-tie fault-spare-group fault-spare-unlisted
 
 checks: check-floorplan check-scan check-fourstate check-clocks check-routed check-spares
 
 check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
-    fault-spare-tie fault-spare-group
+    fault-spare-tie fault-spare-group fault-spare-unlisted
 
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
@@ -44,8 +45,9 @@ check-routed:
 
 check-spares:
 	@mkdir -p $(CHECKS_DIR)
-	@SPARE_DATABASE=$(CHECK_DATABASE) SPARE_MAP=$(CHECKS_DIR)/spare_map.csv $(CHECK_OPENROAD) tools/spare_check.tcl \
-	    > $(CHECKS_DIR)/spares.txt 2>&1; status=$$?; cat $(CHECKS_DIR)/spares.txt; exit $$status
+	@SPARE_DATABASE=$(CHECK_DATABASE) SPARE_MAP=$(CHECKS_DIR)/spare_map.csv SPARE_USED=$(SPARE_USED) \
+	    $(CHECK_OPENROAD) tools/spare_check.tcl > $(CHECKS_DIR)/spares.txt 2>&1; status=$$?; \
+	    cat $(CHECKS_DIR)/spares.txt; exit $$status
 
 # Each fault target passes only when its check fails on the planted fault, on the row that the fault targets.
 fault-512x32:
@@ -98,22 +100,37 @@ fault-unrouted:
 	@grep -q '^unrouted .* FAIL$$' $(CHECKS_DIR)/faults/routed_unrouted.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/routed_unrouted.txt)" = "ROUTED FAIL"
 
-# The spare check plants its faults in memory: an open input of spare_west_0, and spare_east_0
-# deleted, which shows as a gap in the east groups' numbers.
+# The spare check plants its faults in memory, with the same list of used spares as check-spares: an
+# open input of an unused nand2, spare_east_0 deleted, which shows as a gap in the east groups' numbers,
+# and a used spare left off the list. The check names the spare that it picks for the tie and unlisted
+# faults, and the ties or outputs item must name it.
 fault-spare-tie:
 	@mkdir -p $(CHECKS_DIR)/faults
-	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_FAULT=tie $(CHECK_OPENROAD) tools/spare_check.tcl \
-	    > $(CHECKS_DIR)/faults/spares_tie.txt 2>&1; then cat $(CHECKS_DIR)/faults/spares_tie.txt; \
-	    echo "fault-spare-tie: the spare check passed an open spare input"; exit 1; fi
+	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_USED=$(SPARE_USED) SPARE_FAULT=tie \
+	    $(CHECK_OPENROAD) tools/spare_check.tcl > $(CHECKS_DIR)/faults/spares_tie.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/spares_tie.txt; echo "fault-spare-tie: the spare check passed an open spare input"; exit 1; fi
 	@cat $(CHECKS_DIR)/faults/spares_tie.txt
-	@grep -q '^ties  *FAIL .*spare_west_0_nand2_0/A on no net' $(CHECKS_DIR)/faults/spares_tie.txt
+	@victim=$$(sed -n 's|^spare_check: planted fault, \(spare_[a-z0-9_]*\)/A disconnected$$|\1|p' \
+	    $(CHECKS_DIR)/faults/spares_tie.txt); \
+	    test -n "$$victim" && grep -q "^ties  *FAIL .*$$victim/A on no net" $(CHECKS_DIR)/faults/spares_tie.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_tie.txt)" = "SPARES FAIL"
 
 fault-spare-group:
 	@mkdir -p $(CHECKS_DIR)/faults
-	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_FAULT=group $(CHECK_OPENROAD) tools/spare_check.tcl \
-	    > $(CHECKS_DIR)/faults/spares_group.txt 2>&1; then cat $(CHECKS_DIR)/faults/spares_group.txt; \
-	    echo "fault-spare-group: the spare check passed a missing group"; exit 1; fi
+	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_USED=$(SPARE_USED) SPARE_FAULT=group \
+	    $(CHECK_OPENROAD) tools/spare_check.tcl > $(CHECKS_DIR)/faults/spares_group.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/spares_group.txt; echo "fault-spare-group: the spare check passed a missing group"; exit 1; fi
 	@cat $(CHECKS_DIR)/faults/spares_group.txt
 	@grep -q '^groups  *FAIL .*spare_east_0 missing' $(CHECKS_DIR)/faults/spares_group.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_group.txt)" = "SPARES FAIL"
+
+fault-spare-unlisted:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if SPARE_DATABASE=$(CHECK_DATABASE) SPARE_USED=$(SPARE_USED) SPARE_FAULT=unlisted \
+	    $(CHECK_OPENROAD) tools/spare_check.tcl > $(CHECKS_DIR)/faults/spares_unlisted.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/spares_unlisted.txt; \
+	    echo "fault-spare-unlisted: the spare check passed a used spare missing from the list"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/spares_unlisted.txt
+	@victim=$$(sed -n 's|^spare_check: planted fault, \(spare_[a-z0-9_]*\) .*|\1|p' $(CHECKS_DIR)/faults/spares_unlisted.txt); \
+	    test -n "$$victim" && grep -Eq "^(ties|outputs) +FAIL .*$$victim[/ ]" $(CHECKS_DIR)/faults/spares_unlisted.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_unlisted.txt)" = "SPARES FAIL"

@@ -13,7 +13,7 @@ module output_path_reference #(parameter TAPS_PER_BRANCH = 8) (
         .sum_frame_start(sum_frame_start), .sum_modcod(sum_modcod));
     rtx_output_reference u_output (.core_clk(core_clk), .rst_n(rst_n), .sum_i(sum_i), .sum_q(sum_q), .sum_phase(sum_phase),
         .sum_kind(sum_kind), .sum_ramp(sum_ramp), .sum_frame_start(sum_frame_start), .sum_modcod(sum_modcod),
-        .dac_format(1'b0), .dac_i(dac_i), .dac_q(dac_q), .dac_valid(dac_valid), .hub_carrier_on(hub_carrier_on),
+        .dac_i(dac_i), .dac_q(dac_q), .dac_valid(dac_valid), .hub_carrier_on(hub_carrier_on),
         .hub_frame_start(hub_frame_start), .hub_frame_modcod(hub_frame_modcod));
 endmodule
 

@@ -2434,6 +2434,8 @@ module barnstaple_rtx_tb;
     format_check($sformatf("after a ring reset at byte %0d of its write", byte_sent));
   endtask
 
+  bit [7:0] format_neighbours [5] = '{8'h0B, 8'h0D, 8'h19, 8'h29, 8'h89};
+
   task automatic format_checks();
     longint aim;
     longint frame_start;
@@ -2457,6 +2459,27 @@ module barnstaple_rtx_tb;
     ring_check(8'h09, 16'h0000, "DAC_FORMAT after a write of FFFE");
     ring_check(8'h00, BLOCK_ID, "ID after DAC_FORMAT writes");
 
+    // addresses one decode bit away from DAC_FORMAT, each written with both formats in use
+    ring_write(8'h49, 16'h0A55);
+    ring_check(8'h49, 16'hFA55, "COEF(9) with no commit pending");
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after a write of COEF(9)");
+    foreach (format_neighbours[n]) begin
+      ring_read(format_neighbours[n], value, 1);
+      ring_write(format_neighbours[n], 16'hFFFF, 1);
+    end
+    ring_check(8'h09, 16'h0000, "DAC_FORMAT after refused writes of FFFF to addresses near it");
+    format_write(16'h0001);
+    ring_check(8'h49, 16'hFA55, "COEF(9) after a DAC_FORMAT write");
+    foreach (format_neighbours[n]) begin
+      ring_write(format_neighbours[n], 16'h0000, 1);
+      ring_read(format_neighbours[n], value, 1);
+    end
+    ring_check(8'h09, 16'h0001, "DAC_FORMAT after refused writes of 0000 to addresses near it");
+    ring_write(8'h49, 16'h05AA);
+    ring_check(8'h49, 16'h05AA, "COEF(9) written in offset binary");
+    ring_check(8'h09, 16'h0001, "DAC_FORMAT after a write of COEF(9)");
+    format_write(16'h0000);
+
     // a continuous carrier with the clipped set, in offset binary from its ramp up, switched to two's
     // complement and back within its frame, and ended by a burst command that finds no frame
     for (int n = 0; n < 8; n++)
@@ -2477,6 +2500,21 @@ module barnstaple_rtx_tb;
       frame_start = start_cycle[started];
       wait_edge(frame_start + 4000);
       format_write(16'h0000);
+
+      // a commit held pending by the carrier refuses COEF(n) writes and leaves DAC_FORMAT writable
+      if (!dac_valid)
+        fail("carrier off before the commit that it should hold pending");
+      commit(coef_set_count - 1);
+      ring_check(8'h06, 16'h0001, "COEF_COMMIT with the carrier on");
+      format_write(16'h0001);
+      ring_check(8'h09, 16'h0001, "DAC_FORMAT written while a commit is pending");
+      ring_check(8'h06, 16'h0001, "COEF_COMMIT after a DAC_FORMAT write");
+      ring_write(8'h49, 16'(~saturating_file[9]) & 16'h0FFF, 1);
+      ring_check(8'h49, 16'(saturating_file[9]), "COEF(9) after a write refused while a commit is pending");
+      cancel_commit();
+      ring_check(8'h06, 16'h0000, "COEF_COMMIT after a cancel with the carrier on");
+      format_write(16'h0000);
+      ring_check(8'h09, 16'h0000, "DAC_FORMAT after the commit was cancelled");
       wait_edge(frame_start + 8000);
       format_write(16'h0000);
       wait_edge(frame_start + 12000);

@@ -64,7 +64,16 @@ def write_netlist(database, netlist, folder, timeout):
         raise Failure(f"openroad wrote no netlist {netlist}")
 
 
-def read_ports(netlist):
+def read_used(path):
+    if path is None:
+        return set()
+    if not os.path.isfile(path):
+        raise Failure(f"no list of used spares {path}")
+    print(f"read: used spares {path}")
+    return {line.strip() for line in open(path) if line.strip() and not line.startswith("#")}
+
+
+def read_ports(netlist, used):
     text = open(netlist).read()
     module = re.search(r"^\s*module\s+" + DESIGN + r"\b(.*?)^\s*endmodule", text, re.S | re.M)
     if not module:
@@ -77,8 +86,8 @@ def read_ports(netlist):
             raise Failure(f"{netlist}: no port {name}")
     if ports["scan_in"][1] != len(CHAIN_CLOCK) or ports["scan_out"][1] != len(CHAIN_CLOCK):
         raise Failure(f"{netlist}: scan_in and scan_out are not {len(CHAIN_CLOCK)} bits wide")
-    # spare flops are on no chain
-    flops = [name for name in SCAN_FLOP.findall(module.group(1)) if not name.startswith("spare_")]
+    # unused spare flops are on no chain
+    flops = [name for name in SCAN_FLOP.findall(module.group(1)) if not name.startswith("spare_") or name in used]
     return ports, len(flops), module.group(1).count(MACRO + " ")
 
 
@@ -181,6 +190,7 @@ def main():
     parser.add_argument("database", nargs="?", default=f"build/{DESIGN}/final.odb")
     parser.add_argument("--netlist", help="netlist to simulate instead of the one written from the database")
     parser.add_argument("--chains", help="chain report, by default reports/scan_chains.txt beside the database")
+    parser.add_argument("--used", help="spares in use, by default spares_used.txt beside the database where it exists")
     parser.add_argument("--work", default="build/checks/scan")
     parser.add_argument("--bits", type=int, default=128, help="pattern bits checked beyond each chain's length")
     parser.add_argument("--seed", type=int, default=20261222)
@@ -210,7 +220,9 @@ def main():
             netlist = os.path.join(options.work, f"{DESIGN}.v")
             write_netlist(options.database, netlist, options.work, options.timeout)
         print(f"read: netlist {netlist}")
-        ports, scan_flops, banks = read_ports(netlist)
+        used_list = options.used or os.path.join(os.path.dirname(options.database), "spares_used.txt")
+        used = read_used(used_list if options.used or os.path.isfile(used_list) else None)
+        ports, scan_flops, banks = read_ports(netlist, used)
         total = sum(chain["length"] for chain in chains.values())
         if scan_flops != total:
             raise Failure(f"{netlist} holds {scan_flops} scan flip-flops, the chain report {total}")

@@ -1,6 +1,7 @@
 # Spare groups of a placed or routed database, against the spare settings of flow/settings.tcl
 # (specification, section "Spare cells"). SPARE_DATABASE names the database, SPARE_MAP the group map
-# to write, with the cell list beside it as NAME_cells.csv.
+# to write, with the cell list beside it as NAME_cells.csv, and SPARE_USED a list of the spares that
+# a change uses, one instance name a line.
 source flow/settings.tcl
 
 proc fail {message} {
@@ -60,24 +61,76 @@ if {![dict exists $mix tie] || [dict get $mix tie] ne [list $tie_master 1]} {
     fail "spare_mix has no single tie cell $tie_master of kind tie"
 }
 
-# Planted faults (SPARE_FAULT), in memory only. The tie fault leaves an input of spare_west_0 open,
-# which the ties item reports. The group fault deletes spare_east_0, which the groups item reports
-# as a gap in the east numbering; coverage may still hold there, as neighbouring groups overlap.
+# list of used spares
+set used [dict create]
+set used_problems {}
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+    set used_list $::env(SPARE_USED)
+    if {![file isfile $used_list] || [catch {open $used_list} handle]} {
+        fail "cannot read the list of used spares $used_list"
+    }
+    foreach line [split [read $handle] \n] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        if {![string match spare_* $line] || [$block findInst $line] eq "NULL"} {
+            lappend used_problems "$line is no spare_* instance"
+            continue
+        }
+        dict set used $line 1
+    }
+    close $handle
+}
+
+# Planted faults (SPARE_FAULT), in memory only. The tie fault leaves an input of an unused nand2 open
+# (spare_west_0_nand2_0, or the first by name when that one is listed as used), which the ties item
+# reports. The unlisted fault drops the first name from the list of used spares, so the ties or
+# outputs item reports that spare. Without a list it first uses spare_west_0_nand2_0 in memory, its
+# output on a new net. The group fault deletes spare_east_0, which the groups item reports as a gap
+# in the east numbering; coverage may still hold there, as neighbouring groups overlap.
 if {[info exists ::env(SPARE_FAULT)]} {
     switch -- $::env(SPARE_FAULT) {
         tie {
-            set victim [$block findInst spare_west_0_nand2_0]
-            if {$victim eq "NULL" || [$victim findITerm A] eq "NULL"} {
-                fail "planted fault: no spare_west_0_nand2_0/A"
+            set victim spare_west_0_nand2_0
+            if {[dict exists $used $victim]} {
+                set unused_nands {}
+                foreach inst [$block getInsts] {
+                    if {[regexp {^spare_\w+_nand2_\d+$} [$inst getName]] && ![dict exists $used [$inst getName]]} {
+                        lappend unused_nands [$inst getName]
+                    }
+                }
+                set victim [lindex [lsort -dictionary $unused_nands] 0]
+            }
+            set inst [expr {$victim eq "" ? "NULL" : [$block findInst $victim]}]
+            if {$inst eq "NULL" || [$inst findITerm A] eq "NULL"} {
+                fail "planted fault: no unused nand2 spare with an input A"
             }
             # dont_touch on the cell and its net forbids the change, so it is lifted around it
-            set net [[$victim findITerm A] getNet]
-            $victim setDoNotTouch 0
+            set net [[$inst findITerm A] getNet]
+            $inst setDoNotTouch 0
             $net setDoNotTouch 0
-            [$victim findITerm A] disconnect
-            $victim setDoNotTouch 1
+            [$inst findITerm A] disconnect
+            $inst setDoNotTouch 1
             $net setDoNotTouch 1
-            puts "spare_check: planted fault, spare_west_0_nand2_0/A disconnected"
+            puts "spare_check: planted fault, $victim/A disconnected"
+        }
+        unlisted {
+            if {[dict size $used] > 0} {
+                set victim [lindex [dict keys $used] 0]
+                dict unset used $victim
+                puts "spare_check: planted fault, $victim dropped from the list of used spares"
+            } else {
+                set inst [$block findInst spare_west_0_nand2_0]
+                if {$inst eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+                    fail "planted fault: no spare_west_0_nand2_0/Y"
+                }
+                set net [odb::dbNet_create $block spare_fault_unlisted]
+                $inst setDoNotTouch 0
+                [$inst findITerm Y] connect $net
+                $inst setDoNotTouch 1
+                puts "spare_check: planted fault, spare_west_0_nand2_0 used unlisted, Y on the new net spare_fault_unlisted"
+            }
         }
         group {
             set victims {}
@@ -249,11 +302,61 @@ item dont_touch [expr {[llength $touch_problems] == 0}] [expr {[llength $touch_p
     ($after_tree ? "$spares spare cells and their tie nets dont_touch" :
      "[expr {$spares - $flops}] spare cells and their tie nets dont_touch, $flops flops not checked before the clock tree")}]
 
-# tie nets and open outputs
+# spares in use
+set used_cells 0
+set used_ties 0
+foreach name $names {
+    foreach member [dict get $groups $name] {
+        lassign $member inst kind
+        if {![dict exists $used [$inst getName]]} {
+            continue
+        }
+        incr used_cells
+        if {$kind eq "tie"} {
+            incr used_ties
+        }
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend used_problems "[$inst getName]/[$mterm getName] is open"
+                continue
+            }
+            set driven [expr {[$net getSigType] in {POWER GROUND}}]
+            foreach other [$net getITerms] {
+                if {[[$other getMTerm] getIoType] in {OUTPUT INOUT}} {
+                    set driven 1
+                }
+            }
+            foreach port [$net getBTerms] {
+                if {[$port getIoType] in {INPUT INOUT}} {
+                    set driven 1
+                }
+            }
+            if {!$driven} {
+                lappend used_problems "[$inst getName]/[$mterm getName] on [$net getName], which nothing drives"
+            }
+        }
+    }
+}
+if {[info exists used_list]} {
+    set ties_in_use "$used_ties [expr {$used_ties == 1 ? "tie cell" : "tie cells"}]"
+    set used_detail "$used_cells spares in use as listed in $used_list ($ties_in_use among them), every input on a driven net"
+} else {
+    set used_detail "no list of used spares (SPARE_USED), every spare judged as unused"
+}
+item used [expr {[llength $used_problems] == 0}] [expr {[llength $used_problems] ? [summary $used_problems] : $used_detail}]
+
+# Tie nets and open outputs, of the unused spares. The nets of a listed tie cell may also reach the
+# pins of used spares.
 set tie_problems {}
 set output_problems {}
 set inputs 0
 set outputs 0
+set unused_cells 0
 foreach name $names {
     set tie NULL
     foreach member [dict get $groups $name] {
@@ -264,9 +367,10 @@ foreach name $names {
     set loads [dict create hi 0 lo 0]
     foreach member [dict get $groups $name] {
         lassign $member inst kind
-        if {$kind eq "tie"} {
+        if {$kind eq "tie" || [dict exists $used [$inst getName]]} {
             continue
         }
+        incr unused_cells
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} {
@@ -299,13 +403,18 @@ foreach name $names {
         set driven 0
         set members 0
         foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$tie ne "NULL" && [$inst getName] eq [$tie getName] && [[$iterm getMTerm] getName] eq $pin} {
+            set inst_name [[$iterm getInst] getName]
+            set pin_name [[$iterm getMTerm] getName]
+            if {$tie ne "NULL" && $inst_name eq [$tie getName] && $pin_name eq $pin} {
                 set driven 1
-            } elseif {[string match ${name}_* [$inst getName]]} {
+            } elseif {[dict exists $used $inst_name] && $inst_name ne "${name}_tie"} {
+                if {![dict exists $used ${name}_tie]} {
+                    lappend tie_problems "${name}_$side reaches $inst_name/$pin_name in use, but ${name}_tie is not listed"
+                }
+            } elseif {[string match ${name}_* $inst_name]} {
                 incr members
             } else {
-                lappend tie_problems "${name}_$side also reaches [$inst getName]/[[$iterm getMTerm] getName]"
+                lappend tie_problems "${name}_$side also reaches $inst_name/$pin_name"
             }
         }
         if {!$driven} {
@@ -322,7 +431,7 @@ foreach name $names {
 item ties [expr {[llength $tie_problems] == 0 && $inputs > 0}] [expr {[llength $tie_problems] ? [summary $tie_problems] :
     "$inputs inputs on their own group's tie nets (RESET_B on hi, every other on lo), each net driven by its own tie cell alone"}]
 item outputs [expr {[llength $output_problems] == 0 && $outputs > 0}] [expr {[llength $output_problems] ? [summary $output_problems] :
-    "$outputs outputs of the [expr {$spares - [llength $names]}] spare cells besides the ties, none on a net"}]
+    "$outputs outputs of the $unused_cells spare cells besides the ties, none on a net"}]
 
 # group centres, from the bounding box of each group's cells
 set centres {}
