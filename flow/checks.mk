@@ -134,3 +134,13 @@ fault-spare-unlisted:
 	@victim=$$(sed -n 's|^spare_check: planted fault, \(spare_[a-z0-9_]*\) .*|\1|p' $(CHECKS_DIR)/faults/spares_unlisted.txt); \
 	    test -n "$$victim" && grep -Eq "^(ties|outputs) +FAIL .*$$victim[/ ]" $(CHECKS_DIR)/faults/spares_unlisted.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_unlisted.txt)" = "SPARES FAIL"
+
+# transitions of the change's nets at the slow corner, on the sign-off's extraction
+CHANGE_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
+.PHONY: change-report
+change-report:
+	@mkdir -p $(CHECKS_DIR)
+	@CHANGE_DATABASE=$(LAYOUT_DIR)/final.odb CHANGE_SPEF=$(CHANGE_SPEF) CHANGE_CORNER=ss_100C_1v60 \
+	    CHANGE_NETS=$(LAYOUT_DIR)/nets_changed.txt CHANGE_SDC=$(FUNC_SDC) $(CHECK_OPENROAD) tools/change_nets.tcl \
+	    > $(CHECKS_DIR)/change_nets.log 2>&1; status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' \
+	    $(CHECKS_DIR)/change_nets.log > $(CHECKS_DIR)/change_nets.txt; cat $(CHECKS_DIR)/change_nets.txt; exit $$status
