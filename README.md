@@ -1,10 +1,34 @@
 # Barnstaple-RTX
 
-Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. Release 1.6 is signed off: two `make signoff` runs of commit a73d969 from empty build folders wrote the same DEF and netlist at every stage, and each ended in SIGNOFF PASS. It adds 125 groups of spare cells for later changes in metal only. signoff/pending is empty.
+Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. Release 1.6 is signed off: two `make signoff` runs of commit a73d969 from empty build folders wrote the same DEF and netlist at every stage, and each ended in SIGNOFF PASS. It adds 125 groups of spare cells for later changes in metal only. Release 1.7, a change in metal only on release 1.6 that adds the `DAC_FORMAT` register and reads `ID` as 0xB7A2, is in progress: its change has passed every sign-off check but the record on a trial run (runs/14_metal_change.rst, run C4), and its release runs are not done. signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.6](runs/layout.png)
 
 The picture is the final database of release run 1.6 (run H of runs/13_spares.rst); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
+
+## Release 1.7 (in progress)
+
+The change request adds `DAC_FORMAT` at 0x09 (bit 0 selects offset binary on `dac_i` and `dac_q`) and reads `ID` as 0xB7A2, with every other port, register and timing unchanged. It is made in metal only on release 1.6's final database. `make` rebuilds that database from `base/rtl`, a copy of release 1.6's RTL, with release 1.6's flow, and checks it against runs/stage_sums.txt before the change stage (`base-check`). `flow/change.tcl` then connects 35 spares and routes the changed nets on met1 to met3, and the hand-off views, the spare map and the sign-off's layout are those of the changed database in `build/barnstaple_rtx/change/`. The sign-off's frozen check compares it with the base's final database.
+
+| Item of the change | State | Figure and run |
+|---|---|---|
+| specification, interface, model, testbench, RTL | done | bench, coverage and mutants pass on the changed RTL; the new checks fail on release 1.6's RTL and netlist |
+| design review | done | doc/design_review.rst, DR-22 to DR-29 |
+| base rebuilt and equal to release 1.6 | done on the trial | `base-check` matched runs/stage_sums.txt at every stage (run C4) |
+| change script | done | 35 spares from 8 groups, 69 changed nets, no marker on a changed net (run C4) |
+| spare check with used spares | done | `make check-spares` with `spares_used.txt`; faults `fault-spare-unlisted` and `fault-spare-tie` |
+| sign-off of the change | trial passed but for the record | run C4: 31 passed, record failed on figures not yet recorded; frozen: 0 cells added, removed, resized or moved, 196 nets rerouted, met4, via3, met5 and via4 unchanged |
+| measured again | done on the trial | latency 12 and preamble offset 3 on run C4's routed netlist; `DAC_FORMAT` and `ID` runs pass on it |
+| release runs, record, release sign-off, tag v1.7 | open | |
+
+| Figure | Release 1.6 (run H) | Trial C4 |
+|---|---|---|
+| setup, worst at any mode and corner | +0.651 ns | +0.649 ns |
+| hold, worst at any mode and corner | +0.099 ns | +0.097 ns |
+| power at the workload | 133.3 mW | 133.3 mW |
+| wire length | 2,289,110 um | 2,295,002 um |
+
+The changed layers are li1 (the new pin vias), met1, met2 and met3. The spares used are nine `nand2_2`, five `nor2_2`, five `inv_2`, five `buf_4`, three `mux2_2`, three `buf_2`, two `inv_4`, two `o21ai_2` and the `sdfrtp_1` of `spare_east_6`, in groups east_6, east_8, east_9 and west_30, with repeaters in east_11, east_16 and east_18.
 
 ## Release 1.6
 
@@ -79,7 +103,9 @@ Known weaknesses that no check flags:
 - The ECO stage does not repair what the antenna diodes of its last round's routing add. In release run 1.6 the third round had nothing to fix.
 - The routed database of release run 1.6 reached the ECO stage with 168 slew misses and 10 capacitance misses at ss_100C_1v60 and one path at -0.001 ns. The stage's first round cleared them, where release run 1.5 had reached the stage with setup and hold met.
 - The spare cells take 4.05% of the standard-cell area, about twice the 2% first aimed at, because every row point must lie within 150 um of a group and the channels between the banks need groups of their own. A change must drive an ECO net longer than a spare gate's reach through the group's `buf_4` or `inv_4` (the `nor2_2`, `a21oi_2` and `o21ai_2` reach only 25 to 35 um within the target transition; specification, section Spare cells).
-- No change has yet been made on the spares. The script that makes one (clearing dont_touch on the cells it uses, repairing antennas with jumpers only) is not written, `make check-spares` takes no list of used spares and fails on a used one, and a spare flop must take its clock from a leaf of its registers' own clock gate, which for 61 groups lies beyond 150 um (design review, DR-18, DR-20, DR-21).
+- The release 1.7 change taps nets 90 to 190 um from their drivers, beyond the reach that the specification gives at the 0.35 ns target, because the register block lies 110 to 160 um from the nearest spare groups (design review, DR-19 and DR-25). On run C4 fifteen changed nets lie above 0.35 ns and the worst two reach 0.491 ns against the 0.5 ns limit at ss_100C_1v60 (`make change-report`).
+- The change's detailed route moves 127 unchanged nets beside the used groups (196 rerouted in all by the frozen check) and routes `net12416` again, whose pin `u_sequencer/plan_start_in[11]_reg/RESET_B` the router finds without access point, as the ECO stage of release 1.6 did. The router also holds 752 markers on base wires that the change leaves alone and that the sign-off's rule decks pass; their cause is not known.
+- The format register joins scan chain 3, whose length becomes 725. Its scan links were timed by the sign-off in shift mode, and the scan shift check follows the new chain table, but the chain tables in doc/generated are release 1.6's until the integration tables are written from the changed database.
 - Mutant 22 (`read_left != 2'd0` stuck at 1 in the logic of `u_encoder.tx_interleaved`) survives the sign-off's mutation check. `make prove-mutant-interleaved` proves that it changes nothing at the block's ports in functional mode, under assumptions on the sequencer's issue spacing that are read from the RTL and not proved. Scan shift would show it.
 - The output stage's proof uses Yosys's equivalence flow, in which the merged products and the gated delay line are stepped on every cycle. The encoder and queue proofs are k-inductions of full miters, and the queue proof uses a two-word SRAM model.
 - Run J's database, reports and logs were lost with its machine before its records landed; its record gives the figures read from its logs during the run.
@@ -111,7 +137,9 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 |---|---|
 | `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
 | `make place`, `make route`, `make finish`, `make eco` | the flow to placement, global and detailed routing, fill, and the ECO stage (up to three rounds on the routed database; a round with nothing to fix copies its input) that writes the final database and GDS; the global route stage stops the build at its gate (`build/barnstaple_rtx/reports/grt_gate.txt`) |
-| `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC in `build/barnstaple_rtx/handoff/` |
+| `make base-check`, `make change` | the base's stage checksums against runs/stage_sums.txt, then the change in metal on its final database (`build/barnstaple_rtx/change/`) |
+| `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC of the changed layout in `build/barnstaple_rtx/change/handoff/` |
+| `make change-report`, `make bench-netlist-format` | the transition of every changed net on the sign-off's extraction, and the `DAC_FORMAT` and `ID` runs on the routed netlist |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/barnstaple_rtx.toml` and the project's own checks with their planted faults |
 | `make bench-long`, `make bench-ring-slow`, `make measure-rtl`, `make measure-netlist` | the long testbench runs and the two measured results |
 | `make prove-gap`, `make prove-mutant-interleaved` | the proofs that the surviving gap-counter mutants and mutant 22 change nothing (outside CI), with `make prove-mutant-interleaved-fault` |
