@@ -19,7 +19,7 @@ The change request adds `DAC_FORMAT` at 0x09 (bit 0 selects offset binary on `da
 | spare check with used spares | done | `make check-spares` with `spares_used.txt`; faults `fault-spare-unlisted` and `fault-spare-tie` |
 | sign-off of the change | trial passed but for the record | run C4: 31 passed, record failed on figures not yet recorded; frozen: 0 cells added, removed, resized or moved, 196 nets rerouted, met4, via3, met5 and via4 unchanged |
 | measured again | done on the trial | latency 12 and preamble offset 3 on run C4's routed netlist; `DAC_FORMAT` and `ID` runs pass on it |
-| release runs, record, release sign-off, tag v1.7 | open | |
+| release runs, record, release sign-off, tag v1.7 | open | run H of 6e9cd22 (`make handoff` from an empty build folder) passed the base check and wrote the same DEF, netlists and GDS as trial C4 (runs/change_sums.txt); run I, the record and the release sign-off are not done |
 
 | Figure | Release 1.6 (run H) | Trial C4 |
 |---|---|---|
