@@ -126,3 +126,10 @@ Not done in these runs
 - The tie nets of the used groups are routed again like every changed net. The spare check's list names the eight tie cells.
 - The markers that the router holds on the unchanged base are not explained. The sign-off's rule decks pass the base and every change run.
 - The change's route stops at 10 iterations, and the script then counts the markers that touch a changed net. The log gives only the total per iteration, so when the last of them cleared was not read.
+
+Release runs
+------------
+
+Runs H and I are ``make handoff`` of commit 6e9cd22 in two clean checkouts, each with its build folder linked to an empty cache folder, side by side at the pinned 8 threads. Each synthesized ``base/rtl``, rebuilt release 1.6's database and passed the base check (runs/stage_sums.txt matched at every stage) before the change stage, which in each took two routing sessions and ended with no marker on a changed net. Both wrote the same change outputs as trial C4 (runs/change_sums.txt holds run H's, and ``make change-check`` in run I matched them). The hand-off check passed (runs/14_handoff_check.txt).
+
+``signoff run --record`` on run H's database ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: rebuilt, levels, record`` and wrote runs/signoff.csv (commit 7c8b135). With that file, ``make signoff`` ran in both checkouts at 7c8b135, kept every stage by its content stamps, and ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: lock, rebuilt, levels`` in both, with the own checks passing and each failing on its planted fault (target exit 0). ``signoff run --release`` on run H's database ended in ``SIGNOFF PASS barnstaple_rtx: 32 passed; not applicable: rebuilt, levels`` (runs/14_release_signoff_excerpt.txt). Latency 12 and preamble offset 3 were measured on run H's routed netlist (runs/measured_results.rst), which is the same file as C4's.

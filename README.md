@@ -1,12 +1,12 @@
 # Barnstaple-RTX
 
-Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. Release 1.6 is signed off: two `make signoff` runs of commit a73d969 from empty build folders wrote the same DEF and netlist at every stage, and each ended in SIGNOFF PASS. It adds 125 groups of spare cells for later changes in metal only. Release 1.7, a change in metal only on release 1.6 that adds the `DAC_FORMAT` register and reads `ID` as 0xB7A2, is in progress: its change has passed every sign-off check but the record on a trial run (runs/14_metal_change.rst, run C4), and its release runs are not done. signoff/pending is empty.
+Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. Release 1.6 is signed off: two `make signoff` runs of commit a73d969 from empty build folders wrote the same DEF and netlist at every stage, and each ended in SIGNOFF PASS. It adds 125 groups of spare cells for later changes in metal only. Release 1.7 is signed off and tagged `v1.7`: a change in metal only on release 1.6 that adds the `DAC_FORMAT` register and reads `ID` as 0xB7A2. Two `make signoff` runs from empty build folders rebuilt release 1.6's database equal at every stage checksum, made the same change, and ended in SIGNOFF PASS (runs/14_metal_change.rst). signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.6](runs/layout.png)
 
 The picture is the final database of release run 1.6 (run H of runs/13_spares.rst); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
 
-## Release 1.7 (in progress)
+## Release 1.7
 
 The change request adds `DAC_FORMAT` at 0x09 (bit 0 selects offset binary on `dac_i` and `dac_q`) and reads `ID` as 0xB7A2, with every other port, register and timing unchanged. It is made in metal only on release 1.6's final database. `make` rebuilds that database from `base/rtl`, a copy of release 1.6's RTL, with release 1.6's flow, and checks it against runs/stage_sums.txt before the change stage (`base-check`). `flow/change.tcl` then connects 35 spares and routes the changed nets on met1 to met3, and the hand-off views, the spare map and the sign-off's layout are those of the changed database in `build/barnstaple_rtx/change/`. The sign-off's frozen check compares it with the base's final database.
 
@@ -14,14 +14,14 @@ The change request adds `DAC_FORMAT` at 0x09 (bit 0 selects offset binary on `da
 |---|---|---|
 | specification, interface, model, testbench, RTL | done | bench, coverage and mutants pass on the changed RTL; the new checks fail on release 1.6's RTL and netlist |
 | design review | done | doc/design_review.rst, DR-22 to DR-29 |
-| base rebuilt and equal to release 1.6 | done on the trial | `base-check` matched runs/stage_sums.txt at every stage (run C4) |
+| base rebuilt and equal to release 1.6 | closed | `base-check` matched runs/stage_sums.txt at every stage in runs H and I |
 | change script | done | 35 spares from 8 groups, 69 changed nets, no marker on a changed net (run C4) |
 | spare check with used spares | done | `make check-spares` with `spares_used.txt`; faults `fault-spare-unlisted` and `fault-spare-tie` |
-| sign-off of the change | trial passed but for the record | run C4: 31 passed, record failed on figures not yet recorded; frozen: 0 cells added, removed, resized or moved, 196 nets rerouted, met4, via3, met5 and via4 unchanged |
-| measured again | done on the trial | latency 12 and preamble offset 3 on run C4's routed netlist; `DAC_FORMAT` and `ID` runs pass on it |
-| release runs, record, release sign-off, tag v1.7 | open | run H of 6e9cd22 (`make handoff` from an empty build folder) passed the base check and wrote the same DEF, netlists and GDS as trial C4 (runs/change_sums.txt); run I, the record and the release sign-off are not done |
+| sign-off of the change | closed | run H: `--release` SIGNOFF PASS, 32 passed; frozen: 0 cells added, removed, resized or moved, 196 nets rerouted, met4, via3, met5 and via4 unchanged |
+| measured again | closed | latency 12 and preamble offset 3 on run H's routed netlist (runs/measured_results.rst); `DAC_FORMAT` and `ID` runs pass on it (the same file as run C4's) |
+| release runs, record, release sign-off, tag v1.7 | closed | runs H and I of 6e9cd22: same base at all 26 checksums and same change outputs (runs/change_sums.txt); `--record` on H SIGNOFF PASS 31; `make signoff` at 7c8b135 SIGNOFF PASS 31 in both with own checks and faults passing; hand-off check passed |
 
-| Figure | Release 1.6 (run H) | Trial C4 |
+| Figure | Release 1.6 (run H of a73d969) | Release 1.7 (run H of 6e9cd22) |
 |---|---|---|
 | setup, worst at any mode and corner | +0.651 ns | +0.649 ns |
 | hold, worst at any mode and corner | +0.099 ns | +0.097 ns |
@@ -87,7 +87,7 @@ The layout figures come from release run 1.6, run H of runs/13_spares.rst (the r
 
 ## What is closed and what is open
 
-Release 1.6 is signed off: the sign-off of release run 1.6 ended in SIGNOFF PASS with 30 checks passed and none open, and signoff/pending has no row.
+Release 1.7 is signed off: the release sign-off of its run H ended in SIGNOFF PASS with 32 checks passed and none open, and signoff/pending has no row. The table above gives release 1.6's figures; release 1.7's differ only as the section Release 1.7 shows, and its hand-off tables in doc/generated are read from run H's changed database.
 
 Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size, with the three retimed units proved equal to the frozen RTL; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die from an empty build folder through detailed routing, the same database from two rebuilds; setup and hold at every corner and mode, hold also before the ECO stage; port skew of every clock at every corner; slew, capacitance and fanout at every corner; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.6, with the abstract cut to the L; the integration notes, the bank map and the spare map, regenerated from that run; the spare cells, with their own check and its planted faults; the clock trunk rule ahead of the clock gates; the ring port registers beside their pins; the global route stage's gate; the ECO stage in three rounds, routing-clean, part of `make signoff`, with a check that every net has a wire.
 
@@ -105,7 +105,7 @@ Known weaknesses that no check flags:
 - The spare cells take 4.05% of the standard-cell area, about twice the 2% first aimed at, because every row point must lie within 150 um of a group and the channels between the banks need groups of their own. A change must drive an ECO net longer than a spare gate's reach through the group's `buf_4` or `inv_4` (the `nor2_2`, `a21oi_2` and `o21ai_2` reach only 25 to 35 um within the target transition; specification, section Spare cells).
 - The release 1.7 change taps nets 90 to 190 um from their drivers, beyond the reach that the specification gives at the 0.35 ns target, because the register block lies 110 to 160 um from the nearest spare groups (design review, DR-19 and DR-25). On run C4 fifteen changed nets lie above 0.35 ns and the worst two reach 0.491 ns against the 0.5 ns limit at ss_100C_1v60 (`make change-report`).
 - The change's detailed route moves 127 unchanged nets beside the used groups (196 rerouted in all by the frozen check) and routes `net12416` again, whose pin `u_sequencer/plan_start_in[11]_reg/RESET_B` the router finds without access point, as the ECO stage of release 1.6 did. The router also holds 752 markers on base wires that the change leaves alone and that the sign-off's rule decks pass; their cause is not known.
-- The format register joins scan chain 3, whose length becomes 725. Its scan links were timed by the sign-off in shift mode, and the scan shift check follows the new chain table, but the chain tables in doc/generated are release 1.6's until the integration tables are written from the changed database.
+- The format register joins scan chain 3, whose length becomes 725 (doc/generated/scan.rst). Its scan links were timed by the sign-off in shift mode and the scan shift check follows the new chain, but they are new hold paths that the base's hold repair never saw: the worst hold slack of release 1.7 is +0.097 ns against +0.099 ns in release 1.6.
 - Mutant 22 (`read_left != 2'd0` stuck at 1 in the logic of `u_encoder.tx_interleaved`) survives the sign-off's mutation check. `make prove-mutant-interleaved` proves that it changes nothing at the block's ports in functional mode, under assumptions on the sequencer's issue spacing that are read from the RTL and not proved. Scan shift would show it.
 - The output stage's proof uses Yosys's equivalence flow, in which the merged products and the gated delay line are stepped on every cycle. The encoder and queue proofs are k-inductions of full miters, and the queue proof uses a two-word SRAM model.
 - Run J's database, reports and logs were lost with its machine before its records landed; its record gives the figures read from its logs during the run.
