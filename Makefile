@@ -12,10 +12,7 @@ STAGE = tools/stage.sh
 LOGS = $(BUILD_DIR)/logs
 
 RTL = $(sort $(wildcard $(RTL_DIR)/*.v))
-# Release 1.6's RTL builds the base, whose final database the change is made on in metal.
-BASE_RTL_DIR = base/rtl
-BASE_RTL = $(sort $(wildcard $(BASE_RTL_DIR)/*.v))
-LAYOUT_DIR = $(BUILD_DIR)/change
+LAYOUT_DIR = $(BUILD_DIR)
 FUNC_SDC = $(CONSTRAINTS_DIR)/$(DESIGN).func.sdc
 SHIFT_SDC = $(CONSTRAINTS_DIR)/$(DESIGN).shift.sdc
 SRAM_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -23,21 +20,16 @@ KIT_INPUTS = tools/kit.sh $(sort $(wildcard $(SRAM_SOURCE)/*/*.lef $(SRAM_SOURCE
 OPENROAD_INPUTS = flow/settings.tcl flow/load.tcl $(KIT_DIR)/kit.stamp
 TIMING_INPUTS = $(OPENROAD_INPUTS) flow/rc.tcl flow/report.tcl $(FUNC_SDC)
 
-.PHONY: kit synth floorplan pdn gpl place cts grt route finish eco base-check change-synth change handoff pictures ci-flow clean
+.PHONY: kit synth floorplan pdn gpl place cts grt route finish eco handoff pictures ci-flow clean
 
 kit:
 	@$(STAGE) $(KIT_DIR)/kit.stamp $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(KIT_INPUTS) -- \
 	    tools/kit.sh $(KIT_DIR)
 
-# Yosys names some wires after their source file, so the base's RTL is read as rtl/ from a folder of
-# links, and the netlist equals release 1.6's.
 synth: kit
 	@mkdir -p $(LOGS)
-	$(STAGE) $(BUILD_DIR)/synth.stamp $(BUILD_DIR)/synth.v flow/synth.tcl flow/settings.tcl $(KIT_DIR)/kit.stamp $(BASE_RTL) -- \
-	    sh -c 'rm -rf $(BUILD_DIR)/base_source && mkdir -p $(BUILD_DIR)/base_source && \
-	        ln -s $(abspath $(BASE_RTL_DIR)) $(BUILD_DIR)/base_source/rtl && ln -s $(abspath flow) $(BUILD_DIR)/base_source/flow && \
-	        cd $(BUILD_DIR)/base_source && BUILD_DIR=$(abspath $(BUILD_DIR)) KIT_DIR=$(abspath $(KIT_DIR)) RTL_DIR=rtl \
-	        $(YOSYS) -c flow/synth.tcl > $(abspath $(LOGS))/1_synth.log 2>&1 || { tail -20 $(abspath $(LOGS))/1_synth.log; exit 1; }'
+	$(STAGE) $(BUILD_DIR)/synth.stamp $(BUILD_DIR)/synth.v flow/synth.tcl flow/settings.tcl $(KIT_DIR)/kit.stamp $(RTL) -- \
+	    sh -c '$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }'
 
 floorplan: synth
 	$(STAGE) $(BUILD_DIR)/floorplan.stamp $(BUILD_DIR)/2_floorplan.odb flow/floorplan.tcl $(OPENROAD_INPUTS) $(FUNC_SDC) $(BUILD_DIR)/synth.v -- \
@@ -87,53 +79,28 @@ eco: finish
 	        OPENROAD=$(OPENROAD) ECO_INPUT=eco2 $(OPENROAD_RUN) -log $(LOGS)/7_eco.log flow/eco.tcl && \
 	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds > $(LOGS)/7_gds.log 2>&1'
 
-# The base must equal release 1.6 at every stage checksum before the change is made on it.
-BASE_STAGES = synth.v 2_floorplan.odb 2_pdn.odb 3_gpl.odb 3_place.odb 4_cts.odb 5_grt.odb 5_route.odb 6_fill.odb \
-    eco1.odb eco2.odb final.odb final.def final.v final.gds
-base-check: eco
-	$(STAGE) $(BUILD_DIR)/base_check.stamp $(BUILD_DIR)/reports/base_check.txt $(REPEAT_REFERENCE) tools/stage_sums.py \
-	    tools/stage_sums.tcl $(addprefix $(BUILD_DIR)/,$(BASE_STAGES)) -- \
-	    sh -c '$(MAKE) --no-print-directory repeat-check > $(LOGS)/9_base_check.log 2>&1; status=$$?; \
-	        cat $(LOGS)/9_base_check.log; test $$status -eq 0 && cp $(LOGS)/9_base_check.log $(BUILD_DIR)/reports/base_check.txt'
-
-# the changed RTL, synthesized as the reference for the change and for the sign-off's equiv check
-change-synth: kit
-	@mkdir -p $(LOGS)
-	$(STAGE) $(LAYOUT_DIR)/synth.stamp $(LAYOUT_DIR)/synth.v flow/synth.tcl flow/settings.tcl $(KIT_DIR)/kit.stamp $(RTL) -- \
-	    sh -c 'BUILD_DIR=$(LAYOUT_DIR) $(YOSYS) -c flow/synth.tcl > $(LOGS)/9_change_synth.log 2>&1 || { tail -20 $(LOGS)/9_change_synth.log; exit 1; }'
-
-# the change in metal on the base's final database, and its GDS
-change: base-check change-synth
-	$(STAGE) $(LAYOUT_DIR)/change.stamp $(LAYOUT_DIR)/final.gds flow/change.tcl flow/routed.tcl tools/gds.py tools/rerouted_nets.py \
-	    $(OPENROAD_INPUTS) $(BUILD_DIR)/final.odb $(BUILD_DIR)/reports/scan_chains.txt -- \
-	    sh -c '$(OPENROAD_RUN) -log $(LOGS)/9_change.log flow/change.tcl && \
-	        python3 tools/rerouted_nets.py $(BUILD_DIR)/final.def $(LAYOUT_DIR)/final.def --changed-nets $(LAYOUT_DIR)/nets_changed.txt \
-	            --out $(LAYOUT_DIR)/reports/rerouted.txt && \
-	        $(PYTHON_EXE) tools/gds.py $(DESIGN) $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds > $(LOGS)/9_change_gds.log 2>&1'
-
-# hand-off views of the changed layout
-handoff: change
-	$(STAGE) $(LAYOUT_DIR)/handoff.stamp $(LAYOUT_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl tools/handoff_lef.py tools/check_handoff.py \
-	    tools/spare_check.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/spares_used.txt -- \
-	    sh -c 'rm -rf $(LAYOUT_DIR)/handoff && \
+handoff: eco
+	$(STAGE) $(BUILD_DIR)/handoff.stamp $(BUILD_DIR)/handoff/$(DESIGN).lef flow/handoff.tcl tools/handoff_lef.py tools/check_handoff.py \
+	    tools/spare_check.tcl $(TIMING_INPUTS) $(SHIFT_SDC) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds -- \
+	    sh -c 'rm -rf $(BUILD_DIR)/handoff && \
 	        for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
-	        BUILD_DIR=$(LAYOUT_DIR) HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/10_handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; done && \
-	        BUILD_DIR=$(LAYOUT_DIR) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/10_handoff_shift.log flow/handoff.tcl > /dev/null && \
-	        { SPARE_DATABASE=$(LAYOUT_DIR)/final.odb SPARE_MAP=$(LAYOUT_DIR)/handoff/spare_map.csv SPARE_USED=$(LAYOUT_DIR)/spares_used.txt \
-	            $(OPENROAD) -no_init -no_splash -exit -threads 3 tools/spare_check.tcl > $(LOGS)/10_handoff_spares.txt 2>&1 || \
-	            { cat $(LOGS)/10_handoff_spares.txt; exit 1; }; } && \
-	        cp $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/handoff/$(DESIGN).gds && \
-	        python3 tools/handoff_lef.py $(LAYOUT_DIR)/reports/handoff_abstract.lef $(LAYOUT_DIR)/reports/handoff_outline.txt \
-	            $(LAYOUT_DIR)/handoff/$(DESIGN).lef && \
-	        { python3 tools/check_handoff.py --handoff $(LAYOUT_DIR)/handoff --outline $(LAYOUT_DIR)/reports/handoff_outline.txt \
-	            --gds $(LAYOUT_DIR)/final.gds --macro-lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	            --macro-lib $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib > $(LOGS)/10_handoff_check.txt 2>&1; \
-	        status=$$?; cat $(LOGS)/10_handoff_check.txt; exit $$status; }'
+	        HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/8_handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; done && \
+	        HANDOFF_CORNER=ss_100C_1v60 HANDOFF_MODE=shift $(OPENROAD) -no_init -exit -threads 2 -log $(LOGS)/8_handoff_shift.log flow/handoff.tcl > /dev/null && \
+	        { SPARE_DATABASE=$(BUILD_DIR)/final.odb SPARE_MAP=$(BUILD_DIR)/handoff/spare_map.csv \
+	            $(OPENROAD) -no_init -no_splash -exit -threads 3 tools/spare_check.tcl > $(LOGS)/8_handoff_spares.txt 2>&1 || \
+	            { cat $(LOGS)/8_handoff_spares.txt; exit 1; }; } && \
+	        cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/$(DESIGN).gds && \
+	        python3 tools/handoff_lef.py $(BUILD_DIR)/reports/handoff_abstract.lef $(BUILD_DIR)/reports/handoff_outline.txt \
+	            $(BUILD_DIR)/handoff/$(DESIGN).lef && \
+	        { python3 tools/check_handoff.py --handoff $(BUILD_DIR)/handoff --outline $(BUILD_DIR)/reports/handoff_outline.txt \
+	            --gds $(BUILD_DIR)/final.gds --macro-lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	            --macro-lib $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib > $(LOGS)/8_handoff_check.txt 2>&1; \
+	        status=$$?; cat $(LOGS)/8_handoff_check.txt; exit $$status; }'
 
-pictures: change
-	$(PYTHON_EXE) tools/layout_image.py $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/reports/layout.png 1200
-	$(PYTHON_EXE) tools/congestion_image.py $(LAYOUT_DIR)/final.def $(BUILD_DIR)/reports/floorplan.txt \
-	    $(LAYOUT_DIR)/reports/congestion.png 800
+pictures: eco
+	$(PYTHON_EXE) tools/layout_image.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/layout.png 1200
+	$(PYTHON_EXE) tools/congestion_image.py $(BUILD_DIR)/final.def $(BUILD_DIR)/reports/floorplan.txt \
+	    $(BUILD_DIR)/reports/congestion.png 800
 
 ci-flow: gpl
 

@@ -4,7 +4,8 @@ CHECK_PRE_TREE_DATABASE ?= $(BUILD_DIR)/3_place.odb
 CHECKS_DIR ?= build/checks
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 3
-SPARE_USED ?= $(LAYOUT_DIR)/spares_used.txt
+# spares that a metal change has connected, one name a line (none in a layout of its own)
+SPARE_USED ?=
 SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed check-spares \
@@ -134,13 +135,3 @@ fault-spare-unlisted:
 	@victim=$$(sed -n 's|^spare_check: planted fault, \(spare_[a-z0-9_]*\) .*|\1|p' $(CHECKS_DIR)/faults/spares_unlisted.txt); \
 	    test -n "$$victim" && grep -Eq "^(ties|outputs) +FAIL .*$$victim[/ ]" $(CHECKS_DIR)/faults/spares_unlisted.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_unlisted.txt)" = "SPARES FAIL"
-
-# transitions of the change's nets at the slow corner, on the sign-off's extraction
-CHANGE_SPEF ?= build/signoff/$(DESIGN)/parasitics/ss_100C_1v60.spef
-.PHONY: change-report
-change-report:
-	@mkdir -p $(CHECKS_DIR)
-	@CHANGE_DATABASE=$(LAYOUT_DIR)/final.odb CHANGE_SPEF=$(CHANGE_SPEF) CHANGE_CORNER=ss_100C_1v60 \
-	    CHANGE_NETS=$(LAYOUT_DIR)/nets_changed.txt CHANGE_SDC=$(FUNC_SDC) $(CHECK_OPENROAD) tools/change_nets.tcl \
-	    > $(CHECKS_DIR)/change_nets.log 2>&1; status=$$?; grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' \
-	    $(CHECKS_DIR)/change_nets.log > $(CHECKS_DIR)/change_nets.txt; cat $(CHECKS_DIR)/change_nets.txt; exit $$status

@@ -2,20 +2,13 @@ include = "signoff/barnstaple_rtx.limits.toml"
 design = "design.json"
 
 [vars]
-layout = "build/barnstaple_rtx/change/final"
-synth = "build/barnstaple_rtx/change/synth.v"
+layout = "build/barnstaple_rtx/final"
+synth = "build/barnstaple_rtx/synth.v"
 
 [files]
 synth = "$synth"
 odb = "$layout.odb"
 gds = "$layout.gds"
-
-[frozen]
-start = "build/barnstaple_rtx/final.odb"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["met4", "via3", "met5", "via4"]
-except = ["spare_east_6_sdfrtp_0"]
-reason = "the DAC_FORMAT register of the metal-only change of release 1.7, a spare flop that joins the core_clk leaf clknet_sink_21516427 as a new sink; the other spares that the change connects keep their cells and places, which base_layers checks"
 
 [[mode]]
 name = "func"
