@@ -45,7 +45,7 @@ AXI4-Stream slave (``axis_clk``)
      - packet word
    * - ``s_axis_tkeep[3:0]``
      - in
-     - valid bytes, read on the last word only
+     - valid bytes, read on the last word only, which must have at least one bit set
    * - ``s_axis_tlast``
      - in
      - last word of a packet
@@ -131,7 +131,7 @@ Hub interface (``core_clk``)
      - command refused, one cycle, four cycles after ``hub_cmd_valid``
    * - ``hub_mode[1:0]``
      - out
-     - current mode: 0 off, 1 continuous, 2 burst. It changes when the new mode's first ramp symbol is launched
+     - current mode: 0 off, 1 continuous, 2 burst. It changes 16 cycles before the first ramp sample of the new mode's first carrier is driven, and at that point also when no burst is sent
    * - ``hub_carrier_on``
      - out
      - equal to ``dac_valid``
@@ -140,7 +140,7 @@ Hub interface (``core_clk``)
      - one cycle, with the port sample of a frame's first header symbol
    * - ``hub_frame_modcod[4:0]``
      - out
-     - modcod of that frame, held until the next frame
+     - modcod of that frame, held until the next frame, and 0 after a core reset until the first frame
 
 The burst time plan has eight entries. An entry written while a frame built for it waits keeps that frame's descriptor unchanged. ``hub_sof``, commands and plan writes are ignored while the core is in reset.
 
@@ -239,7 +239,7 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - ``COEF_COMMIT``
      - read, write
      - 0
-     - write 1 requests a commit, write 2 cancels it, read bit 0 commit pending
+     - write bit 0 requests a commit and bit 1 cancels it, a write with both set cancels, and a write of 0 changes nothing. Read bit 0 commit pending
    * - 0x07
      - ``FRAME_COUNT``
      - read

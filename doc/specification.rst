@@ -86,7 +86,7 @@ A fragment is a fragment header word followed by its payload words.
    * - 28 to 27
      - class
    * - 26 to 25
-     - valid bytes in the last word minus one, meaningful when end is set and abort is clear
+     - valid bytes in the last word minus one, meaningful when end is set and abort is clear, and 0 otherwise
    * - 24 to 10
      - zero
    * - 9 to 0
@@ -232,7 +232,7 @@ Symbol components are signed 10-bit values. In every constellation ``b0`` set ma
      - b2 b3 = 10
      - (75, 280)
 
-A physical-layer frame is a header of 16 QPSK symbols, the data symbols, and a pilot block of 16 symbols after every 1,024 data symbols except after the last. The header carries the 32 bits ``0xF5A0`` followed by ``{modcod, 000, not modcod, 111}``, two bits a symbol with the first bit as ``b0``, most significant bit first. The modcod is the descriptor's at the time the frame is sent. Pilot, dummy and ramp symbols are all (181, 181). The burst preamble is 32 QPSK symbols from the 64 bits ``0x1ACFFC1D5A3C96E1``, most significant bit first. An off symbol is (0, 0).
+A physical-layer frame is a header of 16 QPSK symbols, the data symbols, and a pilot block of 16 symbols after every 1,024 data symbols except after the last. The header carries the 32 bits ``0xF5A0`` followed by ``{modcod, 000, not modcod, 111}``, two bits a symbol with the first bit as ``b0``, most significant bit first. The modcod is the descriptor's at the time the frame is sent, as written, reserved values included, and ``hub_frame_modcod`` shows the same value. Pilot, dummy and ramp symbols are all (181, 181). The burst preamble is 32 QPSK symbols from the 64 bits ``0x1ACFFC1D5A3C96E1``, most significant bit first. An off symbol is (0, 0).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ symbols, which is 25,023 for the ``T`` of the RTL. Because ``T_cmd`` is taken at
 Reference sample and launch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every carrier start is aimed at a symbol time, the commanded time ``T_cmd`` or a burst slot's start. The reference sample is the sample at the pulse peak of the first preamble symbol, which is sample ``2T`` of that symbol's response. It is driven at the port in the cycle that starts at the aimed symbol time. The first preamble symbol therefore enters the delay line ``6 + 2T`` cycles before the aimed time, the first ramp symbol ``38 + 2T`` cycles before it, and its reads (for data symbols, E0) six cycles earlier still. Symbols enter the delay line on the cycles ``-(6 + 2T) mod 4`` after a grid point. The offset of the reference sample from the aimed time is 0 when the grid is in phase with ``hub_sof`` and at most 3 cycles otherwise, against a bound of 4 cycles.
+Every carrier start is aimed at a symbol time, the commanded time ``T_cmd`` or a burst slot's start. The reference sample is the sample at the pulse peak of the first preamble symbol, which is sample ``2T`` of that symbol's response. It is driven at the port in the cycle that starts at the aimed symbol time. The first preamble symbol therefore enters the delay line ``6 + 2T`` cycles before the aimed time, the first ramp symbol ``38 + 2T`` cycles before it, and its reads (for data symbols, E0) six cycles earlier still. Symbols enter the delay line on the cycles ``-(6 + 2T) mod 4`` after a grid point. The offset of the reference sample from the aimed time is 0 when the grid is in phase with ``hub_sof`` and within 3 cycles either way otherwise, against a bound of 4 cycles. A carrier whose launch is within four symbol times when its superframe's ``hub_sof`` comes ``p`` cycles late keeps the predicted grid, so its reference sample is early by ``p`` cycles.
 
 The offset is measured at the port. The aimed cycle is the edge at which ``hub_sof`` was sampled plus four cycles for each symbol up to ``T_cmd`` or the slot start. The reference sample's cycle is that of the first sample of the first ramp symbol plus ``32 + 2T``, where the first ramp sample is the first with ``dac_valid`` high or, when a burst follows a continuous carrier without a gap, the one found from the sample values against the model. The offset is the difference of the two. It is taken for the first burst after a command given during a continuous carrier, with ``hub_sof`` sampled at each of the four phases of the symbol grid while the carrier is on, and for a burst of every modcod.
 
@@ -354,7 +354,7 @@ Modes and commands
 
 The sequencer is in one of three modes: off after a core reset, continuous, or burst. A command on the ``hub_cmd_`` ports names the new mode (continuous or burst), the symbol time ``T_cmd`` (a superframe symbol, taken at its next occurrence) and, for burst mode, the modcod of the first burst. It is accepted, and answered with ``hub_cmd_ack``, if the target mode differs from the current one, no change is pending, and the notice is sufficient. Otherwise it is refused with ``hub_cmd_reject`` and nothing changes.
 
-The notice is the number of symbol times from the command to ``T_cmd``. The minimum notice is
+The notice is the number of symbol times after the edge that samples ``hub_cmd_valid``, up to and including ``T_cmd``. The minimum notice is
 
 ``N_min = max(N_rest + 8, 2200) + 12 + ceil(T / 2)``
 
@@ -395,13 +395,13 @@ Settings and coefficients load over an 8-bit daisy-chained ring on ``ring_clk``.
    * - 3, 4
      - write data, high byte first
    * - 5, 6
-     - read data, high byte first, replaced by the node that acts
+     - read data, high byte first, replaced by the node that acts. A write or a refused access returns 0
    * - 7
-     - status, replaced by the node that acts: bit 0 done, bit 1 refused
+     - status, replaced by the node that acts: bit 0 done or bit 1 refused, never both, and bits 7 to 2 are 0
 
 The node passes the access to the core clock domain after byte 4 through a two-phase request and acknowledge handshake, with address and data held stable until the acknowledge returns. The core evaluates the access when the request arrives. It takes the read data and decides whether the access is refused, and it holds an accepted write in its own access registers without changing any register. Read data returns with the acknowledge, and no register has a side effect on read. A request for a packet that reaches the node while the previous acknowledge is still outstanding is not passed to the core.
 
-When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. A write reported done takes effect, and a refused access changes no register.
+When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. Every access is answered while ``core_clk`` runs at least twice as fast as ``ring_clk``, and at a slower core clock an access can be refused for a late acknowledge. A write reported done takes effect, and a refused access changes no register.
 
 Bytes of a packet that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. A write whose reply is cut short by a ring reset has taken effect if the reset was asserted after byte 5 left the node, and not otherwise.
 
@@ -416,7 +416,7 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets and every register. Resets the core side of the ingress FIFO and, through a synchronized copy, its axis side. The ingress discards the rest of every packet that was open on the stream, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` stays low and ring accesses are refused until the core is out of reset.
+     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO and, through a synchronized copy, its axis side. The ingress discards the rest of every packet that was open on the stream, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` stays low and ring accesses are refused until the core is out of reset.
    * - ``axis_rst_n``
      - Resets the axis side of the ingress FIFO and, through a synchronized copy, its core side, so words in the FIFO are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` stays low until both sides are out of reset.
    * - ``ring_rst_n``
