@@ -79,7 +79,9 @@
       "+test=packets",
       "+test=registers",
       "+test=notice",
-      "+test=superframe"
+      "+test=superframe",
+      "+test=command_edge",
+      "+test=reset_transfer"
     ]
   },
   "spec": "doc/specification.rst",

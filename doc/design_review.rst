@@ -65,7 +65,7 @@ The plan was reviewed against the requirements in two rounds before the RTL was 
    * - DR-11
      - Frame A has 1,000 cycles left and frame B has just been written, so its pre-pass needs 8,192 cycles more. A command that gives only the rest of the frame plus the ramp as notice leaves the first burst's data without its circulation states.
      - high
-     - The minimum notice is ``max(N_rest + 8, 2200) + 12 + ceil(T/2)`` symbols, which covers one build and pre-pass. A command with less notice is refused.
+     - The minimum notice is ``max(N_rest + 9, 2200) + 12 + ceil(T/2)`` symbols, which covers one build and pre-pass. A command with less notice is refused.
      - ``notice``: commands one symbol below and exactly at the minimum notice
    * - DR-12
      - The stream is idle after a ``s_axis_tlast`` and the core alone is reset. A rule that discards words up to the next ``s_axis_tlast`` drops the next complete packet.

@@ -17,13 +17,13 @@ Clocks and resets
      - 80 MHz core clock, set by the DAC sample rate
    * - ``core_rst_n``
      - in
-     - core reset, active low, asynchronous assertion
+     - core reset, active low, asynchronous assertion. Each pulse must be at least three ``axis_clk`` periods long
    * - ``axis_clk``
      - in
      - 50 MHz fabric clock of the AXI4-Stream
    * - ``axis_rst_n``
      - in
-     - stream reset, active low
+     - stream reset, active low. Each pulse must be at least two ``core_clk`` periods long
    * - ``ring_clk``
      - in
      - 20 MHz register ring clock
@@ -59,7 +59,7 @@ AXI4-Stream slave (``axis_clk``)
      - out
      - word accepted when high with ``s_axis_tvalid``
 
-``s_axis_tready`` is low while either the axis or the core domain is in reset and for the synchronizer delay after both are out of reset. It may be high in the first cycle after that, and a word offered then is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
+``s_axis_tready`` falls as soon as ``axis_rst_n`` falls. After ``core_rst_n`` falls it changes only at ``axis_clk`` edges. Counting the first rising edge after the fall as edge 1, it falls just after edge 2, or just after edge 3 when the fall comes too close before edge 1 for the reset synchronizer to take it there. The block records a transfer at these edges as the master does and drops its word, and a packet that is still open after them is discarded up to its ``s_axis_tlast``. ``s_axis_tready`` stays low until both domains are out of reset and for the synchronizer delay after that. It may be high in the first cycle after that, and a word offered then is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
 
 A packet can be of any length. There is no length limit, no length error and no status bit for length, and a packet longer than one frame is split into fragments as given in the Barnstaple-RTX specification (Frame building). A class queue holds 256 words (1,024 bytes). While no frame can be built, the stream stops only when a word cannot enter its queue. That word waits in the register at the FIFO head, the eight FIFO entries behind it fill, and ``s_axis_tready`` then falls. With the queues empty at the start, a packet of up to 257 words is therefore accepted whole, its last word waiting at the FIFO head, and ``s_axis_tready`` falls after eight words of the packets that follow it, of any class. The input register adds no room, because ``s_axis_tready`` keeps a FIFO entry free for the word it holds. A longer packet is accepted as fast as the frame builder draws its earlier words from the queue, and ``s_axis_tready`` rises again when building resumes. No word is dropped.
 
@@ -224,7 +224,7 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - ``SF_LENGTH_LOW``
      - read, write
      - 0
-     - bits 15 to 0 of the superframe length in symbols. The length must be at least 25,020 + ceil(T / 2), which is 25,023 (0x061BF) at T = 6
+     - bits 15 to 0 of the superframe length in symbols. The length must be at least 25,022 + floor(T / 2), which is 25,025 (0x061C1) at T = 6
    * - 0x04
      - ``SF_LENGTH_HIGH``
      - read, write
@@ -244,7 +244,7 @@ Registers are 16 bits wide and are reached over the ring. Bits not listed read 0
      - ``FRAME_COUNT``
      - read
      - 0
-     - frames sent, modulo 65,536
+     - frames sent, modulo 65,536. A frame is counted when the symbol after its last is issued, 14 cycles before its last sample is driven
    * - 0x08
      - ``PACKET_COUNT``
      - read

@@ -35,7 +35,7 @@ Units
      - register ring node on ``ring_clk`` and its side of the handshake
    * - ``rtx_registers``
      - core-clock register file, coefficient staging and working sets
-   * - ``rtx_sram_256x32``, ``rtx_clock_gate``, ``rtx_synchronizer``, ``rtx_reset_sync``
+   * - ``rtx_sram_256x32``, ``rtx_clock_gate``, ``rtx_synchronizer``, ``rtx_reset_sync``, ``rtx_reset_sync_clocked``
      - wrappers for the macro, the clock gate cell and the synchronizers
 
 ``TAPS_PER_BRANCH`` (``T`` below) sets the number of taps in each of the four polyphase branches. Its range is 6 to 12. The value in the RTL is the one whose synthesized cell count lies nearest 36,000, as recorded in the run records. The value can be read back in the ``CONFIG`` register.
@@ -334,13 +334,13 @@ Symbol grid and superframe
 
 The sequencer counts symbol times from the hub's superframe start. The edge at which ``hub_sof`` is first sampled high is the start of superframe symbol 0. Symbol time ``n`` of that superframe is the edge ``4n`` cycles after it. The superframe counter runs from 0 to ``SF_LENGTH - 1`` and wraps, so the next superframe start is predicted from the last one and a slot at symbol 0 can be prepared before ``hub_sof`` arrives. Each ``hub_sof`` sets the counter to 0 again.
 
-While the carrier is off the symbol grid is re-phased to every ``hub_sof``, so symbol times fall exactly on the hub's phase. While the carrier is on the grid cannot move, and ``hub_sof`` sets the counter at the next grid point, up to 3 cycles late.
+While the carrier is off the symbol grid is re-phased to every ``hub_sof``, so symbol times fall exactly on the hub's phase. A pending change and every assigned slot keep their count of symbol times from their acceptance or assignment across a re-phase, with each symbol time counted once, so they still start at their superframe symbol. While the carrier is on the grid cannot move, and ``hub_sof`` sets the counter at the next grid point, up to 3 cycles late.
 
 The superframe length ``SF_LENGTH`` must be at least
 
-``L_min = 25,020 + ceil(T / 2)``
+``L_min = 25,022 + floor(T / 2)``
 
-symbols, which is 25,023 for the ``T`` of the RTL. Because ``T_cmd`` is taken at its next occurrence, the notice of a command is at most ``SF_LENGTH - 1`` symbols. The largest minimum notice applies in the symbol that launches a QPSK 1/3 burst, where ``N_rest`` is 24,999 (8 ramp, 32 preamble and 24,960 frame symbols, less the symbol being sent), and it is ``24,999 + 8 + 12 + ceil(T / 2)`` symbols. ``L_min`` is that notice plus one, so a command can be given with its minimum notice in every state of the sequencer. The slot search looks at most two superframes beyond the next occurrence of each slot. It finds a new build's slot for any length of 1,100 symbols or more, and the slot that follows an already assigned one for 2,200 or more, both well below ``L_min``. A superframe of ``L_min`` symbols also holds the longest burst (25,008 symbols). A register write that would set a shorter length is refused, as given in the Barnstaple-RTX interface (Registers).
+symbols, which is 25,025 for the ``T`` of the RTL. Because ``T_cmd`` is taken at its next occurrence, the notice of a command is at most ``SF_LENGTH - 1`` symbols. The largest minimum notice applies to a command judged just after the launch of a QPSK 1/3 burst of 25,000 symbols (8 ramp, 32 preamble and 24,960 frame symbols). For even ``T`` that launch can fall after the sampling edge's symbol time, ``N_rest`` is then 25,000, and the notice is ``25,000 + 9 + 12 + T / 2`` symbols. For odd ``T`` a launch decided by the judging edge belongs to the sampling edge's own symbol time, ``N_rest`` is at most 24,999, and the notice is ``24,999 + 9 + 12 + ceil(T / 2)`` symbols. Both are ``25,021 + floor(T / 2)``, and ``L_min`` is that notice plus one, so a command can be given with its minimum notice in every state of the sequencer. The slot search looks at most two superframes beyond the next occurrence of each slot. It finds a new build's slot for any length of 1,100 symbols or more, and the slot that follows an already assigned one for 2,200 or more, both well below ``L_min``. A superframe of ``L_min`` symbols also holds the longest burst (25,008 symbols). A register write that would set a shorter length is refused, as given in the Barnstaple-RTX interface (Registers).
 
 Reference sample and launch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -352,20 +352,20 @@ The offset is measured at the port. The aimed cycle is the edge at which ``hub_s
 Modes and commands
 ~~~~~~~~~~~~~~~~~~
 
-The sequencer is in one of three modes: off after a core reset, continuous, or burst. A command on the ``hub_cmd_`` ports names the new mode (continuous or burst), the symbol time ``T_cmd`` (a superframe symbol, taken at its next occurrence) and, for burst mode, the modcod of the first burst. It is accepted, and answered with ``hub_cmd_ack``, if the target mode differs from the current one, no change is pending, and the notice is sufficient. Otherwise it is refused with ``hub_cmd_reject`` and nothing changes.
+The sequencer is in one of three modes: off after a core reset, continuous, or burst. A command on the ``hub_cmd_`` ports names the new mode (continuous or burst), the symbol time ``T_cmd`` (a superframe symbol, taken at its next occurrence) and, for burst mode, the modcod of the first burst. It is accepted, and answered with ``hub_cmd_ack``, if the target mode differs from the current one, no change is pending, and the notice is sufficient. Otherwise it is refused with ``hub_cmd_reject`` and nothing changes. A command is judged at the second clock edge after the edge that samples ``hub_cmd_valid``, against the mode, the pending change and ``N_rest`` as they stand after that edge, so a frame or burst that the sequencer starts up to that edge counts in ``N_rest`` and one that it starts later follows the accepted change.
 
 The notice is the number of symbol times after the edge that samples ``hub_cmd_valid``, up to and including ``T_cmd``. The minimum notice is
 
-``N_min = max(N_rest + 8, 2200) + 12 + ceil(T / 2)``
+``N_min = max(N_rest + 9, 2200) + 12 + ceil(T / 2)``
 
-symbols, where ``N_rest`` is the number of symbols left in the frame or burst being sent (0 if none), 8 is the ramp down, 2,200 symbols cover one frame build and pre-pass (about 8,800 cycles) and the last term is the launch lead. A command with less notice is refused, because the new mode's first frame could not be ready or the old carrier could not end in time.
+symbols, where ``N_rest`` is the number of symbol times after the sampling edge that the frame or burst being sent at the judging edge still takes (0 if none), 9 covers the 8 ramp-down symbols and puts the new carrier's first ramp symbol in the symbol time after them, 2,200 symbols cover one frame build and pre-pass (about 8,800 cycles) and the last term is the launch lead. A command with less notice is refused, because the new mode's first frame could not be ready or the old carrier could not end in time.
 
 Frame schedule
 ~~~~~~~~~~~~~~
 
 Each frame buffer has a descriptor: its state (free, building, pre-pass, ready, sending), the modcod, the slot time for a burst, and the two circulation states. The descriptor is written when the build starts, from ``CONT_MODCOD`` in continuous mode or from the slot's plan entry in burst mode, and only the descriptor is read afterwards. A register write or a plan change therefore never alters a frame that is already built. Frames are sent in the order in which they were built.
 
-The sequencer grants the builder a free buffer whenever the mode is not off or a change is pending. In burst mode each build is assigned to the next enabled plan slot (after any already assigned) whose start is at least 2,200 symbols ahead, and a burst carries exactly one frame. While the mode is off and a change to burst is pending, the first frame built is the first burst's, and a later build is assigned when it starts to the next enabled slot after the first burst's launch, as in burst mode. A slot whose frame is not ready at its launch time is skipped, and the frame moves to the next enabled slot with that slot's descriptor. A slot whose launch falls while the carrier of an earlier burst is still on is skipped.
+The sequencer grants the builder a free buffer whenever the mode is not off or a change is pending. In burst mode each build is assigned to the next enabled plan slot (after any already assigned) whose start is at least 2,200 symbols ahead, and a burst carries exactly one frame. While the mode is off and a change to burst is pending, the first frame built is the first burst's, and a later build is assigned when it starts to the next enabled slot after the first burst's launch, as in burst mode. A slot whose frame is not ready at its launch time is skipped, and the frame moves to the next enabled slot with that slot's descriptor. A slot whose launch falls while the carrier of an earlier burst is still on is skipped. With the builder idle and a buffer free, the build that a word on the stream starts begins at the seventh or eighth ``core_clk`` edge after the ``axis_clk`` edge that transfers the word.
 
 A change at ``T_cmd`` is carried out as follows:
 
@@ -401,7 +401,7 @@ Settings and coefficients load over an 8-bit daisy-chained ring on ``ring_clk``.
 
 The node passes the access to the core clock domain after byte 4 through a two-phase request and acknowledge handshake, with address and data held stable until the acknowledge returns. The core evaluates the access when the request arrives. It takes the read data and decides whether the access is refused, and it holds an accepted write in its own access registers without changing any register. Read data returns with the acknowledge, and no register has a side effect on read. A request for a packet that reaches the node while the previous acknowledge is still outstanding is not passed to the core.
 
-When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. Every access is answered while ``core_clk`` runs at least twice as fast as ``ring_clk``, and at a slower core clock an access can be refused for a late acknowledge. A write reported done takes effect, and a refused access changes no register.
+When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. Every access is answered while ``core_clk`` runs faster than twice ``ring_clk``, and at a slower core clock an access can be refused for a late acknowledge. A write reported done takes effect, and a refused access changes no register.
 
 Bytes of a packet that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. A write whose reply is cut short by a ring reset has taken effect if the reset was asserted after byte 5 left the node, and not otherwise.
 
@@ -416,13 +416,15 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO and, through a synchronized copy, its axis side. The ingress discards the rest of every packet that was open on the stream, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` stays low and ring accesses are refused until the core is out of reset.
+     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO at once and, through a synchronized copy, its axis side at an ``axis_clk`` edge. The ingress discards the rest of every packet that was open on the stream when the copy took effect, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` falls with the copy, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset. Ring accesses are refused until then.
    * - ``axis_rst_n``
-     - Resets the axis side of the ingress FIFO and, through a synchronized copy, its core side, so words in the FIFO are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` stays low until both sides are out of reset.
+     - Resets the axis side of the ingress FIFO at once and, through a synchronized copy, its core side at a ``core_clk`` edge, so the words still in the FIFO at that edge are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` stays low until both sides are out of reset.
    * - ``ring_rst_n``
      - Resets the ring node and, through a synchronized copy, the core side of the handshake. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out. The commit toggle and its synchronizer follow ``core_rst_n`` alone, so a ring reset never produces a commit.
 
 The axis side keeps one open bit for each class, set by a packet's first word and cleared by its last. A core reset does not clear these bits, and discarding applies only to the classes whose bit is set. No port accepts a transfer while the logic behind it is in reset.
+
+The copy of a reset that reaches the other side of the ingress FIFO is asserted at a clock edge of that side as well as released at one, because the master and the class queues sample what it clears. Each copy must see its reset at a clock edge of its own side, and the axis side must take a core reset before the core side leaves it, or the core side would read stale words up to a write pointer that the axis side has not yet cleared. This sets the shortest pulse of both resets, given in the Barnstaple-RTX interface (Clocks and resets).
 
 Clocks and modes
 ----------------
@@ -486,7 +488,10 @@ Crossings
    * - core read data
      - ring
      - qualified by the synchronized acknowledge
-   * - each reset into another domain
+   * - core and axis resets into the other side of the ingress FIFO
+     - that side
+     - reset synchronizer that also clocks the assertion
+   * - core and ring resets into each other's domain
      - that domain
      - reset synchronizer
 

@@ -359,7 +359,7 @@ def frame_cycles(modcod):
 
 
 def minimum_notice(remaining_symbols, taps):
-    return max(remaining_symbols + RAMP_SYMBOLS, BUILD_NOTICE) + LAUNCH_NOTICE + -(-taps // 2)
+    return max(remaining_symbols + RAMP_SYMBOLS + 1, BUILD_NOTICE) + LAUNCH_NOTICE + -(-taps // 2)
 
 
 def map_symbol(bits, kind):
@@ -510,7 +510,7 @@ def port_codes(samples, sample_format=TWOS_COMPLEMENT):
 # registers
 
 def minimum_superframe(taps):
-    return 25020 + -(-taps // 2)
+    return 25022 + taps // 2
 
 
 def register_listed(address, taps):

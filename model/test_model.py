@@ -493,8 +493,9 @@ def test_carrier_end():
 def test_minimum_notice():
     assert model.minimum_notice(0, 6) == 2215
     assert model.minimum_notice(0, 9) == 2217
-    assert model.minimum_notice(2192, 12) == 2218
-    assert model.minimum_notice(4688, 11) == 4688 + 8 + 12 + 6
+    assert model.minimum_notice(2191, 12) == 2218
+    assert model.minimum_notice(2192, 12) == 2219
+    assert model.minimum_notice(4688, 11) == 4688 + 9 + 12 + 6
 
 
 def test_cases_up_to_date():

@@ -11,7 +11,7 @@ module rtx_axis_ingress (
     input  wire [1:0]  s_axis_tdest,
     input  wire        s_axis_tvalid,
     output reg         s_axis_tready,
-    output reg         word_valid,
+    output wire        word_valid,
     output reg  [1:0]  word_class,
     output reg  [31:0] word_data,
     output reg         word_last,
@@ -21,19 +21,17 @@ module rtx_axis_ingress (
 );
 
     // resets
-    wire both_rst_n;
     wire axis_fifo_rst_n;
     wire stream_rst_n;
     wire core_fifo_rst_n;
     wire core_only_rst_n;
 
-    assign both_rst_n = axis_rst_n & core_rst_n;
-
-    rtx_reset_sync u_axis_fifo_reset (
-        .clk       (axis_clk),
-        .rst_in_n  (both_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (axis_fifo_rst_n)
+    rtx_reset_sync_clocked u_axis_fifo_reset (
+        .clk         (axis_clk),
+        .rst_in_n    (axis_rst_n),
+        .other_rst_n (core_rst_n),
+        .test_mode   (test_mode),
+        .rst_out_n   (axis_fifo_rst_n)
     );
 
     rtx_reset_sync u_stream_reset (
@@ -43,11 +41,12 @@ module rtx_axis_ingress (
         .rst_out_n (stream_rst_n)
     );
 
-    rtx_reset_sync u_core_fifo_reset (
-        .clk       (core_clk),
-        .rst_in_n  (both_rst_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_fifo_rst_n)
+    rtx_reset_sync_clocked u_core_fifo_reset (
+        .clk         (core_clk),
+        .rst_in_n    (core_rst_n),
+        .other_rst_n (axis_rst_n),
+        .test_mode   (test_mode),
+        .rst_out_n   (core_fifo_rst_n)
     );
 
     rtx_reset_sync u_core_reset (
@@ -209,9 +208,10 @@ module rtx_axis_ingress (
     wire [3:0] read_binary_next;
     wire [36:0] head_word;
     wire       head_clk;
+    reg        head_valid;
 
     assign fifo_nonempty = read_gray != write_gray_core;
-    assign head_load = fifo_nonempty & (~word_valid | word_ready);
+    assign head_load = fifo_nonempty & (~head_valid | word_ready);
     assign read_binary_next = read_binary + {3'b0, head_load};
     assign head_word = entry_word[read_binary[2:0]];
 
@@ -219,13 +219,17 @@ module rtx_axis_ingress (
         if (!core_fifo_rst_n) begin
             read_binary <= 4'b0;
             read_gray <= 4'b0;
-            word_valid <= 1'b0;
+            head_valid <= 1'b0;
         end else begin
             read_binary <= read_binary_next;
             read_gray <= read_binary_next ^ {1'b0, read_binary_next[3:1]};
-            word_valid <= fifo_nonempty | (word_valid & ~word_ready);
+            head_valid <= fifo_nonempty | (head_valid & ~word_ready);
         end
     end
+
+    // an axis reset clears write_gray at once, so its synchronized copy can be torn for a
+    // cycle before the reset reaches this side, and a head loaded from it is held back here
+    assign word_valid = head_valid & core_fifo_rst_n;
 
     rtx_clock_gate u_head_gate (
         .clk       (core_clk),

@@ -31,8 +31,9 @@ module rtx_registers #(
     localparam       COEFFICIENTS = 4 * TAPS_PER_BRANCH;
     localparam [5:0] COEFFICIENT_LIMIT = COEFFICIENTS[5:0];
 
-    // shortest superframe: the longest minimum notice, from the launch of a QPSK 1/3 burst, plus one
-    localparam integer SF_MINIMUM = 24999 + 8 + 12 + (TAPS_PER_BRANCH + 1) / 2 + 1;
+    // shortest superframe: the longest minimum notice plus one, for a QPSK 1/3 burst launched between the
+    // command's sampling and judging edges (N_rest 25,000, or 24,999 at odd T)
+    localparam integer SF_MINIMUM = 25000 + 9 + 12 + TAPS_PER_BRANCH / 2 + 1;
     localparam [19:0]  SF_LENGTH_MINIMUM = SF_MINIMUM[19:0];
 
     localparam ADDRESS_ID = 8'h00;

@@ -183,6 +183,10 @@ module rtx_sequencer #(
     reg  [19:0] sf_count;
     reg  [19:0] sf_active;
     reg         sof_wait;
+    reg         sf_first;
+    reg         sf_last;
+    reg         step_drop;
+    reg         step_extra;
 
     wire        grid_locked = (carrier_state != TYPE_OFF) || (off_run < CLEAR_RUN) || launch_near;
     wire        rephase = sof_in && !grid_locked;
@@ -190,6 +194,14 @@ module rtx_sequencer #(
     wire [1:0]  gap_next = symbol_load ? 2'd1 : (gap == 2'd3) ? 2'd3 : gap + 2'd1;
     wire        grid_edge = (phase == 2'd3) && !rephase;
     wire        sf_wrap = (sf_count + 20'd1 == sf_active);
+
+    // countdown steps, one per superframe symbol
+    // a re-phase can count the new symbol 0 twice or not at all, so the step drops or adds one there
+    // at odd T it goes on the next edge instead, which a snapshot from the re-phase cycle does not count
+    wire        rephase_back = rephase && (phase == 2'd3) && sf_first;
+    wire        rephase_ahead = rephase && (phase == 2'd1 || phase == 2'd2) && sf_last;
+    wire        symbol_step_fresh = rephase_back ? 1'b0 : rephase_ahead ? 1'b1 : symbol_load;
+    wire        symbol_step = (symbol_step_fresh && !step_drop) || step_extra;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -224,6 +236,21 @@ module rtx_sequencer #(
             sof_wait <= 1'b0;
         end else if (sof_in) begin
             sof_wait <= 1'b1;
+        end
+    end
+
+    // sf_count a cycle late, exact in phases 1 to 3 because sf_count changes only on entering phase 0 or at a hub_sof
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sf_first <= 1'b1;
+            sf_last <= 1'b0;
+            step_drop <= 1'b0;
+            step_extra <= 1'b0;
+        end else begin
+            sf_first <= (sf_count == 20'd0);
+            sf_last <= sf_wrap;
+            step_drop <= rephase_back && !symbol_load;
+            step_extra <= rephase_ahead && symbol_load;
         end
     end
 
@@ -279,6 +306,7 @@ module rtx_sequencer #(
     reg [14:0] send_data_symbols;
     reg [14:0] frame_data_symbols;
     reg [14:0] change_frame_symbols;
+    wire       cmd_block;
 
     wire       send_ready = (desc_state[(next_send)*3 +: 3] == READY);
 
@@ -329,7 +357,7 @@ module rtx_sequencer #(
     reg         idle_choice;
     reg         cont_choice;
 
-    wire        frame_allowed = send_ready && (!change_pending || (fits_frame && !change_fresh));
+    wire        frame_allowed = send_ready && (change_pending ? (fits_frame && !change_fresh) : !cmd_block);
 
     always @(*) begin
         next_type = carrier_state;
@@ -424,7 +452,7 @@ module rtx_sequencer #(
                     next_type = TYPE_RAMP_UP;
                 end
             end else if (mode == MODE_BURST && slot_due[next_send] && send_ready &&
-                         (!change_pending || (fits_burst && !change_fresh))) begin
+                         (change_pending ? (fits_burst && !change_fresh) : !cmd_block)) begin
                 launch_burst = 1'b1;
                 next_type = TYPE_RAMP_UP;
             end
@@ -516,61 +544,66 @@ module rtx_sequencer #(
         end
     end
 
-    // commands: sampled at S0, answered from S3
+    // commands: sampled at S0, judged at S2, answered from S3
     reg        cmd1_valid;
     reg [1:0]  cmd1_mode;
     reg [4:0]  cmd1_modcod;
-    reg [20:0] cmd1_difference;
+    reg [20:0] cmd1_notice;
     reg        cmd1_in_range;
     reg [1:0]  cmd1_count;
     reg [20:0] cmd1_required;
     reg        cmd2_valid;
     reg [1:0]  cmd2_mode;
     reg [4:0]  cmd2_modcod;
-    reg [20:0] cmd2_notice;
-    reg        cmd2_in_range;
-    reg [1:0]  cmd2_count;
-    reg [20:0] cmd2_required;
+    reg        cmd2_ready;
+    reg [20:0] cmd2_reach;
+    reg        cmd2_fits;
 
-    // the next decision after the snapshot issues symbol sf_count + 1, except at T odd before phase 2
-    wire       cmd_adjust = (DECISION_PHASE == 2'd3) || (phase > 2'd1);
-    wire       cmd_accept = cmd2_valid && (cmd2_mode == MODE_CONT || cmd2_mode == MODE_BURST) &&
-                            (cmd2_mode != mode) && !change_pending && cmd2_in_range &&
-                            (cmd2_notice >= BUILD_NOTICE + LEAD) && (cmd2_notice >= cmd2_required);
+    // the next decision after the snapshot issues symbol sf_count + 1, except at T odd before the phase 1 load
+    wire        cmd_adjust = (DECISION_PHASE == 2'd3) || (phase > 2'd1) || (phase == 2'd1 && !symbol_load);
+    wire [20:0] cmd_difference = {1'b0, cmd_time_in} - {1'b0, sf_count};
+    wire [20:0] cmd_wrapped = {1'b0, cmd_time_in} + {1'b0, sf_active} - {1'b0, sf_count};
+
+    // reach is the countdown at S2 less the ramp down, which N_rest after S2 must not exceed
+    wire        cmd_judged = cmd2_valid && cmd2_ready && (cmd2_mode != mode) && !change_pending;
+    wire        cmd_accept = cmd_judged && (cmd2_reach >= {5'b0, rest_left});
+
+    // a decision at S3 follows none at S1 or S2, so this flag, found at S2 from N_rest at S0, equals cmd_accept
+    // wherever symbol_load is high and keeps the wide compare out of the decision
+    assign      cmd_block = cmd_judged && cmd2_fits;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cmd1_valid <= 1'b0;
             cmd1_mode <= 2'b0;
             cmd1_modcod <= 5'b0;
-            cmd1_difference <= 21'b0;
+            cmd1_notice <= 21'b0;
             cmd1_in_range <= 1'b0;
             cmd1_count <= 2'b0;
             cmd1_required <= 21'b0;
             cmd2_valid <= 1'b0;
             cmd2_mode <= 2'b0;
             cmd2_modcod <= 5'b0;
-            cmd2_notice <= 21'b0;
-            cmd2_in_range <= 1'b0;
-            cmd2_count <= 2'b0;
-            cmd2_required <= 21'b0;
+            cmd2_ready <= 1'b0;
+            cmd2_reach <= 21'b0;
+            cmd2_fits <= 1'b0;
             hub_cmd_ack <= 1'b0;
             hub_cmd_reject <= 1'b0;
         end else begin
             cmd1_valid <= cmd_valid_in;
             cmd1_mode <= cmd_mode_in;
             cmd1_modcod <= cmd_modcod_in;
-            cmd1_difference <= {1'b0, cmd_time_in} - {1'b0, sf_count};
+            cmd1_notice <= cmd_difference[20] ? cmd_wrapped : cmd_difference;
             cmd1_in_range <= (cmd_time_in < sf_active);
-            cmd1_count <= {1'b0, cmd_adjust} + {1'b0, symbol_load};
-            cmd1_required <= {5'b0, rest_left} + 21'd8 + LEAD;
+            cmd1_count <= {1'b0, cmd_adjust} + {1'b0, symbol_step_fresh};
+            cmd1_required <= {5'b0, rest_left} + 21'd8 + LEAD + {20'd0, cmd_adjust};
             cmd2_valid <= cmd1_valid;
             cmd2_mode <= cmd1_mode;
             cmd2_modcod <= cmd1_modcod;
-            cmd2_notice <= cmd1_difference[20] ? cmd1_difference + {1'b0, sf_active} : cmd1_difference;
-            cmd2_in_range <= cmd1_in_range;
-            cmd2_count <= cmd1_count + {1'b0, symbol_load};
-            cmd2_required <= cmd1_required;
+            cmd2_ready <= (cmd1_mode == MODE_CONT || cmd1_mode == MODE_BURST) && cmd1_in_range &&
+                          (cmd1_notice >= BUILD_NOTICE + LEAD);
+            cmd2_reach <= cmd1_notice - (LEAD + 21'd8 + {19'd0, cmd1_count} + {20'd0, symbol_step});
+            cmd2_fits <= (cmd1_notice >= cmd1_required);
             hub_cmd_ack <= cmd_accept;
             hub_cmd_reject <= cmd2_valid && !cmd_accept;
         end
@@ -591,11 +624,11 @@ module rtx_sequencer #(
                 change_pending <= 1'b1;
                 change_mode <= cmd2_mode;
                 change_modcod <= cmd2_modcod;
-                change_wait <= cmd2_notice - LEAD - {19'd0, cmd2_count} - {20'd0, symbol_load};
+                change_wait <= cmd2_reach + (symbol_step ? 21'd7 : 21'd8);
             end else if (symbol_load && launch_change) begin
                 mode <= change_mode;
                 change_pending <= 1'b0;
-            end else if (symbol_load && change_wait != 21'd0) begin
+            end else if (symbol_step && change_wait != 21'd0) begin
                 change_wait <= change_wait - 21'd1;
             end
         end
@@ -676,12 +709,12 @@ module rtx_sequencer #(
                 search_target <= search_pick;
                 search_feed <= 4'd0;
                 search_snapshot <= sf_count;
-                search_decisions <= 3'd0;
+                search_decisions <= {2'b0, symbol_step_fresh};
                 search_found <= 1'b0;
                 search_lower <= search_lower_next;
             end else if (search_active) begin
                 search_feed <= search_feed + 4'd1;
-                if (symbol_load)
+                if (symbol_step)
                     search_decisions <= search_decisions + 3'd1;
             end
 
@@ -793,12 +826,12 @@ module rtx_sequencer #(
                     desc_assigned[d] <= 1'b1;
                     desc_fresh[d] <= 1'b0;
                     desc_modcod[(d)*5 +: 5] <= search_best_modcod;
-                    desc_wait[(d)*21 +: 21] <= search_best[20:0] - {18'd0, search_decisions} - {20'd0, symbol_load};
+                    desc_wait[(d)*21 +: 21] <= search_best[20:0] - {18'd0, search_decisions} - {20'd0, symbol_step};
                 end else if (search_go && search_pick != d[0] && search_pick == next_send) begin
                     desc_assigned[d] <= 1'b0;
                 end else if (symbol_load && ((skip_send && next_send == d[0]) || (skip_other && next_send != d[0]))) begin
                     desc_assigned[d] <= 1'b0;
-                end else if (symbol_load && desc_assigned[d] && desc_wait[(d)*21 +: 21] != 21'd0) begin
+                end else if (symbol_step && desc_assigned[d] && desc_wait[(d)*21 +: 21] != 21'd0) begin
                     desc_wait[(d)*21 +: 21] <= desc_wait[(d)*21 +: 21] - 21'd1;
                 end
             end

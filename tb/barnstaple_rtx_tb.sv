@@ -13,12 +13,16 @@ module barnstaple_rtx_tb;
   localparam int MAYLOSE = 1;
   localparam int ABORTABLE = 2;
   localparam int ABORT_DUE = 3;
+  localparam int DROPPED = 4;
 
   localparam int AIM_CONTINUOUS = 0;
   localparam int AIM_BURST = 1;
 
   localparam int CUT_SYMBOLS = 160;
   localparam int BURST_GAP = 16;
+  localparam int READY_FALL_EDGES = 3;
+  localparam int REPHASE_SLOT = 300;
+  localparam int REPHASE_CHANGE = 5336;
 
   // the fifteen modcods, longest frame first
   localparam int MODCODS = 15;
@@ -169,6 +173,7 @@ module barnstaple_rtx_tb;
   bit prev_valid = 0;
   longint last_rise = -1;
   longint last_fall = -1;
+  longint rise_cycle [$];
   int grid_phase = 0;
   longint sof_edge = -1;
   longint grid_zero = -1;
@@ -285,6 +290,7 @@ module barnstaple_rtx_tb;
         fail("hub_carrier_on differs from dac_valid");
       if (dac_valid && !prev_valid) begin
         last_rise = c;
+        rise_cycle.push_back(c);
         grid_phase = int'((c + 2 * taps) % 4);
       end
       if (!dac_valid && prev_valid)
@@ -441,6 +447,8 @@ module barnstaple_rtx_tb;
     while (expect_list[cls].size() > 0) begin
       p = expect_list[cls][0];
       if (!abort && packet_matches(p, cls, 0, bytes)) begin
+        if (packet_status[p] == DROPPED)
+          fail($sformatf("class %0d packet %0d, with a word taken during a core reset, reached a frame", cls, p));
         void'(expect_list[cls].pop_front());
         delivered_count++;
         return;
@@ -467,6 +475,8 @@ module barnstaple_rtx_tb;
               fail($sformatf("class %0d packet %0d (%0d words, %0d accepted) is missing, packet %0d came in its place",
                              cls, p, packet_length[p], packet_accepted[p], found));
           end
+          if (packet_status[found] == DROPPED)
+            fail($sformatf("class %0d packet %0d, with a word taken during a core reset, reached a frame", cls, found));
           void'(expect_list[cls].pop_front());
           delivered_count++;
           return;
@@ -511,6 +521,15 @@ module barnstaple_rtx_tb;
   longint stalled_cycles = 0;
   longint ready_low_since = -1;
   int longest_recovery = 0;
+  int core_low_edges = 0;
+  realtime axis_edge_at = -1;
+
+  // the master's register sees s_axis_tready 2 ns after the pin when ready_late is set
+  bit ready_late = 0;
+  wire ready_delayed;
+  wire master_ready = ready_late ? ready_delayed : s_axis_tready;
+
+  assign #2 ready_delayed = s_axis_tready;
 
   function automatic int new_packet(int cls, int words, int bytes_last);
     int p;
@@ -573,8 +592,11 @@ module barnstaple_rtx_tb;
     int c;
     int p;
     axis_cycle <= axis_cycle + 1;
-    if (judge_from >= 0 && (!axis_rst_n || !core_rst_n) && s_axis_tready)
+    axis_edge_at = $realtime;
+    // after core_rst_n falls, s_axis_tready may stay high up to the edge at which the reset reaches the axis side
+    if (judge_from >= 0 && s_axis_tready && (!axis_rst_n || (!core_rst_n && core_low_edges >= READY_FALL_EDGES)))
       fail("s_axis_tready high while in reset");
+    core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
     if (axis_rst_n && core_rst_n && s_axis_tvalid && !s_axis_tready)
       stalled_cycles++;
     if (!axis_rst_n || !core_rst_n)
@@ -584,10 +606,13 @@ module barnstaple_rtx_tb;
         longest_recovery = int'(axis_cycle - ready_low_since);
       ready_low_since = -1;
     end
-    if (s_axis_tvalid && s_axis_tready) begin
+    if (s_axis_tvalid && master_ready) begin
       c = s_axis_tdest;
       p = source_current[c];
       packet_accepted[p]++;
+      // a word taken during a core reset is dropped, and so is the rest of its packet
+      if (!core_rst_n)
+        packet_status[p] = DROPPED;
       accepted_words++;
       recent.push_back(p);
       if (recent.size() > 16)
@@ -597,7 +622,7 @@ module barnstaple_rtx_tb;
         source_current[c] = -1;
       s_axis_tvalid <= 0;
     end
-    if (!(s_axis_tvalid && !s_axis_tready) && !source_pause && ($urandom % 100) >= source_gap_percent) begin
+    if (!(s_axis_tvalid && !master_ready) && !source_pause && ($urandom % 100) >= source_gap_percent) begin
       c = pick_class();
       if (c >= 0) begin
         if (source_current[c] < 0) begin
@@ -613,6 +638,12 @@ module barnstaple_rtx_tb;
       end
     end
   end
+
+  // s_axis_tready changes only at an axis_clk edge outside a stream reset
+  always @(s_axis_tready)
+    if (judge_from >= 0 && axis_rst_n && $realtime != axis_edge_at)
+      fail($sformatf("s_axis_tready changed to %0d %0.1f ns after an axis_clk edge, core_rst_n %0d", s_axis_tready,
+                     $realtime - axis_edge_at, core_rst_n));
 
   // ring
   bit [7:0] ring_seen_data [MAX_RING_CYCLES];
@@ -757,7 +788,7 @@ module barnstaple_rtx_tb;
 
   function automatic int notice_minimum(int rest);
     int base;
-    base = rest + 8 > 2200 ? rest + 8 : 2200;
+    base = rest + 9 > 2200 ? rest + 9 : 2200;
     return base + 12 + (taps + 1) / 2;
   endfunction
 
@@ -900,7 +931,7 @@ module barnstaple_rtx_tb;
     for (int c = 0; c < 4; c++) begin
       for (int n = 0; n < expect_list[c].size(); n++) begin
         p = expect_list[c][n];
-        if (packet_accepted[p] > 0)
+        if (packet_accepted[p] > 0 && packet_status[p] != DROPPED)
           packet_status[p] = MAYLOSE;
       end
       partial[c].delete();
@@ -2958,7 +2989,7 @@ module barnstaple_rtx_tb;
   endtask
 
   function automatic int shortest_superframe();
-    return 25020 + (taps + 1) / 2;
+    return 25022 + taps / 2;
   endfunction
 
   // SF_LENGTH set to exactly the shortest length, after lengths below it were refused through either register
@@ -3110,6 +3141,390 @@ module barnstaple_rtx_tb;
     repeat (40) @(posedge ring_clk);
   endtask
 
+  // frame that starts at the port in this cycle, -1 when none
+  function automatic int frame_at(longint c);
+    for (int n = 0; n < start_cycle.size(); n++)
+      if (start_cycle[n] == c)
+        return n;
+    return -1;
+  endfunction
+
+  // first rise of dac_valid within a window, -1 when none
+  function automatic longint rise_between(longint first, longint last);
+    for (int n = 0; n < rise_cycle.size(); n++)
+      if (rise_cycle[n] >= first && rise_cycle[n] <= last)
+        return rise_cycle[n];
+    return -1;
+  endfunction
+
+  task automatic expect_aim(longint aim, int kind);
+    aim_cycle.push_back(aim);
+    aim_kind.push_back(kind);
+    aim_matched.push_back(0);
+    aim_needed.push_back(aim_cycle.size() - 1);
+  endtask
+
+  // core reset, coefficients and a superframe length that applies from the next hub_sof
+  task automatic restart_core(int length);
+    core_reset(24);
+    wait_cycles(40);
+    load_and_commit(coef_file);
+    ring_write(8'h03, 16'(length));
+    ring_write(8'h04, 16'(length >> 16));
+    sf_length = length;
+  endtask
+
+  // commands sampled just before a frame start or a slot burst's first sample
+  // Each command is either refused, and the frame or burst goes as scheduled, or accepted, and the change is
+  // carried out on time. Since a command is judged at one edge, the outcome may change only once over the leads.
+  task automatic test_command_edge();
+    int leads [4];
+    bit accepted [2][4];
+    string what [2];
+    leads = '{18, 19, 20, 21};
+    what = '{"burst command before a continuous frame start", "continuous command before a slot burst"};
+    cycle_limit = 600000;
+    bring_up(0);
+    for (int n = 0; n < 4; n++)
+      edge_before_frame(leads[n], accepted[0][n]);
+    for (int n = 0; n < 4; n++)
+      edge_before_slot(leads[n], accepted[1][n]);
+    for (int k = 0; k < 2; k++) begin
+      note($sformatf("%s, %0d to %0d cycles ahead: %0d%0d%0d%0d accepted", what[k], leads[0], leads[3], accepted[k][0],
+                     accepted[k][1], accepted[k][2], accepted[k][3]));
+      if (!accepted[k][3])
+        fail($sformatf("%s %0d cycles ahead refused", what[k], leads[3]));
+      for (int n = 1; n < 4; n++)
+        if (accepted[k][n - 1] && !accepted[k][n])
+          fail($sformatf("%s accepted %0d cycles ahead and refused %0d cycles ahead", what[k], leads[n - 1], leads[n]));
+    end
+    core_reset(24);
+    wait_cycles(40);
+    finish_run();
+  endtask
+
+  // hub_cmd_valid high lead cycles before the cycle of hub_frame_start, with T_cmd 2,255 symbols ahead
+  task automatic edge_before_frame(int lead, output bit accepted);
+    longint aim;
+    longint symbol;
+    longint target;
+    longint frame_start;
+    longint sample;
+    longint ramp;
+    longint frame_end;
+    bit ok;
+    restart_core(shortest_superframe() + 300);
+    ring_write(8'h02, 16'h0014);
+    source_interleave = 0;
+    queue_frame_data(0);
+    wait_source_idle(4000);
+    expect_next_frames(1, 5'h14);
+    send_sof(rtx_tb_probe::cycle + 4);
+    wait_cycles(40);
+
+    // continuous carrier whose first frame is ready at the launch
+    symbol = next_symbol(8);
+    target = symbol + 2600;
+    hub_command(1, target % sf_length, 0, grid_zero + 4 * symbol, ok);
+    aim = sof_edge + 4 * target;
+    accepted = 0;
+    if (!ok) begin
+      fail("continuous command with 2,600 symbols of notice refused");
+      return;
+    end
+    expect_aim(aim, AIM_CONTINUOUS);
+    wait_edge(aim);
+    expect_launch(aim, "continuous carrier ahead of the burst command");
+    frame_start = aim + 128 - 2 * taps;
+
+    sample = frame_start - lead + 1;
+    symbol = (sample - grid_zero + 3) / 4;
+    target = symbol + 2255;
+    hub_command(2, target % sf_length, 5'h14, sample, accepted);
+    aim = sof_edge + 4 * target;
+    ramp = aim - 32 - 2 * taps;
+    if (!accepted) begin
+      wait_edge(frame_start + 8);
+      if (frame_at(frame_start) < 0)
+        fail($sformatf("burst command %0d cycles before a frame start refused, and the frame did not start at %0d", lead,
+                       frame_start));
+      return;
+    end
+    expect_aim(aim, AIM_BURST);
+    wait_edge(aim + 160);
+    for (int n = 0; n < start_cycle.size(); n++) begin
+      frame_end = start_cycle[n] + 4 * frame_symbols(data_symbols(start_modcod[n][4:0]));
+      if (start_cycle[n] > sample && start_cycle[n] < ramp && frame_end + 32 > ramp)
+        fail($sformatf("burst command %0d cycles before a frame start accepted, and frame %0d started at %0d, ending with its ramp down at %0d, after the burst's first ramp sample at %0d",
+                       lead, start_frame[n], start_cycle[n], frame_end + 31, ramp));
+    end
+    if (!obs_valid[ramp - 1] || obs_i[ramp - 1] != 0 || obs_q[ramp - 1] != 0)
+      fail($sformatf("burst command %0d cycles before a frame start: the continuous carrier does not end its ramp down at %0d",
+                     lead, ramp - 1));
+    if (frame_at(aim + 128 - 2 * taps) < 0)
+      fail($sformatf("burst command %0d cycles before a frame start: no burst frame at %0d for the reference sample aimed at %0d",
+                     lead, aim + 128 - 2 * taps, aim));
+  endtask
+
+  // hub_cmd_valid high lead cycles before the cycle in which a slot burst's dac_valid rises
+  task automatic edge_before_slot(int lead, output bit accepted);
+    longint aim;
+    longint symbol;
+    longint target;
+    longint slot;
+    longint slot_aim;
+    longint ramp;
+    longint sample;
+    longint found;
+    restart_core(shortest_superframe() + 300);
+    ring_write(8'h02, 16'h0014);
+    send_sof(rtx_tb_probe::cycle + 4);
+    wait_cycles(40);
+
+    // burst mode through a first burst that finds no frame, then one frame for a slot
+    command(2, 5'h14, 0, 40, 1, -1, aim);
+    wait_edge(aim + 40);
+    if (hub_mode != 2)
+      fail($sformatf("hub_mode %0d after the change to burst", hub_mode));
+    slot = (rtx_tb_probe::cycle - sof_edge) / 4 + 2600;
+    plan_write(0, slot % sf_length, 5'h14, 1);
+    expect_next_frames(1, 5'h14);
+    void'(new_packet(0, 3, 4));
+    slot_aim = sof_edge + 4 * slot;
+    ramp = slot_aim - 32 - 2 * taps;
+
+    sample = ramp - lead + 1;
+    symbol = (sample - grid_zero + 3) / 4;
+    target = symbol + 2255;
+    hub_command(1, target % sf_length, 0, sample, accepted);
+    aim = sof_edge + 4 * target;
+    if (!accepted) begin
+      add_aim(slot_aim, 5'h14);
+      wait_edge(slot_aim + 160);
+      if (frame_at(slot_aim + 128 - 2 * taps) < 0)
+        fail($sformatf("continuous command %0d cycles before a slot burst refused, and the burst's frame did not start at %0d",
+                       lead, slot_aim + 128 - 2 * taps));
+      return;
+    end
+    expect_aim(aim, AIM_CONTINUOUS);
+    wait_edge(aim + 160);
+    found = rise_between(sample, aim - 33 - 2 * taps);
+    if (found >= 0)
+      fail($sformatf("continuous command %0d cycles before a slot burst accepted, and a carrier rose at %0d, before the continuous carrier's first ramp sample at %0d",
+                     lead, found, aim - 32 - 2 * taps));
+    expect_launch(aim, $sformatf("continuous command %0d cycles before a slot burst", lead));
+    if (frame_at(aim + 128 - 2 * taps) < 0)
+      fail($sformatf("continuous command %0d cycles before a slot burst: the ready frame does not start the continuous carrier at %0d",
+                     lead, aim + 128 - 2 * taps));
+  endtask
+
+  // commands one symbol later each, 16 cycles apart, across the earliest aim after the frame or burst being sent
+  task automatic test_notice_bound();
+    longint aim;
+    longint slot;
+    longint frame_end;
+    int burst;
+    cycle_limit = 400000;
+    bring_up(1);
+    for (int n = 0; n < 8; n++)
+      plan_write(n, 0, 0, 0);
+
+    // continuous QPSK 1/3 frame to a burst, which carries the frame built behind it
+    source_interleave = 0;
+    queue_frame_data(0);
+    queue_frame_data(1);
+    wait_source_idle(4000);
+    frame_expect_modcod[0] = 5'h00;
+    frame_expect_modcod[1] = 5'h14;
+    start_continuous(5'h00, aim);
+    wait_started(1, 20000);
+    if (start_cycle.size() < 1) begin
+      finish_run();
+      return;
+    end
+    frame_end = start_cycle[0] + 4 * frame_symbols(data_symbols(5'h00));
+    step_to_bound(2, 5'h14, frame_end, "burst commands during a QPSK 1/3 frame", AIM_BURST);
+    wait_carrier(0, 30000);
+    wait_cycles(100);
+
+    // slot burst of 8PSK 2/3 to a continuous carrier, which starts with the frame built behind the burst
+    ring_write(8'h02, 16'h0014);
+    slot = (rtx_tb_probe::cycle - sof_edge) / 4 + 2600;
+    plan_write(0, slot, 5'h0a, 1);
+    add_aim(sof_edge + 4 * slot, 5'h0a);
+    burst = built_total;
+    frame_expect_modcod[burst] = 5'h0a;
+    frame_expect_modcod[burst + 1] = 5'h14;
+    void'(new_packet(0, 3, 4));
+    wait_written(burst + 1, 4000);
+    void'(new_packet(1, 3, 2));
+    wait_started(3, 4 * 2600 + 2000);
+    if (start_cycle.size() >= 3) begin
+      frame_end = start_cycle[2] + 4 * frame_symbols(data_symbols(5'h0a));
+      step_to_bound(1, 0, frame_end, "continuous commands during an 8PSK 2/3 slot burst", AIM_CONTINUOUS);
+    end
+    drain(30000);
+    finish_run();
+  endtask
+
+  // Commands are sampled at grid points 2,400 symbols before the frame's end, so the frame's rest sets the notice.
+  // The first one accepted must be aimed exactly at the bound, and its carrier's first frame must start from it.
+  task automatic step_to_bound(int mode, int modcod, longint frame_end, string what, int kind);
+    longint bound;
+    longint sample;
+    longint aim;
+    longint first;
+    longint found;
+    bit accepted;
+    bound = frame_end + 32 + 32 + 2 * taps;
+    if ((bound - sof_edge) % 4 != 0)
+      fail($sformatf("%s: the earliest aim %0d is not a symbol time", what, bound));
+    sample = grid_zero + 4 * ((frame_end - 4 * 2400 - grid_zero) / 4);
+    first = -1;
+    for (int k = 0; k < 12 && first < 0; k++) begin
+      aim = bound - 24 + 4 * k;
+      hub_command(mode, ((aim - sof_edge) / 4) % sf_length, modcod, sample + 16 * k, accepted);
+      if (accepted)
+        first = aim;
+    end
+    if (first < 0) begin
+      fail($sformatf("%s: none accepted up to the aim %0d, 20 cycles past the earliest %0d", what, bound + 20, bound));
+      return;
+    end
+    note($sformatf("%s: first accepted aim %0d, earliest aim after the frame %0d", what, first, bound));
+    if (first != bound)
+      fail($sformatf("%s: the first command accepted is aimed at %0d, %0d cycles from the earliest aim %0d",
+                     what, first, first - bound, bound));
+    expect_aim(first, kind);
+    wait_edge(first + 160);
+    found = -1;
+    for (int n = 0; n < start_cycle.size(); n++)
+      if (found < 0 && start_cycle[n] > frame_end)
+        found = start_cycle[n];
+    if (found != first + 128 - 2 * taps)
+      fail($sformatf("%s: the new carrier's first frame starts at %0d, so its reference sample is at %0d, aimed at %0d",
+                     what, found, found - 128 + 2 * taps, first));
+  endtask
+
+  // superframe starts that re-phase the grid while the carrier is off, with a pending change and an assigned slot
+  // Every hub_sof comes a few cycles before or after the start the block predicts, and each aim is taken from it.
+  task automatic test_rephase();
+    int shifts [5];
+    longint aim;
+    bit accepted;
+    shifts = '{3, 2, 1, -1, -2};
+    cycle_limit = 1100000;
+    bring_up(1);
+    ring_write(8'h03, 16'(shortest_superframe()));
+    ring_write(8'h04, 16'h0000);
+    sf_length = shortest_superframe();
+
+    // from off, T_cmd 30 of the next superframe, whose start comes 3 cycles late
+    send_sof(rtx_tb_probe::cycle + 4);
+    hub_command(1, 30, 0, sof_edge + 160, accepted);
+    if (!accepted)
+      fail("continuous command with T_cmd 30 refused");
+    send_sof(grid_zero + 4 * sf_length + 3 - 1);
+    expect_aim(sof_edge + 120, AIM_CONTINUOUS);
+    wait_edge(sof_edge + 128);
+    expect_launch(sof_edge + 120, "continuous carrier, hub_sof 3 cycles after the predicted start");
+
+    // the hub's next start comes with the carrier on, 3 cycles before a grid point, and the one after
+    // it exactly a superframe later, with the carrier off
+    send_sof(sof_edge + 4 * sf_length - 3 - 1);
+    plan_write(0, REPHASE_SLOT, 5'h14, 1);
+    for (int n = 0; n < 6; n++) begin
+      command(2, 5'h14, 0, 40, 1, -1, aim);
+      wait_edge(aim + 40);
+      if (hub_mode != 2 || dac_valid)
+        fail($sformatf("hub_mode %0d, dac_valid %0d after the change to burst", hub_mode, dac_valid));
+      rephase_round(n == 0 ? int'(sof_edge - grid_zero) : shifts[n - 1]);
+    end
+    finish_run();
+  endtask
+
+  // a frame for the slot and a change to continuous, both in the next superframe, whose hub_sof comes shift
+  // cycles after the predicted start
+  task automatic rephase_round(int shift);
+    longint symbol;
+    bit accepted;
+    string when;
+    string side;
+    side = shift < 0 ? "before" : "after";
+    when = $sformatf("hub_sof %0d cycles %s the predicted start", shift < 0 ? -shift : shift, side);
+    expect_next_frames(1, 5'h14);
+    void'(new_packet(0, 3, 4));
+    wait_edge(grid_zero + 4 * (REPHASE_CHANGE + 40));
+    symbol = next_symbol(8);
+    hub_command(1, REPHASE_CHANGE, 0, grid_zero + 4 * symbol, accepted);
+    if (!accepted)
+      fail($sformatf("continuous command for the superframe with the %s refused", when));
+    send_sof(grid_zero + 4 * sf_length + shift - 1);
+    add_aim(sof_edge + 4 * REPHASE_SLOT, 5'h14);
+    wait_edge(sof_edge + 4 * REPHASE_SLOT + 8);
+    expect_launch(sof_edge + 4 * REPHASE_SLOT, $sformatf("slot burst, %s", when));
+    expect_aim(sof_edge + 4 * REPHASE_CHANGE, AIM_CONTINUOUS);
+    wait_edge(sof_edge + 4 * REPHASE_CHANGE + 8);
+    expect_launch(sof_edge + 4 * REPHASE_CHANGE, $sformatf("continuous carrier, %s", when));
+  endtask
+
+  // core resets 1 ns before an axis_clk edge, with the master's register seeing s_axis_tready 2 ns after the pin
+  task automatic test_reset_transfer();
+    longint aim;
+    bring_up(1);
+    ready_late = 1;
+    source_interleave = 1;
+    random_packets(24, 6, 40);
+    start_continuous(5'h14, aim);
+    expect_next_frames(MAX_FRAMES, 5'h14);
+    wait_started(1, 30000);
+    reset_on_word(1);
+    reset_on_word(0);
+    drain(60000);
+    finish_run();
+  endtask
+
+  // class 0 packets of three words back to back, and the reset while the last word of the second one, or the
+  // first word of the third one, is on the bus
+  task automatic reset_on_word(bit last);
+    longint aim;
+    longint deadline;
+    int first;
+    int target;
+    string what;
+    what = last ? "last word of a packet" : "first word of a packet";
+    deadline = rtx_tb_probe::cycle + 80000;
+    while ((packets_outstanding() > 0 || !source_idle()) && rtx_tb_probe::cycle < deadline)
+      wait_cycles(16);
+    source_interleave = 0;
+    first = packet_length.size();
+    for (int n = 0; n < 6; n++)
+      void'(new_packet(0, 3, 1 + n % 4));
+    target = last ? first + 1 : first + 2;
+    do begin
+      @(posedge axis_clk);
+      #0.1;
+    end while (!(s_axis_tvalid && s_axis_tdest == 0 && source_current[0] == target &&
+                 (last ? s_axis_tlast : source_position[0] == 0)) && rtx_tb_probe::cycle < deadline);
+    if (!s_axis_tready)
+      fail($sformatf("s_axis_tready low with the %s on the bus", what));
+    #(axis_period - 1.1);
+    core_rst_n = 0;
+    reset_begin.push_back(rtx_tb_probe::cycle);
+    core_reset_marks();
+    @(posedge axis_clk);
+    #0.1;
+    if (packet_accepted[target] != (last ? 3 : 1))
+      fail($sformatf("the master did not complete the %s at the edge 1 ns after core_rst_n fell", what));
+    note($sformatf("core reset 1 ns before the axis_clk edge that completes the %s", what));
+    repeat (24) @(negedge core_clk);
+    core_rst_n = 1;
+    wait_cycles(40);
+    load_and_commit(coef_file);
+    start_continuous(5'h14, aim);
+    expect_next_frames(MAX_FRAMES, 5'h14);
+  endtask
+
   // one frame of data, two packets that fill words 1 to 510
   task automatic queue_frame_data(int n);
     void'(new_packet((2 * n) % 4, 254, 4));
@@ -3159,7 +3574,8 @@ module barnstaple_rtx_tb;
                      rtx_tb_probe::unknown_banks));
     case (test_name)
       "workload", "modcod", "burst", "flush", "coef", "resets", "packets",
-      "registers", "format", "notice", "superframe", "measure", "longpacket", "ring_slow":
+      "registers", "format", "notice", "superframe", "measure", "longpacket", "ring_slow", "command_edge",
+      "notice_bound", "rephase", "reset_transfer":
         ready = 1;
       default: begin
         fail($sformatf("unknown test %s", test_name));
@@ -3252,6 +3668,30 @@ module barnstaple_rtx_tb;
     wait (ready);
     if (test_name == "ring_slow")
       test_ring_slow();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "command_edge")
+      test_command_edge();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "notice_bound")
+      test_notice_bound();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "rephase")
+      test_rephase();
+  end
+
+  initial begin
+    wait (ready);
+    if (test_name == "reset_transfer")
+      test_reset_transfer();
   end
 
 endmodule

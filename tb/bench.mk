@@ -22,8 +22,8 @@ TB_TAG = $(if $(TB_COMMIT),$(TB_COMMIT),tree)
 TB_RTL_BINARY = $(TB_BUILD)/rtl/$(TB_TAG)/Vbarnstaple_rtx_tb
 TB_NETLIST_BINARY = $(TB_BUILD)/netlist/obj/Vbarnstaple_rtx_tb
 
-.PHONY: bench-build bench-long bench-ring-slow bench-superframe-shortest bench-sign-off-runs measure-rtl measure-netlist \
-    measured-results measure-fault bench-netlist-format netlist-identity
+.PHONY: bench-build bench-long bench-ring-slow bench-superframe-shortest bench-command-timing bench-reset-transfer \
+    bench-sign-off-runs measure-rtl measure-netlist measured-results measure-fault bench-netlist-format netlist-identity
 
 $(TB_BUILD)/source/%/rtl/barnstaple_rtx.v:
 	@mkdir -p $(TB_BUILD)/source/$*
@@ -48,6 +48,15 @@ bench-ring-slow: $(TB_RTL_BINARY)
 # bursts in three superframes of the shortest length, and lengths below it refused
 bench-superframe-shortest: $(TB_RTL_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/superframe_shortest/$(TB_TAG) "+test=superframe +length=shortest"
+
+# commands at the edge of a frame start or slot launch, at the minimum notice, and across a re-phase
+bench-command-timing: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/command_timing/$(TB_TAG) "+test=command_edge" "+test=notice_bound" \
+	    "+test=rephase"
+
+# core resets 1 ns before an axis_clk edge, with the master seeing s_axis_tready 2 ns late
+bench-reset-transfer: $(TB_RTL_BINARY)
+	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/reset_transfer/$(TB_TAG) "+test=reset_transfer"
 
 # the design.json runs on this build, for their times
 bench-sign-off-runs: $(TB_RTL_BINARY)
