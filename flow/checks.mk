@@ -9,13 +9,13 @@ SPARE_USED ?=
 SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed check-spares \
-    check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
-    fault-spare-tie fault-spare-group fault-spare-unlisted
+    check-reset-domains check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
+    fault-spare-tie fault-spare-group fault-spare-unlisted fault-reset-crossing
 
-checks: check-floorplan check-scan check-fourstate check-clocks check-routed check-spares
+checks: check-floorplan check-scan check-fourstate check-clocks check-routed check-spares check-reset-domains
 
 check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
-    fault-spare-tie fault-spare-group fault-spare-unlisted
+    fault-spare-tie fault-spare-group fault-spare-unlisted fault-reset-crossing
 
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
@@ -49,6 +49,12 @@ check-spares:
 	@SPARE_DATABASE=$(CHECK_DATABASE) SPARE_MAP=$(CHECKS_DIR)/spare_map.csv SPARE_USED=$(SPARE_USED) \
 	    $(CHECK_OPENROAD) tools/spare_check.tcl > $(CHECKS_DIR)/spares.txt 2>&1; status=$$?; \
 	    cat $(CHECKS_DIR)/spares.txt; exit $$status
+
+check-reset-domains:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECK_PYTHON) tools/reset_domains.py --design design.json --waivers flow/reset_waivers.txt \
+	    --work $(CHECKS_DIR)/reset_domains > $(CHECKS_DIR)/reset_domains.txt 2>&1; \
+	    status=$$?; cat $(CHECKS_DIR)/reset_domains.txt; exit $$status
 
 # Each fault target passes only when its check fails on the planted fault, on the row that the fault targets.
 fault-512x32:
@@ -135,3 +141,15 @@ fault-spare-unlisted:
 	@victim=$$(sed -n 's|^spare_check: planted fault, \(spare_[a-z0-9_]*\) .*|\1|p' $(CHECKS_DIR)/faults/spares_unlisted.txt); \
 	    test -n "$$victim" && grep -Eq "^(ties|outputs) +FAIL .*$$victim[/ ]" $(CHECKS_DIR)/faults/spares_unlisted.txt
 	@test "$$(tail -1 $(CHECKS_DIR)/faults/spares_unlisted.txt)" = "SPARES FAIL"
+
+# The planted fault gives the ring node's commit toggle the node reset, so that a ring reset
+# changes it while the core's commit synchronizer samples it.
+fault-reset-crossing:
+	@sh tests/faults/reset_crossing.sh design.json $(CHECKS_DIR)/faults/reset_crossing
+	@if $(CHECK_PYTHON) tools/reset_domains.py --design $(CHECKS_DIR)/faults/reset_crossing/design.json \
+	    --waivers flow/reset_waivers.txt --work $(CHECKS_DIR)/faults/reset_domains \
+	    > $(CHECKS_DIR)/faults/reset_crossing.txt 2>&1; then cat $(CHECKS_DIR)/faults/reset_crossing.txt; \
+	    echo "fault-reset-crossing: the reset-domain check passed a ring reset on the commit toggle"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/reset_crossing.txt
+	@grep -q '^  u_ring.commit_toggle -> u_registers.u_commit_sync.stage1  FAIL$$' $(CHECKS_DIR)/faults/reset_crossing.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/reset_crossing.txt)" = "RESET DOMAINS FAIL"

@@ -5,11 +5,11 @@ CI_LOG = build/ci
 
 .PHONY: ci ci-model ci-function ci-placed ci-early ci-floorplan signoff
 
-# continuous integration: model, testbench and mutants, then the flow through detailed placement
+# continuous integration: model, testbench and mutants, the reset-domain check, then the flow through detailed placement
 ci:
 	@mkdir -p $(CI_LOG)
 	@passed=0; failed=0; \
-	for step in ci-model ci-function ci-placed ci-early ci-floorplan; do \
+	for step in ci-model ci-function check-reset-domains ci-placed ci-early ci-floorplan; do \
 	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
 	        echo "PASS  $$step"; passed=$$((passed + 1)); \
 	    else \
