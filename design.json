@@ -79,9 +79,7 @@
       "+test=packets",
       "+test=registers",
       "+test=notice",
-      "+test=superframe",
-      "+test=command_edge",
-      "+test=reset_transfer"
+      "+test=superframe"
     ]
   },
   "spec": "doc/specification.rst",

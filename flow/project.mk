@@ -3,13 +3,14 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 SIGNOFF_OUT = build/signoff
 CI_LOG = build/ci
 
-.PHONY: ci ci-model ci-function ci-placed ci-early ci-floorplan signoff
+.PHONY: ci ci-model ci-function ci-bench ci-placed ci-early ci-floorplan signoff
 
-# continuous integration: model, testbench and mutants, the reset-domain check, then the flow through detailed placement
+# continuous integration: model, testbench and mutants, the command-timing and reset-transfer runs, the reset-domain
+# check, then the flow through detailed placement
 ci:
 	@mkdir -p $(CI_LOG)
 	@passed=0; failed=0; \
-	for step in ci-model ci-function check-reset-domains ci-placed ci-early ci-floorplan; do \
+	for step in ci-model ci-function ci-bench check-reset-domains ci-placed ci-early ci-floorplan; do \
 	    if $(MAKE) --no-print-directory $$step > $(CI_LOG)/$$step.log 2>&1; then \
 	        echo "PASS  $$step"; passed=$$((passed + 1)); \
 	    else \
@@ -24,6 +25,8 @@ ci-model:
 
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
+
+ci-bench: bench-command-timing bench-reset-transfer
 
 ci-placed: place
 	PLACED_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) -no_init -exit tools/check_placed.tcl
