@@ -83,7 +83,8 @@ set_output_delay {*}$outside -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
-# The three resets are asserted asynchronously and released through a reset synchronizer in each domain that they reach.
+# Each reset is asserted asynchronously in its own domain and released through a reset synchronizer. Where its copy in
+# another domain clears registers that a third party samples, that synchronizer also asserts at a clock edge.
 # They are bounded to one core period instead of a port budget, and their removal is left to the synchronizers.
 set_max_delay 12.5 -ignore_clock_latency -from [get_ports {core_rst_n axis_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axis_rst_n ring_rst_n}]

@@ -92,7 +92,7 @@ In release run 1.6 every port register of every clock meets the port-skew bound:
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in every domain that it reaches. The copies of the core and axis resets on the other side of the ingress FIFO are asserted at a clock edge of that side as well. A reset of one domain alone does the following at the ports:
+Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in every domain that it reaches. The axis side of the ingress FIFO takes both the core and the axis reset at an ``axis_clk`` edge, its core side takes the axis reset at a ``core_clk`` edge, and the ring node takes the core reset at a ``ring_clk`` edge. A reset of one domain alone does the following at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - Reset
      - At the ports
    * - ``core_rst_n``
-     - The carrier is off, so ``dac_valid`` and ``hub_carrier_on`` are low, and ``hub_mode`` is 0 (off). ``hub_sof``, commands and plan writes are ignored. ``s_axis_tready`` falls at an ``axis_clk`` edge shortly after ``core_rst_n`` falls, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset and the synchronizer delay has passed. Ring bytes are still forwarded, and every ring access to the block is refused (bytes 5 and 6 are 0, status bit 1 is set). After release, the rest of every packet that was open on the stream is accepted and dropped up to its ``s_axis_tlast``, and the next packet is accepted whole.
+     - The carrier is off, so ``dac_valid`` and ``hub_carrier_on`` are low, and ``hub_mode`` is 0 (off). ``hub_sof``, commands and plan writes are ignored. ``s_axis_tready`` falls at an ``axis_clk`` edge shortly after ``core_rst_n`` falls, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset and the synchronizer delay has passed. Ring bytes are still forwarded, and from the second or third ``ring_clk`` edge after ``core_rst_n`` falls every ring access to the block is refused (bytes 5 and 6 are 0, status bit 1 is set). After release, the rest of every packet that was open on the stream is accepted and dropped up to its ``s_axis_tlast``, and the next packet is accepted whole.
    * - ``axis_rst_n``
      - ``s_axis_tready`` stays low until both the axis and the core side are out of reset. Words in the ingress FIFO are lost, and every packet that had words queued and no end is closed with an abort in its class queue, so the stream must restart at a packet start.
    * - ``ring_rst_n``

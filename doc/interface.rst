@@ -17,13 +17,13 @@ Clocks and resets
      - 80 MHz core clock, set by the DAC sample rate
    * - ``core_rst_n``
      - in
-     - core reset, active low, asynchronous assertion. Each pulse must be at least three ``axis_clk`` periods long
+     - core reset, active low, asynchronous assertion. Each pulse must be at least three ``axis_clk`` periods and three ``ring_clk`` periods long
    * - ``axis_clk``
      - in
      - 50 MHz fabric clock of the AXI4-Stream
    * - ``axis_rst_n``
      - in
-     - stream reset, active low. Each pulse must be at least two ``core_clk`` periods long
+     - stream reset, active low. Each pulse must be at least three ``axis_clk`` periods long
    * - ``ring_clk``
      - in
      - 20 MHz register ring clock
@@ -311,7 +311,7 @@ Requests that meet
    * - axis reset during a packet
      - the packet is closed in its queue with an abort
    * - core reset during a ring access
-     - the access is refused if byte 5 has not left, and every register returns to its reset value
+     - the access is refused if byte 5 leaves after the node takes the reset, at the second or third ``ring_clk`` edge after ``core_rst_n`` falls, and every register returns to its reset value
    * - ring reset during a ring access
      - the access is lost. A write whose byte 5 had left the node with the acknowledge is carried out, and no other access changes a register
    * - ring write whose acknowledge returns after byte 5 has left

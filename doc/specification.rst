@@ -401,7 +401,7 @@ Settings and coefficients load over an 8-bit daisy-chained ring on ``ring_clk``.
 
 The node passes the access to the core clock domain after byte 4 through a two-phase request and acknowledge handshake, with address and data held stable until the acknowledge returns. The core evaluates the access when the request arrives. It takes the read data and decides whether the access is refused, and it holds an accepted write in its own access registers without changing any register. Read data returns with the acknowledge, and no register has a side effect on read. A request for a packet that reaches the node while the previous acknowledge is still outstanding is not passed to the core.
 
-When the acknowledge has not returned by the time byte 5 leaves, or the core is in reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. Every access is answered while ``core_clk`` runs faster than twice ``ring_clk``, and at a slower core clock an access can be refused for a late acknowledge. A write reported done takes effect, and a refused access changes no register.
+When the acknowledge has not returned by the time byte 5 leaves, or the node has taken a core reset, the node forwards 0 in bytes 5 and 6 and sets refused. Otherwise it forwards the read data and the core's answer, and on the ring clock edge that sends byte 5 it also sends a commit toggle to the core, through a two-stage synchronizer. The core carries out the held write when the commit arrives, within five core clock periods after byte 5 leaves and before it evaluates any later access. A commit and a new request seen in the same core cycle are taken in that order. A held write whose acknowledge came late receives no commit and is dropped when the next request arrives. The register and the reply therefore agree whatever the ratio of the core and ring clocks. Every access is answered while ``core_clk`` runs faster than twice ``ring_clk``, and at a slower core clock an access can be refused for a late acknowledge. A write reported done takes effect, and a refused access changes no register.
 
 Bytes of a packet that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. A write whose reply is cut short by a ring reset has taken effect if the reset was asserted after byte 5 left the node, and not otherwise.
 
@@ -416,15 +416,15 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO at once and, through a synchronized copy, its axis side at an ``axis_clk`` edge. The ingress discards the rest of every packet that was open on the stream when the copy took effect, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` falls with the copy, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset. Ring accesses are refused until then.
+     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO at once and, through a synchronized copy, its axis side at an ``axis_clk`` edge. The ingress discards the rest of every packet that was open on the stream when the copy took effect, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` falls with the copy, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset. The ring node takes the reset through a synchronized copy at a ``ring_clk`` edge and refuses ring accesses from then until the core is out of reset.
    * - ``axis_rst_n``
-     - Resets the axis side of the ingress FIFO at once and, through a synchronized copy, its core side at a ``core_clk`` edge, so the words still in the FIFO at that edge are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` stays low until both sides are out of reset.
+     - Resets the axis side of the ingress FIFO at an ``axis_clk`` edge and its core side at a ``core_clk`` edge, each through a synchronized copy, so the words still in the FIFO at the core side's edge are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` falls at once and stays low until both sides are out of reset.
    * - ``ring_rst_n``
-     - Resets the ring node and, through a synchronized copy, the core side of the handshake. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out. The commit toggle and its synchronizer follow ``core_rst_n`` alone, so a ring reset never produces a commit.
+     - Resets the ring node and the answer that it holds. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out. The request and commit toggles, the held request and the synchronizers on both sides follow ``core_rst_n`` alone, so a ring reset never produces a request or a commit. A request that is still unanswered when the reset falls holds back the next one until its acknowledge returns.
 
 The axis side keeps one open bit for each class, set by a packet's first word and cleared by its last. A core reset does not clear these bits, and discarding applies only to the classes whose bit is set. No port accepts a transfer while the logic behind it is in reset.
 
-The copy of a reset that reaches the other side of the ingress FIFO is asserted at a clock edge of that side as well as released at one, because the master and the class queues sample what it clears. Each copy must see its reset at a clock edge of its own side, and the axis side must take a core reset before the core side leaves it, or the core side would read stale words up to a write pointer that the axis side has not yet cleared. This sets the shortest pulse of both resets, given in the Barnstaple-RTX interface (Clocks and resets).
+The axis side of the ingress FIFO takes both resets at an ``axis_clk`` edge, the core side takes an axis reset at a ``core_clk`` edge, and the ring node takes a core reset at a ``ring_clk`` edge, because registers that these resets do not clear sample what they clear. The axis side must take either reset before the core side leaves it, or the core side would read stale words up to a write pointer that the axis side has not yet cleared. The ring node must take a core reset before the core side of the handshake leaves it, or the core would read the cleared request toggle as a request. This sets the shortest pulse of both resets, given in the Barnstaple-RTX interface (Clocks and resets).
 
 Clocks and modes
 ----------------

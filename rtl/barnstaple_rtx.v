@@ -411,8 +411,6 @@ module barnstaple_rtx #(
     ) u_registers (
         .core_clk              (core_clk),
         .rst_n                 (core_rst_sync_n),
-        .ring_rst_n            (ring_rst_n),
-        .test_mode             (test_mode),
         .scan_en               (scan_en),
         .request_toggle        (request_toggle),
         .request_write         (request_write),

@@ -25,20 +25,31 @@ module rtx_axis_ingress (
     wire stream_rst_n;
     wire core_fifo_rst_n;
     wire core_only_rst_n;
+    wire port_rst_n;
 
+    // the axis side takes both resets at an axis_clk edge, because the core side still reads the entries
+    // that the write enables select until its own copy takes effect
     rtx_reset_sync_clocked u_axis_fifo_reset (
         .clk         (axis_clk),
-        .rst_in_n    (axis_rst_n),
-        .other_rst_n (core_rst_n),
+        .rst_in_n    (1'b1),
+        .other_rst_n (axis_rst_n & core_rst_n),
         .test_mode   (test_mode),
         .rst_out_n   (axis_fifo_rst_n)
     );
 
-    rtx_reset_sync u_stream_reset (
+    rtx_reset_sync_clocked u_stream_reset (
+        .clk         (axis_clk),
+        .rst_in_n    (1'b1),
+        .other_rst_n (axis_rst_n),
+        .test_mode   (test_mode),
+        .rst_out_n   (stream_rst_n)
+    );
+
+    rtx_reset_sync u_port_reset (
         .clk       (axis_clk),
         .rst_in_n  (axis_rst_n),
         .test_mode (test_mode),
-        .rst_out_n (stream_rst_n)
+        .rst_out_n (port_rst_n)
     );
 
     rtx_reset_sync_clocked u_core_fifo_reset (
@@ -73,7 +84,7 @@ module rtx_axis_ingress (
             in_ready <= 1'b0;
         end else begin
             in_valid <= s_axis_tvalid;
-            in_ready <= s_axis_tready;
+            in_ready <= ready;
         end
     end
 
@@ -142,16 +153,33 @@ module rtx_axis_ingress (
     assign fill_next = write_binary_next - read_binary_axis;
 
     // tready is registered, so a word can still arrive in the cycle after it falls; keep room for it
+    reg  ready;
+    wire ready_next;
+    wire tready_rst_n;
+
+    assign ready_next = (fill_next + {3'b0, ready}) < 4'd8;
+
     always @(posedge axis_clk or negedge axis_fifo_rst_n) begin
         if (!axis_fifo_rst_n) begin
             write_binary <= 4'b0;
             write_gray <= 4'b0;
-            s_axis_tready <= 1'b0;
+            ready <= 1'b0;
         end else begin
             write_binary <= write_binary_next;
             write_gray <= write_binary_next ^ {1'b0, write_binary_next[3:1]};
-            s_axis_tready <= (fill_next + {3'b0, s_axis_tready}) < 4'd8;
+            ready <= ready_next;
         end
+    end
+
+    // the port falls at once with axis_rst_n, while the input registers follow ready until the axis side
+    // takes the reset, so words offered in that time are written and then lost with the FIFO
+    assign tready_rst_n = axis_fifo_rst_n & port_rst_n;
+
+    always @(posedge axis_clk or negedge tready_rst_n) begin
+        if (!tready_rst_n)
+            s_axis_tready <= 1'b0;
+        else
+            s_axis_tready <= ready_next;
     end
 
     wire [36:0] in_word;

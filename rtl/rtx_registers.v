@@ -3,8 +3,6 @@ module rtx_registers #(
 ) (
     input  wire                          core_clk,
     input  wire                          rst_n,
-    input  wire                          ring_rst_n,
-    input  wire                          test_mode,
     input  wire                          scan_en,
     input  wire                          request_toggle,
     input  wire                          request_write,
@@ -47,26 +45,16 @@ module rtx_registers #(
     localparam ADDRESS_PACKET_COUNT = 8'h08;
     localparam ADDRESS_DAC_FORMAT = 8'h09;
 
-    // handshake reset
-    // a ring reset clears the handshake state as well as a core reset does, so a stale toggle never reads as a new access
-    wire handshake_reset_in_n = rst_n & ring_rst_n;
-    wire handshake_rst_n;
-
-    rtx_reset_sync u_handshake_reset (
-        .clk(core_clk),
-        .rst_in_n(handshake_reset_in_n),
-        .test_mode(test_mode),
-        .rst_out_n(handshake_rst_n)
-    );
-
     // request capture
+    // the handshake follows the core reset alone, as the node's request toggle does, so a ring reset never
+    // clears it under a staged write whose commit is on its way
     wire request_level;
 
     rtx_synchronizer #(
         .WIDTH(1)
     ) u_request_sync (
         .clk(core_clk),
-        .rst_n(handshake_rst_n),
+        .rst_n(rst_n),
         .d(request_toggle),
         .q(request_level)
     );
@@ -92,8 +80,8 @@ module rtx_registers #(
         access_data <= request_data;
     end
 
-    always @(posedge core_clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always @(posedge core_clk or negedge rst_n) begin
+        if (!rst_n) begin
             access_valid <= 1'b0;
             ack_toggle <= 1'b0;
         end else begin

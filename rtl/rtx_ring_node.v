@@ -19,9 +19,9 @@ module rtx_ring_node (
 );
 
     // resets
-    // the handshake side is also held in reset while the core is, so a packet in that time finds no answer and is refused
+    // the answer is also held in reset while the core is, so a packet in that time is refused, and the core
+    // reset is applied at a ring_clk edge because reply_ok and ring_out_data sample the answer
     wire node_rst_n;
-    wire handshake_reset_in_n = ring_rst_n & core_rst_n;
     wire handshake_rst_n;
 
     rtx_reset_sync u_node_reset (
@@ -31,11 +31,24 @@ module rtx_ring_node (
         .rst_out_n(node_rst_n)
     );
 
-    rtx_reset_sync u_handshake_reset (
+    rtx_reset_sync_clocked u_handshake_reset (
         .clk(ring_clk),
-        .rst_in_n(handshake_reset_in_n),
+        .rst_in_n(ring_rst_n),
+        .other_rst_n(core_rst_n),
         .test_mode(test_mode),
         .rst_out_n(handshake_rst_n)
+    );
+
+    // the request toggle, the held access, waiting and the acknowledge synchronizer follow the core reset alone,
+    // so a ring reset never changes a level that the core samples and never forgets an acknowledge still owed
+    wire request_rst_n;
+
+    rtx_reset_sync_clocked u_request_reset (
+        .clk(ring_clk),
+        .rst_in_n(1'b1),
+        .other_rst_n(core_rst_n),
+        .test_mode(test_mode),
+        .rst_out_n(request_rst_n)
     );
 
     // the commit toggle follows the core reset alone, so a ring reset never flips it under the core's synchronizer
@@ -159,9 +172,12 @@ module rtx_ring_node (
 
     // request to the core
     // a request is issued only once the previous one has been answered, so the held address and data never change under an open toggle
+    // a ring reset at an issue can flip the toggle without setting waiting, and the toggle compare then holds the next issue
+    wire ack_level;
     reg  waiting;
     reg  issued;
-    wire issue = act_point && !waiting;
+    wire idle = !waiting && ack_level == request_toggle;
+    wire issue = act_point && idle;
     wire request_clk;
 
     rtx_clock_gate u_request_gate (
@@ -171,8 +187,8 @@ module rtx_ring_node (
         .gated_clk(request_clk)
     );
 
-    always @(posedge request_clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always @(posedge request_clk or negedge request_rst_n) begin
+        if (!request_rst_n) begin
             request_write <= 1'b0;
             request_address <= 8'd0;
             request_data <= 16'd0;
@@ -184,13 +200,11 @@ module rtx_ring_node (
     end
 
     // acknowledge from the core
-    wire ack_level;
-
     rtx_synchronizer #(
         .WIDTH(1)
     ) u_ack_sync (
         .clk(ring_clk),
-        .rst_n(handshake_rst_n),
+        .rst_n(request_rst_n),
         .d(ack_toggle),
         .q(ack_level)
     );
@@ -210,13 +224,10 @@ module rtx_ring_node (
         answer_refused <= ack_refused;
     end
 
-    // an answer counts only for the packet that issued it, and a late answer to an earlier packet is dropped
-    always @(posedge ring_clk or negedge handshake_rst_n) begin
-        if (!handshake_rst_n) begin
+    always @(posedge ring_clk or negedge request_rst_n) begin
+        if (!request_rst_n) begin
             request_toggle <= 1'b0;
             waiting <= 1'b0;
-            issued <= 1'b0;
-            answer_valid <= 1'b0;
         end else begin
             if (issue)
                 request_toggle <= ~request_toggle;
@@ -224,8 +235,17 @@ module rtx_ring_node (
                 waiting <= 1'b1;
             else if (ack_arrived)
                 waiting <= 1'b0;
+        end
+    end
+
+    // an answer counts only for the packet that issued it, and a late answer to an earlier packet is dropped
+    always @(posedge ring_clk or negedge handshake_rst_n) begin
+        if (!handshake_rst_n) begin
+            issued <= 1'b0;
+            answer_valid <= 1'b0;
+        end else begin
             if (act_point)
-                issued <= !waiting;
+                issued <= idle;
             if (act_point)
                 answer_valid <= 1'b0;
             else if (ack_arrived && issued)

@@ -71,7 +71,7 @@ reason = "read data and refusal held stable from the acknowledge toggle until th
 scheme = "reset"
 from = ["core_rst_n", "axis_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset pin is asserted asynchronously and released through a reset synchronizer in every domain it reaches"
+reason = "each reset pin reaches registers only through reset synchronizers: asserted at once and released at a clock edge in its own domain, and asserted and released at clock edges where its copy clears registers that another domain samples"
 
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
