@@ -815,8 +815,6 @@ module rtx_sequencer #(
                     desc_fresh[d] <= 1'b0;
                     desc_assigned[d] <= desc_assigned[d] && desc_burst[d] && (change_mode == MODE_BURST) &&
                                         !(launch_burst && next_send == d[0]);
-                    if (desc_wait[(d)*21 +: 21] != 21'd0)
-                        desc_wait[(d)*21 +: 21] <= desc_wait[(d)*21 +: 21] - 21'd1;
                     desc_burst[d] <= (change_mode == MODE_BURST);
                     if (launch_burst && next_send == d[0])
                         desc_modcod[(d)*5 +: 5] <= change_modcod;
@@ -826,11 +824,21 @@ module rtx_sequencer #(
                     desc_assigned[d] <= 1'b1;
                     desc_fresh[d] <= 1'b0;
                     desc_modcod[(d)*5 +: 5] <= search_best_modcod;
-                    desc_wait[(d)*21 +: 21] <= search_best[20:0] - {18'd0, search_decisions} - {20'd0, symbol_step};
                 end else if (search_go && search_pick != d[0] && search_pick == next_send) begin
                     desc_assigned[d] <= 1'b0;
                 end else if (symbol_load && ((skip_send && next_send == d[0]) || (skip_other && next_send != d[0]))) begin
                     desc_assigned[d] <= 1'b0;
+                end
+
+                // slot countdown
+                // every read of desc_wait is qualified by desc_assigned, and each case above that clears
+                // desc_assigned leaves the countdown unread until a search loads it again, so the countdown
+                // ignores those cases. This keeps build_start, which arrives late from the queues, out of it.
+                if (symbol_load && launch_change) begin
+                    if (desc_wait[(d)*21 +: 21] != 21'd0)
+                        desc_wait[(d)*21 +: 21] <= desc_wait[(d)*21 +: 21] - 21'd1;
+                end else if (search_load && search_target == d[0]) begin
+                    desc_wait[(d)*21 +: 21] <= search_best[20:0] - {18'd0, search_decisions} - {20'd0, symbol_step};
                 end else if (symbol_step && desc_assigned[d] && desc_wait[(d)*21 +: 21] != 21'd0) begin
                     desc_wait[(d)*21 +: 21] <= desc_wait[(d)*21 +: 21] - 21'd1;
                 end
