@@ -1,0 +1,51 @@
+Release 1.8: the mended RTL laid out again
+==========================================
+
+Release 1.8 carries five mends of release 1.7's RTL. A command is judged at one fixed edge, the minimum notice counts the symbol time of the first ramp symbol, a re-phase of the symbol grid counts every superframe symbol once, and the core and axis resets reach the other side of the ingress FIFO, and the core reset the ring node, at a clock edge (Barnstaple-RTX specification, sections Modes and commands, Symbol grid and superframe, and Resets). The sequencer's part changes its command pipeline, the three countdowns that count symbol loads and the frame start and slot launch conditions, about 200 cells in all (Yosys on the unit alone: 4,171 cells before, 4,351 after). The reset part adds clocked reset synchronizers in the ingress and the ring node and takes the ring reset out of the register block. The spare groups beside the sequencer hold two flip-flops and fourteen gates each, so the change was not tried in metal. The block is laid out again from ``rtl/`` with the flow of release 1.6, which ``make`` runs from synthesis again since commit 1f165be.
+
+Every run below is ``make handoff`` in a clean clone, with its build folder linked to an empty cache folder, at the pinned 8 threads, two clones side by side.
+
+Runs H1 and I1 of c9d954c
+-------------------------
+
+Synthesis gave 39,710 cells (39,309 in release 1.6). Both runs wrote the same databases through the clock tree stage. Placement and the clock tree closed with less margin than release 1.6's runs, and the global route stage's estimate showed the class from the queues through the builder to the sequencer's build start as the worst:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, setup WNS at ss_100C_1v60
+     - Release run 1.6 (a73d969)
+     - Run H1 (c9d954c)
+   * - placement
+     - +2.293 ns
+     - -0.399 ns before the stage's repair, +0.134 ns after it
+   * - clock tree
+     - +0.045 ns
+     - -2.927 ns before the repair, -0.131 ns after it
+   * - global route, routed estimate before the repair
+     - -0.271 ns
+     - -0.560 ns
+   * - global route, after the repair and the reroute
+     - +0.152 ns
+     - -2.196 ns
+
+::
+
+    global route estimate before the repair, ss_100C_1v60
+    frame-buffer port 1 read           -0.015  u_fbuf/u_fbuf_b0/u_macro/dout1[24] -> u_fbuf/port1_couple[4]_reg/D
+    output stage                       -0.249  u_interpolator/sum_half_gain[3]_reg/Q -> u_output/sample_i[5]_reg/D
+    queue to sequencer build start     -0.560  u_queue/avail_words[33]_reg/Q -> u_sequencer/desc_wait[21]_reg/D
+
+The only endpoints that failed after the clock tree stage's repair were ``u_sequencer/desc_wait[21]_reg`` (-0.13 ns) and ``desc_wait[0]_reg`` (-0.03 ns), and the two were also the worst at global route. The path leaves ``u_queue/avail_words[33]_reg``, crosses about 2 mm inside ``u_builder`` on a chain of 30 ``clkbuf_1`` wire repeaters (5.6 ns), and ends in six levels of the sequencer's logic (2.5 ns), where ``build_start`` selects whether the countdown holds. The runs were stopped in the global route stage's second repair, which had started from -2.196 ns, because the stage's gate (-0.1 ns) could not pass.
+
+Fix. Every read of ``desc_wait`` is qualified by ``desc_assigned``, and a build start clears ``desc_assigned``, so the countdown's value after a build start is never read until a slot search loads it again. Commit 52856f7 takes ``build_start``, and the two other cases that clear ``desc_assigned``, out of the countdown's next state. The ports see no change: the sign-off runs, ``make bench-command-timing`` and ``make bench-reset-transfer`` gave the same results and cycle counts as on c9d954c. The build start then reaches only the registers that it must set, whose slack was positive after the clock tree stage of run H1.
+
+Runs H2 and I2 of 52856f7
+-------------------------
+
+Both runs wrote the same databases through the clock tree stage. Placement ended at +1.184 ns and the clock tree stage at +0.114 ns (its repair started from -2.336 ns on ``u_sequencer/build_grant_reg``, the only failing endpoint, and took it to +0.177 ns), against -0.399 and -0.131 ns in run H1. The runs were in the global route stage when this record was written.
+
+Not checked
+-----------
+
+The databases of runs H1 and I1 were compared only through the clock tree stage, where they were equal. The equality of the countdown change at the ports rests on the argument above and on the bench, not on a proof.

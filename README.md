@@ -1,64 +1,36 @@
 # Barnstaple-RTX
 
-Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each. Release 1.6 is signed off: two `make signoff` runs of commit a73d969 from empty build folders wrote the same DEF and netlist at every stage, and each ended in SIGNOFF PASS. It adds 125 groups of spare cells for later changes in metal only. Release 1.7 is signed off and tagged `v1.7`: a change in metal only on release 1.6 that adds the `DAC_FORMAT` register and reads `ID` as 0xB7A2. Two `make signoff` runs from empty build folders rebuilt release 1.6's database equal at every stage checksum, made the same change, and ended in SIGNOFF PASS (runs/14_metal_change.rst). signoff/pending is empty.
+Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each, with 125 groups of spare cells for later changes in metal only.
+
+Release 1.8 is not signed off yet. Its RTL, tests, checks and documents are closed, and `make ci` passes on them (see Using the repository). Its layout is open: the first two runs stopped at the global route stage's gate on the build start's paths, the RTL was changed at their cause, and the next runs are recorded in runs/15_release_1_8.rst. The last signed-off layout is that of release 1.7 (commit 90195e7, tag `v1.7`), a change in metal only on release 1.6, and the layout figures below are release 1.6's and 1.7's. signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.6](runs/layout.png)
 
 The picture is the final database of release run 1.6 (run H of runs/13_spares.rst); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
 
-## Release 1.7
+## Release 1.8
 
-The change request adds `DAC_FORMAT` at 0x09 (bit 0 selects offset binary on `dac_i` and `dac_q`) and reads `ID` as 0xB7A2, with every other port, register and timing unchanged. It is made in metal only on release 1.6's final database. `make` rebuilds that database from `base/rtl`, a copy of release 1.6's RTL, with release 1.6's flow, and checks it against runs/stage_sums.txt before the change stage (`base-check`). `flow/change.tcl` then connects 35 spares and routes the changed nets on met1 to met3, and the hand-off views, the spare map and the sign-off's layout are those of the changed database in `build/barnstaple_rtx/change/`. The sign-off's frozen check compares it with the base's final database.
+Release 1.8 mends five defects of release 1.7 in the sequencer's command timing and in the resets that cross between clock domains, and settles port behaviour that the interface and specification had left open. The mends change about 200 cells of the sequencer's command and countdown logic and add reset synchronizers in the ingress and the ring node, more than the spare groups near those units can carry, so the block is laid out again from `rtl/` with the flow of release 1.6.
 
-| Item of the change | State | Figure and run |
+| Item | State | Evidence |
 |---|---|---|
-| specification, interface, model, testbench, RTL | done | bench, coverage and mutants pass on the changed RTL; the new checks fail on release 1.6's RTL and netlist |
-| design review | done | doc/design_review.rst, DR-22 to DR-29 |
-| base rebuilt and equal to release 1.6 | closed | `base-check` matched runs/stage_sums.txt at every stage in runs H and I |
-| change script | done | 35 spares from 8 groups, 69 changed nets, no marker on a changed net (run C4) |
-| spare check with used spares | done | `make check-spares` with `spares_used.txt`; faults `fault-spare-unlisted` and `fault-spare-tie` |
-| sign-off of the change | closed | run H: `--release` SIGNOFF PASS, 32 passed; frozen: 0 cells added, removed, resized or moved, 196 nets rerouted, met4, via3, met5 and via4 unchanged |
-| measured again | closed | latency 12 and preamble offset 3 on run H's routed netlist (runs/measured_results.rst); `DAC_FORMAT` and `ID` runs pass on it (the same file as run C4's) |
-| release runs, record, release sign-off, tag v1.7 | closed | runs H and I of 6e9cd22: same base at all 26 checksums and same change outputs (runs/change_sums.txt); `--record` on H SIGNOFF PASS 31; `make signoff` at 7c8b135 SIGNOFF PASS 31 in both with own checks and faults passing; hand-off check passed |
+| command judged at one edge: a frame start or slot launch up to the second edge after sampling counts in `N_rest`, a later one sees the accepted change | closed | `make bench-command-timing`, run `command_edge`: fails on release 1.7's RTL (a burst accepted 18 cycles before a frame start, the frame's ramp down after the burst's first ramp sample), passes |
+| minimum notice `max(N_rest + 9, 2200) + 12 + ceil(T/2)`, `L_min` 25,022 + floor(T/2) (25,025 at T = 6) | closed | run `notice_bound`: the first acknowledged command lands on the bound with offset 0 in both directions; fails on release 1.7 with offset +4 |
+| a re-phase of the grid while the carrier is off counts every superframe symbol once for a pending change and an assigned slot | closed | run `rephase`: `hub_sof` 3 cycles late and early and in four more rounds; fails on release 1.7 with offsets of -4 and +4 |
+| `s_axis_tready` changes only at `axis_clk` edges after a core reset, and a word taken at those edges is dropped with its packet | closed | `make bench-reset-transfer`: fails on release 1.7 (packet lost, or words 2 and 3 framed as a whole packet), passes |
+| an axis reset reaches the class queues at a `core_clk` edge; the same fault mended in the ring handshake and the FIFO's write side | closed | `make check-reset-domains` (a check of the project's own): fails on release 1.7 with the `word_valid` and `s_axis_tready` crossings, passes with 75 crossings waived with a reason each; `fault-reset-crossing` |
+| the points the documents left open (interface and specification) | closed | documents only |
+| new layout, sign-off, hand-off | open | runs H1 and I1 of c9d954c stopped at the global route gate (-0.560 ns on `u_sequencer/desc_wait[21]_reg`, -2.196 ns after the repair); after 52856f7, runs H2 and I2 reached the clock tree stage at +0.114 ns (runs/15_release_1_8.rst) |
 
-| Figure | Release 1.6 (run H of a73d969) | Release 1.7 (run H of 6e9cd22) |
-|---|---|---|
-| setup, worst at any mode and corner | +0.651 ns | +0.649 ns |
-| hold, worst at any mode and corner | +0.099 ns | +0.097 ns |
-| power at the workload | 133.3 mW | 133.3 mW |
-| wire length | 2,289,110 um | 2,295,002 um |
+The metal change of release 1.7 (flow/change.tcl, tools/change_nets.tcl, tools/rerouted_nets.py, base/rtl with release 1.6's RTL, and runs/change_sums.txt) stays in the tree but outside the build and CI. Its make targets (`base-check`, `change-synth`, `change`, `change-report`, `change-sums`, `change-check`) are those of commit 90195e7, tag `v1.7`, where it runs.
 
-The changed layers are li1 (the new pin vias), met1, met2 and met3. The spares used are nine `nand2_2`, five `nor2_2`, five `inv_2`, five `buf_4`, three `mux2_2`, three `buf_2`, two `inv_4`, two `o21ai_2` and the `sdfrtp_1` of `spare_east_6`, in groups east_6, east_8, east_9 and west_30, with repeaters in east_11, east_16 and east_18.
+## Earlier releases
 
-## Release 1.6
-
-Release 1.6 is tagged `v1.6`. The flow and RTL of its runs are those of commit a73d969, and the later commits up to the tag change only the records, the documents and generated tables, the pictures, runs/signoff.csv and runs/stage_sums.txt. Its runs, H and I of runs/13_spares.rst, were `make handoff` in two clean checkouts of a73d969, each with its build folder linked to an empty cache folder, run side by side at the pinned 8 threads. Both wrote the same DEF and netlist at every stage from the synthesized netlist to the final GDS (runs/stage_sums.txt holds run H's 26 checksums, and run I's match all of them by `make repeat-check`). `signoff run --record` on run H's database ended in `SIGNOFF PASS barnstaple_rtx: 30 passed; not applicable: frozen, rebuilt, levels, record` and wrote runs/signoff.csv (commit 8bae5ae). With that file, `make signoff` ran in both checkouts at 8bae5ae, kept every stage by its content stamps, and ended in SIGNOFF PASS in both, with the project's own checks passing and each failing on its planted fault. `signoff run --release` on run H's database ended in SIGNOFF PASS (runs/13_release_signoff_excerpt.txt), and the hand-off check passed (runs/13_handoff_check.txt: HANDOFF PASS).
-
-Release 1.5 (tag `v1.5`, flow and RTL of 13dde7d) is runs H and I of runs/12_repeatable.rst, and the releases before it are described in runs/11_empty_folder.rst, runs/10_clock_timing.rst, runs/09_word_strips.rst and runs/08_east_arm.rst.
-
-## What release 1.6 changes
-
-Release 1.5 held no spare cell, so no later change could be made in metal only. Release 1.6 is the base for such changes.
-
-| Figure | Release 1.5 (run H of 13dde7d) | Release 1.6 (run H of a73d969) |
-|---|---|---|
-| setup, worst at any mode and corner | +0.415 ns | +0.651 ns (`u_interpolator/phase[0]_reg` to `u_interpolator/gen_tap[5].high_i[11]_reg`, ss_100C_1v60) |
-| hold, worst at any mode and corner | +0.100 ns | +0.099 ns (`u_interpolator/delay_q[52]_reg` to `u_registers/coefficients[279]_reg/SCD`, ff_n40C_1v95) |
-| power at the workload | 132.7 mW | 133.3 mW |
-| standard-cell area | 445,716 um2 | 470,528 um2, of which 18,299 um2 spare cells |
-| wire length | 2,272,760 um | 2,289,110 um |
-
-- Spare cells: closed. 125 groups of 16 cells (2,000 cells, 18,299 um2: 94 groups in the west arm and 31 in the east), placed by flow/spares.tcl from a query of the rows and fixed cells, on a staggered 140 um lattice and wherever a row point was still farther than 150 um from a group. Each group holds three `nand2_2`, two `nor2_2`, an `a21oi_2`, an `o21ai_2`, a `mux2_2`, two `inv_2`, an `inv_4`, a `buf_2`, a `buf_4`, a `dfrtp_1`, an `sdfrtp_1` and its own `conb_1`, which ties every input. Every logic cell of the final database lies within 142.4 um of a group's centre, against 155 um (`make check-spares`). The spares take 4.05% of the standard-cell area, about twice the 2% first aimed at, because the distance binds (specification, section Spare cells). They are FIXED, dont_touch and on no scan chain, and the hand-off carries a generated spare map (doc/spare_map.rst).
-- Clock routing rules: closed on the trunks ahead of the clock gates. `clock_trunk`, twice the spacing on every layer, is on 267 nets of the final database. The rule on every trunk, gated ones included, left an overflow of 8 at the banks' read pins after the first global route in two trials (479 trunk and 9 long leaf nets, then met3 to met5 only), and the third trial, on the nets ahead of the gates, routed clean (runs/13_spares.rst). Branches behind the clock gates, which include the nets where GRT-0183 had stopped the antenna repair, keep the default rule. GRT-0183 did not recur. The router disabled the rule on 11 nets under congestion (GRT-0273).
-- Long control paths: open. The class from `u_queue/g_class[3].head_valid_reg` through `u_builder` to the sequencer's build-start registers is in flow/path_classes.tcl, and the global route stage now reports every class on its routed estimate before the repair (`grt_routed_classes.txt`). In the release run every class was positive there, this one at +1.429 ns (against +0.111 ns in release run 1.5), but no change was made at its cause: the builder already lies on a monotone route between the queue group and the sequencer, so only a register in the build start, whose one-cycle shift of the descriptor updates would need a proof at the ports, or a move of the sequencer would shorten it. No attempt was run.
-- Ring port registers: closed. The pin plan keeps the `ring_` pins on the west part of the south edge, so the node's 18 port registers are held above their pins for global placement. In the final database they lie 23.1 to 26.5 um from their pins, where release 1.5 had them about 1.4 mm away, and the ring clock's port skew is 0.422 ns at ss_100C_1v60 against 1.5 ns.
-- `make signoff` runs the own checks and planted faults also when the sign-off command fails, and then fails.
-
-The new sections of the specification had a design review before the runs (doc/design_review.rst, DR-15 to DR-21).
+Release 1.7 (tag `v1.7`, commit 90195e7) was a change in metal only on release 1.6 that added `DAC_FORMAT` and read `ID` as 0xB7A2 (runs/14_metal_change.rst). Release 1.6 (flow and RTL of a73d969) added the spare cells and the clock trunk rule (runs/13_spares.rst), and release 1.5 (13dde7d) is in runs/12_repeatable.rst. The releases before it are described in runs/11_empty_folder.rst, runs/10_clock_timing.rst, runs/09_word_strips.rst and runs/08_east_arm.rst.
 
 ## RTL freeze
 
-The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um as a bounding box, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. Since then the RTL has changed twice for a failing testbench run: a ring write reported refused at a slow core clock was still carried out (cf33ac8, now held until a commit toggle), and superframes shorter than the slot search can serve were accepted (10ce581, now refused below 25,023 symbols). For release 1.5 it changed for timing, in three units, with every port's behaviour in every cycle kept and proved equal to the RTL of 10ce581 (e798c8d and bcc86fd, `make prove-retime`).
+The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um as a bounding box, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. Since then the RTL has changed twice for a failing testbench run: a ring write reported refused at a slow core clock was still carried out (cf33ac8, now held until a commit toggle), and superframes shorter than the slot search can serve were accepted (10ce581, refused below the minimum, now 25,025 symbols). For release 1.5 it changed for timing, in three units, with every port's behaviour in every cycle kept and proved equal to the RTL of 10ce581 (e798c8d and bcc86fd, `make prove-retime`). Release 1.7 added `DAC_FORMAT` (1004d71). Release 1.8 mends the sequencer's command timing and re-phase counting and the reset crossings (a9582ee and c9d954c), and takes the build start out of the slot countdown for timing (52856f7).
 
 ## Targets and results
 
@@ -87,11 +59,13 @@ The layout figures come from release run 1.6, run H of runs/13_spares.rst (the r
 
 ## What is closed and what is open
 
-Release 1.7 is signed off: the release sign-off of its run H ended in SIGNOFF PASS with 32 checks passed and none open, and signoff/pending has no row. The table above gives release 1.6's figures; release 1.7's differ only as the section Release 1.7 shows, and its hand-off tables in doc/generated are read from run H's changed database.
+Release 1.7 is signed off: the release sign-off of its run H ended in SIGNOFF PASS with 32 checks passed and none open (setup +0.649 ns, hold +0.097 ns, 133.3 mW, wire 2,295,002 um; runs/14_metal_change.rst). The table above gives release 1.6's layout figures, and the hand-off tables in doc/generated and runs/measured_results.rst are read from release 1.7's changed database. Release 1.8 is not signed off: its RTL, bench and checks are closed, its layout is open.
 
-Closed: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size, with the three retimed units proved equal to the frozen RTL; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die from an empty build folder through detailed routing, the same database from two rebuilds; setup and hold at every corner and mode, hold also before the ECO stage; port skew of every clock at every corner; slew, capacitance and fanout at every corner; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.6, with the abstract cut to the L; the integration notes, the bank map and the spare map, regenerated from that run; the spare cells, with their own check and its planted faults; the clock trunk rule ahead of the clock gates; the ring port registers beside their pins; the global route stage's gate; the ECO stage in three rounds, routing-clean, part of `make signoff`, with a check that every net has a wire.
+Closed through release 1.7: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size, with the three retimed units proved equal to the frozen RTL; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die from an empty build folder through detailed routing, the same database from two rebuilds; setup and hold at every corner and mode, hold also before the ECO stage; port skew of every clock at every corner; slew, capacitance and fanout at every corner; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.6, with the abstract cut to the L; the integration notes, the bank map and the spare map, regenerated from that run; the spare cells, with their own check and its planted faults; the clock trunk rule ahead of the clock gates; the ring port registers beside their pins; the global route stage's gate; the ECO stage in three rounds, routing-clean, part of `make signoff`, with a check that every net has a wire.
 
-Open: nothing in signoff/pending. Of release 1.6's own items the long control paths stay open, with no change made at their cause (What release 1.6 changes).
+Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; `make ci` (7 passed at 52856f7, empty HOME); latency 12 and preamble offset 3 on the RTL of 52856f7 (`make measure-rtl`).
+
+Open: release 1.8's layout, sign-off, hand-off and the measures on its routed netlist (runs/15_release_1_8.rst); nothing is in signoff/pending. The build start's paths from the queues through the builder, which stopped the first runs, still cross about 2 mm in one cycle: the change in 52856f7 removes the slot countdown from them, not the distance.
 
 Known weaknesses that no check flags:
 
@@ -103,10 +77,7 @@ Known weaknesses that no check flags:
 - The ECO stage does not repair what the antenna diodes of its last round's routing add. In release run 1.6 the third round had nothing to fix.
 - The routed database of release run 1.6 reached the ECO stage with 168 slew misses and 10 capacitance misses at ss_100C_1v60 and one path at -0.001 ns. The stage's first round cleared them, where release run 1.5 had reached the stage with setup and hold met.
 - The spare cells take 4.05% of the standard-cell area, about twice the 2% first aimed at, because every row point must lie within 150 um of a group and the channels between the banks need groups of their own. A change must drive an ECO net longer than a spare gate's reach through the group's `buf_4` or `inv_4` (the `nor2_2`, `a21oi_2` and `o21ai_2` reach only 25 to 35 um within the target transition; specification, section Spare cells).
-- The release 1.7 change taps nets 90 to 190 um from their drivers, beyond the reach that the specification gives at the 0.35 ns target, because the register block lies 110 to 160 um from the nearest spare groups (design review, DR-19 and DR-25). On run C4 fifteen changed nets lie above 0.35 ns and the worst two reach 0.491 ns against the 0.5 ns limit at ss_100C_1v60 (`make change-report`).
-- The change's detailed route moves 127 unchanged nets beside the used groups (196 rerouted in all by the frozen check) and routes `net12416` again, whose pin `u_sequencer/plan_start_in[11]_reg/RESET_B` the router finds without access point, as the ECO stage of release 1.6 did. The router also holds 752 markers on base wires that the change leaves alone and that the sign-off's rule decks pass; their cause is not known.
-- The format register joins scan chain 3, whose length becomes 725 (doc/generated/scan.rst). Its scan links were timed by the sign-off in shift mode and the scan shift check follows the new chain, but they are new hold paths that the base's hold repair never saw: the worst hold slack of release 1.7 is +0.097 ns against +0.099 ns in release 1.6.
-- Mutant 22 (`read_left != 2'd0` stuck at 1 in the logic of `u_encoder.tx_interleaved`) survives the sign-off's mutation check. `make prove-mutant-interleaved` proves that it changes nothing at the block's ports in functional mode, under assumptions on the sequencer's issue spacing that are read from the RTL and not proved. Scan shift would show it.
+- Mutant 24 (`read_left != 2'd0` stuck at 1 in the logic of `u_encoder.tx_interleaved`) survives the sign-off's mutation check. `make prove-mutant-interleaved` proves that it changes nothing at the block's ports in functional mode, under assumptions on the sequencer's issue spacing that are read from the RTL and not proved. Scan shift would show it.
 - The output stage's proof uses Yosys's equivalence flow, in which the merged products and the gated delay line are stepped on every cycle. The encoder and queue proofs are k-inductions of full miters, and the queue proof uses a two-word SRAM model.
 - Run J's database, reports and logs were lost with its machine before its records landed; its record gives the figures read from its logs during the run.
 - Up to release 1.1 the clock tree stage chose its repeaters and the taps of its bank and port buffers on stale timer figures (runs/10_clock_timing.rst); it now tells the timer of its database edits with `sta::network_changed_non_sdc`, an internal OpenSTA call, and runs its repairs in a session of their own because `repair_design` failed after that call.
@@ -119,13 +90,20 @@ Known weaknesses that no check flags:
 - The catch of the ring request-toggle mutant depends on the clock alignment at a 20 ns core period. The data bytes of a write's reply are not checked.
 - The sign-off modcod run cuts ten of the fourteen cut modcods' frames, so their frame ends and later pilot blocks are checked only in `make bench-long` and the measure runs. Latency is measured on data symbols only.
 - The netlist measure runs use the bench's own non-blocking models for scan flip-flops and clock gates, because Verilator ignores the kit models' delays.
+- The resets need shortest pulses (interface, Clocks and resets): `core_rst_n` three `axis_clk` and three `ring_clk` periods, `axis_rst_n` three `axis_clk` periods. Nothing in the block checks them. The synchronizers that take the other domain's reset at a clock edge have stages without a reset of their own, so they assert only once the clock has run two edges inside the reset.
+- A ring write whose byte 5 leaves in the two or three `ring_clk` cycles between the fall of `core_rst_n` and the node taking it is reported done, but the core is already in reset and keeps every register at its reset value.
+- After an axis reset, words that the core side reads in the two or three `core_clk` cycles before its copy of the reset takes effect still reach their class queues, where the abort closes their packet.
+- `s_axis_tready` falls on `axis_rst_n` through the clear pin of its port register, a path that the timing analysis checks for recovery and removal but does not time to the port.
+- The reset-domain check reads the RTL, not the synthesized or routed netlist, takes one reset asserting at a time, and cannot judge glitches, pulse widths or reset-tree skew. Its 75 waivers rest on written reasoning, and a wildcard waiver could hide a new crossing on the same reset. The skewed clears that the ring and FIFO mends remove were shown only in scratch benches that force the skew, not in the project's bench.
+- The new tests cover T = 6 only: `command_edge` gives leads of 18 to 21 cycles, `notice_bound` samples its commands at grid phase 0 only, `rephase` has no `hub_sof` exactly on the predicted start and one slot and one pending change a superframe, and `reset_transfer` runs one timing (reset 1 ns before the edge, master 2 ns late) on class 0 with the carrier on. The late fall of `s_axis_tready` after the third edge cannot occur in zero-delay simulation. The odd-T steps of the re-phase mend (`step_drop`, `step_extra`) never toggle at T = 6.
+- A `hub_sof` a whole symbol or more off the predicted superframe start does not move the grid's phase, so a pending change and an assigned slot keep their counts, as the specification gives, and their carriers are a symbol off the new superframe's symbol times.
 - The scan shift simulation runs without delays, so it proves chain connectivity, order, domain and length, not shift timing. The clock report has no pass limits of its own.
 - The SRAM views are typical only, so every timing figure across a macro is an estimate.
 - `write_abstract_lef` writes a rectangle over an L die and `write_timing_model` writes the supply pins as inputs. The abstract is cut to the L by a committed script, and its SIZE stays the bounding box.
 - The global route stage's overflow check reads only the first global route's congestion table, not the incremental reroutes after its two repairs, whose congestion files it only counts.
 - Synthesis keeps equal registers that the RTL duplicates (for example the top Gray and binary pointer bits), a few hundred cells in all.
 - Placement regions with a group could not be used: the global placer counts the die's fixed area into a region and sets a negative target density (runs/08_east_arm.rst).
-- The mutation check's verdict on a hard mutant can depend on the machine's speed: mutant 19 (`u_encoder.late_parity` never reset) was left undecided in release run 1.3's sign-off and proved equivalent in the others.
+- The mutation check's verdict on a hard mutant can depend on the machine's speed: `u_encoder.late_parity` never reset was left undecided in release run 1.3's sign-off and proved equivalent in the others, and in `make ci` at 52856f7, run while two layout runs loaded the machine, it survived as mutant 21 (the check still passed at 27 of 30).
 
 Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
@@ -135,20 +113,20 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the command-timing and reset-transfer runs, the reset-domain check, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
 | `make place`, `make route`, `make finish`, `make eco` | the flow to placement, global and detailed routing, fill, and the ECO stage (up to three rounds on the routed database; a round with nothing to fix copies its input) that writes the final database and GDS; the global route stage stops the build at its gate (`build/barnstaple_rtx/reports/grt_gate.txt`) |
-| `make base-check`, `make change` | the base's stage checksums against runs/stage_sums.txt, then the change in metal on its final database (`build/barnstaple_rtx/change/`) |
-| `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC of the changed layout in `build/barnstaple_rtx/change/handoff/` |
-| `make change-report`, `make bench-netlist-format` | the transition of every changed net on the sign-off's extraction, and the `DAC_FORMAT` and `ID` runs on the routed netlist |
+| `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC of the final layout in `build/barnstaple_rtx/handoff/` |
+| `make bench-netlist-format` | the `DAC_FORMAT` and `ID` runs on the routed netlist |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/barnstaple_rtx.toml` and the project's own checks with their planted faults |
+| `make bench-command-timing`, `make bench-reset-transfer` | the runs `command_edge`, `notice_bound` and `rephase`, and `reset_transfer`; with `TB_COMMIT=90195e7` they run on release 1.7's RTL, where each fails |
 | `make bench-long`, `make bench-ring-slow`, `make measure-rtl`, `make measure-netlist` | the long testbench runs and the two measured results |
-| `make prove-gap`, `make prove-mutant-interleaved` | the proofs that the surviving gap-counter mutants and mutant 22 change nothing (outside CI), with `make prove-mutant-interleaved-fault` |
+| `make prove-gap`, `make prove-mutant-interleaved` | the proofs that the surviving gap-counter mutant and the encoder's surviving mutant change nothing (outside CI), with `make prove-mutant-interleaved-fault` |
 | `make prove-retime`, `make prove-retime-fault` | the proofs that the retimed encoder, queue and output stage equal the frozen RTL, and the planted faults that each must catch |
 | `make stage-sums`, `make repeat-check`, `make repeat-fault` | the DEF and netlist checksums of every stage database, their compare with the release run's (runs/stage_sums.txt, first differing stage named), and the fault that the compare must catch |
-| `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net and spare-cell checks, and the faults that each must catch |
+| `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net, spare-cell and reset-domain checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit d1bd950 with an empty HOME and an empty build folder (5 passed, 0 failed), while the two release runs shared the machine. The flow of d1bd950 is that of the release runs (a73d969), and the commits after it change only the records, the documents and generated tables, and this README.
+`make ci` (through `.ci/run`) passed in a clean clone of commit 52856f7 with an empty HOME and an empty build folder (7 passed, 0 failed), while two layout runs shared the machine.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
