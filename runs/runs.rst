@@ -366,3 +366,21 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna, 0 drc markers
      - 470,528
      - 13_spares.rst
+   * - ``6e9cd22``, release 1.7 run H, the change in metal on release 1.6's database
+     - whole sign-off of the changed database
+     - +0.649 (sign-off)
+     - 0 (sign-off)
+     - +0.097 ff (sign-off)
+     - 0
+     - 0 router markers on changed nets, 0 antenna, 0 drc markers
+     - 470,528
+     - 14_metal_change.rst
+   * - ``c9d954c``, runs H1 and I1 side by side
+     - global route, stopped in the second repair below the gate
+     - -0.399 (place), -0.131 (tree), -0.560 / -2.196 (global route before / after repair)
+     - -3.989 (global route before repair)
+     - -0.025 ff (global route before repair)
+     - 154 gcells after the first route, 0 after the repair
+     - not run
+     - not read
+     - 15_release_1_8.rst

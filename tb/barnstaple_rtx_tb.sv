@@ -2239,6 +2239,7 @@ module barnstaple_rtx_tb;
     int ready_edges;
     longint aim;
     longint deadline;
+    real ring_normal;
     bring_up(0);
     // reset values
     ring_check(8'h01, 16'(taps), "CONFIG");
@@ -2298,6 +2299,34 @@ module barnstaple_rtx_tb;
     ring_check(8'h02, 16'h0013, "CONT_MODCOD after a packet for another node");
     ring_at_period(20.0, 5'h0a, 16'h5A3C, 16'h0ABC);
     ring_at_period(25.0, 5'h11, 16'hC3A5, 16'h0F0F);
+
+    // core reset after the acknowledge of a read, before its byte 5
+    // The ring clock is slowed to 100 ns so that the acknowledge is back in the node by ring edge 7 of the packet
+    // at any core clock phase. The reset falls just after that edge, and byte 5 leaves on the fourth edge after it.
+    @(posedge ring_clk);
+    ring_normal = ring_period;
+    ring_period = 100.0;
+    repeat (2) @(posedge ring_clk);
+    fork
+      ring_access(0, 8'h00, 0, 0, value, status, lost);
+      begin
+        repeat (8) @(posedge ring_clk);
+        @(negedge core_clk);
+        core_rst_n = 0;
+        reset_begin.push_back(rtx_tb_probe::cycle);
+        core_reset_marks();
+      end
+    join
+    if (lost)
+      fail("ID read cut by a core reset lost");
+    else if (status != 8'h02 || value != 16'h0000)
+      fail($sformatf("ID read with a core reset after its acknowledge: status %h data %h, a refusal was expected",
+                     status, value));
+    @(negedge core_clk);
+    core_rst_n = 1;
+    ring_period = ring_normal;
+    wait_cycles(20);
+
     // access during a core reset
     @(negedge core_clk);
     core_rst_n = 0;
