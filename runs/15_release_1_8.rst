@@ -43,7 +43,16 @@ Fix. Every read of ``desc_wait`` is qualified by ``desc_assigned``, and a build 
 Runs H2 and I2 of 52856f7
 -------------------------
 
-Both runs wrote the same databases through the clock tree stage. Placement ended at +1.184 ns and the clock tree stage at +0.114 ns (its repair started from -2.336 ns on ``u_sequencer/build_grant_reg``, the only failing endpoint, and took it to +0.177 ns), against -0.399 and -0.131 ns in run H1. The runs were in the global route stage when this record was written.
+Both runs wrote the same databases through the clock tree stage. Placement ended at +1.184 ns and the clock tree stage at +0.114 ns (its repair started from -2.336 ns on ``u_sequencer/build_grant_reg``, the only failing endpoint, and took it to +0.177 ns), against -0.399 and -0.131 ns in run H1. The first global route left no gcell over capacity (154 in run H1), and its estimate before the repair moved the worst path to the build grant:
+
+::
+
+    grt: worst slack -0.722 ns routed, 0.114 ns estimated, setup repair margin 0.500 ns
+    frame-buffer port 1 read            1.940  u_fbuf/u_fbuf_a0/u_macro/dout1[14] -> u_fbuf/port1_couple[0]_reg/D
+    output stage                        0.452  u_interpolator/sum_half_gain[2]_reg/Q -> u_output/sample_i[16]_reg/D
+    queue to sequencer build start     -0.722  u_queue/g_class[3].head_valid_reg/Q -> u_sequencer/build_grant_reg/D
+
+``desc_wait`` no longer appears among the failing endpoints. On the build grant's path the builder's part is short (four ``clkbuf_1`` repeaters), but ``build_grant_reg`` lies far from the gate that computes its next state (``u_sequencer/_4660_``): 5 ns of repeaters follow that gate, and the last net carries 0.47 pF. Four endpoints failed, and the stage's repair, which aims at the 0.5 ns margin, stalled at -0.514 ns against that margin after 29 passes. The runs were in the reroute after that repair, ahead of the stage's gate, when this record was last written, and had not reached detailed routing. The register's place, between the sequencer and the builder that reads it, is the next thing to look at, with the global placement stage's unit handling (flow/global_place.tcl) and flow/path_classes.tcl.
 
 Not checked
 -----------
