@@ -52,7 +52,7 @@ Both runs wrote the same databases through the clock tree stage. Placement ended
     output stage                        0.452  u_interpolator/sum_half_gain[2]_reg/Q -> u_output/sample_i[16]_reg/D
     queue to sequencer build start     -0.722  u_queue/g_class[3].head_valid_reg/Q -> u_sequencer/build_grant_reg/D
 
-``desc_wait`` no longer appears among the failing endpoints. On the build grant's path the builder's part is short (four ``clkbuf_1`` repeaters), but ``build_grant_reg`` lies far from the gate that computes its next state (``u_sequencer/_4660_``): 5 ns of repeaters follow that gate, and the last net carries 0.47 pF. Four endpoints failed, and the stage's repair, which aims at the 0.5 ns margin, stalled at -0.514 ns against that margin after 29 passes. The runs were in the reroute after that repair, ahead of the stage's gate, when this record was last written, and had not reached detailed routing. The register's place, between the sequencer and the builder that reads it, is the next thing to look at, with the global placement stage's unit handling (flow/global_place.tcl) and flow/path_classes.tcl.
+``desc_wait`` no longer appears among the failing endpoints. On the build grant's path the builder's part is short (four ``clkbuf_1`` repeaters), but ``build_grant_reg`` lies far from the gate that computes its next state (``u_sequencer/_4660_``): 5 ns of repeaters follow that gate, and the last net carries 0.47 pF. Four endpoints failed, and the stage's repair, which aims at the 0.5 ns margin, stalled at -0.514 ns against that margin after 29 passes. The reroute after that repair left the build grant at -1.875 ns (``grt: worst slack -1.875 ns routed after the repair``), as the reroute of run H1 had done to ``desc_wait``, so the runs were stopped in the stage's second repair, below the gate, before detailed routing. Both routes after a repair lengthened the build start's nets well beyond the estimate that the repair had worked on. The class now fails on its last register rather than on the sequencer's logic: the build grant lies between the sequencer and the builder that reads it, far from the gate that computes it. The next step is a register placed beside its next-state logic, or a build start registered in the builder with a proof at the ports that the one-cycle shift changes nothing the specification gives, judged at placement and global route.
 
 Not checked
 -----------

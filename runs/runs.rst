@@ -384,3 +384,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - not read
      - 15_release_1_8.rst
+   * - ``52856f7``, runs H2 and I2 side by side
+     - global route, stopped in the second repair below the gate
+     - +1.184 (place), +0.114 (tree), -0.722 / -1.875 (global route before / after repair)
+     - -1.154 (global route before repair)
+     - -0.040 ff (global route before repair)
+     - 0
+     - not run
+     - not read
+     - 15_release_1_8.rst

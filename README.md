@@ -2,7 +2,7 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each, with 125 groups of spare cells for later changes in metal only.
 
-Release 1.8 is not signed off yet. Its RTL, tests, checks and documents are closed, and `make ci` passes on them (see Using the repository). Its layout is open: the first two runs stopped at the global route stage's gate on the build start's paths, the RTL was changed at their cause, and the next two runs moved the worst path to the build grant register, where global routing still misses (runs/15_release_1_8.rst). The last signed-off layout is that of release 1.7 (commit 90195e7, tag `v1.7`), a change in metal only on release 1.6, and the layout figures below are release 1.6's (a73d969) and 1.7's (6e9cd22). The bench, coverage, mutation and CI figures are those of commits 52856f7 and 167359f. signoff/pending is empty.
+Release 1.8 is not signed off yet. Its RTL, tests, checks and documents are closed, and `make ci` passes on them (see Using the repository). Its layout is open: the first two runs stopped at the global route stage's gate on the build start's paths, the RTL was changed at their cause, and the next two runs moved the worst path to the build grant register, where they also stopped below the gate (runs/15_release_1_8.rst). No layout of release 1.8 reached detailed routing. The last signed-off layout is that of release 1.7 (commit 90195e7, tag `v1.7`), a change in metal only on release 1.6, and the layout figures below are release 1.6's (a73d969) and 1.7's (6e9cd22). The bench, coverage, mutation and CI figures are those of commits 52856f7 and 167359f. signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.6](runs/layout.png)
 
@@ -20,7 +20,7 @@ Release 1.8 mends five defects of release 1.7 in the sequencer's command timing 
 | `s_axis_tready` changes only at `axis_clk` edges after a core reset, and a word taken at those edges is dropped with its packet | closed | `make bench-reset-transfer`: fails on release 1.7 (packet lost, or words 2 and 3 framed as a whole packet), passes |
 | an axis reset reaches the class queues at a `core_clk` edge; the same fault mended in the ring handshake and the FIFO's write side | closed | `make check-reset-domains` (a check of the project's own): fails on release 1.7 with the `word_valid` and `s_axis_tready` crossings, passes with 75 crossings waived with a reason each; `fault-reset-crossing` |
 | the points the documents left open (interface and specification) | closed | documents only |
-| new layout, sign-off, hand-off | open | runs H1 and I1 of c9d954c stopped at the global route gate (-0.560 ns on `u_sequencer/desc_wait[21]_reg`, -2.196 ns after the repair); after 52856f7, runs H2 and I2 reached the clock tree stage at +0.114 ns, and their global route estimate put the build grant at -0.722 ns, where the repair, which aims at a 0.5 ns margin, stalled at -0.514 ns against it (runs/15_release_1_8.rst) |
+| new layout, sign-off, hand-off | open | runs H1 and I1 of c9d954c stopped at the global route gate (-0.560 ns on `u_sequencer/desc_wait[21]_reg`, -2.196 ns after the repair); after 52856f7, runs H2 and I2 reached the clock tree stage at +0.114 ns, and their global route estimate put the build grant at -0.722 ns, the repair stalled at -0.514 ns against its 0.5 ns margin and the reroute after it left -1.875 ns, so they were stopped below the gate before detailed routing (runs/15_release_1_8.rst) |
 
 The metal change of release 1.7 (flow/change.tcl, tools/change_nets.tcl, tools/rerouted_nets.py, base/rtl with release 1.6's RTL, and runs/change_sums.txt) stays in the tree but outside the build and CI. Its make targets (`base-check`, `change-synth`, `change`, `change-report`, `change-sums`, `change-check`) are those of commit 90195e7, tag `v1.7`, where it runs.
 
