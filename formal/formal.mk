@@ -134,3 +134,28 @@ prove-mutant-interleaved:
 prove-mutant-interleaved-fault:
 	$(call mutant_copy)
 	$(call mutant_run,fault)
+
+# the build grant, left high in the cycle after build_start, against the frame builder; the fault is a builder
+# that stays idle after opening a frame
+GRANT_SOURCE = $(abspath $(FORMAL_DIR))/grant
+GRANT_WORK = $(FORMAL_DIR)/build_grant
+GRANT_FAULT = /if (open_frame) begin/,/end/s/state <= STATE_FILL;/state <= STATE_IDLE;/
+
+.PHONY: prove-grant prove-grant-fault
+
+define grant_run
+	@mkdir -p $(GRANT_SOURCE)/fault
+	@sed -e "$(GRANT_FAULT)" rtl/rtx_frame_builder.v > $(GRANT_SOURCE)/fault/rtx_frame_builder.v
+	@! cmp -s rtl/rtx_frame_builder.v $(GRANT_SOURCE)/fault/rtx_frame_builder.v
+	@GRANT_SOURCE=$(GRANT_SOURCE) $(SBY) -f -d $(GRANT_WORK)_$(1) formal/build_grant.sby $(1) \
+	    > $(GRANT_WORK)_$(1).log 2>&1; status=$$?; \
+	    grep -E 'summary|DONE' $(GRANT_WORK)_$(1).log || tail -5 $(GRANT_WORK)_$(1).log; \
+	    $(if $(filter proof,$(1)),test $$status -eq 0 && grep -q '^PASS' $(GRANT_WORK)_$(1)/status, \
+	        test $$status -ne 0 && grep -q '^FAIL' $(GRANT_WORK)_$(1)/status)
+endef
+
+prove-grant:
+	$(call grant_run,proof)
+
+prove-grant-fault:
+	$(call grant_run,fault)

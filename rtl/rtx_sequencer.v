@@ -767,7 +767,11 @@ module rtx_sequencer #(
             desc_wait <= 42'd0;
             desc_circulation <= 16'd0;
         end else begin
-            build_grant <= (mode != MODE_OFF || change_pending) && (desc_state[(next_build)*3 +: 3] == FREE) && !build_start;
+            // The grant is read only by the frame builder, and only while the builder is idle. The cycle after
+            // build_start the builder is filling, so the grant need not fall then (formal/build_grant.sv proves
+            // that no frame opens in that cycle, whatever the grant). This keeps build_start, which arrives late
+            // from the queues, out of the grant's next state.
+            build_grant <= (mode != MODE_OFF || change_pending) && (desc_state[(next_build)*3 +: 3] == FREE);
             build_buffer <= next_build;
             status_frames_ready <= {1'b0, desc_state[0 +: 3] == READY} + {1'b0, desc_state[3 +: 3] == READY};
             prepass_start <= prepass_go;
