@@ -159,3 +159,28 @@ prove-grant:
 
 prove-grant-fault:
 	$(call grant_run,fault)
+
+# the surviving mutant "u_sequencer.building is never reset", against the frame builder; the fault is a builder
+# whose build_done leaves reset high
+BUILDING_SOURCE = $(abspath $(FORMAL_DIR))/building
+BUILDING_WORK = $(FORMAL_DIR)/build_done
+BUILDING_FAULT = s/build_done <= 1'b0;/build_done <= 1'b1;/
+
+.PHONY: prove-mutant-building prove-mutant-building-fault
+
+define building_run
+	@mkdir -p $(BUILDING_SOURCE)/fault
+	@sed -e "$(BUILDING_FAULT)" rtl/rtx_frame_builder.v > $(BUILDING_SOURCE)/fault/rtx_frame_builder.v
+	@! cmp -s rtl/rtx_frame_builder.v $(BUILDING_SOURCE)/fault/rtx_frame_builder.v
+	@BUILDING_SOURCE=$(BUILDING_SOURCE) $(SBY) -f -d $(BUILDING_WORK)_$(1) formal/build_done.sby $(1) \
+	    > $(BUILDING_WORK)_$(1).log 2>&1; status=$$?; \
+	    grep -E 'summary|DONE' $(BUILDING_WORK)_$(1).log || tail -5 $(BUILDING_WORK)_$(1).log; \
+	    $(if $(filter proof,$(1)),test $$status -eq 0 && grep -q '^PASS' $(BUILDING_WORK)_$(1)/status, \
+	        test $$status -ne 0 && grep -q '^FAIL' $(BUILDING_WORK)_$(1)/status)
+endef
+
+prove-mutant-building:
+	$(call building_run,proof)
+
+prove-mutant-building-fault:
+	$(call building_run,fault)

@@ -30,7 +30,7 @@ Release 1.7 (tag `v1.7`, commit 90195e7) was a change in metal only on release 1
 
 ## RTL freeze
 
-The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um as a bounding box, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. Since then the RTL has changed twice for a failing testbench run: a ring write reported refused at a slow core clock was still carried out (cf33ac8, now held until a commit toggle), and superframes shorter than the slot search can serve were accepted (10ce581, refused below the minimum, now 25,025 symbols). For release 1.5 it changed for timing, in three units, with every port's behaviour in every cycle kept and proved equal to the RTL of 10ce581 (e798c8d and bcc86fd, `make prove-retime`). Release 1.7 added `DAC_FORMAT` (1004d71). Release 1.8 mends the sequencer's command timing and re-phase counting and the reset crossings (a9582ee and c9d954c), and takes the build start out of the slot countdown for timing (52856f7).
+The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting utilization of that netlist: core 2189.14 x 2189.60 um, die 2209.38 x 2211.36 um as a bounding box, notch 730.02 x 1096.16 um of the core at the northeast corner, L-shaped core area 3,993,122 um2. Since then the RTL has changed twice for a failing testbench run: a ring write reported refused at a slow core clock was still carried out (cf33ac8, now held until a commit toggle), and superframes shorter than the slot search can serve were accepted (10ce581, refused below the minimum, now 25,025 symbols). For release 1.5 it changed for timing, in three units, with every port's behaviour in every cycle kept and proved equal to the RTL of 10ce581 (e798c8d and bcc86fd, `make prove-retime`). Release 1.7 added `DAC_FORMAT` (1004d71). Release 1.8 mends the sequencer's command timing and re-phase counting and the reset crossings (a9582ee and c9d954c), and takes the build start out of the slot countdown (52856f7) and out of the build grant (1804a21) for timing. The ports see no change from either: for the countdown this rests on a written argument (runs/15_release_1_8.rst) and the bench, for the grant on `make prove-grant` and the bench.
 
 ## Targets and results
 
@@ -54,7 +54,7 @@ The layout figures come from release run 1.6, run H of runs/13_spares.rst (the r
 | static IR drop per rail | at most 3% | 0.055% over the met5 supply pins | release run 1.6; doc/generated/ir.rst |
 | power at the workload's activity | | 133.3 mW at tt_025C_1v80 | release run 1.6, power |
 | rtl proof | every point | passed: every output, register and macro input proved; the scan outputs are not compared | release run 1.6, rtl |
-| mutants | at least 85% of all (26 of 30) and 70% of control (14 of 20) | passed on the RTL and bench of 167359f, 27 of 30 and 19 of 20. Survivor 24 (`read_left != 2'd0` stuck at 1 in `u_encoder.tx_interleaved`) is proved to change nothing at the ports in functional mode (`make prove-mutant-interleaved`), the control survivor 97 is in the sequencer's gap counter, which `make prove-gap` proves changes nothing, and survivor 21 (`u_encoder.late_parity` never reset) is the mutant that the check proved equivalent at e8abcda | `signoff run --only lock,design,bench,coverage,mutants` at 167359f; formal/ |
+| mutants | at least 85% of all (26 of 30) and 70% of control (14 of 20) | passed on the RTL and bench of 1804a21, 29 of 30 and 18 of 20 (mutants 4 and 21 proved equivalent by the check, 11 set aside by it). Survivor 24 (`read_left != 2'd0` stuck at 1 in `u_encoder.tx_interleaved`) is proved to change nothing at the ports in functional mode (`make prove-mutant-interleaved`); the control survivors are 97, in the sequencer's gap counter, which `make prove-gap` proves changes nothing, and 106 (`u_sequencer.building` never reset), which changes nothing because the frame builder raises `build_done` only after a build start since the reset (`make prove-mutant-building`) | `signoff run --only lock,design,bench,coverage,mutants` at 1804a21; formal/ |
 | repeat | the same database from every clean rebuild | runs H and I: the same DEF and netlist at all 26 checksums | runs/stage_sums.txt, `make repeat-check` |
 
 ## What is closed and what is open
@@ -103,7 +103,7 @@ Known weaknesses that no check flags:
 - The global route stage's overflow check reads only the first global route's congestion table, not the incremental reroutes after its two repairs, whose congestion files it only counts.
 - Synthesis keeps equal registers that the RTL duplicates (for example the top Gray and binary pointer bits), a few hundred cells in all.
 - Placement regions with a group could not be used: the global placer counts the die's fixed area into a region and sets a negative target density (runs/08_east_arm.rst).
-- The mutation check's verdict on a hard mutant can depend on the machine's speed: `u_encoder.late_parity` never reset was left undecided in release run 1.3's sign-off and proved equivalent in the others, and at 52856f7 and 167359f, with two layout runs loading the machine, it survived as mutant 21, where the check at e8abcda had proved it equivalent (the check passed each time).
+- The mutation check's verdict on a hard mutant can depend on the machine's speed: `u_encoder.late_parity` never reset was left undecided in release run 1.3's sign-off and proved equivalent in the others, and at 52856f7 and 167359f, with two layout runs loading the machine, it survived as mutant 21, where the checks at e8abcda and 1804a21 proved it equivalent (the check passed each time). The draw itself follows the RTL's text: at 1804a21 it took `u_sequencer.building` never reset (mutant 106) into the control draw, a mutant that changes nothing but that the check did not prove.
 
 Only a `signoff run` that ends in SIGNOFF PASS signs the block off.
 
@@ -121,6 +121,8 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make bench-command-timing`, `make bench-reset-transfer` | the runs `command_edge`, `notice_bound` and `rephase`, and `reset_transfer`; with `TB_COMMIT=90195e7` they run on release 1.7's RTL, where each fails |
 | `make bench-long`, `make bench-ring-slow`, `make measure-rtl`, `make measure-netlist` | the long testbench runs and the two measured results |
 | `make prove-gap`, `make prove-mutant-interleaved` | the proofs that the surviving gap-counter mutant and the encoder's surviving mutant change nothing (outside CI), with `make prove-mutant-interleaved-fault` |
+| `make prove-mutant-building`, `make prove-mutant-building-fault` | the proof that the frame builder raises `build_done` only after a build start since the reset, so that the sequencer's `building` register needs no reset value (outside CI), and the planted fault (`build_done` leaving reset high) that it must reject |
+| `make prove-grant`, `make prove-grant-fault` | the proof that the frame builder opens no frame in the cycle after a build start whatever the build grant, which lets the grant leave `build_start` out of its next state (outside CI), and the planted fault (a builder that stays idle after opening a frame) that it must reject |
 | `make prove-retime`, `make prove-retime-fault` | the proofs that the retimed encoder, queue and output stage equal the frozen RTL, and the planted faults that each must catch |
 | `make stage-sums`, `make repeat-check`, `make repeat-fault` | the DEF and netlist checksums of every stage database, their compare with the release run's (runs/stage_sums.txt, first differing stage named), and the fault that the compare must catch |
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net, spare-cell and reset-domain checks, and the faults that each must catch |
