@@ -116,7 +116,12 @@ set max_routing_layer met4
 set min_clock_layer met3
 # a clock leaf net longer than this half-perimeter (um) gets the trunk's rule (specification, section "Clock routing rules")
 set clock_rule_length 200.0
-set layer_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# Global route capacity held back on each layer for the detailed router. The pin layers met1 and met2 lose
+# the most. met3 and met4 carry no cell pins and keep their whole capacity: with 0.1 held back there, the
+# first global route of run H3 ended with an overflow of 40 (39 on met3), and the antenna repair's reroute
+# stopped the stage (GRT-0232) with most gcells over capacity on met3 in the channel between the frame-bank
+# rows, where the banks' pin wires run along the channel past few cells.
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.0 met4 0.0}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 30
