@@ -52,7 +52,50 @@ Both runs wrote the same databases through the clock tree stage. Placement ended
     output stage                        0.452  u_interpolator/sum_half_gain[2]_reg/Q -> u_output/sample_i[16]_reg/D
     queue to sequencer build start     -0.722  u_queue/g_class[3].head_valid_reg/Q -> u_sequencer/build_grant_reg/D
 
-``desc_wait`` no longer appears among the failing endpoints. On the build grant's path the builder's part is short (four ``clkbuf_1`` repeaters), but ``build_grant_reg`` lies far from the gate that computes its next state (``u_sequencer/_4660_``): 5 ns of repeaters follow that gate, and the last net carries 0.47 pF. Four endpoints failed, and the stage's repair, which aims at the 0.5 ns margin, stalled at -0.514 ns against that margin after 29 passes. The reroute after that repair left the build grant at -1.875 ns (``grt: worst slack -1.875 ns routed after the repair``), as the reroute of run H1 had done to ``desc_wait``, so the runs were stopped in the stage's second repair, below the gate, before detailed routing. Both routes after a repair lengthened the build start's nets well beyond the estimate that the repair had worked on. The class now fails on its last register rather than on the sequencer's logic: the build grant lies between the sequencer and the builder that reads it, far from the gate that computes it. The next step is a register placed beside its next-state logic, or a build start registered in the builder with a proof at the ports that the one-cycle shift changes nothing the specification gives, judged at placement and global route.
+``desc_wait`` no longer appears among the failing endpoints. On the build grant's path the builder's part is short (four ``clkbuf_1`` repeaters), but ``build_grant_reg`` lies far from the gate that computes its next state (``u_sequencer/_4660_``): 5 ns of repeaters follow that gate, and the last net carries 0.47 pF. Four endpoints failed, and the stage's repair, which aims at the 0.5 ns margin, stalled at -0.514 ns against that margin after 29 passes. The reroute after that repair left the build grant at -1.875 ns (``grt: worst slack -1.875 ns routed after the repair``), as the reroute of run H1 had done to ``desc_wait``, and the stage's second repair, which started from there, ended with GRT-0232 (routing congestion too high) in the reroute after it, in both runs, before the gate and before detailed routing. The first route had ended with an overflow of 5 in its last congestion table. Both routes after a repair lengthened the build start's nets well beyond the estimate that the repair had worked on. The class now fails on its last register rather than on the sequencer's logic: the build grant lies between the sequencer and the builder that reads it, far from the gate that computes it. The next step is a register placed beside its next-state logic, or a build start registered in the builder with a proof at the ports that the one-cycle shift changes nothing the specification gives, judged at placement and global route.
+
+Runs H3 and I3 of 1804a21
+-------------------------
+
+Commit 1804a21 takes ``build_start`` out of the build grant's next state. The grant has one reader, the frame builder, which opens a frame only while idle and is filling in the cycle after a build start, so the grant need not fall in that cycle; ``make prove-grant`` proves that no frame opens then, whatever the grant, and ``make prove-grant-fault`` sees a builder that stays idle after opening a frame rejected. The grant's next state now depends on the sequencer's own registers only, so the register may lie beside its reader in the builder with one crossing of the die before it and none after. At 1804a21 the sign-off's function groups passed (design, bench, coverage, mutants: 29 of 30 and 18 of 20), the command-timing and reset-transfer runs passed, and ``make measure-rtl`` gave latency 12 and preamble offset 3.
+
+Synthesis gave 39,663 cells. Both runs wrote the same placement and clock tree databases, and their global route logs differ only in run times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, setup WNS at ss_100C_1v60
+     - Run H2 (52856f7)
+     - Run H3 (1804a21)
+   * - placement
+     - +1.184 ns
+     - +2.396 ns
+   * - clock tree
+     - +0.114 ns
+     - +0.221 ns, with no setup repair
+   * - global route, routed estimate before the repair
+     - -0.722 ns
+     - +0.224 ns
+   * - global route, after the repair and the reroute
+     - -1.875 ns
+     - +0.224 ns
+
+::
+
+    global route estimate before the repair, ss_100C_1v60
+    frame-buffer port 1 read            1.611  u_fbuf/u_fbuf_b0/u_macro/dout1[24] -> u_fbuf/port1_couple[4]_reg/D
+    frame-buffer port 0 read            2.178  u_fbuf/u_fbuf_a0/u_macro/dout0[5] -> u_fbuf/port0_couple[1]_reg/D
+    encoder to frame-buffer port 1      3.335  u_encoder/prepass_read_reg/Q -> u_fbuf/port1_address[17]_reg/D
+    output stage                        0.439  u_interpolator/sum_half_gain[3]_reg/Q -> u_output/sample_i[5]_reg/D
+    queue read                          0.224  u_queue/bank_word[0][14]_reg/Q -> u_queue/read_data[14]_reg/D
+    queue to sequencer build start      0.744  u_queue/g_class[3].head_valid_reg/Q -> u_sequencer/desc_modcod[3]_reg/D
+
+    setup WNS at ss_100C_1v60 before the repair 0.224 ns, after it 0.224 ns, bound -0.100 ns
+    grt gate: passed
+
+Hold at ff_n40C_1v95 was +0.012 ns after the stage's repair. The timing gate passed, but the first global route had ended with an overflow of 40 in its last congestion table (39 on met3, 1 on met4), and the antenna repair, after 378 jumpers on 357 nets and 1,473 diodes, stopped the stage in its reroute with GRT-0232 (routing congestion too high), in both runs. The gcells over capacity in that reroute lay mostly on met3 in the channel between the frame-bank rows (y 518 to 583 um), beside the read pins of ``u_fbuf_a0`` and ``u_fbuf_b0`` and the write-data wires of ``u_fbuf_a0``. The channel holds few cells (about 800 between the rows in run H3's clock tree database), so the overflow is wire, not cells. Runs H2 and I2 had met the same error in the reroute after their second repair, with an overflow of 5 left by their first route.
+
+Fix. The global route stage held back 10% of met3 and met4, the layers without cell pins, as well as 45% of met1 and 35% of met2. Commit 12c1884 gives met3 and met4 their whole capacity, and leaves met1 and met2 as they were. Since the adjustment is in the flow's settings, every stage runs again.
 
 Not checked
 -----------

@@ -385,11 +385,20 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not read
      - 15_release_1_8.rst
    * - ``52856f7``, runs H2 and I2 side by side
-     - global route, stopped in the second repair below the gate
+     - global route, stopped by GRT-0232 in the reroute after the second repair, below the gate
      - +1.184 (place), +0.114 (tree), -0.722 / -1.875 (global route before / after repair)
      - -1.154 (global route before repair)
      - -0.040 ff (global route before repair)
-     - 0
+     - 5 in the first route's last table
+     - not run
+     - not read
+     - 15_release_1_8.rst
+   * - ``1804a21``, runs H3 and I3 side by side
+     - global route, stopped by GRT-0232 in the antenna repair's reroute after the gate passed
+     - +2.396 (place), +0.221 (tree), +0.224 / +0.224 (global route before / after repair)
+     - 0 (global route after repair)
+     - +0.012 ff (global route after repair)
+     - 40 in the first route's last table, 39 on met3
      - not run
      - not read
      - 15_release_1_8.rst

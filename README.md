@@ -2,7 +2,7 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each, with 125 groups of spare cells for later changes in metal only.
 
-Release 1.8 is not signed off yet. Its RTL, tests, checks and documents are closed, and `make ci` passes on them (see Using the repository). Its layout is open: the first two runs stopped at the global route stage's gate on the build start's paths, the RTL was changed at their cause, and the next two runs moved the worst path to the build grant register, where they also stopped below the gate (runs/15_release_1_8.rst). No layout of release 1.8 reached detailed routing. The last signed-off layout is that of release 1.7 (commit 90195e7, tag `v1.7`), a change in metal only on release 1.6, and the layout figures below are release 1.6's (a73d969) and 1.7's (6e9cd22). The bench, coverage, mutation and CI figures are those of commits 52856f7 and 167359f. signoff/pending is empty.
+Release 1.8 is not signed off yet. Its RTL, tests, checks and documents are closed, and `make ci` passes on them (see Using the repository). Its layout is open: three pairs of runs stopped in the global route stage. The first two pairs stopped on the build start's paths, and the RTL was changed at their cause twice (52856f7, 1804a21); the third pair (runs H3 and I3 of 1804a21) passed the stage's timing gate at +0.224 ns and then stopped in the antenna repair's reroute on routing congestion in the channel between the frame-bank rows, and the flow now gives the layers without cell pins their whole global route capacity (12c1884; runs/15_release_1_8.rst). No layout of release 1.8 has reached detailed routing. The last signed-off layout is that of release 1.7 (commit 90195e7, tag `v1.7`), a change in metal only on release 1.6, and the layout figures below are release 1.6's (a73d969) and 1.7's (6e9cd22). The bench, coverage and mutation figures are those of commit 1804a21, the CI figure that of 52856f7. signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.6](runs/layout.png)
 
@@ -20,7 +20,7 @@ Release 1.8 mends five defects of release 1.7 in the sequencer's command timing 
 | `s_axis_tready` changes only at `axis_clk` edges after a core reset, and a word taken at those edges is dropped with its packet | closed | `make bench-reset-transfer`: fails on release 1.7 (packet lost, or words 2 and 3 framed as a whole packet), passes |
 | an axis reset reaches the class queues at a `core_clk` edge; the same fault mended in the ring handshake and the FIFO's write side | closed | `make check-reset-domains` (a check of the project's own): fails on release 1.7 with the `word_valid` and `s_axis_tready` crossings, passes with 75 crossings waived with a reason each; `fault-reset-crossing` |
 | the points the documents left open (interface and specification) | closed | documents only |
-| new layout, sign-off, hand-off | open | runs H1 and I1 of c9d954c stopped at the global route gate (-0.560 ns on `u_sequencer/desc_wait[21]_reg`, -2.196 ns after the repair); after 52856f7, runs H2 and I2 reached the clock tree stage at +0.114 ns, and their global route estimate put the build grant at -0.722 ns, the repair stalled at -0.514 ns against its 0.5 ns margin and the reroute after it left -1.875 ns, so they were stopped below the gate before detailed routing (runs/15_release_1_8.rst) |
+| new layout, sign-off, hand-off | open | runs H1 and I1 of c9d954c stopped at the global route gate (-0.560 ns on `u_sequencer/desc_wait[21]_reg`, -2.196 ns after the repair); runs H2 and I2 of 52856f7 put the build grant at -0.722 ns and ended with GRT-0232 in the reroute after the second repair; runs H3 and I3 of 1804a21 passed the gate at +0.224 ns (placement +2.396, clock tree +0.221) and ended with GRT-0232 in the antenna repair's reroute, after a first route that left an overflow of 40, 39 on met3 (runs/15_release_1_8.rst) |
 
 The metal change of release 1.7 (flow/change.tcl, tools/change_nets.tcl, tools/rerouted_nets.py, base/rtl with release 1.6's RTL, and runs/change_sums.txt) stays in the tree but outside the build and CI. Its make targets (`base-check`, `change-synth`, `change`, `change-report`, `change-sums`, `change-check`) are those of commit 90195e7, tag `v1.7`, where it runs.
 
@@ -63,15 +63,15 @@ Release 1.7 is signed off: the release sign-off of its run H ended in SIGNOFF PA
 
 Closed through release 1.7: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size, with the three retimed units proved equal to the frozen RTL; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die from an empty build folder through detailed routing, the same database from two rebuilds; setup and hold at every corner and mode, hold also before the ECO stage; port skew of every clock at every corner; slew, capacitance and fanout at every corner; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.6, with the abstract cut to the L; the integration notes, the bank map and the spare map, regenerated from that run; the spare cells, with their own check and its planted faults; the clock trunk rule ahead of the clock gates; the ring port registers beside their pins; the global route stage's gate; the ECO stage in three rounds, routing-clean, part of `make signoff`, with a check that every net has a wire.
 
-Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; `make ci` (7 passed at 52856f7, empty HOME); latency 12 and preamble offset 3 on the RTL of 52856f7 (`make measure-rtl`).
+Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; `make ci` (7 passed at 52856f7, empty HOME); at 1804a21, the sign-off's design, bench, coverage and mutation groups, the command-timing and reset-transfer runs, and latency 12 and preamble offset 3 on the RTL (`make measure-rtl`); the proofs `make prove-grant` and `make prove-mutant-building` with their faults.
 
-Open: release 1.8's layout, sign-off, hand-off and the measures on its routed netlist (runs/15_release_1_8.rst); nothing is in signoff/pending. The build start's paths from the queues through the builder, which stopped the first runs, still cross about 2 mm in one cycle: the change in 52856f7 removes the slot countdown from them, not the distance.
+Open: release 1.8's layout, sign-off, hand-off and the measures on its routed netlist (runs/15_release_1_8.rst); nothing is in signoff/pending. The build start's paths from the queues through the builder still cross about 2 mm in one cycle: the changes in 52856f7 and 1804a21 take the slot countdown and the build grant off them, not the distance, and in runs H3 and I3 the class had +0.744 ns on the global route's estimate.
 
 Known weaknesses that no check flags:
 
 - The repeat was shown on one machine: runs H and I of each of releases 1.5 and 1.6 started together on the same 15-core machine at 8 threads each. No tool step differed between runs at a fixed thread count. A run on another machine or at another thread count has not been compared.
-- The falling-edge frame-buffer read depends on the router's path through the 65 um channel between the frame-buffer rows. In run C a read net detoured, carried 0.37 pF and missed by 0.864 ns before the ECO stage, whose read-pin buffers then took it to +0.555 ns. In release run 1.6 that class has +1.642 ns on the global route's estimate before its repair. A 120 um channel (run G of release 1.5) made the sequencer's paths worse and was taken back, so no floorplan change guards this class yet.
-- The paths from `u_queue/g_class[3].head_valid_reg` through `u_builder` to the sequencer's build-start registers cross about 2 mm of wire in one cycle, and no change was made at their cause. In release run 1.6 they had +1.429 ns on the global route's estimate before its repair, and the tightest paths there were a class that flow/path_classes.tcl does not hold yet, `u_interpolator/phase[1]_reg` to `u_interpolator/gen_tap[4].low_i[15]_reg` at -0.271 ns, which the repair took to +0.152 ns.
+- The falling-edge frame-buffer read depends on the router's path through the 65 um channel between the frame-buffer rows. In run C a read net detoured, carried 0.37 pF and missed by 0.864 ns before the ECO stage, whose read-pin buffers then took it to +0.555 ns. In release run 1.6 that class has +1.642 ns on the global route's estimate before its repair. A 120 um channel (run G of release 1.5) made the sequencer's paths worse and was taken back, so no floorplan change guards this class yet. The same channel held the global route's overflow in runs H3 and I3 of release 1.8 (39 on met3), which stopped their antenna repair; met3 and met4 now keep their whole global route capacity (12c1884), and the channel is no wider.
+- The paths from the class queues' head registers through `u_builder` to the sequencer's descriptor registers cross about 2 mm of wire in one cycle. Commits 52856f7 and 1804a21 took the slot countdown and the build grant off them, which moved the class from -0.722 ns (runs H2 and I2) to +0.744 ns (runs H3 and I3) on the global route's estimate before its repair, but the distance remains: the descriptor registers that a build start must set are still the class's endpoints. In release run 1.6 the tightest paths at that point were a class that flow/path_classes.tcl does not hold yet, `u_interpolator/phase[1]_reg` to `u_interpolator/gen_tap[4].low_i[15]_reg` at -0.271 ns, which the repair took to +0.152 ns.
 - Only the 267 clock trunk nets ahead of the clock gates carry `clock_trunk`; the branches behind the gates and the leaf nets route at the default width and spacing, and the router disabled the rule on 11 trunk nets under congestion (GRT-0273, listed in runs/13_spares.rst). The sign-off's routing check holds ruled nets to the LEF's spacing, not to the rule's, and no check of the project measures the doubled spacing on the final layout. Coupling to neighbouring nets is not analysed beyond the extracted parasitics.
 - The gate's bound of -0.1 ns is derived from one run's gap between global route and the extracted database (release run 1.4). In release run 1.6 the worst path went from +0.152 ns at global route to -0.001 ns on the ECO stage's extraction of the routed database and +0.651 ns after the stage.
 - The ECO stage does not repair what the antenna diodes of its last round's routing add. In release run 1.6 the third round had nothing to fix.
