@@ -223,7 +223,12 @@ if {[llength $stops] > 0} {
 }
 
 # antennas, with the margin the macro inputs need
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# One iteration here. In run H4 the first iteration took 715 violations to 36, with 318 jumpers and 1,351
+# diodes, and the second iteration's reroute stopped with GRT-0183 (heap underflow in 3D maze routing) on
+# the trunk net clknet_4_2_0_core_clk_regs, which carries clock_trunk. What one iteration leaves is
+# repaired by the route stage on the detailed routes, where the diodes are placed on free sites and the
+# detailed router reroutes, with no maze reroute of the global router.
+repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 check_antennas -report_file $report_dir/grt_antenna.rpt
 
