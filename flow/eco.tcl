@@ -692,6 +692,72 @@ dict for {name net} $miss_nets {
 }
 puts "eco: [dict size $miss_nets] signal nets with electrical misses repaired, $read_buffers at SRAM read pins, $detours round a bank, $halfway cut halfway, $split_nets with a longest wire, $strong_drivers given the strongest driver"
 
+# A clock net that misses slew is cut by a clock buffer halfway along the L from its driver to the
+# centre of its loads that lie more than 100 um from the driver; those loads move to the new buffer,
+# and the nearer ones, the tree's dummy load beside the driver among them, stay on the driver. In runs
+# H4 and I4 three routed clock nets missed the 0.5 ns limit at ss_100C_1v60, each driven by a clkbuf_16,
+# the tree's strongest buffer: clknet_5_22_0_core_clk_regs (0.584 ns at four leaf buffers about 450 um
+# east of their driver in the channel between the frame-bank rows) and clknet_3_4_0_ring_clk_regs and
+# clknet_3_5_0_ring_clk_regs (0.556 and 0.511 ns). Only nets driven by a clock buffer or inverter are
+# cut; a gate's net is left, as above. The hold and setup repairs below time the new latency.
+set clock_miss_nets {}
+foreach mode {func shift} {
+    foreach corner $analysis_corners {
+        foreach name [dict get [electrical_misses $report_dir/${prefix}_before_${mode}_${corner}_electrical.rpt] slew] {
+            set net [get_nets -of_objects [get_pins $name]]
+            if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+                dict set clock_miss_nets [get_full_name $net] $net
+            }
+        }
+    }
+}
+set clock_cuts 0
+set clock_reach [ord::microns_to_dbu 100]
+dict for {name net} $clock_miss_nets {
+    set db_net [sta::sta_to_db_net $net]
+    set driver [net_driver $db_net]
+    if {$driver eq "NULL" || ![regexp {^sky130_fd_sc_hd__clk(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+        puts "eco: clock net $name misses slew and is not driven by a clock buffer or inverter, left as it is"
+        continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$db_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_reach} {
+            lappend far $iterm
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+    }
+    if {[llength $far] == 0} {
+        puts "eco: clock net $name misses slew with every load within 100 um of its driver, left as it is"
+        continue
+    }
+    set centre_x [expr {round($sum_x / double([llength $far]))}]
+    set centre_y [expr {round($sum_y / double([llength $far]))}]
+    lassign [lindex [l_path_points $driver_x $driver_y $centre_x $centre_y {0.5}] 0] x y
+    set pins {}
+    foreach iterm $far {
+        lappend pins [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+    }
+    set buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins $pins -buffer_name eco_clock \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    # the new net is a clock net under the cut net's routing rule (specification, Clock routing rules)
+    set new_net [sta::sta_to_db_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    $new_net setSigType CLOCK
+    $new_net setNonDefaultRule [$db_net getNonDefaultRule]
+    puts [format "eco: clock net %s cut by a %s at (%.1f, %.1f) um, %d of its loads moved to it" $name \
+        $cts_root_buffer [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $far]]
+    incr clock_cuts
+}
+puts "eco: [dict size $clock_miss_nets] clock nets with slew misses, $clock_cuts cut by a clock buffer"
+
 # hold in both modes, then setup in functional mode
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports {scan_en test_mode}]
