@@ -769,7 +769,7 @@ A coupling hit on a trunk net shifts the arrival of every sink below it, where o
 
 The branches behind the clock gates are left out because the rule on them did not route. With the rule on every trunk, gated ones included (479 trunk nets and 9 long leaf nets, all of the long leaves behind a gate), the first global route of the trial ended with an overflow of 8 at the banks' read-pin gcells, and the same with the rule on met3 to met5 only. On the 267 trunk nets ahead of the gates it ended with no overflow, as it did with no rule at all. The tree builder's own non-default rules are also removed before the first route, because with them the antenna repair stopped with GRT-0183 (heap underflow in 3D maze routing) on gated clock nets of ``u_registers``, which now carry no rule. A gated branch spans one clock gate's registers, so a coupling hit there moves those registers alone.
 
-The rule stays on these nets through detailed routing and the ECO stage, with two exceptions. The router can drop it from a net under congestion, and that net keeps the default spacing. The stage's log names each such net in a GRT-0273 warning, while ``clock_rules.txt``, written before the route, still lists it. Nets that the ECO stage's port-clock step creates or changes carry no rule. The global route stage lists the nets under the rule in its report ``clock_rules.txt``, and the release run record gives their number as counted on the final database.
+The rule stays on these nets through detailed routing and the ECO stage, with two exceptions. The router can drop it from a net under congestion, and that net keeps the default spacing. The stage's log names each such net in a GRT-0273 warning, while ``clock_rules.txt``, written before the route, still lists it. Nets that the ECO stage's port-clock step creates or changes carry no rule. Where the ECO stage cuts a clock net that misses the slew limit by a clock buffer, the new net takes the cut net's rule. The global route stage lists the nets under the rule in its report ``clock_rules.txt``, and the release run record gives their number as counted on the final database.
 
 Ring port registers
 -------------------

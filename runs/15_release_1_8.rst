@@ -97,6 +97,38 @@ Hold at ff_n40C_1v95 was +0.012 ns after the stage's repair. The timing gate pas
 
 Fix. The global route stage held back 10% of met3 and met4, the layers without cell pins, as well as 45% of met1 and 35% of met2. Commit 12c1884 gives met3 and met4 their whole capacity, and leaves met1 and met2 as they were. Since the adjustment is in the flow's settings, every stage runs again.
 
+Runs H4 and I4 of 12c1884, e668dc2 and 8cab78c
+----------------------------------------------
+
+Runs H4 and I4 began as ``make handoff`` of 12c1884 in empty build folders, and went on in the same folders at e668dc2 and then at 8cab78c, where each stage ran again only if the content of its inputs had changed: at e668dc2 the global route stage and every stage after it, at 8cab78c the ECO stage and the hand-off.
+
+At 12c1884 synthesis, placement and the clock tree gave the same databases as runs H3 and I3 (+2.396 and +0.221 ns). With met3 and met4 at their whole capacity the first global route ended with no overflow and took 4 min 17 s, against 36 min in run H3; 238 gcells were over capacity when its main iterations ended, and its extra iterations cleared them. The routed estimate before the repair was +0.420 ns, the repair left it there, and the gate passed. The antenna repair's first iteration took 715 violations to 36 (318 jumpers, 1,351 diodes), and its second iteration's reroute stopped the stage with GRT-0183 (heap underflow in 3D maze routing) on the trunk net ``clknet_4_2_0_core_clk_regs``, which carries ``clock_trunk``.
+
+Fix. Commit e668dc2 runs one iteration of the antenna repair in the global route stage and leaves the rest to the route stage's repair on the detailed routes. At e668dc2 the global route stage took 569 s and ended with no overflow in its last table, 20 antenna nets left and the rule disabled under congestion on two nets (``clknet_4_10_0_core_clk_regs``, ``clknet_far_2``; GRT-0273). Detailed routing took 1,272 s; its antenna check found 53 nets, the repair put 123 diodes and 9 jumpers, and the second routing left 0 router violations and 2 antenna violations. The ECO stage (2,230 s) found setup +0.804 ns and hold +0.020 ns on its extraction of the filled database, repaired 79 signal nets with electrical misses in its first round, cleared the 2 antennas, and ended at setup +0.797 ns (ss_100C_1v60) and hold +0.101 ns (ff_n40C_1v95) in both modes, with 15 slew misses at ss_100C_1v60 left in each mode. The hand-off check passed. Both runs wrote the same DEF and netlist at every one of the 26 checksums of ``make stage-sums``.
+
+``signoff run --record`` on run H4's database failed one group before it was stopped: electrical, with the 15 pins over the 0.5 ns slew limit at ss_100C_1v60 in both modes. They lie on three clock nets that the ECO stage leaves to the tree, each driven by a ``clkbuf_16``: ``clknet_5_22_0_core_clk_regs`` (0.555 ns at its driver in the channel between the frame-bank rows, 0.584 ns at four leaf buffers about 450 um east of it), ``clknet_3_4_0_ring_clk_regs`` (0.556 ns) and ``clknet_3_5_0_ring_clk_regs`` (0.511 ns). Every other group that had finished passed: lock, design, size, structure, equiv, antenna, crossings, parasitics, corners, slack, placement, grid, routing, bench and power. The run was stopped before drc, lvs, gatesim, rtl, mutants and the rest, because the database was to change.
+
+Fix. Commit 8cab78c gives the ECO stage a step for clock nets that miss slew: a ``clkbuf_16`` halfway along the L from the driver to the centre of the loads farther than 100 um from it, those loads moved to it, and the new net under the cut net's routing rule. In the first round of runs H4 and I4 at 8cab78c it cut all three nets, each at a point in the same channel::
+
+    eco: clock net clknet_5_22_0_core_clk_regs cut by a sky130_fd_sc_hd__clkbuf_16 at (1507.6, 536.4) um, 4 of its loads moved to it
+    eco: clock net clknet_3_4_0_ring_clk_regs cut by a sky130_fd_sc_hd__clkbuf_16 at (1491.3, 536.4) um, 2 of its loads moved to it
+    eco: clock net clknet_3_5_0_ring_clk_regs cut by a sky130_fd_sc_hd__clkbuf_16 at (1451.8, 536.4) um, 3 of its loads moved to it
+
+The stage's three rounds took 2,620 s. The second and third rounds repaired 5 and 2 signal nets and found no clock net over the limit. On the final database (the stage's own extraction)::
+
+    mode   corner         setup WNS setup TNS misses  hold WNS  hold TNS misses   slew    cap fanout
+    func   ss_100C_1v60       0.799     0.000      0     0.406     0.000      0      0      0      0
+    func   tt_025C_1v80       3.573     0.000      0     0.173     0.000      0      0      0      0
+    func   ff_n40C_1v95       4.292     0.000      0     0.101     0.000      0      0      0      0
+    shift  ss_100C_1v60       4.441     0.000      0     0.406     0.000      0      0      0      0
+    shift  tt_025C_1v80       8.035     0.000      0     0.173     0.000      0      0      0      0
+    shift  ff_n40C_1v95       9.544     0.000      0     0.101     0.000      0      0      0      0
+
+    eco: setup and hold met at every corner in both modes on final.odb
+    eco: no slew, capacitance or fanout miss at any corner in either mode on final.odb
+
+The hand-off check passed in both runs (runs/15_handoff_check.txt is run H4's). Both runs wrote the same DEF and netlist at all 26 checksums, the final GDS included once its dates are zeroed (runs/stage_sums.txt is run H4's table, and ``make repeat-check`` in run I4 against it passed); ``make repeat-fault`` saw its moved cell reported at ``3_place``.
+
 Not checked
 -----------
 
