@@ -129,7 +129,20 @@ The stage's three rounds took 2,620 s. The second and third rounds repaired 5 an
 
 The hand-off check passed in both runs (runs/15_handoff_check.txt is run H4's). Both runs wrote the same DEF and netlist at all 26 checksums, the final GDS included once its dates are zeroed (runs/stage_sums.txt is run H4's table, and ``make repeat-check`` in run I4 against it passed); ``make repeat-fault`` saw its moved cell reported at ``3_place``.
 
+Sign-off of release run 1.8
+---------------------------
+
+``signoff run --record`` on run H4's final database (8cab78c) ended in ``SIGNOFF PASS barnstaple_rtx: 30 passed; not applicable: frozen, rebuilt, levels, record`` and wrote runs/signoff.csv (commit c70e8eb)::
+
+    figures: bench_symbol_rate_msps=20 bench_latency_cycles=12 bench_preamble_offset_cycles=0 bench_cycles=1.2454e+05 synth_cells=39655 die_area_um2=4.8857e+06 core_area_um2=4.7933e+06 cell_area_um2=4.7395e+05 wire_length_um=2.3451e+06 power_mw=133.61 period_ns=12.5 setup_slack_ns=0.79687 hold_slack_ns=0.099571 timed_endpoints=26061 exceptions=24 excepted_endpoints=6274 max_delays_ns=12.5
+
+Setup is +0.797 ns (func, ss_100C_1v60, ``u_queue/bank_word[0][14]_reg`` to ``u_queue/read_data[14]_reg``), hold +0.100 ns (ff_n40C_1v95, ``u_queue/g_class[3].write_pointer[5]_reg`` to ``u_queue/g_class[3].g_record[7].record[5]_reg``). The worst slew is 0.494 ns at ``u_queue/u_queue2/u_macro/addr0[7]`` (ss). Port registers lie within 0.288 ns of the mean core clock arrival at ss_100C_1v60; the ring clock's port skew is 0.673 ns there (0.422 ns in release run 1.6, bound 1.5 ns), with ``u_ring/ring_out_data[3]_reg`` clocked 0.67 ns after the mean. The mutation check caught 29 of 30 and 18 of 20, with the survivors of the check at 1804a21 (24, 97 and 106; README, Targets and results). Coverage: 1,415 of 1,415 lines, 533 of 538 branches. IR drop: 0.054% on VPWR, 0.055% on VGND. The final database holds 283 nets under ``clock_trunk``: the 280 trunk nets of the global route stage and the three new halves of the ECO stage's clock cuts, counted by a query of each net's non-default rule; the router disabled the rule under congestion on two of them (above).
+
+With that file committed, ``signoff run --release`` on the same database ended in ``SIGNOFF PASS barnstaple_rtx: 31 passed; not applicable: frozen, rebuilt, levels`` (runs/15_release_signoff_excerpt.txt), the record check within 2% of runs/signoff.csv.
+
+On the same database ``make checks`` passed (floorplan, scan shift, four-state, clocks, routed nets, spares, reset domains), and ``make check-faults`` saw each of its nine planted faults rejected. ``make measure-rtl`` and ``make measure-netlist`` gave latency 12 and preamble offset 3 on the RTL and on run H4's routed netlist (runs/measured_results.rst), and ``make bench-netlist-format`` passed on that netlist. The hand-off tables in doc/generated were written again from run H4 with the recording run's power (``make integration-tables``).
+
 Not checked
 -----------
 
-The databases of runs H1 and I1 were compared only through the clock tree stage, where they were equal. The equality of the countdown change at the ports rests on the argument above and on the bench, not on a proof.
+The databases of runs H1 and I1 were compared only through the clock tree stage, where they were equal. Runs H4 and I4 ran their stages after the clock tree three times, at three commits, in the same folders, so the release database comes from build folders that began empty at 12c1884 and not at 8cab78c; their stage checksums equal each other at every stage, and a stage reruns only when its inputs' content changes. The ECO stage's clock cut was seen only on the three nets of this run: no check of the project's own plants a clock net over the slew limit to see it cut. The equality of the countdown change at the ports rests on the argument above and on the bench, not on a proof.

@@ -402,3 +402,30 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - not run
      - not read
      - 15_release_1_8.rst
+   * - ``12c1884``, runs H4 and I4 side by side from empty build folders
+     - global route, stopped by GRT-0183 in the antenna repair's second iteration after the gate passed
+     - +2.396 (place), +0.221 (tree), +0.420 / +0.420 (global route before / after repair)
+     - 0 (global route after repair)
+     - -0.009 ff (global route after repair, before the ECO stage's hold repair)
+     - 0 in the first route's last table
+     - not run
+     - not read
+     - 15_release_1_8.rst
+   * - ``e668dc2``, runs H4 and I4 continued in their folders
+     - hand-off; recording sign-off failed electrical on three clock nets and was stopped
+     - +0.797 (ECO stage's extraction of the final database)
+     - 0
+     - +0.101 ff (ECO stage)
+     - 0
+     - 0 router, 0 antenna markers
+     - not read
+     - 15_release_1_8.rst
+   * - ``8cab78c``, release run 1.8, runs H4 and I4 continued in their folders
+     - whole sign-off of run H4's final database
+     - +0.797 (sign-off)
+     - 0 (sign-off)
+     - +0.100 ff (sign-off)
+     - 0
+     - 0 router, 0 antenna, 0 drc markers
+     - 473,950
+     - 15_release_1_8.rst

@@ -2,15 +2,15 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each, with 125 groups of spare cells for later changes in metal only.
 
-Release 1.8 is not signed off yet. Its RTL, tests, checks and documents are closed, and `make ci` passes on them (see Using the repository). Its layout is open: three pairs of runs stopped in the global route stage. The first two pairs stopped on the build start's paths, and the RTL was changed at their cause twice (52856f7, 1804a21); the third pair (runs H3 and I3 of 1804a21) passed the stage's timing gate at +0.224 ns and then stopped in the antenna repair's reroute on routing congestion in the channel between the frame-bank rows, and the flow now gives the layers without cell pins their whole global route capacity (12c1884; runs/15_release_1_8.rst). No layout of release 1.8 has reached detailed routing. The last signed-off layout is that of release 1.7 (commit 90195e7, tag `v1.7`), a change in metal only on release 1.6, and the layout figures below are release 1.6's (a73d969) and 1.7's (6e9cd22). The bench, coverage and mutation figures are those of commit 1804a21, the CI figure that of 52856f7. signoff/pending is empty.
+Release 1.8 is signed off. Runs H4 and I4 laid it out from `rtl/` in build folders that began empty at commit 12c1884 and went on at e668dc2 and 8cab78c, and wrote the same database; `signoff run --record` on run H4's database ended in SIGNOFF PASS with 30 checks passed and none open (runs/signoff.csv, commit c70e8eb), and `signoff run --release` on it ended in SIGNOFF PASS with 31 checks passed (runs/15_release_signoff_excerpt.txt). The figures below are run H4's (release run 1.8); the bench, coverage and mutation figures are those of the sign-off on it and of commit 1804a21, which has the same RTL, and `make ci` passed at e668dc2. signoff/pending is empty.
 
-![layout of the routed L-shaped block, release run 1.6](runs/layout.png)
+![layout of the routed L-shaped block, release run 1.8](runs/layout.png)
 
-The picture is the final database of release run 1.6 (run H of runs/13_spares.rst); the congestion map of its global route at the inner corner is runs/congestion_inner_corner.png.
+The picture is the final database of release run 1.8 (run H4 of runs/15_release_1_8.rst); runs/congestion_inner_corner.png is the routed wire density of that database in an 800 um window round the inner corner.
 
 ## Release 1.8
 
-Release 1.8 mends five defects of release 1.7 in the sequencer's command timing and in the resets that cross between clock domains, and settles port behaviour that the interface and specification had left open. The mends change about 200 cells of the sequencer's command and countdown logic and add reset synchronizers in the ingress and the ring node, more than the spare groups near those units can carry, so the block is laid out again from `rtl/` with the flow of release 1.6.
+Release 1.8 mends five defects of release 1.7 in the sequencer's command timing and in the resets that cross between clock domains, and settles port behaviour that the interface and specification had left open. The mends change about 200 cells of the sequencer's command and countdown logic and add reset synchronizers in the ingress and the ring node, more than the spare groups near those units can carry, so the block is laid out again from `rtl/`, with the flow of release 1.6 and three changes that its runs needed: met3 and met4 keep their whole global route capacity (12c1884), the global route stage's antenna repair runs one iteration (e668dc2), and the ECO stage cuts a clock net that misses slew by a clock buffer (8cab78c).
 
 | Item | State | Evidence |
 |---|---|---|
@@ -20,7 +20,7 @@ Release 1.8 mends five defects of release 1.7 in the sequencer's command timing 
 | `s_axis_tready` changes only at `axis_clk` edges after a core reset, and a word taken at those edges is dropped with its packet | closed | `make bench-reset-transfer`: fails on release 1.7 (packet lost, or words 2 and 3 framed as a whole packet), passes |
 | an axis reset reaches the class queues at a `core_clk` edge; the same fault mended in the ring handshake and the FIFO's write side | closed | `make check-reset-domains` (a check of the project's own): fails on release 1.7 with the `word_valid` and `s_axis_tready` crossings, passes with 75 crossings waived with a reason each; `fault-reset-crossing` |
 | the points the documents left open (interface and specification) | closed | documents only |
-| new layout, sign-off, hand-off | open | runs H1 and I1 of c9d954c stopped at the global route gate (-0.560 ns on `u_sequencer/desc_wait[21]_reg`, -2.196 ns after the repair); runs H2 and I2 of 52856f7 put the build grant at -0.722 ns and ended with GRT-0232 in the reroute after the second repair; runs H3 and I3 of 1804a21 passed the gate at +0.224 ns (placement +2.396, clock tree +0.221) and ended with GRT-0232 in the antenna repair's reroute, after a first route that left an overflow of 40, 39 on met3 (runs/15_release_1_8.rst) |
+| new layout, sign-off, hand-off | closed | runs H4 and I4 at 8cab78c from empty build folders, the same DEF, netlist and GDS at all 26 checksums; `signoff run --record` SIGNOFF PASS (30 passed) and the release run below; hand-off check passed (runs/15_handoff_check.txt); latency 12 and preamble offset 3 on the routed netlist. Runs H1 to H3 and their twins stopped in the global route stage (runs/15_release_1_8.rst) |
 
 The metal change of release 1.7 (flow/change.tcl, tools/change_nets.tcl, tools/rerouted_nets.py, base/rtl with release 1.6's RTL, and runs/change_sums.txt) stays in the tree but outside the build and CI. Its make targets (`base-check`, `change-synth`, `change`, `change-report`, `change-sums`, `change-check`) are those of commit 90195e7, tag `v1.7`, where it runs.
 
@@ -34,54 +34,56 @@ The RTL was frozen at commit 956d9a3 with the outline fixed from 45% starting ut
 
 ## Targets and results
 
-The layout figures come from release run 1.6, run H of runs/13_spares.rst (the recording sign-off run on its database; runs/signoff.csv): the RTL of 13dde7d on the L-shaped die, every stage of commit a73d969 from an empty build folder. Run I, its twin, gave the same database. Earlier runs are in runs/runs.rst. Testbench figures come from the sign-off bench of that run and from runs/measured_results.rst.
+The layout figures come from release run 1.8, run H4 of runs/15_release_1_8.rst (the recording sign-off run on its database; runs/signoff.csv): the RTL of 1804a21 on the L-shaped die, every stage of the flow at 8cab78c, in a build folder that began empty at 12c1884. Run I4, its twin, gave the same database. Earlier runs are in runs/runs.rst. Testbench figures come from the sign-off bench of that run and from runs/measured_results.rst.
 
 | Target | Bound | Measured | Run |
 |---|---|---|---|
 | symbol rate | at least 20 Msymbol/s | 20.000 | sign-off bench, `workload` |
-| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, on the RTL of 13dde7d and on the routed netlist of release run 1.6 | runs/measured_results.rst |
+| latency, frame-buffer read address to sample | at most 12 cycles | 12, every modcod and grid phase, on the RTL of 1804a21 and on the routed netlist of release run 1.8 | runs/measured_results.rst |
 | first preamble against the commanded time | at most 4 cycles | 3 at worst, every modcod, RTL and routed netlist | runs/measured_results.rst |
-| taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (39,309 cells after synthesis; 38,396 without buffers and ties against the size bar of 54,000) | sign-off, size |
-| die area | at most 4,886,000 um2 | 4,885,735 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | release run 1.6 |
-| setup, every mode and corner | slack at least 0 | +0.651 ns (func, ss_100C_1v60, `u_interpolator/phase[0]_reg` to `u_interpolator/gen_tap[5].high_i[11]_reg`) | release run 1.6 |
-| hold, every mode and corner | slack at least 0 | +0.099 ns (ff_n40C_1v95, `u_interpolator/delay_q[52]_reg` to `u_registers/coefficients[279]_reg/SCD`) | release run 1.6 |
-| hold before the ECO stage | slack at least 0 | +0.051 ns at ff_n40C_1v95, +0.110 ns at tt_025C_1v80, met in both modes (the stage's own extraction); setup there was -0.001 ns at ss_100C_1v60 on one path, with 168 slew misses, which the stage's first round repaired | release run 1.6 |
-| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner in either mode; worst slew 0.470 ns against 0.5 ns (`u_queue/u_queue1/u_macro/addr1[4]`, ss), worst capacitance 21.84 fF against 27.56 fF | release run 1.6 |
-| port registers against the mean clock arrival | within 0.5 ns | 0.269 ns at ss_100C_1v60, 0.159 ns at tt, 0.100 ns at ff, 103 core_clk port registers; axis_clk 0.144 ns and ring_clk 0.422 ns against 0.6 and 1.5 ns | release run 1.6 |
-| clock-pin slew at tt_025C_1v80 | at most 150 ps | 113.5 ps | release run 1.6 |
-| routing overflow, router and antenna violations | 0 | 0, 0, 0 | release run 1.6 |
-| DRC and LVS | clean | clean | release run 1.6 |
-| static IR drop per rail | at most 3% | 0.055% over the met5 supply pins | release run 1.6; doc/generated/ir.rst |
-| power at the workload's activity | | 133.3 mW at tt_025C_1v80 | release run 1.6, power |
-| rtl proof | every point | passed: every output, register and macro input proved; the scan outputs are not compared | release run 1.6, rtl |
+| taps per branch, count nearest 36,000 cells | 6 to 12 | 6 (39,655 cells after synthesis; 38,755 without buffers and ties against the size bar of 54,000) | sign-off, size |
+| die area | at most 4,886,000 um2 | 4,885,735 um2 as sign-off reads it (the bounding box); the L itself is 4,067,293 um2 | release run 1.8 |
+| setup, every mode and corner | slack at least 0 | +0.797 ns (func, ss_100C_1v60, `u_queue/bank_word[0][14]_reg` to `u_queue/read_data[14]_reg`) | release run 1.8 |
+| hold, every mode and corner | slack at least 0 | +0.100 ns (ff_n40C_1v95, `u_queue/g_class[3].write_pointer[5]_reg` to `u_queue/g_class[3].g_record[7].record[5]_reg`) | release run 1.8 |
+| hold before the ECO stage | slack at least 0 | +0.020 ns at ff_n40C_1v95, +0.076 ns at tt_025C_1v80, met in both modes (the stage's own extraction); setup there was +0.804 ns, with 151 slew and 8 capacitance misses at ss_100C_1v60, which the stage's rounds repaired | release run 1.8 |
+| slew, capacitance, fanout | Liberty and SDC limits | no miss at any corner in either mode; worst slew 0.494 ns against 0.5 ns (`u_queue/u_queue2/u_macro/addr0[7]`, ss), worst capacitance 21.87 fF against 27.56 fF | release run 1.8 |
+| port registers against the mean clock arrival | within 0.5 ns | 0.288 ns at ss_100C_1v60, 0.179 ns at tt, 0.119 ns at ff, 103 core_clk port registers; axis_clk 0.187 ns and ring_clk 0.673 ns against 0.6 and 1.5 ns | release run 1.8 |
+| clock-pin slew at tt_025C_1v80 | at most 150 ps | 116.6 ps | release run 1.8 |
+| routing overflow, router and antenna violations | 0 | 0, 0, 0 | release run 1.8 |
+| DRC and LVS | clean | clean | release run 1.8 |
+| static IR drop per rail | at most 3% | 0.054% (VPWR) and 0.055% (VGND) over the met5 supply pins | release run 1.8; doc/generated/ir.rst |
+| power at the workload's activity | | 133.6 mW at tt_025C_1v80 | release run 1.8, power |
+| rtl proof | every point | passed: every output, register and macro input proved; the scan outputs are not compared | release run 1.8, rtl |
 | mutants | at least 85% of all (26 of 30) and 70% of control (14 of 20) | passed on the RTL and bench of 1804a21, 29 of 30 and 18 of 20 (mutants 4 and 21 proved equivalent by the check, 11 set aside by it). Survivor 24 (`read_left != 2'd0` stuck at 1 in `u_encoder.tx_interleaved`) is proved to change nothing at the ports in functional mode (`make prove-mutant-interleaved`); the control survivors are 97, in the sequencer's gap counter, which `make prove-gap` proves changes nothing, and 106 (`u_sequencer.building` never reset), which changes nothing because the frame builder raises `build_done` only after a build start since the reset (`make prove-mutant-building`) | `signoff run --only lock,design,bench,coverage,mutants` at 1804a21; formal/ |
-| repeat | the same database from every clean rebuild | runs H and I: the same DEF and netlist at all 26 checksums | runs/stage_sums.txt, `make repeat-check` |
+| repeat | the same database from every clean rebuild | runs H4 and I4: the same DEF, netlist and GDS at all 26 checksums | runs/stage_sums.txt, `make repeat-check` |
 
 ## What is closed and what is open
 
-Release 1.7 is signed off: the release sign-off of its run H ended in SIGNOFF PASS with 32 checks passed and none open (setup +0.649 ns, hold +0.097 ns, 133.3 mW, wire 2,295,002 um; runs/14_metal_change.rst). The table above gives release 1.6's layout figures, and the hand-off tables in doc/generated and runs/measured_results.rst are read from release 1.7's changed database. Release 1.8 is not signed off: its RTL, bench and checks are closed, its layout is open.
+Release 1.8 is signed off: the recording sign-off of release run 1.8 (run H4) ended in SIGNOFF PASS with 30 checks passed and none open (setup +0.797 ns, hold +0.100 ns, 133.6 mW, wire 2,345,100 um; runs/15_release_1_8.rst), and the release sign-off on it ended in SIGNOFF PASS with 31 checks passed, frozen, rebuilt and levels not applicable (runs/15_release_signoff_excerpt.txt). The table above, the hand-off tables in doc/generated and runs/measured_results.rst are read from that run's database. Release 1.7 (tag `v1.7`) was signed off on its own database (runs/14_metal_change.rst).
 
 Closed through release 1.7: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size, with the three retimed units proved equal to the frozen RTL; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die from an empty build folder through detailed routing, the same database from two rebuilds; setup and hold at every corner and mode, hold also before the ECO stage; port skew of every clock at every corner; slew, capacitance and fanout at every corner; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.6, with the abstract cut to the L; the integration notes, the bank map and the spare map, regenerated from that run; the spare cells, with their own check and its planted faults; the clock trunk rule ahead of the clock gates; the ring port registers beside their pins; the global route stage's gate; the ECO stage in three rounds, routing-clean, part of `make signoff`, with a check that every net has a wire.
 
-Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; `make ci` (7 passed at 52856f7, empty HOME); at 1804a21, the sign-off's design, bench, coverage and mutation groups, the command-timing and reset-transfer runs, and latency 12 and preamble offset 3 on the RTL (`make measure-rtl`); the proofs `make prove-grant` and `make prove-mutant-building` with their faults.
+Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; the build start taken out of the slot countdown and the build grant, with `make prove-grant`; the mutation survivor 106 proved to change nothing (`make prove-mutant-building`); the layout from `rtl/` by runs H4 and I4, the same database from both; sign-off; the hand-off views and their check; the own checks and their planted faults on the final database; latency 12 and preamble offset 3 on the RTL and the routed netlist; the `DAC_FORMAT` and `ID` runs on the routed netlist; `make ci` (7 passed at e668dc2 with an empty HOME).
 
-Open: release 1.8's layout, sign-off, hand-off and the measures on its routed netlist (runs/15_release_1_8.rst); nothing is in signoff/pending. The build start's paths from the queues through the builder still cross about 2 mm in one cycle: the changes in 52856f7 and 1804a21 take the slot countdown and the build grant off them, not the distance, and in runs H3 and I3 the class had +0.744 ns on the global route's estimate.
+Open: nothing is in signoff/pending, and no check fails. The build start's paths from the queues through the builder still cross about 2 mm in one cycle (+0.914 ns on release run 1.8's global route estimate), and the weaknesses below stand.
 
 Known weaknesses that no check flags:
 
-- The repeat was shown on one machine: runs H and I of each of releases 1.5 and 1.6 started together on the same 15-core machine at 8 threads each. No tool step differed between runs at a fixed thread count. A run on another machine or at another thread count has not been compared.
-- The falling-edge frame-buffer read depends on the router's path through the 65 um channel between the frame-buffer rows. In run C a read net detoured, carried 0.37 pF and missed by 0.864 ns before the ECO stage, whose read-pin buffers then took it to +0.555 ns. In release run 1.6 that class has +1.642 ns on the global route's estimate before its repair. A 120 um channel (run G of release 1.5) made the sequencer's paths worse and was taken back, so no floorplan change guards this class yet. The same channel held the global route's overflow in runs H3 and I3 of release 1.8 (39 on met3), which stopped their antenna repair; met3 and met4 now keep their whole global route capacity (12c1884), and the channel is no wider.
-- The paths from the class queues' head registers through `u_builder` to the sequencer's descriptor registers cross about 2 mm of wire in one cycle. Commits 52856f7 and 1804a21 took the slot countdown and the build grant off them, which moved the class from -0.722 ns (runs H2 and I2) to +0.744 ns (runs H3 and I3) on the global route's estimate before its repair, but the distance remains: the descriptor registers that a build start must set are still the class's endpoints. In release run 1.6 the tightest paths at that point were a class that flow/path_classes.tcl does not hold yet, `u_interpolator/phase[1]_reg` to `u_interpolator/gen_tap[4].low_i[15]_reg` at -0.271 ns, which the repair took to +0.152 ns.
-- Only the 267 clock trunk nets ahead of the clock gates carry `clock_trunk`; the branches behind the gates and the leaf nets route at the default width and spacing, and the router disabled the rule on 11 trunk nets under congestion (GRT-0273, listed in runs/13_spares.rst). The sign-off's routing check holds ruled nets to the LEF's spacing, not to the rule's, and no check of the project measures the doubled spacing on the final layout. Coupling to neighbouring nets is not analysed beyond the extracted parasitics.
-- The gate's bound of -0.1 ns is derived from one run's gap between global route and the extracted database (release run 1.4). In release run 1.6 the worst path went from +0.152 ns at global route to -0.001 ns on the ECO stage's extraction of the routed database and +0.651 ns after the stage.
+- The repeat was shown on one machine: runs H and I of each of releases 1.5 and 1.6, and runs H4 and I4 of release 1.8, started together on the same 15-core machine at 8 threads each. No tool step differed between runs at a fixed thread count. A run on another machine or at another thread count has not been compared. Runs H4 and I4 went on in their folders at two later commits, so their database comes from folders that began empty at 12c1884, with every stage after the clock tree run again on changed inputs.
+- The falling-edge frame-buffer read depends on the router's path through the 65 um channel between the frame-buffer rows. In run C a read net detoured, carried 0.37 pF and missed by 0.864 ns before the ECO stage, whose read-pin buffers then took it to +0.555 ns. In release run 1.8 that class has +1.873 ns on the global route's estimate before its repair. A 120 um channel (run G of release 1.5) made the sequencer's paths worse and was taken back, so no floorplan change guards this class yet. The same channel held the global route's overflow in runs H3 and I3 of release 1.8 (39 on met3), which stopped their antenna repair; met3 and met4 now keep their whole global route capacity (12c1884), and the channel is no wider. Three clock nets that cross it missed the slew limit after routing in release run 1.8 until the ECO stage cut them.
+- The paths from the class queues' head registers through `u_builder` to the sequencer's descriptor registers cross about 2 mm of wire in one cycle. Commits 52856f7 and 1804a21 took the slot countdown and the build grant off them, which moved the class from -0.722 ns (runs H2 and I2) to +0.914 ns (release run 1.8) on the global route's estimate before its repair, but the distance remains: the descriptor registers that a build start must set are still the class's endpoints.
+- Only the trunk nets ahead of the clock gates carry `clock_trunk` (283 on release run 1.8's final database: 280 from the global route stage and the three new halves of the ECO stage's clock cuts); the branches behind the gates and the leaf nets route at the default width and spacing, and the router disabled the rule on 2 trunk nets under congestion (GRT-0273: `clknet_4_10_0_core_clk_regs`, `clknet_far_2`). The sign-off's routing check holds ruled nets to the LEF's spacing, not to the rule's, and no check of the project measures the doubled spacing on the final layout. Coupling to neighbouring nets is not analysed beyond the extracted parasitics.
+- The gate's bound of -0.1 ns is derived from one run's gap between global route and the extracted database (release run 1.4). In release run 1.8 the worst path went from +0.420 ns at global route to +0.804 ns on the ECO stage's extraction of the routed database and +0.797 ns after the stage.
 - The ECO stage does not repair what the antenna diodes of its last round's routing add. In release run 1.6 the third round had nothing to fix.
-- The routed database of release run 1.6 reached the ECO stage with 168 slew misses and 10 capacitance misses at ss_100C_1v60 and one path at -0.001 ns. The stage's first round cleared them, where release run 1.5 had reached the stage with setup and hold met.
+- The ECO stage cuts a clock net that misses slew by a `clkbuf_16` halfway along an L from the driver to its far loads' centre, which adds a buffer's delay to those loads' latency; its hold and setup repairs then time the new clocks. The step acted only on the three nets of release run 1.8, and no planted fault checks it.
+- The global route stage's antenna repair runs one iteration, because the second stopped with GRT-0183 on a ruled trunk net in run H4; the route stage repairs the rest on the detailed routes (53 nets in release run 1.8, 2 left for the ECO stage, which cleared them). met3 and met4 keep their whole global route capacity, so the global router can fill their tracks where the detailed router has no slack; release run 1.8 routed with 0 violations.
+- The routed database of release run 1.8 reached the ECO stage with 151 slew misses and 8 capacitance misses at ss_100C_1v60 and hold +0.020 ns at ff_n40C_1v95; the stage's rounds cleared them. The global route stage's own hold estimate was -0.009 ns at ff_n40C_1v95 after its repair.
 - The spare cells take 4.05% of the standard-cell area, about twice the 2% first aimed at, because every row point must lie within 150 um of a group and the channels between the banks need groups of their own. A change must drive an ECO net longer than a spare gate's reach through the group's `buf_4` or `inv_4` (the `nor2_2`, `a21oi_2` and `o21ai_2` reach only 25 to 35 um within the target transition; specification, section Spare cells).
 - Mutant 24 (`read_left != 2'd0` stuck at 1 in the logic of `u_encoder.tx_interleaved`) survives the sign-off's mutation check. `make prove-mutant-interleaved` proves that it changes nothing at the block's ports in functional mode, under assumptions on the sequencer's issue spacing that are read from the RTL and not proved. Scan shift would show it.
 - The output stage's proof uses Yosys's equivalence flow, in which the merged products and the gated delay line are stepped on every cycle. The encoder and queue proofs are k-inductions of full miters, and the queue proof uses a two-word SRAM model.
 - Run J's database, reports and logs were lost with its machine before its records landed; its record gives the figures read from its logs during the run.
 - Up to release 1.1 the clock tree stage chose its repeaters and the taps of its bank and port buffers on stale timer figures (runs/10_clock_timing.rst); it now tells the timer of its database edits with `sta::network_changed_non_sdc`, an internal OpenSTA call, and runs its repairs in a session of their own because `repair_design` failed after that call.
-- The ring node's port registers stand beside their pins, but the node and the register block lie in the east arm, so the node's first and last stages are 1.4 mm apart on the 50 ns ring clock, and the ring clock's port skew rose from 0.271 to 0.422 ns at ss_100C_1v60 (against 1.5 ns).
+- The ring node's port registers stand beside their pins, but the node and the register block lie in the east arm, so the node's first and last stages are 1.4 mm apart on the 50 ns ring clock. The ring clock's port skew at ss_100C_1v60 was 0.271 ns in release 1.5, 0.422 ns in release 1.6 and is 0.673 ns in release run 1.8 (against 1.5 ns), after the ECO stage cut two ring clock nets.
 - The ECO stage's port-clock step times its choice of tap on the extracted parasitics of the old connection; the new wires are judged only by the final extraction.
 - The npc.2 step of the ECO stage moves only cells that the stage locks; the placement stages before it do not know the rule.
 - A ring reset after byte 5 has left completes a write whose reply may be cut, so the master must read the register back.
@@ -128,7 +130,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net, spare-cell and reset-domain checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit 52856f7 with an empty HOME and an empty build folder (7 passed, 0 failed), while two layout runs shared the machine.
+`make ci` (through `.ci/run`) passed in a clean clone of commit e668dc2 with an empty HOME and an empty build folder (7 passed, 0 failed), while two layout runs shared the machine. The commits after it change the ECO stage and documents, which `make ci` does not run.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
