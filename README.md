@@ -6,7 +6,7 @@ Release 1.8 is signed off. Runs H4 and I4 laid it out from `rtl/` in build folde
 
 ![layout of the routed L-shaped block, release run 1.8](runs/layout.png)
 
-The picture is the final database of release run 1.8 (run H4 of runs/15_release_1_8.rst); runs/congestion_inner_corner.png is the routed wire density of that database in an 800 um window round the inner corner.
+The picture is the final database of release run 1.8 (run H4 of runs/15_release_1_8.rst); runs/congestion_inner_corner.png maps the routed track use of that database in an 800 um window round the inner corner (tools/congestion_image.py).
 
 ## Release 1.8
 
@@ -20,7 +20,7 @@ Release 1.8 mends five defects of release 1.7 in the sequencer's command timing 
 | `s_axis_tready` changes only at `axis_clk` edges after a core reset, and a word taken at those edges is dropped with its packet | closed | `make bench-reset-transfer`: fails on release 1.7 (packet lost, or words 2 and 3 framed as a whole packet), passes |
 | an axis reset reaches the class queues at a `core_clk` edge; the same fault mended in the ring handshake and the FIFO's write side | closed | `make check-reset-domains` (a check of the project's own): fails on release 1.7 with the `word_valid` and `s_axis_tready` crossings, passes with 75 crossings waived with a reason each; `fault-reset-crossing` |
 | the points the documents left open (interface and specification) | closed | documents only |
-| new layout, sign-off, hand-off | closed | runs H4 and I4 at 8cab78c from empty build folders, the same DEF, netlist and GDS at all 26 checksums; `signoff run --record` SIGNOFF PASS (30 passed) and the release run below; hand-off check passed (runs/15_handoff_check.txt); latency 12 and preamble offset 3 on the routed netlist. Runs H1 to H3 and their twins stopped in the global route stage (runs/15_release_1_8.rst) |
+| new layout, sign-off, hand-off | closed | runs H4 and I4 (build folders empty at 12c1884, continued at e668dc2 and 8cab78c), the same DEF, netlist and GDS at all 26 checksums; `signoff run --record` SIGNOFF PASS (30 passed) and `signoff run --release` SIGNOFF PASS (31 passed); hand-off check passed (runs/15_handoff_check.txt); latency 12 and preamble offset 3 on the routed netlist. Runs H1 to H3 and their twins stopped in the global route stage (runs/15_release_1_8.rst) |
 
 The metal change of release 1.7 (flow/change.tcl, tools/change_nets.tcl, tools/rerouted_nets.py, base/rtl with release 1.6's RTL, and runs/change_sums.txt) stays in the tree but outside the build and CI. Its make targets (`base-check`, `change-synth`, `change`, `change-report`, `change-sums`, `change-check`) are those of commit 90195e7, tag `v1.7`, where it runs.
 
