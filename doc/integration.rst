@@ -92,7 +92,7 @@ In release run 1.8 every port register of every clock meets the port-skew bound:
 Resets
 ------
 
-Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in every domain that it reaches. The axis side of the ingress FIFO takes both the core and the axis reset at an ``axis_clk`` edge, its core side takes the axis reset at a ``core_clk`` edge, and the ring node takes the core reset at a ``ring_clk`` edge. A reset of one domain alone does the following at the ports:
+Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in every domain that it reaches. The axis side of the ingress FIFO takes both the core and the axis reset at an ``axis_clk`` edge, its core side takes the axis reset at a ``core_clk`` edge, and the ring node takes the core reset at a ``ring_clk`` edge. Every clock runs without pause in ``func`` mode, also while a reset is asserted. After a reset rises, edges are counted in the clock of the port concerned, the first rising edge after the rise being edge 1. The counts are those of the RTL; in silicon a reset synchronizer takes the rise one edge later when it comes too close before edge 1, and every count after that rise is then one edge more. A reset of one domain alone does the following at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -100,11 +100,11 @@ Each domain has its own active-low reset, asserted asynchronously and released t
    * - Reset
      - At the ports
    * - ``core_rst_n``
-     - The carrier is off, so ``dac_valid`` and ``hub_carrier_on`` are low, and ``hub_mode`` is 0 (off). ``hub_sof``, commands and plan writes are ignored. ``s_axis_tready`` falls at an ``axis_clk`` edge shortly after ``core_rst_n`` falls, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset and the synchronizer delay has passed. Ring bytes are still forwarded, and from the second or third ``ring_clk`` edge after ``core_rst_n`` falls every ring access to the block is refused (bytes 5 and 6 are 0, status bit 1 is set). After release, the rest of every packet that was open on the stream is accepted and dropped up to its ``s_axis_tlast``, and the next packet is accepted whole.
+     - The carrier is off, so ``dac_valid`` and ``hub_carrier_on`` are low, and ``hub_mode`` is 0 (off). ``hub_sof``, commands and plan writes are ignored, and so are those sampled at ``core_clk`` edges 1 and 2 after ``core_rst_n`` rises, a command then getting no answer; from edge 3 they are taken. ``s_axis_tready`` falls at an ``axis_clk`` edge shortly after ``core_rst_n`` falls, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and rises just after ``axis_clk`` edge 4 after ``core_rst_n`` rises (or after ``axis_rst_n`` rises, if that is later), so the first word is taken at edge 5. Ring bytes are still forwarded, and from the second or third ``ring_clk`` edge after ``core_rst_n`` falls every ring access to the block is refused (bytes 5 and 6 are 0, status bit 1 is set), up to an access whose byte 4 is sampled at ``ring_clk`` edge 2 after ``core_rst_n`` rises; from edge 3 accesses are answered. After release, the rest of every packet that was open on the stream is accepted and dropped up to its ``s_axis_tlast``, and the next packet is accepted whole.
    * - ``axis_rst_n``
-     - ``s_axis_tready`` stays low until both the axis and the core side are out of reset. Words in the ingress FIFO are lost, and every packet that had words queued and no end is closed with an abort in its class queue, so the stream must restart at a packet start.
+     - ``s_axis_tready`` falls at once and rises just after ``axis_clk`` edge 4 after ``axis_rst_n`` rises (or after ``core_rst_n`` rises, if that is later), so the first word is taken at edge 5. Words in the ingress FIFO are lost, and every packet that had words queued and no end is closed with an abort in its class queue, so the stream must restart at a packet start.
    * - ``ring_rst_n``
-     - Bytes that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. A ring access in flight is lost and no register changes.
+     - Bytes that arrive while the ring node is in reset are lost, and ``ring_out_frame`` stays low. So is a packet whose byte 0 is sampled at ``ring_clk`` edge 1 or 2 after ``ring_rst_n`` rises; from edge 3 a packet is acted on. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out.
 
 Scan
 ----

@@ -31,6 +31,8 @@ Clocks and resets
      - in
      - ring reset, active low
 
+Every clock runs without pause in ``func`` mode, also while a reset is asserted. After a reset rises, edges are counted in the clock of the port concerned, the first rising edge after the rise being edge 1. The counts given here are those of the RTL, whose reset synchronizers take the rise at edge 1. In silicon a synchronizer takes it at edge 2 when the rise comes too close before edge 1, and every count after that rise is then one edge more.
+
 AXI4-Stream slave (``axis_clk``)
 --------------------------------
 
@@ -59,7 +61,7 @@ AXI4-Stream slave (``axis_clk``)
      - out
      - word accepted when high with ``s_axis_tvalid``
 
-``s_axis_tready`` falls as soon as ``axis_rst_n`` falls. After ``core_rst_n`` falls it changes only at ``axis_clk`` edges. Counting the first rising edge after the fall as edge 1, it falls just after edge 2, or just after edge 3 when the fall comes too close before edge 1 for the reset synchronizer to take it there. The block records a transfer at these edges as the master does and drops its word, and a packet that is still open after them is discarded up to its ``s_axis_tlast``. ``s_axis_tready`` stays low until both domains are out of reset and for the synchronizer delay after that. It may be high in the first cycle after that, and a word offered then is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
+``s_axis_tready`` falls as soon as ``axis_rst_n`` falls. After ``core_rst_n`` falls it changes only at ``axis_clk`` edges. Counting the first rising edge after the fall as edge 1, it falls just after edge 2, or just after edge 3 when the fall comes too close before edge 1 for the reset synchronizer to take it there. The block records a transfer at these edges as the master does and drops its word, and a packet that is still open after them is discarded up to its ``s_axis_tlast``. ``s_axis_tready`` stays low while either reset is asserted. Counting edges from the later of the rises of ``axis_rst_n`` and ``core_rst_n``, or from the one rise when a reset was pulsed alone, it rises just after edge 4, and a word offered at edge 5 is accepted. While a packet of a class is being discarded after a core reset, its words are accepted and dropped.
 
 A packet can be of any length. There is no length limit, no length error and no status bit for length, and a packet longer than one frame is split into fragments as given in the Barnstaple-RTX specification (Frame building). A class queue holds 256 words (1,024 bytes). While no frame can be built, the stream stops only when a word cannot enter its queue. That word waits in the register at the FIFO head, the eight FIFO entries behind it fill, and ``s_axis_tready`` then falls. With the queues empty at the start, a packet of up to 257 words is therefore accepted whole, its last word waiting at the FIFO head, and ``s_axis_tready`` falls after eight words of the packets that follow it, of any class. The input register adds no room, because ``s_axis_tready`` keeps a FIFO entry free for the word it holds. A longer packet is accepted as fast as the frame builder draws its earlier words from the queue, and ``s_axis_tready`` rises again when building resumes. No word is dropped.
 
@@ -142,7 +144,7 @@ Hub interface (``core_clk``)
      - out
      - modcod of that frame, held until the next frame, and 0 after a core reset until the first frame
 
-The burst time plan has eight entries. An entry written while a frame built for it waits keeps that frame's descriptor unchanged. ``hub_sof``, commands and plan writes are ignored while the core is in reset.
+The burst time plan has eight entries. An entry written while a frame built for it waits keeps that frame's descriptor unchanged. ``hub_sof``, commands and plan writes are ignored while the core is in reset and at the first two ``core_clk`` edges after ``core_rst_n`` rises, and a command then gets no answer. From the third edge they are taken.
 
 Register ring (``ring_clk``)
 ----------------------------
@@ -167,6 +169,8 @@ Register ring (``ring_clk``)
      - ``ring_in_frame`` delayed alike
 
 A ring write takes effect only when its reply reports done in status bit 0, and it does so before the node passes any later access to the core. A refused write changes no register, including one refused because the acknowledge returned late at a slow core clock. The timing of the write relative to the reply is given in the Barnstaple-RTX specification (Register ring).
+
+A packet whose byte 0 is sampled at the first or second ``ring_clk`` edge after ``ring_rst_n`` rises is lost, as are the bytes that arrive during the reset, and from the third edge a packet is acted on. An access whose byte 4 is sampled at the first or second ``ring_clk`` edge after ``core_rst_n`` rises is refused, and from the third edge it is answered.
 
 Test (shift mode only)
 ----------------------

@@ -408,7 +408,7 @@ Bytes of a packet that arrive while the ring node is in reset are lost, and ``ri
 Resets
 ------
 
-Each clock domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in its domain. A reset of one domain alone does the following:
+Each clock domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer in its domain. After a reset rises, edges are counted in the clock of the port concerned, the first rising edge after the rise being edge 1. The counts are those of the RTL, whose synchronizers take the rise at edge 1; in silicon a synchronizer takes it at edge 2 when the rise comes too close before edge 1, and every count after that rise is then one edge more. A reset of one domain alone does the following:
 
 .. list-table::
    :header-rows: 1
@@ -416,11 +416,11 @@ Each clock domain has its own active-low reset, asserted asynchronously and rele
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO at once and, through a synchronized copy, its axis side at an ``axis_clk`` edge. The ingress discards the rest of every packet that was open on the stream when the copy took effect, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` falls with the copy, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and stays low until the core is out of reset. The ring node takes the reset through a synchronized copy at a ``ring_clk`` edge and refuses ring accesses from then until the core is out of reset.
+     - Empties the queues, end records and frame buffers, sets the mode to off and the carrier off, clears both coefficient sets, the burst time plan and every register. Resets the core side of the ingress FIFO at once and, through a synchronized copy, its axis side at an ``axis_clk`` edge. The ingress discards the rest of every packet that was open on the stream when the copy took effect, up to its ``s_axis_tlast``, and accepts the next packet whole. ``s_axis_tready`` falls with the copy, as given in the Barnstaple-RTX interface (AXI4-Stream slave), and rises just after ``axis_clk`` edge 4 after ``core_rst_n`` rises (or after ``axis_rst_n`` rises, if that is later), so the first word is taken at edge 5. ``hub_sof``, commands and plan writes sampled at ``core_clk`` edges 1 and 2 after the rise are ignored, and a command then gets no answer; from edge 3 they are taken. The ring node takes the reset through a synchronized copy at a ``ring_clk`` edge and refuses ring accesses from then on: an access whose byte 4 is sampled at ``ring_clk`` edge 1 or 2 after ``core_rst_n`` rises is refused, and from edge 3 it is answered.
    * - ``axis_rst_n``
-     - Resets the axis side of the ingress FIFO at an ``axis_clk`` edge and its core side at a ``core_clk`` edge, each through a synchronized copy, so the words still in the FIFO at the core side's edge are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` falls at once and stays low until both sides are out of reset.
+     - Resets the axis side of the ingress FIFO at an ``axis_clk`` edge and its core side at a ``core_clk`` edge, each through a synchronized copy, so the words still in the FIFO at the core side's edge are lost. Every packet that had words queued and no end is closed with an abort in its class queue. The stream must restart at a packet start. ``s_axis_tready`` falls at once and rises just after ``axis_clk`` edge 4 after ``axis_rst_n`` rises (or after ``core_rst_n`` rises, if that is later), so the first word is taken at edge 5.
    * - ``ring_rst_n``
-     - Resets the ring node and the answer that it holds. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out. The request and commit toggles, the held request and the synchronizers on both sides follow ``core_rst_n`` alone, so a ring reset never produces a request or a commit. A request that is still unanswered when the reset falls holds back the next one until its acknowledge returns.
+     - Resets the ring node and the answer that it holds. A ring access in flight is lost and changes no register, except a write whose byte 5 had left the node with the acknowledge, which is carried out. The request and commit toggles, the held request and the synchronizers on both sides follow ``core_rst_n`` alone, so a ring reset never produces a request or a commit. A request that is still unanswered when the reset falls holds back the next one until its acknowledge returns. A packet whose byte 0 is sampled at ``ring_clk`` edge 1 or 2 after ``ring_rst_n`` rises is lost, as are the bytes that arrive during the reset, and from edge 3 a packet is acted on.
 
 The axis side keeps one open bit for each class, set by a packet's first word and cleared by its last. A core reset does not clear these bits, and discarding applies only to the classes whose bit is set. No port accepts a transfer while the logic behind it is in reset.
 
@@ -453,7 +453,7 @@ Clocks and modes
      - 1.5 ns
      - 0.05 ns
 
-The three clocks are mutually asynchronous. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, every clock runs at 50 ns, the reset synchronizers are bypassed by ``test_mode`` and the clock gates are opened by ``scan_en``. Every flip-flop is a scan flip-flop, and eight chains never mix domains: six on ``core_clk``, one on ``axis_clk`` and one on ``ring_clk``. Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` behind ``rtx_clock_gate``.
+The three clocks are mutually asynchronous. Every clock runs without pause in ``func`` mode, also while a reset is asserted. In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, every clock runs at 50 ns, the reset synchronizers are bypassed by ``test_mode`` and the clock gates are opened by ``scan_en``. Every flip-flop is a scan flip-flop, and eight chains never mix domains: six on ``core_clk``, one on ``axis_clk`` and one on ``ring_clk``. Clock gating uses ``sky130_fd_sc_hd__sdlclkp`` behind ``rtx_clock_gate``.
 
 Crossings
 ~~~~~~~~~
