@@ -26,7 +26,7 @@ ci-model:
 ci-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-function
 
-ci-bench: bench-command-timing bench-reset-transfer
+ci-bench: bench-command-timing bench-reset-transfer bench-reset-edges bench-reset-edges-fault
 
 ci-placed: place
 	PLACED_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) -no_init -exit tools/check_placed.tcl

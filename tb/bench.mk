@@ -23,7 +23,8 @@ TB_RTL_BINARY = $(TB_BUILD)/rtl/$(TB_TAG)/Vbarnstaple_rtx_tb
 TB_NETLIST_BINARY = $(TB_BUILD)/netlist/obj/Vbarnstaple_rtx_tb
 
 .PHONY: bench-build bench-long bench-ring-slow bench-superframe-shortest bench-command-timing bench-reset-transfer \
-    bench-sign-off-runs measure-rtl measure-netlist measured-results measure-fault bench-netlist-format netlist-identity
+    bench-sign-off-runs measure-rtl measure-netlist measured-results measure-fault bench-netlist-format netlist-identity \
+    bench-reset-edges bench-reset-edges-fault
 
 $(TB_BUILD)/source/%/rtl/barnstaple_rtx.v:
 	@mkdir -p $(TB_BUILD)/source/$*
@@ -57,6 +58,41 @@ bench-command-timing: $(TB_RTL_BINARY)
 # core resets 1 ns before an axis_clk edge, with the master seeing s_axis_tready 2 ns late
 bench-reset-transfer: $(TB_RTL_BINARY)
 	$(TB_RUNS) --binary $< --logs $(TB_BUILD)/reset_transfer/$(TB_TAG) "+test=reset_transfer"
+
+# edge counts after each reset rises (tb/rtx_reset_edges_tb.sv), on the RTL only
+TB_EDGES_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+    -Wno-ZERODLY -Wno-UNOPTFLAT -DFUNCTIONAL -DUNIT_DELAY= --top-module rtx_reset_edges_tb -j 2 \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
+TB_EDGES_SOURCES = tb/rtx_tb_probe.sv tb/sram_model.v tb/rtx_reset_edges_tb.sv
+TB_EDGES_BINARY = $(TB_BUILD)/reset_edges/$(TB_TAG)/Vrtx_reset_edges_tb
+TB_EDGES_SEEDS = 1 2 3
+
+$(TB_EDGES_BINARY): $(TB_EDGES_SOURCES) $(if $(TB_COMMIT),$(TB_RTL_DIR)/barnstaple_rtx.v,$(TB_RTL))
+	@mkdir -p $(dir $@)
+	$(VERILATOR) $(TB_EDGES_FLAGS) -Mdir $(dir $@) $(TB_EDGES_SOURCES) $(TB_RTL) $(TB_CELLS)/primitives.v \
+	    $(TB_CELLS)/sky130_fd_sc_hd.v > $(dir $@)build.log 2>&1 || { tail -20 $(dir $@)build.log; exit 1; }
+
+bench-reset-edges: $(TB_EDGES_BINARY)
+	@for seed in $(TB_EDGES_SEEDS); do \
+	    $< +seed=$$seed > $(dir $<)seed_$$seed.log 2>&1; status=$$?; \
+	    grep -E '^(MISS|reset edges:)' $(dir $<)seed_$$seed.log; \
+	    if [ $$status -ne 0 ] || [ "$$(grep -c '^RESET EDGES PASS$$' $(dir $<)seed_$$seed.log)" != 1 ]; then \
+	        echo "bench-reset-edges: seed $$seed failed ($(TB_SOURCE), exit $$status)"; exit 1; fi; \
+	done; echo "bench-reset-edges: passed, seeds $(TB_EDGES_SEEDS), $(TB_SOURCE)"
+
+# must fail on RTL whose reset synchronizers have lost their second stage
+TB_EDGES_FAULT = $(TB_BUILD)/reset_edges_fault
+bench-reset-edges-fault:
+	@rm -rf $(TB_EDGES_FAULT) && mkdir -p $(TB_EDGES_FAULT)/rtl
+	@cp $(TB_RTL) $(TB_EDGES_FAULT)/rtl/
+	@sed -i 's/stage2 <= stage1;/stage2 <= 1'"'"'b1;/' $(TB_EDGES_FAULT)/rtl/rtx_reset_sync.v
+	@test "$$(grep -c "stage2 <= 1'b1;" $(TB_EDGES_FAULT)/rtl/rtx_reset_sync.v)" = 2
+	@if $(MAKE) --no-print-directory bench-reset-edges RTL_DIR=$(abspath $(TB_EDGES_FAULT))/rtl TB_BUILD=$(TB_EDGES_FAULT)/build \
+	    > $(TB_EDGES_FAULT)/run.log 2>&1; then tail -5 $(TB_EDGES_FAULT)/run.log; \
+	    echo "bench-reset-edges-fault: the bench passed one-stage reset synchronizers"; exit 1; fi
+	@grep -m 3 '^MISS' $(TB_EDGES_FAULT)/run.log
+	@grep -q '^MISS command sampled at core_clk edge 2 after core_rst_n rises taken$$' $(TB_EDGES_FAULT)/run.log
+	@echo "bench-reset-edges-fault: the bench failed on one-stage reset synchronizers, as it must"
 
 # the design.json runs on this build, for their times
 bench-sign-off-runs: $(TB_RTL_BINARY)

@@ -20,6 +20,7 @@ Release 1.8 mends five defects of release 1.7 in the sequencer's command timing 
 | `s_axis_tready` changes only at `axis_clk` edges after a core reset, and a word taken at those edges is dropped with its packet | closed | `make bench-reset-transfer`: fails on release 1.7 (packet lost, or words 2 and 3 framed as a whole packet), passes |
 | an axis reset reaches the class queues at a `core_clk` edge; the same fault mended in the ring handshake and the FIFO's write side | closed | `make check-reset-domains` (a check of the project's own): fails on release 1.7 with the `word_valid` and `s_axis_tready` crossings, passes with 75 crossings waived with a reason each; `fault-reset-crossing` |
 | the points the documents left open (interface and specification) | closed | documents only |
+| the edge counts after each reset rises, in edges of each port's own clock, and clocks that run without pause in `func` mode (interface, Clocks and resets; specification, Resets and Clocks and modes; integration notes, Resets) | closed on the RTL | `make bench-reset-edges`: 300 checks for each of seeds 1 to 3, all met on the RTL of release 1.8; on release 1.7's RTL (`TB_COMMIT=90195e7`) 72 of 300 missed (`s_axis_tready` high at edge 4, a ring access with byte 4 at edge 2 answered); `make bench-reset-edges-fault` sees the bench fail on one-stage reset synchronizers. The RTL is unchanged, so release run 1.8 stands |
 | new layout, sign-off, hand-off | closed | runs H4 and I4 (build folders empty at 12c1884, continued at e668dc2 and 8cab78c), the same DEF, netlist and GDS at all 26 checksums; `signoff run --record` SIGNOFF PASS (30 passed) and `signoff run --release` SIGNOFF PASS (31 passed); hand-off check passed (runs/15_handoff_check.txt); latency 12 and preamble offset 3 on the routed netlist. Runs H1 to H3 and their twins stopped in the global route stage (runs/15_release_1_8.rst) |
 
 The metal change of release 1.7 (flow/change.tcl, tools/change_nets.tcl, tools/rerouted_nets.py, base/rtl with release 1.6's RTL, and runs/change_sums.txt) stays in the tree but outside the build and CI. Its make targets (`base-check`, `change-synth`, `change`, `change-report`, `change-sums`, `change-check`) are those of commit 90195e7, tag `v1.7`, where it runs.
@@ -98,6 +99,7 @@ Known weaknesses that no check flags:
 - `s_axis_tready` falls on `axis_rst_n` through the clear pin of its port register, a path that the timing analysis checks for recovery and removal but does not time to the port.
 - The reset-domain check reads the RTL, not the synthesized or routed netlist, takes one reset asserting at a time, and cannot judge glitches, pulse widths or reset-tree skew. Its 75 waivers rest on written reasoning, and a wildcard waiver could hide a new crossing on the same reset. The skewed clears that the ring and FIFO mends remove were shown only in scratch benches that force the skew, not in the project's bench.
 - The new tests cover T = 6 only: `command_edge` gives leads of 18 to 21 cycles, `notice_bound` samples its commands at grid phase 0 only, `rephase` has no `hub_sof` exactly on the predicted start and one slot and one pending change a superframe, and `reset_transfer` runs one timing (reset 1 ns before the edge, master 2 ns late) on class 0 with the carrier on. The late fall of `s_axis_tready` after the third edge cannot occur in zero-delay simulation. The odd-T steps of the re-phase mend (`step_drop`, `step_extra`) never toggle at T = 6.
+- `make bench-reset-edges` releases each reset 0.5 ns or more from the edges of the clock that counts, so it checks the RTL's counts and not the extra edge that a synchronizer can take in silicon when the release comes closer before an edge. Its `hub_sof` and plan-write cases read the sequencer's superframe count and plan entries, so it runs on the RTL and not on the routed netlist. Its ring-access case hardly tells one-stage reset synchronizers from two-stage ones: with the planted fault, 11 of the 12 accesses with byte 4 at edge 2 were still refused, and only one missed.
 - A `hub_sof` a whole symbol or more off the predicted superframe start does not move the grid's phase, so a pending change and an assigned slot keep their counts, as the specification gives, and their carriers are a symbol off the new superframe's symbol times.
 - The scan shift simulation runs without delays, so it proves chain connectivity, order, domain and length, not shift timing. The clock report has no pass limits of its own.
 - The SRAM views are typical only, so every timing figure across a macro is an estimate.
@@ -115,12 +117,13 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the command-timing and reset-transfer runs, the reset-domain check, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
+| `make ci` | the test command: model self-tests, `signoff run --only lock,design,bench,coverage,mutants`, the command-timing, reset-transfer and reset-edge runs with the reset-edge fault, the reset-domain check, the flow through detailed placement with the placed-database check, the early sign-off run and the floorplan check |
 | `make place`, `make route`, `make finish`, `make eco` | the flow to placement, global and detailed routing, fill, and the ECO stage (up to three rounds on the routed database; a round with nothing to fix copies its input) that writes the final database and GDS; the global route stage stops the build at its gate (`build/barnstaple_rtx/reports/grt_gate.txt`) |
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF and SDC of the final layout in `build/barnstaple_rtx/handoff/` |
 | `make bench-netlist-format` | the `DAC_FORMAT` and `ID` runs on the routed netlist |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/barnstaple_rtx.toml` and the project's own checks with their planted faults |
 | `make bench-command-timing`, `make bench-reset-transfer` | the runs `command_edge`, `notice_bound` and `rephase`, and `reset_transfer`; with `TB_COMMIT=90195e7` they run on release 1.7's RTL, where each fails |
+| `make bench-reset-edges`, `make bench-reset-edges-fault` | the edge counts after each reset rises (tb/rtx_reset_edges_tb.sv, RTL only, seeds 1 to 3), and the planted fault (reset synchronizers without their second stage) on which the bench must fail |
 | `make bench-long`, `make bench-ring-slow`, `make measure-rtl`, `make measure-netlist` | the long testbench runs and the two measured results |
 | `make prove-gap`, `make prove-mutant-interleaved` | the proofs that the surviving gap-counter mutant and the encoder's surviving mutant change nothing (outside CI), with `make prove-mutant-interleaved-fault` |
 | `make prove-mutant-building`, `make prove-mutant-building-fault` | the proof that the frame builder raises `build_done` only after a build start since the reset, so that the sequencer's `building` register needs no reset value (outside CI), and the planted fault (`build_done` leaving reset high) that it must reject |
