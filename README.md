@@ -2,7 +2,7 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each, with 125 groups of spare cells for later changes in metal only.
 
-Release 1.8 is signed off. Runs H4 and I4 laid it out from `rtl/` in build folders that began empty at commit 12c1884 and went on at e668dc2 and 8cab78c, and wrote the same database; `signoff run --record` on run H4's database ended in SIGNOFF PASS with 30 checks passed and none open (runs/signoff.csv, commit c70e8eb), and `signoff run --release` on it ended in SIGNOFF PASS with 31 checks passed (runs/15_release_signoff_excerpt.txt). The figures below are run H4's (release run 1.8); the bench, coverage and mutation figures are those of the sign-off on it and of commit 1804a21, which has the same RTL, and `make ci` passed at 8bc6142. signoff/pending is empty.
+Release 1.8 is signed off. Runs H4 and I4 laid it out from `rtl/` in build folders that began empty at commit 12c1884 and went on at e668dc2 and 8cab78c, and wrote the same database; `signoff run --record` on run H4's database ended in SIGNOFF PASS with 30 checks passed and none open (runs/signoff.csv, commit c70e8eb), and `signoff run --release` on it ended in SIGNOFF PASS with 31 checks passed (runs/15_release_signoff_excerpt.txt). The figures below are run H4's (release run 1.8); the bench, coverage and mutation figures are those of the sign-off on it and of commit 1804a21, which has the same RTL, and `make ci` passed at 8f41548. signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.8](runs/layout.png)
 
@@ -64,7 +64,7 @@ Release 1.8 is signed off: the recording sign-off of release run 1.8 (run H4) en
 
 Closed through release 1.7: the specification and interface, including the ring write outcome, the minimum superframe length and the unbounded packet length; the reference model and its vectors; the RTL at full size, with the three retimed units proved equal to the frozen RTL; the testbench (the sign-off runs, and long runs in `tb/bench.mk` for all fifteen modcods in whole frames, 16,385-word packets, the longest slot plan, the shortest superframe and the ring at a slow core clock); the two measured results on the RTL and the routed netlist; coverage and mutants; the rtl proof; the L-shaped die from an empty build folder through detailed routing, the same database from two rebuilds; setup and hold at every corner and mode, hold also before the ECO stage; port skew of every clock at every corner; slew, capacitance and fanout at every corner; clock-pin slew; DRC and LVS; antenna, routing, IR drop and power; the hand-off views and their checks from the final database of release run 1.6, with the abstract cut to the L; the integration notes, the bank map and the spare map, regenerated from that run; the spare cells, with their own check and its planted faults; the clock trunk rule ahead of the clock gates; the ring port registers beside their pins; the global route stage's gate; the ECO stage in three rounds, routing-clean, part of `make signoff`, with a check that every net has a wire.
 
-Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; the build start taken out of the slot countdown and the build grant, with `make prove-grant`; the mutation survivor 106 proved to change nothing (`make prove-mutant-building`); the layout from `rtl/` by runs H4 and I4, the same database from both; sign-off; the hand-off views and their check; the own checks and their planted faults on the final database; latency 12 and preamble offset 3 on the RTL and the routed netlist; the `DAC_FORMAT` and `ID` runs on the routed netlist; `make ci` (7 passed at 8bc6142 with an empty HOME).
+Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; the build start taken out of the slot countdown and the build grant, with `make prove-grant`; the mutation survivor 106 proved to change nothing (`make prove-mutant-building`); the layout from `rtl/` by runs H4 and I4, the same database from both; sign-off; the hand-off views and their check; the own checks and their planted faults on the final database; latency 12 and preamble offset 3 on the RTL and the routed netlist; the `DAC_FORMAT` and `ID` runs on the routed netlist; the edge counts after each reset rises, with their bench and its planted fault; `make ci` (7 passed at 8f41548 with an empty HOME).
 
 Open: nothing is in signoff/pending, and no check fails. The build start's paths from the queues through the builder still cross about 2 mm in one cycle (+0.914 ns on release run 1.8's global route estimate), and the weaknesses below stand.
 
@@ -133,7 +133,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net, spare-cell and reset-domain checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit 8bc6142 with an empty HOME and an empty build folder (7 passed, 0 failed), and before that at e668dc2, each time while other runs shared the machine.
+`make ci` (through `.ci/run`) passed in a clean clone of commit 8f41548 with an empty HOME and an empty build folder (7 passed, 0 failed), its bench step with the reset-edge runs and fault, and before that at 8bc6142 and e668dc2, each time while other runs shared the machine.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
