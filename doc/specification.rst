@@ -334,7 +334,7 @@ Symbol grid and superframe
 
 The sequencer counts symbol times from the hub's superframe start. The edge at which ``hub_sof`` is first sampled high is the start of superframe symbol 0. Symbol time ``n`` of that superframe is the edge ``4n`` cycles after it. The superframe counter runs from 0 to ``SF_LENGTH - 1`` and wraps, so the next superframe start is predicted from the last one and a slot at symbol 0 can be prepared before ``hub_sof`` arrives. Each ``hub_sof`` sets the counter to 0 again.
 
-While the carrier is off the symbol grid is re-phased to every ``hub_sof``, so symbol times fall exactly on the hub's phase. A pending change and every assigned slot keep their count of symbol times from their acceptance or assignment across a re-phase, with each symbol time counted once, so they still start at their superframe symbol. While the carrier is on the grid cannot move, and ``hub_sof`` sets the counter at the next grid point, up to 3 cycles late.
+While the carrier is off the symbol grid is re-phased to every ``hub_sof``, so symbol times fall exactly on the hub's phase, except for a ``hub_sof`` sampled at ``core_clk`` edges 3 to ``4T + 9`` after ``core_rst_n`` rises at even ``T``, or 3 to ``4T + 7`` at odd ``T`` (edges counted as in Resets), which sets the counter at the next grid point, up to 3 cycles late, as while the carrier is on. A pending change and every assigned slot keep their count of symbol times from their acceptance or assignment across a re-phase, with each symbol time counted once, so they still start at their superframe symbol. While the carrier is on the grid cannot move, and ``hub_sof`` sets the counter at the next grid point, up to 3 cycles late.
 
 The superframe length ``SF_LENGTH`` must be at least
 

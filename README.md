@@ -101,6 +101,7 @@ Known weaknesses that no check flags:
 - The new tests cover T = 6 only: `command_edge` gives leads of 18 to 21 cycles, `notice_bound` samples its commands at grid phase 0 only, `rephase` has no `hub_sof` exactly on the predicted start and one slot and one pending change a superframe, and `reset_transfer` runs one timing (reset 1 ns before the edge, master 2 ns late) on class 0 with the carrier on. The late fall of `s_axis_tready` after the third edge cannot occur in zero-delay simulation. The odd-T steps of the re-phase mend (`step_drop`, `step_extra`) never toggle at T = 6.
 - `make bench-reset-edges` releases each reset 0.5 ns or more from the edges of the clock that counts, so it checks the RTL's counts and not the extra edge that a synchronizer can take in silicon when the release comes closer before an edge. Its `hub_sof` and plan-write cases read the sequencer's superframe count and plan entries, so it runs on the RTL and not on the routed netlist. Its ring-access case hardly tells one-stage reset synchronizers from two-stage ones: with the planted fault, 11 of the 12 accesses with byte 4 at edge 2 were still refused, and only one missed.
 - A `hub_sof` a whole symbol or more off the predicted superframe start does not move the grid's phase, so a pending change and an assigned slot keep their counts, as the specification gives, and their carriers are a symbol off the new superframe's symbol times.
+- A `hub_sof` sampled at `core_clk` edges 3 to 4T + 9 after `core_rst_n` rises (4T + 7 at odd T) sets the counter at the next grid point without re-phasing the grid, as the specification gives (Symbol grid and superframe). These bounds were read from the sequencer's clear run and simulated on the RTL of release 1.8 at T = 6, 7 and 12 with a probe that is not part of the project; no bench of the project checks them.
 - The scan shift simulation runs without delays, so it proves chain connectivity, order, domain and length, not shift timing. The clock report has no pass limits of its own.
 - The SRAM views are typical only, so every timing figure across a macro is an estimate.
 - `write_abstract_lef` writes a rectangle over an L die and `write_timing_model` writes the supply pins as inputs. The abstract is cut to the L by a committed script, and its SIZE stays the bounding box.
