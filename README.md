@@ -134,7 +134,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net, spare-cell and reset-domain checks, and the faults that each must catch |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit 8f41548 with an empty HOME and an empty build folder (7 passed, 0 failed), its bench step with the reset-edge runs and fault, alone on the machine; before that it passed at 8bc6142 and e668dc2 while other runs shared the machine.
+`make ci` (through `.ci/run`) passed in a clean clone of commit 7de362b with an empty HOME and an empty build folder (7 passed, 0 failed), its bench step with the reset-edge runs and fault, alone on the machine; before that it passed at 8f41548 alone on the machine and at 8bc6142 and e668dc2 while other runs shared the machine.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
