@@ -16,7 +16,8 @@ LAYOUT_DIR = $(BUILD_DIR)
 FUNC_SDC = $(CONSTRAINTS_DIR)/$(DESIGN).func.sdc
 SHIFT_SDC = $(CONSTRAINTS_DIR)/$(DESIGN).shift.sdc
 SRAM_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-KIT_INPUTS = tools/kit.sh $(sort $(wildcard $(SRAM_SOURCE)/*/*.lef $(SRAM_SOURCE)/*/*.lib $(SRAM_SOURCE)/*/*.gds $(SRAM_SOURCE)/*/*.v $(SRAM_SOURCE)/*/*.spice))
+CELL_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+KIT_INPUTS = tools/kit.sh tools/cell_antenna.py $(CELL_SOURCE)/lef/sky130_fd_sc_hd.lef $(CELL_SOURCE)/gds/sky130_fd_sc_hd.gds $(sort $(wildcard $(SRAM_SOURCE)/*/*.lef $(SRAM_SOURCE)/*/*.lib $(SRAM_SOURCE)/*/*.gds $(SRAM_SOURCE)/*/*.v $(SRAM_SOURCE)/*/*.spice))
 OPENROAD_INPUTS = flow/settings.tcl flow/load.tcl $(KIT_DIR)/kit.stamp
 TIMING_INPUTS = $(OPENROAD_INPUTS) flow/rc.tcl flow/report.tcl $(FUNC_SDC)
 

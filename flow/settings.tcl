@@ -10,7 +10,8 @@ set threads 8
 # kit
 set cell_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 set tech_lef $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
-set cell_lef $cell_dir/lef/sky130_fd_sc_hd.lef
+# the kit's cell LEF without the diode's gate area (tools/kit.sh)
+set cell_lef $kit_dir/sky130_fd_sc_hd.lef
 set macro_name sky130_sram_1kbyte_1rw1r_32x256_8
 set macro_lef $kit_dir/$macro_name.lef
 set macro_lib $kit_dir/${macro_name}_TT_1p8V_25C.lib

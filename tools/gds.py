@@ -9,7 +9,7 @@ cells = pdk + "/libs.ref/sky130_fd_sc_hd"
 kit = os.environ.get("KIT_DIR", "build/kit")
 lefs = [
     cells + "/techlef/sky130_fd_sc_hd__nom.tlef",
-    cells + "/lef/sky130_fd_sc_hd.lef",
+    os.path.abspath(kit + "/sky130_fd_sc_hd.lef"),
     os.path.abspath(kit + "/sky130_sram_1kbyte_1rw1r_32x256_8.lef"),
 ]
 streams = [

@@ -35,6 +35,26 @@ if [ "$inputs" -ne "$gates" ] || [ "$gates" -eq 0 ]; then
     exit 1
 fi
 
+# The diode cell's LEF gives its DIODE pin a gate area equal to its diffusion, but the cell has no poly,
+# so check_antennas and repair_antennas would count each diode as gate area on the net it protects. The
+# copy drops that line; the trace of the cells' layout must then find no stated area above its own.
+cell_dir=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
+awk '
+    /^MACRO / { macro = $2 }
+    /^  PIN / { pin = $2 }
+    macro == "sky130_fd_sc_hd__diode_2" && pin == "DIODE" && /ANTENNAGATEAREA/ { dropped++; next }
+    { print }
+    END { if (dropped != 1) { print "kit: " dropped + 0 " gate areas dropped from the diode" > "/dev/stderr"; exit 1 } }
+' "$cell_dir/lef/sky130_fd_sc_hd.lef" > "$kit/sky130_fd_sc_hd.lef"
+if [ "$(diff "$cell_dir/lef/sky130_fd_sc_hd.lef" "$kit/sky130_fd_sc_hd.lef" | grep -c '^[<>]')" -ne 1 ]; then
+    echo "kit: the cell LEF copy differs from the kit's in more than the diode's gate area" >&2
+    exit 1
+fi
+python3 tools/cell_antenna.py --gds "$cell_dir/gds/sky130_fd_sc_hd.gds" --lef "$kit/sky130_fd_sc_hd.lef" > "$kit/cell_antenna.txt" || {
+    cat "$kit/cell_antenna.txt" >&2
+    exit 1
+}
+
 # No cell can drive the 0.04 ns input slew that the view asks of the address and mask pins.
 grep -v "max_transition *: *0.04 *;" "$source_dir/lib/${macro}_TT_1p8V_25C.lib" > "$kit/${macro}_TT_1p8V_25C.lib"
 if grep -q "max_transition *: *0.04" "$kit/${macro}_TT_1p8V_25C.lib"; then
@@ -42,4 +62,4 @@ if grep -q "max_transition *: *0.04" "$kit/${macro}_TT_1p8V_25C.lib"; then
     exit 1
 fi
 
-echo "kit: $(ls "$kit"/sky130_sram_macros/*/* | wc -l) views, $gates input pins with antenna area"
+echo "kit: $(ls "$kit"/sky130_sram_macros/*/* | wc -l) views, $gates input pins with antenna area, cell LEF without the diode's gate area"
