@@ -1,6 +1,11 @@
 CHECK_DATABASE ?= $(LAYOUT_DIR)/final.odb
 CHECK_NETLIST ?= $(LAYOUT_DIR)/synth.v
 CHECK_PRE_TREE_DATABASE ?= $(BUILD_DIR)/3_place.odb
+CHECK_GDS ?= $(LAYOUT_DIR)/final.gds
+CHECK_DEF ?= $(LAYOUT_DIR)/final.def
+TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+ANTENNA_GDS = $(PYTHON_EXE) tools/check_antenna_gds.py --top $(DESIGN) --tech-lef $(TECH_LEF) \
+    --lef $(KIT_DIR)/sky130_fd_sc_hd.lef --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
 CHECKS_DIR ?= build/checks
 CHECK_PYTHON ?= python3
 CHECK_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads 3
@@ -9,12 +14,13 @@ SPARE_USED ?=
 SRAM_MODEL = $(KIT_DIR)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
 
 .PHONY: checks check-floorplan check-scan check-fourstate check-clocks check-routed check-spares \
-    check-reset-domains check-faults fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
+    check-reset-domains check-antenna-gds check-faults fault-antenna-stub fault-cell-antenna fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
     fault-spare-tie fault-spare-group fault-spare-unlisted fault-reset-crossing
 
-checks: check-floorplan check-scan check-fourstate check-clocks check-routed check-spares check-reset-domains
+checks: check-floorplan check-scan check-fourstate check-clocks check-routed check-spares check-reset-domains \
+    check-antenna-gds
 
-check-faults: fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
+check-faults: fault-antenna-stub fault-cell-antenna fault-512x32 fault-break-chain fault-tied-reset fault-no-tree fault-unrouted \
     fault-spare-tie fault-spare-group fault-spare-unlisted fault-reset-crossing
 
 check-floorplan:
@@ -56,7 +62,39 @@ check-reset-domains:
 	    --work $(CHECKS_DIR)/reset_domains > $(CHECKS_DIR)/reset_domains.txt 2>&1; \
 	    status=$$?; cat $(CHECKS_DIR)/reset_domains.txt; exit $$status
 
+# the antenna rules on the GDS, with the metal, gates and diffusion inside the SRAMs and the cells
+check-antenna-gds:
+	@mkdir -p $(CHECKS_DIR)
+	@$(ANTENNA_GDS) --gds $(CHECK_GDS) --def $(CHECK_DEF) --report $(CHECKS_DIR)/antenna_gds.txt \
+	    > $(CHECKS_DIR)/antenna_gds.log 2>&1; status=$$?; cat $(CHECKS_DIR)/antenna_gds.txt 2>/dev/null || \
+	    tail -20 $(CHECKS_DIR)/antenna_gds.log; exit $$status
+
 # Each fault target passes only when its check fails on the planted fault, on the row that the fault targets.
+# The antenna fault is a 3 mm met3 stub on an input port, outside the die; the violation must name its net.
+fault-antenna-stub:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@$(PYTHON_EXE) tests/faults/antenna_stub.py $(CHECK_DEF) $(CHECK_GDS) $(CHECKS_DIR)/faults/antenna_stub.gds \
+	    > $(CHECKS_DIR)/faults/antenna_stub_net.txt
+	@if $(ANTENNA_GDS) --gds $(CHECKS_DIR)/faults/antenna_stub.gds --def $(CHECK_DEF) \
+	    --report $(CHECKS_DIR)/faults/antenna_stub.txt > $(CHECKS_DIR)/faults/antenna_stub.log 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/antenna_stub.txt; echo "fault-antenna-stub: the antenna check passed a 3 mm stub"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/antenna_stub_net.txt $(CHECKS_DIR)/faults/antenna_stub.txt
+	@net=$$(tail -1 $(CHECKS_DIR)/faults/antenna_stub_net.txt); \
+	    grep -Fq "  met3: net $$net," $(CHECKS_DIR)/faults/antenna_stub.txt
+	@grep -q '^met3+via3  *FAIL ' $(CHECKS_DIR)/faults/antenna_stub.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/antenna_stub.txt)" = "ANTENNA FAIL"
+
+# The kit's own cell LEF, with the diode's gate area, must fail the trace of the cells' layout on that pin.
+fault-cell-antenna:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@if $(CHECK_PYTHON) tools/cell_antenna.py --gds $(CELL_SOURCE)/gds/sky130_fd_sc_hd.gds \
+	    --lef $(CELL_SOURCE)/lef/sky130_fd_sc_hd.lef > $(CHECKS_DIR)/faults/cell_antenna.txt 2>&1; then \
+	    cat $(CHECKS_DIR)/faults/cell_antenna.txt; echo "fault-cell-antenna: the trace passed the kit's diode"; exit 1; fi
+	@cat $(CHECKS_DIR)/faults/cell_antenna.txt
+	@grep -q '^FAIL sky130_fd_sc_hd__diode_2/DIODE: ANTENNAGATEAREA 0.4347, gate area in the layout 0.0000$$' \
+	    $(CHECKS_DIR)/faults/cell_antenna.txt
+	@test "$$(tail -1 $(CHECKS_DIR)/faults/cell_antenna.txt)" = "CELL ANTENNA FAIL"
+
 fault-512x32:
 	@sh tests/faults/plant_512x32.sh $(CHECK_NETLIST) $(CHECKS_DIR)/faults/synth_512x32.v
 	@if $(CHECK_PYTHON) tools/check_floorplan.py --layout $(CHECK_DATABASE) --netlist $(CHECKS_DIR)/faults/synth_512x32.v \
