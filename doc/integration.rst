@@ -3,7 +3,7 @@ Barnstaple-RTX integration notes
 
 Barnstaple-RTX is delivered as one hardened block, ``barnstaple_rtx``, for sky130hd. Its die is an L, with the notch at the northeast corner left to the chip for the DAC interface and its reference. ``make handoff`` builds the views that chip integration needs from the database after the ECO stage into ``build/barnstaple_rtx/handoff/``, and checks them with ``tools/check_handoff.py``.
 
-The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present every generated table comes from the final database of release run 1.8, after its ECO stage, with its hand-off views and the instance power of its recording sign-off run (run record "Release 1.8: the mended RTL laid out again", sections Runs H4 and I4 of 12c1884, e668dc2 and 8cab78c, and Sign-off of release run 1.8).
+The tables marked as generated are written by ``make integration-tables`` (``flow/handoff.mk``) from the database, views and reports named at the head of each table, and are regenerated from the final database. Figures quoted in the text name the run that made them. At present every generated table comes from the final database of release run 1.9, after its ECO stage, with its hand-off views and the instance power of its recording sign-off run (run record "Release 1.9: the antenna rule on the layout itself", sections Run K of f8b692f and Sign-off of release run 1.9).
 
 Hand-off views
 --------------
@@ -72,7 +72,7 @@ The ``dac_`` pins stand on the two inner edges of the notch, next to its inner c
    * - south, west part
      - ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_*``, ``test_mode``
 
-The ring node's port registers (``stage1_data``, ``stage1_frame``, ``ring_out_data`` and ``ring_out_frame`` of ``u_ring``) are held above their own pins during global placement, and stood 23.1 to 26.5 um from them in release run 1.6 (their distance in release run 1.8 was not measured), while the rest of the node lies in the east arm. The chip can therefore time the ring ports against a short wire inside the block.
+The ring node's port registers (``stage1_data``, ``stage1_frame``, ``ring_out_data`` and ``ring_out_frame`` of ``u_ring``) are held above their own pins during global placement, and stood 23.1 to 26.5 um from them in release run 1.6 (their distance in release runs 1.8 and 1.9 was not measured), while the rest of the node lies in the east arm. The chip can therefore time the ring ports against a short wire inside the block.
 
 Each pin's edge and position, as the centre of its shape, is given below (generated).
 
@@ -87,7 +87,7 @@ Port budgets in the constraints count from the mean clock arrival at the block's
 
 .. include:: generated/clocks.rst
 
-In release run 1.8 every port register of every clock meets the port-skew bound: sign-off read at most 0.288 ns from the mean for the 103 ``core_clk`` port registers at ``ss_100C_1v60`` (0.179 ns at ``tt_025C_1v80``, 0.119 ns at ``ff_n40C_1v95``; worst ``u_output/dac_q[4]_reg``), 0.187 ns for ``axis_clk`` and 0.673 ns for ``ring_clk`` (worst ``u_ring/ring_out_data[3]_reg``), against 0.5, 0.6 and 1.5 ns. Release 1.1 had missed the bound on nine hub output registers.
+In release run 1.9 every port register of every clock meets the port-skew bound: sign-off read at most 0.281 ns from the mean for the 103 ``core_clk`` port registers at ``ss_100C_1v60`` (worst ``u_interpolator/gen_tap[4].high_i[1]_reg``; 0.174 ns at ``tt_025C_1v80`` and 0.116 ns at ``ff_n40C_1v95``, worst ``u_output/dac_q[2]_reg``), 0.181 ns for ``axis_clk`` and 0.645 ns for ``ring_clk`` (worst ``u_ring/ring_out_data[3]_reg``), against 0.5, 0.6 and 1.5 ns. Release 1.1 had missed the bound on nine hub output registers.
 
 Resets
 ------
@@ -120,7 +120,7 @@ Power
 
 .. include:: generated/supplies.rst
 
-Sign-off fed the block over its met5 supply pins and read a worst static drop of 0.055% (0.99 mV, on ``VGND``; 0.97 mV on ``VPWR``) at the workload's activity, 133.6 mW at ``tt_025C_1v80`` (release run 1.8, run record "Release 1.8: the mended RTL laid out again", section Sign-off of release run 1.8). That figure leaves out the chip's own grid down to met5, which must be budgeted at the chip level.
+Sign-off fed the block over its met5 supply pins and read a worst static drop of 0.055% (0.99 mV, on ``VGND``; 0.97 mV on ``VPWR``) at the workload's activity, 133.5 mW at ``tt_025C_1v80`` (release run 1.9, run record "Release 1.9: the antenna rule on the layout itself", section Sign-off of release run 1.9). That figure leaves out the chip's own grid down to met5, which must be budgeted at the chip level.
 
 A chip whose grid reaches the block only at its boundary sees a larger drop inside the block. ``tools/ir_boundary.tcl`` runs ``analyze_power_grid`` on the routed database with the sign-off run's instance power and the 8 mW of each SRAM, once with the default feed over the supply pins and once with voltage sources (``-vsrc``) only at both ends of every met5 strap, where the straps meet the L's west, east and notch edges. No source lies inside the outline. Resistances are the technology LEF's. The same method fed over the supply pins reads somewhat below the sign-off figure, so the boundary-fed figure is best read against that row.
 

@@ -429,3 +429,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna, 0 drc markers
      - 473,950
      - 15_release_1_8.rst
+   * - ``f8b692f``, release run 1.9, run K from an empty build folder
+     - whole sign-off of run K's final database
+     - +0.798 (sign-off)
+     - 0 (sign-off)
+     - +0.100 ff (sign-off)
+     - 0
+     - 0 router, 0 antenna, 0 drc markers; no net above the antenna limit on the GDS (``make check-antenna-gds``)
+     - 474,560
+     - 16_release_1_9.rst
