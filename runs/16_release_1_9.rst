@@ -106,7 +106,12 @@ With that file committed, ``signoff run --release`` on the same database ended i
 
 On the same database ``make checks`` passed (floorplan, scan shift, four-state, clocks, routed nets, spares, reset domains, antenna on the GDS), and ``make check-faults`` saw each of its eleven planted faults rejected. ``make measure-rtl`` and ``make measure-netlist`` gave latency 12 and preamble offset 3 on the RTL and on run K's routed netlist (runs/measured_results.rst), and ``make bench-netlist-format`` passed on that netlist. The hand-off tables in doc/generated were written again from run K with the recording run's power (``make integration-tables``).
 
+Run L of f8b692f
+----------------
+
+Run L is ``make eco`` of f8b692f in a clean clone with an empty build folder, started 77 minutes after run K on the same machine, also at 8 threads. Its DEF and netlist equal run K's at all 26 checksums of ``make stage-sums``, the final GDS included once its dates are zeroed (runs/stage_sums.txt is run K's table, and the compare of run L's table against it passed); ``make repeat-fault`` in run L saw its moved cell reported at ``3_place``.
+
 Not checked
 -----------
 
-No second build of f8b692f had been compared with run K when this record was written; runs/stage_sums.txt is run K's table. The GDS trace judges li1 to met5 and their cuts; poly and licon have no antenna rule in the technology LEF and are not judged. It names a net from the DEF and the instances that hold its gates, not from the trace itself. On release run 1.8's GDS a measurement outside the project read ``net14976`` at 5,114 and ``net11424`` at 4,358, 1.7% and 0.3% above this trace, and did not list ``net14581``; the cause of the difference is not known. The trace of the cells reads only the pins whose labels name a net of their own: the tie outputs of ``conb_1`` and ``macro_sparecell`` and the probe cells' outputs are not judged. The ECO stage repairs antennas on check_antennas' figures with no margin once it has rerouted a net, so a net that it reroutes may end anywhere below the limit as check_antennas reads it; only the GDS trace sees the inside of the SRAMs.
+The GDS trace judges li1 to met5 and their cuts; poly and licon have no antenna rule in the technology LEF and are not judged. It names a net from the DEF and the instances that hold its gates, not from the trace itself. On release run 1.8's GDS a measurement outside the project read ``net14976`` at 5,114 and ``net11424`` at 4,358, 1.7% and 0.3% above this trace, and did not list ``net14581``; the cause of the difference is not known. The trace of the cells reads only the pins whose labels name a net of their own: the tie outputs of ``conb_1`` and ``macro_sparecell`` and the probe cells' outputs are not judged. The ECO stage repairs antennas on check_antennas' figures with no margin once it has rerouted a net, so a net that it reroutes may end anywhere below the limit as check_antennas reads it; only the GDS trace sees the inside of the SRAMs.

@@ -438,3 +438,12 @@ Each row is one run of the flow. runs/signoff.csv holds the figures of the last 
      - 0 router, 0 antenna, 0 drc markers; no net above the antenna limit on the GDS (``make check-antenna-gds``)
      - 474,560
      - 16_release_1_9.rst
+   * - ``f8b692f``, run L, a second build from an empty folder
+     - ECO stage
+     - +0.797 (ECO stage's extraction)
+     - 0
+     - +0.101 ff (ECO stage)
+     - 0
+     - 0 router, 0 antenna markers; the same DEF, netlist and GDS as run K at all 26 checksums
+     - not read
+     - 16_release_1_9.rst

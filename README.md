@@ -2,7 +2,7 @@
 
 Barnstaple-RTX is the return-link transmitter of a VSAT terminal chip, on sky130hd at 80 MHz. Packets arrive on a 32-bit AXI4-Stream into four QoS queues, are packed into 16-kbit baseband frames with a header and CRC-32, scrambled, turbo encoded with a 16-state duo-binary circular code, mapped to QPSK, 8PSK or 16APSK with pilots and burst preambles, and shaped by a polyphase root-raised-cosine interpolator. One complex 12-bit sample leaves the block on every core clock, which gives 20 Msymbol/s. A mode sequencer moves between a continuous carrier and slot bursts at a symbol time commanded by the hub. The block holds eight `sky130_sram_1kbyte_1rw1r_32x256_8` macros: four class queues and two ping-pong frame buffers of two banks each, with 125 groups of spare cells for later changes in metal only.
 
-Release 1.9 is signed off. It is release 1.8's RTL laid out again from `rtl/` with a copy of the kit's cell LEF in which the antenna diode states no gate area, after a trace of release run 1.8's GDS found three nets above the antenna limit that check_antennas had passed. Run K laid it out in a build folder that began empty at commit f8b692f; `signoff run --record` on run K's database ended in SIGNOFF PASS with 30 checks passed and none open (runs/signoff.csv, commit 7769e4c), and `signoff run --release` on it ended in SIGNOFF PASS with 31 checks passed (runs/16_release_signoff_excerpt.txt). The figures below are run K's (release run 1.9); the bench, coverage and mutation figures are those of the sign-off on it and of commit 1804a21, which has the same RTL. signoff/pending is empty.
+Release 1.9 is signed off. It is release 1.8's RTL laid out again from `rtl/` with a copy of the kit's cell LEF in which the antenna diode states no gate area, after a trace of release run 1.8's GDS found three nets above the antenna limit that check_antennas had passed. Runs K and L laid it out in build folders that began empty at commit f8b692f and wrote the same database; `signoff run --record` on run K's database ended in SIGNOFF PASS with 30 checks passed and none open (runs/signoff.csv, commit 7769e4c), and `signoff run --release` on it ended in SIGNOFF PASS with 31 checks passed (runs/16_release_signoff_excerpt.txt). The figures below are run K's (release run 1.9); the bench, coverage and mutation figures are those of the sign-off on it and of commit 1804a21, which has the same RTL. signoff/pending is empty.
 
 ![layout of the routed L-shaped block, release run 1.9](runs/layout.png)
 
@@ -16,7 +16,7 @@ Release 1.9 mends the antenna views that the flow and the sign-off read. The kit
 |---|---|---|
 | no net above the technology LEF's antenna limit in the GDS, with the metal, gates and diffusion inside the SRAMs and cells | closed | `make check-antenna-gds` (a check of the project's own, tools/check_antenna_gds.py): on release run 1.8's GDS it fails with `net14976` (met3, 5,028 against 3,487, `place13842/A`), `net11424` (met4, 4,345 against 3,843, `u_queue/g_bank_word[3].u_word_gate/u_cell/GATE`) and `net14581` (met3, 4,673 against 4,513), each with diodes whose stated gate area check_antennas had counted; on release run 1.9's GDS it passes, the worst net at 70% of its limit; `make fault-antenna-stub` |
 | the diode's gate area left out of the cell LEF that the flow and the sign-off read | closed | the kit stage's trace of the cells (tools/cell_antenna.py): 1,783 signal pins judged, no stated area above the traced one in the copy; on the kit's own LEF it fails on the diode alone (`make fault-cell-antenna`) |
-| new layout, sign-off, hand-off | closed | run K (build folder empty at f8b692f): 0 router and 0 antenna violations; `signoff run --record` SIGNOFF PASS (30 passed) and `signoff run --release` SIGNOFF PASS (31 passed); hand-off check passed (runs/16_handoff_check.txt); latency 12 and preamble offset 3 on the routed netlist; `make checks` and `make check-faults` passed (runs/16_release_1_9.rst) |
+| new layout, sign-off, hand-off | closed | runs K and L (build folders empty at f8b692f), the same DEF, netlist and GDS at all 26 checksums: 0 router and 0 antenna violations; `signoff run --record` SIGNOFF PASS (30 passed) and `signoff run --release` SIGNOFF PASS (31 passed); hand-off check passed (runs/16_handoff_check.txt); latency 12 and preamble offset 3 on the routed netlist; `make checks` and `make check-faults` passed (runs/16_release_1_9.rst) |
 
 ## Release 1.8
 
@@ -67,7 +67,7 @@ The layout figures come from release run 1.9, run K of runs/16_release_1_9.rst (
 | power at the workload's activity | | 133.5 mW at tt_025C_1v80 | release run 1.9, power |
 | rtl proof | every point | passed, not in full: every output and macro input and 4,883 of 4,885 registers proved; `u_interpolator.gen_group[0].group_sum_i[23]` and `[24]` rest on 64 random runs of 20,000 cycles with no difference (all proved on release run 1.8); the scan outputs are not compared | release run 1.9, rtl |
 | mutants | at least 85% of all (26 of 30) and 70% of control (14 of 20) | passed on the RTL and bench of 1804a21, 29 of 30 and 18 of 20 (mutants 4 and 21 proved equivalent by the check, 11 set aside by it). Survivor 24 (`read_left != 2'd0` stuck at 1 in `u_encoder.tx_interleaved`) is proved to change nothing at the ports in functional mode (`make prove-mutant-interleaved`); the control survivors are 97, in the sequencer's gap counter, which `make prove-gap` proves changes nothing, and 106 (`u_sequencer.building` never reset), which changes nothing because the frame builder raises `build_done` only after a build start since the reset (`make prove-mutant-building`) | `signoff run --only lock,design,bench,coverage,mutants` at 1804a21; formal/ |
-| repeat | the same database from every clean rebuild | release 1.8: runs H4 and I4, the same DEF, netlist and GDS at all 26 checksums; release 1.9: run K's table, which equals release run 1.8's through the global route stage, with no second build compared yet | runs/stage_sums.txt (run K's), `make repeat-check` |
+| repeat | the same database from every clean rebuild | release 1.8: runs H4 and I4, the same DEF, netlist and GDS at all 26 checksums; release 1.9: runs K and L, the same DEF, netlist and GDS at all 26 checksums | runs/stage_sums.txt (run K's), `make repeat-check` |
 
 ## What is closed and what is open
 
@@ -77,13 +77,13 @@ Closed through release 1.7: the specification and interface, including the ring 
 
 Closed for release 1.8: the five mends and their tests (`command_edge`, `notice_bound`, `rephase`, `reset_transfer`), each failing on release 1.7's RTL; the reset-domain check with its planted fault; the documents' open points; the build start taken out of the slot countdown and the build grant, with `make prove-grant`; the mutation survivor 106 proved to change nothing (`make prove-mutant-building`); the layout from `rtl/` by runs H4 and I4, the same database from both; sign-off; the hand-off views and their check; the own checks and their planted faults on the final database; latency 12 and preamble offset 3 on the RTL and the routed netlist; the `DAC_FORMAT` and `ID` runs on the routed netlist; the edge counts after each reset rises, with their bench and its planted fault; `make ci` (7 passed at 8f41548 with an empty HOME).
 
-Closed for release 1.9: the antenna rule on the GDS with the inside of the SRAMs and cells, by the diode's gate area left out of the cell LEF copy, with the project's own GDS check and the trace of the cells, each with its planted fault; the layout by run K from an empty build folder; sign-off; the hand-off views and their check; the own checks and their planted faults on the final database; latency 12 and preamble offset 3 on the RTL and the routed netlist; the `DAC_FORMAT` and `ID` runs on the routed netlist.
+Closed for release 1.9: the antenna rule on the GDS with the inside of the SRAMs and cells, by the diode's gate area left out of the cell LEF copy, with the project's own GDS check and the trace of the cells, each with its planted fault; the layout by runs K and L from empty build folders, the same database from both; sign-off; the hand-off views and their check; the own checks and their planted faults on the final database; latency 12 and preamble offset 3 on the RTL and the routed netlist; the `DAC_FORMAT` and `ID` runs on the routed netlist.
 
 Open: nothing is in signoff/pending, and no check fails. The build start's paths from the queues through the builder still cross about 2 mm in one cycle (+0.914 ns on the global route estimate, which release runs 1.8 and 1.9 share), and the weaknesses below stand.
 
 Known weaknesses that no check flags:
 
-- The repeat was shown on one machine: runs H and I of each of releases 1.5 and 1.6, and runs H4 and I4 of release 1.8, started together on the same 15-core machine at 8 threads each. No tool step differed between runs at a fixed thread count. A run on another machine or at another thread count has not been compared. Runs H4 and I4 went on in their folders at two later commits, so their database comes from folders that began empty at 12c1884, with every stage after the clock tree run again on changed inputs.
+- The repeat was shown on one machine at a time: runs H and I of each of releases 1.5 and 1.6, runs H4 and I4 of release 1.8, and runs K and L of release 1.9 (started 77 minutes apart), each pair on one 15-core machine at 8 threads each. No tool step differed between runs at a fixed thread count. A run on another machine or at another thread count has not been compared. Runs H4 and I4 went on in their folders at two later commits, so their database comes from folders that began empty at 12c1884, with every stage after the clock tree run again on changed inputs.
 - The falling-edge frame-buffer read depends on the router's path through the 65 um channel between the frame-buffer rows. In run C a read net detoured, carried 0.37 pF and missed by 0.864 ns before the ECO stage, whose read-pin buffers then took it to +0.555 ns. In release runs 1.8 and 1.9 that class has +1.873 ns on the global route's estimate before its repair. A 120 um channel (run G of release 1.5) made the sequencer's paths worse and was taken back, so no floorplan change guards this class yet. The same channel held the global route's overflow in runs H3 and I3 of release 1.8 (39 on met3), which stopped their antenna repair; met3 and met4 now keep their whole global route capacity (12c1884), and the channel is no wider. Clock nets that cross it missed the slew limit after routing, three in release run 1.8 and four in release run 1.9, until the ECO stage cut them.
 - The paths from the class queues' head registers through `u_builder` to the sequencer's descriptor registers cross about 2 mm of wire in one cycle. Commits 52856f7 and 1804a21 took the slot countdown and the build grant off them, which moved the class from -0.722 ns (runs H2 and I2) to +0.914 ns (release runs 1.8 and 1.9) on the global route's estimate before its repair, but the distance remains: the descriptor registers that a build start must set are still the class's endpoints.
 - Only the trunk nets ahead of the clock gates carry `clock_trunk` (284 on release run 1.9's final database: 280 from the global route stage and the four new halves of the ECO stage's clock cuts); the branches behind the gates and the leaf nets route at the default width and spacing, and the router disabled the rule on 2 trunk nets under congestion (GRT-0273: `clknet_4_10_0_core_clk_regs`, `clknet_far_2`). The sign-off's routing check holds ruled nets to the LEF's spacing, not to the rule's, and no check of the project measures the doubled spacing on the final layout. Coupling to neighbouring nets is not analysed beyond the extracted parasitics.
@@ -151,7 +151,7 @@ Tools the project needs, all installed on the build machine: `signoff` (the sign
 | `make checks`, `make check-faults` | the floorplan, scan shift, four-state, clock, routed-net, spare-cell and reset-domain checks and the antenna check on the GDS, and the faults that each must catch, with the trace of the cells on the kit's own cell LEF |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` again |
 
-`make ci` (through `.ci/run`) passed in a clean clone of commit 7de362b with an empty HOME and an empty build folder (7 passed, 0 failed), its bench step with the reset-edge runs and fault, alone on the machine; before that it passed at 8f41548 alone on the machine and at 8bc6142 and e668dc2 while other runs shared the machine.
+`make ci` (through `.ci/run`) passed in a clean clone of commit 64b915a with an empty HOME and an empty build folder (7 passed, 0 failed), its kit stage with the trace of the cells, while run L shared the machine; before that it passed at 7de362b and 8f41548 alone on the machine and at 8bc6142 and e668dc2 while other runs shared the machine.
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files, and a stage reruns only when the content of its inputs changes.
 
